@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it, working concrete cases through it. Each row is a fault that a
+case showed, the fix now in the specification, and the bench run or flow run
+that covers it. Bench runs are the ``+test=`` runs of ``verification.rst``.
+
+======  ========  ==========================================  ===========================================  ==============================
+Item    Severity  Failing case                                Fix                                          Covered by
+======  ========  ==========================================  ===========================================  ==============================
+R1      high      A full FIFO was read as skew: 53 cycles of  ``tready`` follows the FIFO's room; skew is  test=skew
+                  back-pressure at a skew of 200 set the      the symbol count between paired markers at
+                  sticky bit and dropped a frame.             the write side.
+R2      high      Marker pairing locked one frame off for     Window of 200 symbols, frames of 512 or      test=phase
+                  good with 300-symbol frames.                more, frame numbers in the marker words.
+R3      high      A unit centre tap cancelled at 180 degrees  Default set is 0.5 at tap 0 of each branch,  test=profiles
+                  with two taps on first use of a profile.    and the taps are kept when no bank is valid.
+R4      high      Logic needed while ``step`` is low sat      Own gates for the output buffer, the core    test=apb, test=backpressure
+                  behind the ``step`` gate, so the output     access and the configuration capture.
+                  and APB core reads could hang.
+R5      medium    Up to three old-frame updates landed on     Tap-set generation bit with every symbol;    test=profiles
+                  the new tap set at a swap.                  C14 drops a mismatched update.
+R6      medium    The model's loop lacked the F1 and F2       F1 and F2 are in the specification and the   every run with adaptation on
+                  stages, so it could not be cycle exact.     model (loop delay of 17 symbols).
+R7      medium    A two-entry skid buffer lost decisions or   Four entries, with the committed push        test=backpressure,
+                  halved throughput behind a registered       counted.                                     test=workload
+                  ``step``.
+R8      high      A doubled or late sideband word shifted     Pending register (last word wins) bound at   test=sideband
+                  every later frame's profile.                the frame's first marker; stated lead.
+R9      high      A reset of one domain alone broke the       Each reset clears both halves of every       test=resets
+                  toggle crossings and could perform a bank   handshake; the core reloads its
+                  write after ``pslverr``.                    configuration after ``rst_n``.
+R10     medium    A to B to A could prefetch A before its     Write-back before prefetch; the prefetch     test=profiles
+                  write-back.                                 waits for the last frame start's work.
+R11     low       One cycle of pointer offset gave bank       All pointers from the write counter,         assertion in the traceback,
+                  conflicts in the traceback.                 one-cycle trace recursion.                   every run
+R12     low       Update sign, snapshot instant and stored    Stated in the specification.                 test=profiles
+                  tap width were open.
+R13     medium    Clock and reset pins fell over the          Pins east of the branch 1 FIFO; banks from   floorplan check in CI
+                  converged bank's obstruction.               about 1,000 um.
+R14     medium    Root gates enabled straight from ports      Enables registered at the pins; gates        sign-off clocks and port
+                  could not meet the port budgets.            placed beside their groups.                  paths after the tree
+R15     medium    The ECO's new flops had no free clock       Leaves of the APB, configuration and C11     leaf-slot count on the base
+                  leaf.                                       branches carry at most six sinks.            database, ECO run
+R16     medium    Stacked traceback pairs crowded the loop    Back-to-back pairs and a density budget      floorplan check in CI
+                  region to 60 to 70%.                        per region.
+R17     medium    SRAM inputs need up to 1.05 ns of hold at   Hold repair at both corners inserts delay    sign-off timing, both corners
+                  the slow corner.                            on every SRAM input; masks are tied.
+S1      high      A profile left during a fade came back      The converged valid bit is set only when     test=fade
+                  with its bad taps, because the converged    the frame just ended was good, so the
+                  set is always valid on return and the       last-good set is loaded otherwise.
+                  last-good set was never chosen.
+S2      high      A relock that dropped 100 symbols on one    A marker on one head only is a slip: the     test=slip
+                  branch left the sum combining symbols 100   other branch is discarded to its marker and
+                  apart, or stalled the block.                the SLIP status bit is set.
+S3      high      The prefetch stopped while the streams      The bank port's gate runs while swap work    test=fade
+                  paused, and ``step`` did not wait for it,   is pending, and a swapping frame start
+                  so a pause changed the decided data.        waits for its shadow set.
+S4      medium    Under back-pressure the next frame's        A word may be sent only after the previous   test=sideband
+                  sideband word could replace the current     frame's first marker was accepted, stated
+                  one before its marker was accepted.         in the interface and integration notes.
+S5      medium    The reload after ``rst_n`` could be lost    The request is a level that only ``rst_n``   test=resets
+                  to a ``presetn`` pulse or a quiet APB,      sets and only a completed transfer clears;
+                  leaving the core stopped.                   the APB side answers it after its own
+                                                              reset and its logic is not behind ``psel``.
+======  ========  ==========================================  ===========================================  ==============================

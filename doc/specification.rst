@@ -1,0 +1,465 @@
+Gakyid-CMB specification
+========================
+
+Gakyid-CMB is the diversity combiner and trellis-coded decoder of a microwave
+backhaul modem. Two receive branches arrive as AXI4-Stream, are aligned at
+their frame markers in two skew FIFOs, weighted and phased by a short adaptive
+complex feedforward equalizer (FFE) per branch, and summed. The combined
+symbol is decoded by a rate-2/3 8-state trellis code over set-partitioned 16-
+to 256-QAM. A six-deep register-exchange survivor unit gives a tentative
+decision whose error drives sign-error LMS on every tap, and a 48-deep
+traceback over four SRAM banks gives the final decisions, which leave as a
+16-bit AXI4-Stream.
+
+The block is one flat level, ``gakyid_cmb``, on IHP SG13G2. Its core clock
+``clk`` runs at 142 MHz (7.042 ns) and its APB clock ``pclk`` at 50 MHz,
+asynchronous to ``clk``. Throughput is one symbol per ``clk`` cycle. Ports
+and registers are specified in ``interface.rst``. The review of the plan is in
+``design_review.rst``.
+
+Parameters
+----------
+
+=========  =======  ===================================================
+Name       Value    Meaning
+=========  =======  ===================================================
+TAPS       2        complex taps per branch (1 to 3)
+D          14       stages from the combined symbol C0 to the tap update
+L          17       symbols from a symbol's tap products to the first
+                    symbol whose products see its update
+DEPTH_RE   6        register-exchange depth of the tentative decision
+DEPTH_TB   48       traceback depth, and steps per traceback bank
+WINDOW     200      marker pairing window, in symbols
+=========  =======  ===================================================
+
+TAPS is set from the trial synthesis (see ``runs/``). Everything below holds
+for any TAPS from 1 to 3.
+
+Data flow and the step
+----------------------
+
+Every symbol that enters the decoder is *stepped*. The core pipeline advances
+only on ``step``, which is high in a cycle when both skew FIFOs present a
+paired symbol, the output skid buffer has room, and no coefficient swap is
+waiting for its prefetch. All registers of the FFE, the loop and the traceback
+change only in step cycles, so a stall freezes the whole pipeline. We number
+stepped symbols n = 0, 1, 2, ... from reset, and all timing below is counted
+in steps, not cycles. Gaps on the inputs and back-pressure on the output
+therefore never change the decided data. Decisions of the last symbols of a
+burst stay inside the block until more symbols arrive.
+
+``step`` is computed one cycle ahead from registered FIFO and skid-buffer state
+and distributed as a registered, replicated signal, so its die-wide fanout has
+a whole cycle. The skid buffer has four entries and its room count includes
+the push that a registered ``step`` has already committed.
+
+Skew FIFOs and frame alignment
+------------------------------
+
+Each branch writes accepted stream words into its own 256-word two-port SRAM.
+The FIFO word is ``{frame[2:0], profile[3:0], marker, Q[11:0], I[11:0]}``,
+where ``marker`` is the stream's ``tuser``. ``frame`` and ``profile`` are
+meaningful only in marker words. A branch's ``tready`` is high while its FIFO
+(SRAM, read pipeline and prefetch registers together) can take another word,
+counting writes already committed. A full FIFO only lowers ``tready``.
+
+Frame binding (write side)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sideband word (``sb_valid`` high) is written into the pending-profile
+register, where the last word wins. A word presented in cycle t applies to
+markers accepted in cycle t+2 or later. Markers are bound to frames at the
+write side by the following rules, applied in each cycle to branch 0 first and
+then branch 1:
+
+* A marker accepted while the other branch has an *open* marker starts no new
+  frame. It takes that marker's frame number and profile, and closes it.
+* Any other marker starts a new frame. The frame number is incremented
+  (modulo 8), the marker takes the pending profile, and it becomes the open
+  marker of its branch.
+* While a branch has the open marker, each word accepted on that branch
+  (the marker itself excepted) counts one symbol. When the count would pass
+  WINDOW (the 201st word), the open marker expires and the sticky
+  ``SKEW`` status bit is set.
+
+Because frames are at least 512 symbols long on each branch and the window is
+200 symbols, a marker can pair with only one marker of the other branch.
+
+Pairing and slips (read side)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read side looks at the two FIFO heads. It is either *out of frame* (after
+reset and after a slip) or *in frame*.
+
+* Out of frame, a head that is not a marker is discarded, one word per cycle
+  on each branch. When both heads are markers with equal frame numbers, they
+  are paired: the frame starts and the read side is in frame. When both heads
+  are markers with different frame numbers, the marker whose frame number is
+  older (``(f1 - f0) mod 8`` in 1 to 3 means branch 0 is older) is discarded.
+* In frame, both heads are read together, one word each per step, as one
+  symbol. A pair of markers with equal frame numbers starts the next frame. If
+  exactly one head is a marker, or both are markers with different frame
+  numbers, the sticky ``SLIP`` status bit is set and the read side goes out of
+  frame without stepping.
+
+Discarding does not need ``step``. Discarded words are never decoded.
+
+Profiles and frame parameters
+-----------------------------
+
+The frame's profile is the branch 0 marker's profile at the pairing. The
+frame's constellation, LMS step size (``mu``) and adaptation enable are read
+from the core copy of the profile table and ``CTRL`` at the frame start, and
+hold for the whole frame. A configuration change therefore applies from the
+next frame start after its capture in the core.
+
+============  =====  ====  ====  ===========  =========
+Constellation  Code   NI    NQ    S = 2^sh     Info bits
+============  =====  ====  ====  ===========  =========
+16-QAM         0      4     4     256 (sh=8)   3
+32-QAM         1      8     4     128 (sh=7)   4
+64-QAM         2      8     8     128 (sh=7)   5
+128-QAM        3      16    8     64 (sh=6)    6
+256-QAM        4      16    16    64 (sh=6)    7
+============  =====  ====  ====  ===========  =========
+
+Codes 5 to 7 behave as code 4. The 32- and 128-point sets are rectangular
+(8 x 4 and 16 x 8), so every constellation is a full grid and the subset
+slicers clip against a rectangle. An axis with N levels has the values
+v(a) = (2a - N + 1) * S for the level index a = 0 ... N-1.
+
+Feedforward equalizer and combiner
+----------------------------------
+
+The input sample of branch b for symbol n is x_b(n) = (I, Q), two 12-bit
+two's-complement values from ``tdata[11:0]`` and ``tdata[27:16]``. Each branch
+keeps a delay line of its last TAPS samples. Coefficients c_{b,k} are two
+16-bit two's-complement values (I, Q) in units of 2^-14. After reset,
+c_{b,0} = (8192, 0) (one half) and every other tap is zero, and the delay lines
+hold zeros.
+
+For symbol n, tap k of branch b multiplies c_{b,k} by x_b(n-k)::
+
+    pI = cI*xI - cQ*xQ
+    pQ = cI*xQ + cQ*xI
+    yI(n) = sat12( floor( (sum over b,k of pI) / 2^14 ) )
+    yQ(n) = sat12( floor( (sum over b,k of pQ) / 2^14 ) )
+
+All sums are exact; ``sat12`` clips to -2048 ... 2047. The products are
+registered in F1, the branch sums in F2 and y(n) in C0.
+
+Subset slicers and branch metrics
+---------------------------------
+
+Each axis of y is sliced for the four residues r = 0 ... 3 of the level index
+modulo 4. With N levels and S = 2^sh for the symbol's constellation::
+
+    k_r = clamp( floor( (y + (N + 3 - 2r) * S) / (8S) ), 0, N/4 - 1 )
+    a_r = r + 4 k_r
+    d_r = y - v(a_r)
+    q_r = clamp( floor( d_r / 2^(sh-1) ), -15, 15 )
+
+The 16 residue pairs (rI, rQ) map onto the eight subsets s = 4 z2 + 2 z1 + z0
+with z0 = (rI + rQ) mod 2, z1 = rI mod 2, z2 = ((rI >> 1) + (rQ >> 1)) mod 2.
+Each subset holds the pairs (rI, rQ) and (rI xor 2, rQ xor 2). For subset s::
+
+    h = 0:  rI = z1,      rQ = 2 z2 + (z0 xor z1)
+    h = 1:  rI = z1 + 2,  rQ = 2 (1 - z2) + (z0 xor z1)
+    D_h   = qI_{rI}^2 + qQ_{rQ}^2
+    BM_s  = min(255, min(D_0, D_1))      (h = 1 only if D_1 < D_0)
+    u_s   = h + 2 * (aI >> 2) + 2 * (NI/4) * (aQ >> 2)
+
+where aI and aQ are the level indices of the chosen pair. u_s holds
+(info bits - 2) uncoded bits, right aligned in a 5-bit field. The nearest
+point of subset s is the pair (aI, aQ). The reliability of the symbol is
+``rel = 15 - min(15, floor(min_s BM_s / 4))``.
+
+The slicers are registered in C1 and the metrics, uncoded bits and
+reliability in C2. A transmitter maps (s, u) to a point by the inverse of the
+same rules: h = u mod 2, aI = rI + 4 * ((u >> 1) mod (NI/4)),
+aQ = rQ + 4 * (u >> (1 + log2(NI/4))).
+
+Trellis code
+------------
+
+The encoder is Ungerboeck's systematic feedback 8-state code (parity-check
+polynomials h0 = 11, h1 = 02, h2 = 04, octal). Its state is
+sigma = 4A + 2B + C. With coded bits z1, z2 in::
+
+    z0 = A
+    A' = B xor z1,   B' = C xor z2,   C' = A
+
+A state sigma' = (A', B', C') has four predecessors, indexed p = 2B + C, each
+the state 4C' + p. The branch from predecessor p carries the subset
+s = 4 (B' xor C) + 2 (A' xor B) + C' and the coded bits z1 = A' xor B,
+z2 = B' xor C. The information bits of a symbol are
+``info = 4u + 2 z2 + z1``, which puts the coded bits at ``tdata[1:0]``.
+The encoder runs on without a break across frames and profile changes.
+
+Add-compare-select (C3)
+-----------------------
+
+Path metrics PM[0..7] are 12-bit values that wrap modulo 4096 and are all zero
+after reset. One step is done per symbol, in one cycle. For each state
+sigma', the candidates are m_p = (PM[4C' + p] + BM_{s(p)}) mod 4096. With
+``a < b`` meaning that (a - b) mod 4096 is 2048 or more::
+
+    w01 = 1 if m1 < m0 else 0
+    w23 = 3 if m3 < m2 else 2
+    w   = w23 if m_w23 < m_w01 else w01
+    PM'[sigma'] = m_w,   dec[sigma'] = w
+
+The metric spread of this trellis is at most two branch metrics (510), so the
+modulo compare is exact and the choice is the lowest-indexed minimum.
+
+Survivor register exchange and best state (C4 to C9)
+----------------------------------------------------
+
+Each state keeps the subsets of its survivor path for the last six steps,
+SR[sigma][0] newest. After step m with decisions dec::
+
+    SR'[sigma'][0]   = s(dec[sigma'])            (the branch into sigma')
+    SR'[sigma'][i]   = SR[4C' + dec[sigma']][i-1],   i = 1 ... 5
+
+SR is zero after reset. The best state after step m is found by a tree over
+the PM after step m: pairs (0,1), (2,3), (4,5), (6,7), then (01,23) and
+(45,67), then the two halves; at each node the higher-indexed side wins only
+if its metric is strictly smaller (modulo compare as above).
+
+Tentative decision and error (C10)
+----------------------------------
+
+The tentative subset of symbol n is ``SR[best][5]`` after step n+5, with best
+the best state after step n+5. The tentative point is the nearest point of
+that subset for y(n), and the error is e(n) = y(n) - v(point), two 13-bit
+values. A symbol is *marginal for quality* when |eI| or |eQ| exceeds
+S / 2 of its constellation.
+
+Adaptation loop (C11 to C14)
+----------------------------
+
+Stage C11 registers the error signs and the update enable, C12 and C13 are
+broadcast registers, and the coefficients take the update in C14. The update
+from symbol n is applied when n is a stepped symbol, its frame has adaptation
+enabled, and its tap-set generation equals the generation of the taps (see
+the swap below). For each tap (b, k), with x = x_b(n-k), sI = -1 if eI < 0
+else +1, and sQ likewise::
+
+    dI = floor( (sI*xI + sQ*xQ) / 2^mu )
+    dQ = floor( (sQ*xI - sI*xQ) / 2^mu )
+    cI = sat16(cI - dI),   cQ = sat16(cQ - dQ)
+
+with mu the frame's step size (0 to 15).
+
+Loop timing
+~~~~~~~~~~~
+
+We number step intervals: interval n is the time between the step that loads
+x(n) into the FFE input register and the next step. The products of symbol m
+use the coefficients as they stand in interval m. C0 holds y(n) in interval
+n+3, and stage Ck in interval n+3+k, so the update from symbol n is first in
+the coefficients in interval n+17. Symbol m therefore sees the updates of all
+symbols n <= m - 17 (L = 17). This is the loop delay of the reference model
+and must be kept cycle for cycle.
+
+Coefficient banks and the swap
+------------------------------
+
+The converged bank and the last-good bank are each a 256 x 32 single-port
+SRAM. Word 16p + 4b + k holds tap k of branch b of profile p, I in bits 31:16
+and Q in bits 15:0. A valid bit per profile and bank is kept in registers.
+The taps belong to a *current profile*, which is none after reset.
+
+Let a frame start at symbol f with profile P, after a frame of profile A.
+
+* The *end set* is the coefficients in interval f-1. It is latched at the
+  step of symbol f.
+* The ended frame is *good* when the number of symbols n, from 13 before the
+  ended frame's start to f-14 (the errors counted since that start), that are
+  marginal for quality is at most ``GOOD_LIMIT``. For the first frame after
+  reset the count starts at n = 0.
+* If the ended frame is good, the end set is written to last-good[A] and its
+  valid bit is set.
+* If P differs from A (or A is none), the frame start is a *swap*. The end set
+  is written to converged[A] and its valid bit is set if the ended frame was
+  good and cleared otherwise (nothing is written when A is none). The taps
+  take converged[P] if valid, else last-good[P] if valid, else keep the end
+  set. The tap-set generation toggles, so every update from a symbol before f
+  that has not yet reached C14 is dropped, as is the update that would land at
+  the swap itself. P becomes the current profile.
+* If P equals A, the taps and the generation are unchanged.
+
+The set for P is prefetched into shadow registers before the frame start, so
+the swap takes one step and symbol f uses the new set from its first tap
+product. The target of the prefetch is the profile of the next frame if its
+first marker has been written, else the pending profile. The bank port serves
+write-back before prefetch, and a prefetch starts only after the last frame
+start's write-backs. An APB write to a bank or to ``VALID`` invalidates the
+shadow set. At a frame start that needs a swap, ``step`` waits until the
+shadow set holds profile P. Frame starts also wait until the previous frame
+start's write-backs are done. When the front end sends each sideband word
+at least 32 cycles ahead of its marker, no frame start waits.
+
+Traceback and final decisions
+-----------------------------
+
+Step n writes one 64-bit word at address n mod 48 of bank (n div 48) mod 4::
+
+    [15:0]   dec[sigma] at bits 2 sigma + 1 : 2 sigma
+    [55:16]  u_s at bits 16 + 5s + 4 : 16 + 5s
+    [59:56]  profile
+    [63:60]  rel
+
+The 16 upper words of each bank are unused. In each 48-step period one bank
+is written, one is traced back from state 0 at its last step over its 48 steps
+to a merged state, one waits, and one is decoded from the merged state that
+the trace of its successor gave. Decoding step m from the state sigma' after
+step m gives p = dec_m[sigma'], the subset s and coded bits of that branch,
+and the output word of symbol m::
+
+    tdata[6:0]   = 4 u_s + 2 z2 + z1
+    tdata[7]     = 0
+    tdata[11:8]  = rel
+    tdata[15:12] = profile
+
+and the state before step m is 4C' + p. Decisions come out of decoding in
+reverse order and pass a 48-entry register buffer whose address direction
+alternates each period. ``tuser`` marks the decision of the first symbol of
+each frame; frame-start step numbers travel beside the banks in a small queue.
+All pointers derive from the write counter, so each bank sees at most one
+access per cycle.
+
+Decisions leave in symbol order, one for every stepped symbol.
+
+Pipeline
+--------
+
+=======  ==================================================================
+Stage    Work
+=======  ==================================================================
+X        paired symbol in the FFE input register, delay lines shift
+F1       tap products
+F2       branch sums
+C0       combined symbol y(n)
+C1       eight subset slicers
+C2       branch metrics, uncoded bits and reliability
+C3       ACS step n, decisions to the traceback write register
+C4-C8    register exchange takes decision n, ACS steps n+1 to n+5
+C9       best state after step n+5, register exchange takes decision n+5
+C10      tentative point of symbol n, error e(n)
+C11      update control: error signs and update enable
+C12      broadcast register near the middle of the core
+C13      broadcast register beside each branch's taps
+C14      coefficients updated
+=======  ==================================================================
+
+Stage C11 holds little logic and keeps at least 2 ns of setup slack at the
+slow corner, for a later marginal-decision check.
+
+SRAMs
+-----
+
+==========================  =====================================  ====
+Use                         Macro                                  Qty
+==========================  =====================================  ====
+skew FIFO, one a branch     RM_IHPSG13_2P_256x32_c2_bm_bist        2
+converged, last-good banks  RM_IHPSG13_1P_256x32_c2_bm_bist        2
+traceback banks             RM_IHPSG13_1P_64x64_c2_bm_bist         4
+==========================  =====================================  ====
+
+Every macro sits behind a wrapper (``cmb_sram_2p_256x32``,
+``cmb_sram_1p_256x32``, ``cmb_sram_1p_64x64``). Read data is captured in a
+register at the macro's pins with no logic in between, because clock to output
+is 5.1 to 5.6 ns at the slow corner. Bit masks are tied high (whole-word
+writes), ``A_DLY`` and ``B_DLY`` high and the BIST inputs inactive.
+
+SRAM data, address and enable inputs need up to 1.05 ns of hold at the slow
+corner and 0.41 ns at the fast one. We meet it with hold delay inserted by
+hold repair at both corners, not by launching from a later clock branch,
+because the macros' clock pins hang on the register tree and a later launch
+branch would take the same time out of the setup budget of every SRAM input
+path. With the masks tied, about 490 inputs need it.
+
+Clocks and resets
+-----------------
+
+========  ==========  ======================================================
+Clock     Period      Domain
+========  ==========  ======================================================
+clk       7.042 ns    stream ports, FIFOs, decoder, core side of crossings
+pclk      20 ns       APB registers, APB side of crossings
+========  ==========  ======================================================
+
+In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and ``test_mode``
+are 1, and in ``func`` both are 0.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. ``test_mode`` bypasses the synchronizers.
+Each reset is also synchronized into the other domain, asserted at once and
+released after two edges there, and clears both halves of every handshake
+between the domains.
+
+* ``rst_n`` alone clears the whole core: FIFOs, pipeline, metrics, taps
+  (default set), valid bits, current profile, status and counters. The stream
+  ``tready`` outputs and ``m_axis_tvalid`` are low in reset. After release the
+  core is *not configured*: it raises a reload request, a level that only
+  ``rst_n`` sets and only a completed configuration transfer clears, and keeps
+  ``step`` and both ``tready`` low until the transfer arrives. An APB access to
+  a core resource while the core is in reset, or in flight when ``rst_n`` is
+  asserted, completes with ``pslverr`` and has no effect.
+* ``presetn`` alone clears the APB registers to their reset values and the APB
+  half of every handshake. ``pready`` is low while ``presetn`` is low. After
+  release the APB side sends a full configuration transfer, so the core runs on
+  the reset values from its next frame start, and it answers a reload request
+  that is still open. The core keeps running, and a core access in flight is
+  abandoned: it either took effect in the core before the reset arrived or not
+  at all.
+
+Each reset must be held low for at least four ``pclk`` periods (80 ns). That
+covers two synchronizer stages in each domain and the release of every
+handshake.
+
+Clock gating and test
+---------------------
+
+Clock gates are instantiated through ``cmb_clock_gate`` (sg13g2_slgcp_1, test
+enable on ``scan_en``). The gates next to the clock root feed these groups:
+
+=================  ====================================================
+Group              Enable
+=================  ====================================================
+datapath           ``step`` (FFE, loop, traceback writes and reads)
+FIFO write, each   the registered ``tvalid`` of its branch
+output buffer      buffer not empty or a push pending
+core access        ``step``, a pending APB request, or swap work pending
+config capture     the synchronized configuration toggle
+APB registers      the registered ``psel``
+=================  ====================================================
+
+Register groups below them have gates of their own. The ``step`` logic, FIFO
+status, pin registers and synchronizers run on the ungated clock. Every flop is
+a scan flop, chains stay within one clock domain, and no chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is a rectangle of aspect 1.6, long side east-west, sized for 52%
+utilization of cells and macros at floorplan. The macros stand against the
+north and south edges with their pins toward the middle, in data-flow order
+from west to east: the branch 1 FIFO in the north-west corner and the branch 0
+FIFO in the south-west corner, the converged bank on the north edge and the
+last-good bank on the south edge about 1,000 um from the west edge, and the
+traceback banks in two back-to-back pairs against the east edge. Stream inputs
+are on the west edge (branch 0 lower half, branch 1 upper half), decisions on
+the east edge between the traceback pairs, APB and sideband on the north edge
+east of the converged bank, clocks and resets on the north edge just east of
+the branch 1 FIFO, and scan ports on the south edge. The loop sits in the
+middle with the taps to its west and the traceback control to its east. The
+floorplan script gives each region a density budget and keeps the area next to
+C11 and the APB decode below the core's average for the later ECO.
+
+The power grid uses Metal1 rails, Metal5 straps over the SRAMs joining their
+Metal4 supply pins, and TopMetal1 straps across the core, which are the block's
+supply pins. TopMetal2 is left to the chip grid. Signals route on Metal1 to
+Metal5 and TopMetal1.
