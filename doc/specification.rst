@@ -245,11 +245,16 @@ enabled, and its tap-set generation equals the generation of the taps (see
 the swap below). For each tap (b, k), with x = x_b(n-k), sI = -1 if eI < 0
 else +1, and sQ likewise::
 
-    dI = floor( (sI*xI + sQ*xQ) / 2^mu )
-    dQ = floor( (sQ*xI - sI*xQ) / 2^mu )
+    h  = 2^(mu-1) if mu > 0 else 0
+    dI = floor( (sI*xI + sQ*xQ + h) / 2^mu )
+    dQ = floor( (sQ*xI - sI*xQ + h) / 2^mu )
     cI = sat16(cI - dI),   cQ = sat16(cQ - dQ)
 
-with mu the frame's step size (0 to 15).
+with mu the frame's step size (0 to 15). The step is rounded to nearest,
+because a floored shift adds half a step to every tap at every update and the
+taps then drift along the combination of the two branches that the error
+cannot see (at mu = 8 and 256-QAM, tap 0 of branch 1 reached 13,771 after
+60,000 symbols in the reference model).
 
 Loop timing
 ~~~~~~~~~~~

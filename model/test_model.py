@@ -1,0 +1,135 @@
+import os
+
+import pytest
+
+import cmb_model as model
+import gen_cases
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def clean_symbols(code, count, seed):
+    infos, values = model.modulate([code] * count, model.Rng(seed))
+    symbols = [model.Symbol(v, v, n == 0, 0) for n, v in enumerate(values)]
+    return infos, symbols
+
+
+# ENCODER AND DECODER
+
+@pytest.mark.parametrize("code", range(5))
+@pytest.mark.parametrize("taps", (1, 2, 3))
+def test_round_trip_without_noise(code, taps):
+    regs = model.Registers(taps)
+    regs.write(0x004, 0)
+    regs.write(0x040, 0x800 | code)
+    infos, symbols = clean_symbols(code, 480, 3 + code)
+    core = model.run_core(symbols, regs)
+    assert all(e == (0, 0) for e in core.errors if e is not None)
+    decisions = model.traceback(core.words, core.starts)
+    assert len(decisions) == 432
+    assert [d & 0x7F for d in decisions] == infos[:432]
+    assert all(d >> 8 & 15 == 15 for d in decisions)
+    assert decisions[0] >> 16 == 1 and not any(d >> 16 for d in decisions[1:])
+
+
+def test_encoder_matches_trellis():
+    encoder = model.Encoder()
+    rng = model.Rng(5)
+    for _ in range(200):
+        before = encoder.state
+        info = rng.below(128)
+        s, _ = encoder.encode(info)
+        p = [br.previous for br in model.TRELLIS[encoder.state]].index(before)
+        branch = model.TRELLIS[encoder.state][p]
+        assert (branch.subset, branch.z1, branch.z2) == (s, info & 1, info >> 1 & 1)
+
+
+# SLICERS
+
+@pytest.mark.parametrize("code", range(5))
+def test_slicer_at_every_point(code):
+    const = model.constellation(code)
+    for u in range(1 << (const.bits - 2)):
+        for s in range(8):
+            point = model.map_point(s, u, const)
+            y = model.point_value(point, const)
+            metrics = model.branch_metrics(y[0], y[1], const)
+            assert metrics.bm[s] == 0
+            assert metrics.u[s] == u
+            assert metrics.points[s] == point
+            assert metrics.rel == 15
+            assert model.subset_of(point[0] % 4, point[1] % 4) == s
+
+
+def test_slicer_quantization():
+    const = model.constellation(4)
+    assert model.slice_axis(-960, 16, 6)[0] == (0, 0)
+    assert model.slice_axis(-960 + 31, 16, 6)[0] == (0, 0)
+    assert model.slice_axis(-960 + 32, 16, 6)[0] == (0, 1)
+    assert model.slice_axis(-961, 16, 6)[0] == (0, -1)
+    assert model.slice_axis(-2048, 16, 6)[0] == (0, -15)
+    assert model.slice_axis(2047, 16, 6)[3] == (15, 15)
+    assert [a for a, _ in model.slice_axis(0, 16, 6)] == [8, 9, 6, 7]
+    metrics = model.branch_metrics(2047, 2047, const)
+    assert min(metrics.bm) == 255 and metrics.rel == 0
+
+
+# ADD-COMPARE-SELECT
+
+def test_modulo_compare():
+    assert model.metric_less(4095, 0)
+    assert model.metric_less(4000, 100)
+    assert not model.metric_less(100, 4000)
+    assert not model.metric_less(5, 5)
+
+
+def test_acs_takes_lowest_index_of_minimum_across_wrap():
+    bm = [0] * 8
+    for offset in (0, 4000, 4090):
+        pm = [(offset + d) & 0xFFF for d in (7, 3, 3, 9, 1, 1, 6, 1)]
+        new_pm, dec = model.acs(pm, bm)
+        for state in range(8):
+            unwrapped = [(pm[br.previous] - offset) & 0xFFF for br in model.TRELLIS[state]]
+            assert dec[state] == unwrapped.index(min(unwrapped))
+            assert new_pm[state] == (offset + min(unwrapped)) & 0xFFF
+        assert model.best_state(pm) == 4
+
+
+def test_stream_word_ignores_spare_bits():
+    for sample in ((0, 0), (-2048, 2047), (-1, 5)):
+        word = model.stream_word(sample, True) | 0xF000F000
+        assert model.stream_sample(word) == sample
+        assert word >> 32 == 1
+
+
+# FRAME BINDING
+
+def alignment(skew):
+    return [[(j in (0, 600), (0, 0), j) for j in range(-300 - shift, 1000 - shift)]
+            for shift in (0, skew)]
+
+
+@pytest.mark.parametrize("skew, expired", ((200, False), (201, True), (-200, False), (-201, False),
+                                           (-202, True)))
+def test_window(skew, expired):
+    branches = alignment(skew)
+    _, events, skew_events = model.write_side(
+        branches, model.lockstep_order([len(w) for w in branches]))
+    assert bool(skew_events) == expired
+    assert len(events) == (4 if expired else 2)
+
+
+def test_sideband_modes():
+    lines = [(0, 1), (3, 2), (1, 3), (2, 4), (2, 5), (0, 6), (2, 7)]
+    assert model.bind_profiles(lines) == [1, 2, 3, 3, 4, 6, 6]
+
+
+# GENERATED CASE
+
+def test_idle_case_regenerates(tmp_path):
+    case = [c for c in gen_cases.all_cases() if c.name == "idle"][0]
+    gen_cases.generate(case, gen_cases.SPEC_TAPS, str(tmp_path))
+    for name in ("branch0", "branch1", "sideband", "config", "expect", "banks", "info"):
+        with open(os.path.join(tmp_path, "idle", name + ".hex")) as new:
+            with open(os.path.join(CASES, "idle", name + ".hex")) as committed:
+                assert new.read() == committed.read(), name

@@ -1,0 +1,31 @@
+# A placed database and settings that the floorplan check must reject: the upper outer traceback bank turned
+# to face its partner's back, the first decision pin moved to the north edge, and signals allowed on TopMetal2
+read_db $::env(CHECK_IN)
+set block [ord::get_db_block]
+
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+        lappend banks [list [[$inst getBBox] yMin] $inst]
+    }
+}
+set upper_outer [lindex [lsort -integer -decreasing -index 0 $banks] 0 1]
+set location [$upper_outer getLocation]
+$upper_outer setPlacementStatus PLACED
+$upper_outer setOrient R0
+$upper_outer setLocation {*}$location
+$upper_outer setPlacementStatus FIRM
+
+set die [$block getDieArea]
+place_pin -pin_name {m_axis_tdata[0]} -layer Metal2 -force_to_die_boundary \
+    -location [list [expr {([$die xMin] + [$die xMax]) / 2000.0}] [expr {[$die yMax] / 1000.0}]]
+
+file mkdir [file dirname $::env(CHECK_OUT)]
+write_db $::env(CHECK_OUT)
+
+set settings [open $::env(CHECK_CONFIG)]
+set text [read $settings]
+close $settings
+set settings [open [file rootname $::env(CHECK_OUT)].mk w]
+puts -nonewline $settings [regsub -line {^export MAX_ROUTING_LAYER = .*$} $text {export MAX_ROUTING_LAYER = TopMetal2}]
+close $settings
