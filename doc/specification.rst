@@ -96,6 +96,10 @@ reset and after a slip) or *in frame*.
   are paired: the frame starts and the read side is in frame. When both heads
   are markers with different frame numbers, the marker whose frame number is
   older (``(f1 - f0) mod 8`` in 1 to 3 means branch 0 is older) is discarded.
+  A marker of a frame whose open marker expired unpaired is discarded at
+  once. It could never pair, and waiting at the head would fill its FIFO and
+  stall that branch's receiver while the other branch discards. The discard
+  changes only when words leave, never which symbols are stepped.
 * In frame, both heads are read together, one word each per step, as one
   symbol. A pair of markers with equal frame numbers starts the next frame. If
   exactly one head is a marker, or both are markers with different frame
@@ -334,7 +338,11 @@ each frame; frame-start step numbers travel beside the banks in a small queue.
 All pointers derive from the write counter, so each bank sees at most one
 access per cycle.
 
-Decisions leave in symbol order, one for every stepped symbol.
+Decisions leave in symbol order, one for every stepped symbol. The decision
+of symbol n enters the output buffer at the step that loads symbol n+203, so
+the last 203 decisions of a burst stay inside the block. The frame-start queue
+holds four entries, which covers every case with frames of 512 symbols or more
+and up to four slips within 194 steps.
 
 Pipeline
 --------
@@ -410,8 +418,11 @@ between the domains.
   core is *not configured*: it raises a reload request, a level that only
   ``rst_n`` sets and only a completed configuration transfer clears, and keeps
   ``step`` and both ``tready`` low until the transfer arrives. An APB access to
-  a core resource while the core is in reset, or in flight when ``rst_n`` is
-  asserted, completes with ``pslverr`` and has no effect.
+  a core resource while the core is in reset completes with ``pslverr`` and has
+  no effect. An access in flight when ``rst_n`` is asserted also completes with
+  ``pslverr``; a bank write that the core had already performed stays in the
+  SRAM, because no handshake across asynchronous clocks can take it back. The
+  reset clears every valid bit, so the decoder never uses such a word.
 * ``presetn`` alone clears the APB registers to their reset values and the APB
   half of every handshake. ``pready`` is low while ``presetn`` is low. After
   release the APB side sends a full configuration transfer, so the core runs on

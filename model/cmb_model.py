@@ -7,16 +7,14 @@ LOOP_DELAY = 17
 QUALITY_DELAY = 13
 DEPTH_RE = 6
 DEPTH_TB = 48
-DECISION_LAG = 202
+DECISION_LAG = 203
 DEFAULT_TAP = 8192
 ID_BASE = 0x434D4210
 PENDING_RESET = 0
 PROFILE_RESET = 0x804
 
-# The decision of symbol n is pushed into the output buffer at the step of
-# symbol n + DECISION_LAG. Its bank word is written at n+7, the bank is decoded
-# in the third period after its own, and the reversal buffer gives the word
-# back in the fourth, two steps into the period, one step before the push.
+# The decision of symbol n is pushed into the output buffer at the step that
+# loads symbol n + DECISION_LAG, so that many decisions stay inside after a burst.
 
 
 def sat(value, bits):
