@@ -9,6 +9,7 @@
     "rtl/cmb_sram_1p_64x64.sv",
     "rtl/cmb_skew_fifo.sv",
     "rtl/cmb_align.sv",
+    "rtl/cmb_csa_tree.sv",
     "rtl/cmb_ffe.sv",
     "rtl/cmb_combiner.sv",
     "rtl/cmb_slicer.sv",
@@ -24,16 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.042, "target_ns": 7.042},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.042,
+      "target_ns": 7.042
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gakyid_cmb_tb",
-    "files": ["tb/gakyid_cmb_tb.sv"],
+    "files": [
+      "tb/gakyid_cmb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -58,7 +81,18 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/gakyid_cmb_func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/gakyid_cmb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

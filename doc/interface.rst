@@ -158,9 +158,11 @@ Sideband word and a marker             The word applies to markers accepted two
                                        or more cycles later. In the cycle
                                        before, the older pending word binds.
 Markers on both branches in one cycle  Branch 0 is taken first.
-rst_n and a core access in flight      The access ends with ``pslverr``. A bank
-                                       write may already be in the SRAM; the
-                                       valid bits are cleared by the reset.
+rst_n and a core access in flight      The access ends with ``pslverr``, or
+                                       normally if the answer had already
+                                       reached the APB side. A bank write may
+                                       already be in the SRAM; the valid bits
+                                       are cleared by the reset.
 presetn and a core access in flight    The APB side forgets it; it took effect
                                        in the core or not at all.
 rst_n and a configuration transfer     The core drops it and requests a full

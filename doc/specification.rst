@@ -420,7 +420,8 @@ between the domains.
   ``step`` and both ``tready`` low until the transfer arrives. An APB access to
   a core resource while the core is in reset completes with ``pslverr`` and has
   no effect. An access in flight when ``rst_n`` is asserted also completes with
-  ``pslverr``; a bank write that the core had already performed stays in the
+  ``pslverr``, unless the core's answer already stands at the APB side (the
+  access's last ``pclk`` cycle); a bank write that the core had already performed stays in the
   SRAM, because no handshake across asynchronous clocks can take it back. The
   reset clears every valid bit, so the decoder never uses such a word.
 * ``presetn`` alone clears the APB registers to their reset values and the APB
