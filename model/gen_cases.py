@@ -8,7 +8,10 @@ Runs that need several start conditions get one directory each:
 Directory       Content
 ==============  =================================================================
 workload        256-QAM over three profiles with their own sets, lockstep
-gaps            every constellation, profile switching, random gaps allowed
+gaps            every constellation, profile switching, random gaps allowed,
+                and a 16-QAM frame at gain 1.7 with mu 0, loaded with taps
+                next to full scale, that drives the slicers' clipping and the
+                taps into saturation
 skew_a          skew 0, lockstep (the bench adds 300 cycles of back-pressure)
 skew_b          skew 200, lockstep (as skew_a)
 skew_c          skew 201, lockstep: no frame pairs, SKEW cleared at word 700
@@ -107,6 +110,12 @@ def frames(pattern, lengths):
     return [Frame(lengths[i % len(lengths)], p) for i, p in enumerate(pattern)]
 
 
+# Profile 9 starts from taps next to full scale, so that its updates saturate
+EXTREME_TAPS = ((-32600, 32600), (32600, -32600), (-32600, -32600), (32600, 32600))
+EXTREME_SET = [(0x400 + 4 * (16 * 9 + 4 * (index // 2) + index % 2), (tap_i & 0xFFFF) << 16 | (tap_q & 0xFFFF))
+               for index, (tap_i, tap_q) in enumerate(EXTREME_TAPS)] + [(0x10C, 1 << 9)]
+
+
 def all_cases():
     cases = []
 
@@ -117,8 +126,9 @@ def all_cases():
 
     cases.append(Case(
         "gaps", 12,
-        frames([1, 1, 2, 3, 4, 5, 6, 3, 1, 5], [700, 650, 600, 620, 580, 640, 560, 600, 530, 600]),
-        {1: (0, 7), 2: (1, 8), 3: (2, 8), 4: (3, 9), 5: (4, 9), 6: (7, 9)}, skew=3))
+        frames([1, 1, 2, 3, 4, 5, 6, 3, 9, 1, 5], [700, 650, 600, 620, 580, 640, 560, 600, 530, 530, 600]),
+        {1: (0, 7), 2: (1, 8), 3: (2, 8), 4: (3, 9), 5: (4, 9), 6: (7, 9), 9: (0, 0)}, skew=3,
+        bursts=[(4950, 5480, 20, 27853)], config=EXTREME_SET))
 
     for suffix, skew in (("a", 0), ("b", 200), ("c", 201)):
         cases.append(Case(

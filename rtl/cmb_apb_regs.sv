@@ -3,7 +3,7 @@ module cmb_apb_regs #(
     parameter int TAPS = 2
 ) (
     input  logic          pclk,
-    input  logic          pclk_regs,          // pclk gated by psel_registered
+    input  logic          pclk_apb,          // pclk gated by psel_registered
     input  logic          presetn,
     input  logic          rst_n_pclk,         // core reset in the pclk domain
     input  logic [11:0]   paddr,
@@ -112,7 +112,7 @@ module cmb_apb_regs #(
     assign config_write = pwrite_registered & hit_config & !config_hold & ((start & !hit_core) | wait_config);
     assign core_done    = wait_core & rst_n_pclk & (core_ack_sync == core_toggle);
 
-    always_ff @(posedge pclk_regs or negedge presetn) begin
+    always_ff @(posedge pclk_apb or negedge presetn) begin
         if (!presetn) begin
             ctrl_adapt <= 1'b1;
             good_limit <= 16'h0010;
@@ -148,7 +148,7 @@ module cmb_apb_regs #(
 
     // APB RESPONSE
 
-    always_ff @(posedge pclk_regs or negedge presetn) begin
+    always_ff @(posedge pclk_apb or negedge presetn) begin
         if (!presetn) begin
             pready      <= 1'b0;
             pslverr     <= 1'b0;
@@ -297,7 +297,7 @@ module cmb_apb_regs #(
 
     logic access_seen;
 
-    always_ff @(posedge pclk_regs or negedge pclk_handshake_rst_n) begin
+    always_ff @(posedge pclk_apb or negedge pclk_handshake_rst_n) begin
         if (!pclk_handshake_rst_n) begin
             core_toggle <= 1'b0;
         end else if (start && hit_core && rst_n_pclk) begin

@@ -20,8 +20,8 @@ module cmb_ffe #(
     output logic [31:0]        sum_q
 );
 
-    // The update of symbol n meets x(n-k) when x(n+16) is in the X register
-    localparam int LAG = 16;
+    // The step of symbol n is formed from x(n-k) while x(n+15) is in the X register, with the C12 broadcast
+    localparam int LAG = 15;
     localparam int WIDTH = 30;              // carry-save width, holds any sum of TAPS products
     localparam int PRODUCTS = 2 * TAPS;     // real products in each component
     localparam int DIGITS = 6;              // radix-4 digits of a 12-bit sample
@@ -31,8 +31,8 @@ module cmb_ffe #(
     localparam logic [WIDTH-1:0] ROW_BIAS = WIDTH'(-(PRODUCTS * 1365 * 65536));
 
     logic [23:0] sample [LAG];              // sample[j] is x(m-j) in interval m, sample[0] is X
-    logic [13:0] update_sum [TAPS];         // xI + xQ of x(m-16-k)
-    logic [13:0] update_difference [TAPS];  // xI - xQ of x(m-16-k)
+    logic [13:0] update_sum [TAPS];         // xI + xQ of x(m-15-k)
+    logic [13:0] update_difference [TAPS];  // xI - xQ of x(m-15-k)
 
     logic [WIDTH-1:0] rows_i [ROWS];
     logic [WIDTH-1:0] rows_q [ROWS];
@@ -47,11 +47,13 @@ module cmb_ffe #(
     logic [WIDTH-1:0] branch_i;
     logic [WIDTH-1:0] branch_q;
 
-    logic       c13_update;
-    logic       c13_gen;
-    logic       c13_sign_i;
-    logic       c13_sign_q;
-    logic [3:0] c13_mu;
+    // Each branch keeps its own copy beside its taps, so synthesis must not merge the two
+    (* keep *) logic c13_update;
+    (* keep *) logic c13_gen;
+    logic        c13_carry_i;               // 1 for a positive error: the addend is inverted
+    logic        c13_carry_q;
+    logic [16:0] c13_addend_i [TAPS];
+    logic [16:0] c13_addend_q [TAPS];
 
     logic                tap_load;
     logic                tap_clk;
@@ -214,27 +216,14 @@ module cmb_ffe #(
         end
     end
 
-    // C13 BROADCAST REGISTERS
-    always_ff @(posedge clk_step or negedge rst_n) begin
-        if (!rst_n) begin
-            c13_update <= 1'b0;
-            c13_gen <= 1'b0;
-            c13_sign_i <= 1'b0;
-            c13_sign_q <= 1'b0;
-            c13_mu <= '0;
-        end else begin
-            c13_update <= c12_update;
-            c13_gen <= c12_gen;
-            c13_sign_i <= c12_sign_i;
-            c13_sign_q <= c12_sign_q;
-            c13_mu <= c12_mu;
-        end
-    end
-
-    // C14 TAP UPDATE
+    // C13 STEP REGISTERS
     // The step is +-(xI + xQ) or +-(xI - xQ), rounded to nearest at 2^mu. For a negative
     // step floor(-m + h) / 2^mu equals -floor((m + h - 1) / 2^mu) when mu > 0, so one offset
-    // per component folds the rounding and the sign, and the last adder takes a carry-in.
+    // per component folds the rounding and the sign. The shift is done against the C12
+    // broadcast, which leaves C14 only an add with a carry-in and the saturation.
+    logic [16:0] step_addend_i [TAPS];
+    logic [16:0] step_addend_q [TAPS];
+
     always_comb begin
         logic               same_sign;
         logic               shifting;
@@ -245,25 +234,52 @@ module cmb_ffe #(
         logic signed [16:0] magnitude_q;
         logic signed [16:0] shifted_i;
         logic signed [16:0] shifted_q;
-        logic [16:0]        addend_i;
-        logic [16:0]        addend_q;
-        logic signed [16:0] next_i;
-        logic signed [16:0] next_q;
 
-        same_sign = c13_sign_i == c13_sign_q;
-        shifting = c13_mu != 4'd0;
-        half = 17'(17'sd1 <<< c13_mu) >>> 1;
-        offset_i = half - {16'd0, c13_sign_i && shifting};
-        offset_q = half - {16'd0, c13_sign_q && shifting};
+        same_sign = c12_sign_i == c12_sign_q;
+        shifting = c12_mu != 4'd0;
+        half = 17'(17'sd1 <<< c12_mu) >>> 1;
+        offset_i = half - {16'd0, c12_sign_i && shifting};
+        offset_q = half - {16'd0, c12_sign_q && shifting};
         for (int k = 0; k < TAPS; k++) begin
             magnitude_i = 17'(signed'(same_sign ? update_sum[k] : update_difference[k])) + offset_i;
             magnitude_q = 17'(signed'(same_sign ? update_difference[k] : update_sum[k])) + offset_q;
-            shifted_i = magnitude_i >>> c13_mu;
-            shifted_q = magnitude_q >>> c13_mu;
-            addend_i = shifted_i ^ {17{~c13_sign_i}};
-            addend_q = shifted_q ^ {17{~c13_sign_q}};
-            next_i = 17'(signed'(taps[32*k+16 +: 16])) + addend_i + {16'd0, ~c13_sign_i};
-            next_q = 17'(signed'(taps[32*k +: 16])) + addend_q + {16'd0, ~c13_sign_q};
+            shifted_i = magnitude_i >>> c12_mu;
+            shifted_q = magnitude_q >>> c12_mu;
+            step_addend_i[k] = shifted_i ^ {17{~c12_sign_i}};
+            step_addend_q[k] = shifted_q ^ {17{~c12_sign_q}};
+        end
+    end
+
+    always_ff @(posedge clk_step or negedge rst_n) begin
+        if (!rst_n) begin
+            c13_update <= 1'b0;
+            c13_gen <= 1'b0;
+            c13_carry_i <= 1'b0;
+            c13_carry_q <= 1'b0;
+            for (int k = 0; k < TAPS; k++) begin
+                c13_addend_i[k] <= '0;
+                c13_addend_q[k] <= '0;
+            end
+        end else begin
+            c13_update <= c12_update;
+            c13_gen <= c12_gen;
+            c13_carry_i <= ~c12_sign_i;
+            c13_carry_q <= ~c12_sign_q;
+            for (int k = 0; k < TAPS; k++) begin
+                c13_addend_i[k] <= step_addend_i[k];
+                c13_addend_q[k] <= step_addend_q[k];
+            end
+        end
+    end
+
+    // C14 TAP UPDATE
+    always_comb begin
+        logic signed [16:0] next_i;
+        logic signed [16:0] next_q;
+
+        for (int k = 0; k < TAPS; k++) begin
+            next_i = 17'(signed'(taps[32*k+16 +: 16])) + c13_addend_i[k] + {16'd0, c13_carry_i};
+            next_q = 17'(signed'(taps[32*k +: 16])) + c13_addend_q[k] + {16'd0, c13_carry_q};
             tap_next[32*k +: 32] = swap ? shadow[32*k +: 32] : {saturate16(next_i), saturate16(next_q)};
         end
     end

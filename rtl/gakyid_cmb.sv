@@ -85,7 +85,7 @@ module gakyid_cmb #(
     logic clk_out;
     logic clk_acc;
     logic clk_cfg;
-    logic pclk_regs;
+    logic pclk_apb;
 
     logic step;
     logic accept0;
@@ -142,7 +142,7 @@ module gakyid_cmb #(
         .clk         (pclk),
         .enable      (psel_registered),
         .test_enable (scan_en),
-        .gated_clk   (pclk_regs)
+        .gated_clk   (pclk_apb)
     );
 
     // SKEW FIFOS AND ALIGNMENT
@@ -274,7 +274,7 @@ module gakyid_cmb #(
         .TAPS (TAPS)
     ) u_apb_regs (
         .pclk             (pclk),
-        .pclk_regs        (pclk_regs),
+        .pclk_apb        (pclk_apb),
         .presetn          (apb_reset_n),
         .rst_n_pclk       (core_reset_n_pclk),
         .paddr            (paddr),

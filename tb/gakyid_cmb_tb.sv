@@ -383,15 +383,16 @@ module gakyid_cmb_tb;
 
   // STREAM ENGINE
   // All drives are computed from what the rising edge sampled and put on the ports at the falling edge.
+  // Data buses carry noise whenever their valid is low, so nothing may take them then.
   always @(negedge clk) begin
     s0_axis_tvalid = drv_valid[0];
-    s0_axis_tdata = drv_word[0][31:0];
-    s0_axis_tuser = drv_word[0][32];
+    s0_axis_tdata = drv_valid[0] ? drv_word[0][31:0] : $urandom;
+    s0_axis_tuser = drv_valid[0] ? drv_word[0][32] : 1'($urandom);
     s1_axis_tvalid = drv_valid[1];
-    s1_axis_tdata = drv_word[1][31:0];
-    s1_axis_tuser = drv_word[1][32];
+    s1_axis_tdata = drv_valid[1] ? drv_word[1][31:0] : $urandom;
+    s1_axis_tuser = drv_valid[1] ? drv_word[1][32] : 1'($urandom);
     sb_valid = drv_sb_valid;
-    sb_profile = drv_sb_profile;
+    sb_profile = drv_sb_valid ? drv_sb_profile : 4'($urandom);
     m_axis_tready = drv_ready;
   end
 
