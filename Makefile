@@ -1,0 +1,110 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+VARIANT ?= base
+NUM_CORES ?= 6
+PYTHON_EXE ?= python3
+
+# PHYSICAL FLOW
+# ORFS runs each stage and saves its database; this file decides when a stage is stale.
+# A stage reruns when the content of its inputs changes (their hashes in the stamp files),
+# or when the stage before it was rebuilt.
+ORFS_WORK := $(CURDIR)/build/orfs
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/$(VARIANT)
+REPORTS := build/orfs/reports/ihp-sg13g2/gakyid_cmb/$(VARIANT)
+STAMPS := build/orfs/stamps/$(VARIANT)
+
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/gakyid_cmb_func.sdc $(STAMPS)/synth_settings.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/density.tcl \
+                    flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl flow/gakyid_cmb_func.sdc
+PLACE_INPUTS := flow/config.mk flow/global_place.tcl
+CTS_INPUTS := flow/config.mk flow/post_cts.tcl flow/gakyid_cmb_func.sdc
+ROUTE_INPUTS := flow/config.mk flow/global_route.tcl
+FINAL_INPUTS := flow/config.mk
+
+# The stamp is rewritten only when a hash differs, so its time marks the last change of content
+define stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS)))
+
+# Synthesis reads only the settings above the floorplan section of the configuration
+$(STAMPS)/synth_settings.mk: FORCE
+	@mkdir -p $(@D)
+	@sed '/^# FLOORPLAN/,$$d' flow/config.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth floorplan place cts route final gds FORCE
+synth: $(RESULTS)/1_synth.odb $(REPORTS)/unit_cells.txt
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_3_place_gp.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(REPORTS)/unit_cells.txt: $(RESULTS)/1_synth.odb scripts/unit_cells.py
+	$(PYTHON_EXE) scripts/unit_cells.py --rtlil $(RESULTS)/1_1_yosys_canonicalize.rtlil --out $@
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha256
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# PLACEMENT REPORT
+.PHONY: place-report
+place-report: $(REPORTS)/3_3_timing.txt $(REPORTS)/3_3_place.png
+
+$(REPORTS)/3_3_timing.txt: $(RESULTS)/3_3_place_gp.odb scripts/timing_report.tcl flow/gakyid_cmb_func.sdc
+	TIMING_ODB=$(RESULTS)/3_3_place_gp.odb TIMING_SDC=flow/gakyid_cmb_func.sdc \
+	    openroad -no_init -exit scripts/timing_report.tcl > $@
+
+$(REPORTS)/3_3_place.png: $(RESULTS)/3_3_place_gp.odb scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/3_3_place_gp.odb --png $@ --width 800
+
+# FLOW CHECKS
+.PHONY: ci-flow check-flow check-floorplan check-floorplan-fails
+ci-flow: synth place
+	$(MAKE) --no-print-directory check-flow check-floorplan check-floorplan-fails
+
+check-flow: $(RESULTS)/3_3_place_gp.odb
+	$(PYTHON_EXE) scripts/check_flow.py --odb $(RESULTS)/3_3_place_gp.odb --log-dir build/checks \
+	    --sdc flow/gakyid_cmb_func.sdc flow/gakyid_cmb_shift.sdc --flow-sdc $(RESULTS)/2_floorplan.sdc
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
+	    --placed $(RESULTS)/3_3_place_gp.odb --config flow/config.mk
+
+# The floorplan check must reject a turned SRAM, a pin on the wrong edge and signals on TopMetal2
+check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
+	CHECK_IN=$(RESULTS)/3_3_place_gp.odb CHECK_OUT=build/checks/bad_floorplan.odb CHECK_CONFIG=flow/config.mk \
+	    openroad -no_init -exit tests/cases/bad_floorplan/make_bad_floorplan.tcl
+	! openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
+	    --placed build/checks/bad_floorplan.odb --config build/checks/bad_floorplan.mk

@@ -1,0 +1,75 @@
+# DESIGN
+export DESIGN_NAME = gakyid_cmb
+export DESIGN_NICKNAME = gakyid_cmb
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export WORK_HOME ?= $(PROJECT_DIR)/build/orfs
+export FLOW_VARIANT ?= base
+
+# SRAMS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# Repair and timing see both corners: setup at slow, hold at fast and slow
+export CORNERS = slow fast
+
+# SYNTHESIS
+TAPS ?= 2
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = TAPS $(TAPS)
+export SDC_FILE = $(FLOW_DIR)/gakyid_cmb_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7042
+export ABC_AREA = 1
+
+# Later stages read the SDC again under a name of their own, since the flow unsets SDC_FILE
+export GAKYID_SDC = $(SDC_FILE)
+
+# The flow SDC leaves scan_en and test_mode free, so that repair sees the shift paths too
+export GAKYID_FLOW_SDC = 1
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 13.44
+export PLACE_SITE = CoreSite
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/density.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# FINISHING
+# Decap goes in before detailed routing, where it stays clean, so the fillers hold none
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,203 @@
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Geometry is kept in database units and printed in microns
+proc um {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc microns {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc snap {value step} {
+    return [expr {round(double($value) / $step) * $step}]
+}
+
+# Instances of one SRAM master, in name order
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc size_of {name} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    return [list [$master getWidth] [$master getHeight]]
+}
+
+proc pick {names pattern} {
+    set hits [lsearch -all -inline -glob $names $pattern]
+    if {[llength $hits] != 1} {
+        utl::error FLW 902 "SRAM pattern $pattern matches [llength $hits] of: $names"
+    }
+    return [lindex $hits 0]
+}
+
+# Fixes a macro with its lower left corner at x y and keeps cells off it and its halo
+proc place_sram {name x y orientation halo} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lassign $halo west south east north
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    set x1 [expr {max([$box xMin] - $west, [$core xMin])}]
+    set y1 [expr {max([$box yMin] - $south, [$core yMin])}]
+    set x2 [expr {min([$box xMax] + $east, [$core xMax])}]
+    set y2 [expr {min([$box yMax] + $north, [$core yMax])}]
+    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    puts "SRAM $name at ([um $x] [um $y]) $orientation"
+}
+
+# Pins of one interface in a row along an edge, from start in steps of pitch
+proc place_pins {names edge start pitch} {
+    set die [[ord::get_db_block] getDieArea]
+    set layer [expr {$edge in {north south} ? "Metal2" : "Metal3"}]
+    set size [expr {$edge in {north south} ? {0.28 1.0} : {1.0 0.28}}]
+    set track [expr {$edge in {north south} ? [microns 0.48] : [microns 0.42]}]
+    set position [snap $start $track]
+    foreach name $names {
+        switch $edge {
+            north { set location [list [um $position] [um [$die yMax]]] }
+            south { set location [list [um $position] [um [$die yMin]]] }
+            east  { set location [list [um [$die xMax]] [um $position]] }
+            west  { set location [list [um [$die xMin]] [um $position]] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set position [expr {$position + $pitch}]
+    }
+    return $position
+}
+
+proc ports {args} {
+    set names {}
+    foreach pattern $args {
+        set hits {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend hits [$bterm getName]
+            }
+        }
+        if {![llength $hits]} {
+            utl::error FLW 903 "no port matches $pattern"
+        }
+        lappend names {*}[lsort -dictionary $hits]
+    }
+    return $names
+}
+
+# CORE SIZE
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+        set site_width [$site getWidth]
+        set row_height [$site getHeight]
+    }
+}
+
+# The core's corner sits on the site and row grid, which the tracks share
+set margin_x [expr {int(ceil($::env(CORE_MARGIN) * $::dbu / $site_width)) * $site_width}]
+set margin_y [expr {int(ceil($::env(CORE_MARGIN) * $::dbu / $row_height)) * $row_height}]
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) * $::dbu * $::dbu}]
+set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] $site_width]
+set core_height [snap [expr {$core_area / $core_width}] $row_height]
+puts "Core: cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2,\
+    [um $core_width] x [um $core_height] um at $::env(CORE_UTILIZATION)%"
+
+set west $margin_x
+set south $margin_y
+set east [expr {$margin_x + $core_width}]
+set north [expr {$margin_y + $core_height}]
+initialize_floorplan \
+    -die_area [list 0 0 [um [expr {$east + $margin_x}]] [um [expr {$north + $margin_y}]]] \
+    -core_area [list [um $west] [um $south] [um $east] [um $north]] \
+    -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# SRAMS
+# Pins of every SRAM are on its bottom edge: R0 faces them south, MX north
+set fifos [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+set coefficient_banks [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+set traceback_banks [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist]
+if {[llength $fifos] != 2 || [llength $coefficient_banks] != 2 || [llength $traceback_banks] != 4} {
+    utl::error FLW 904 "expected 2, 2 and 4 SRAMs, found $fifos, $coefficient_banks, $traceback_banks"
+}
+
+lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
+lassign [size_of [lindex $coefficient_banks 0]] bank_width bank_height
+lassign [size_of [lindex $traceback_banks 0]] traceback_width traceback_height
+
+set pin_halo [microns 40]
+set side_halo [microns 20]
+set back_gap $row_height
+
+place_sram [pick $fifos *fifo1*] $west [expr {$north - $fifo_height}] R0 [list 0 $pin_halo $side_halo 0]
+place_sram [pick $fifos *fifo0*] $west $south MX [list 0 0 $side_halo $pin_halo]
+
+# Both coefficient banks start about 1,000 um from the west edge, beside the taps
+set bank_x [expr {$west + [snap [microns 1000] $site_width]}]
+place_sram [pick $coefficient_banks *conv*] $bank_x [expr {$north - $bank_height}] R0 \
+    [list $side_halo $pin_halo $side_halo 0]
+place_sram [pick $coefficient_banks *good*] $bank_x $south MX \
+    [list $side_halo 0 $side_halo $pin_halo]
+
+# Traceback pairs stand back to back against the east edge, a quarter of the free height from the
+# coefficient banks, so the outer banks face the north and south edges and the inner banks the middle
+set traceback_x [expr {$east - $traceback_width}]
+set pair_height [expr {2 * $traceback_height + $back_gap}]
+set free_height [expr {$core_height - 2 * $bank_height - 2 * $pair_height}]
+set upper_top [snap [expr {$north - $bank_height - $free_height / 4}] $row_height]
+set lower_bottom [snap [expr {$south + $bank_height + $free_height / 4}] $row_height]
+lassign $traceback_banks bank0 bank1 bank2 bank3
+place_sram $bank0 $traceback_x [expr {$upper_top - $traceback_height}] MX \
+    [list $side_halo $back_gap 0 $pin_halo]
+place_sram $bank1 $traceback_x [expr {$upper_top - $pair_height}] R0 \
+    [list $side_halo $pin_halo 0 $back_gap]
+place_sram $bank2 $traceback_x [expr {$lower_bottom + $pair_height - $traceback_height}] MX \
+    [list $side_halo $back_gap 0 $pin_halo]
+place_sram $bank3 $traceback_x $lower_bottom R0 \
+    [list $side_halo $pin_halo 0 $back_gap]
+
+# PINS
+set middle [expr {($south + $north) / 2}]
+set fifo_clearance [expr {$fifo_height + $pin_halo + [microns 10]}]
+
+set stream_pitch [microns 4.2]
+set stream0 [ports s0_axis_tdata* s0_axis_tuser s0_axis_tvalid s0_axis_tready]
+place_pins $stream0 west [expr {$south + $fifo_clearance}] $stream_pitch
+set stream1 [lreverse [ports s1_axis_tdata* s1_axis_tuser s1_axis_tvalid s1_axis_tready]]
+place_pins $stream1 west [expr {$north - $fifo_clearance - ([llength $stream1] - 1) * $stream_pitch}] $stream_pitch
+
+set decisions [ports m_axis_tdata* m_axis_tuser m_axis_tvalid m_axis_tready]
+place_pins $decisions east [expr {$middle - [llength $decisions] * $stream_pitch / 2}] $stream_pitch
+
+# Clocks and resets sit just east of the branch 1 FIFO, with a free strip below for the tree's root
+set clock_x [snap [expr {$west + $fifo_width + $side_halo + [microns 20]}] $site_width]
+place_pins [ports clk rst_n pclk presetn] north $clock_x [microns 9.6]
+
+set apb [ports sb_valid sb_profile* psel penable pwrite paddr* pwdata* prdata* pready pslverr]
+set apb_start [snap [expr {$bank_x + $bank_width + $side_halo + [microns 10]}] $site_width]
+set apb_pitch [expr {min([microns 4.8], ($east - [microns 10] - $apb_start) / [llength $apb] / $site_width * $site_width)}]
+place_pins $apb north $apb_start $apb_pitch
+
+set scan [ports scan_en test_mode scan_in* scan_out*]
+place_pins $scan south [snap [expr {$west + $fifo_width + $side_halo + [microns 20]}] $site_width] [microns 9.6]
