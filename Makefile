@@ -5,6 +5,18 @@ VARIANT ?= base
 NUM_CORES ?= 6
 PYTHON_EXE ?= python3
 
+# TESTS
+# The README's test command; CI runs it through .ci/run
+.PHONY: test cases fourstate
+test:
+	scripts/run_tests.sh
+
+cases:
+	$(PYTHON_EXE) model/gen_cases.py
+
+fourstate:
+	scripts/fourstate.sh
+
 # PHYSICAL FLOW
 # ORFS runs each stage and saves its database; this file decides when a stage is stale.
 # A stage reruns when the content of its inputs changes (their hashes in the stamp files),

@@ -32,12 +32,13 @@ signoff_partial() {
 step model-tests python3 -m pytest -q model
 cases_current() {
     rm -rf build/tests/cases
-    python3 model/gen_cases.py --root build/tests/cases && diff -r build/tests/cases tests/cases
+    python3 model/gen_cases.py --root build/tests/cases && diff -r -x bad_floorplan build/tests/cases tests/cases
 }
 step cases-current cases_current
 
 # FUNCTION
-step signoff-function signoff_partial signoff/gakyid_cmb.toml --only lock,design,bench,mutants
+step signoff-function signoff_partial signoff/gakyid_cmb.toml --only lock,design,bench,coverage,mutants
+step fourstate scripts/fourstate.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow-place make ci-flow

@@ -33,3 +33,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and the scan ports are tied off in the RTL"
+
+[[fault]]
+patch = "tests/faults/out_valid_no_reset.patch"
+command = "scripts/fourstate.sh"
+says = "FOURSTATE FAIL"
