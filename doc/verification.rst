@@ -85,3 +85,36 @@ test=idle              streams invalid and APB quiet after configuration, for
 R6 (the F1 and F2 stages in the loop) and R11 (one access per bank and cycle)
 are checked by every run with adaptation on, the second by an assertion in the
 traceback.
+
+Own checks
+----------
+
+``scripts/fourstate.sh`` runs the RTL in Icarus from an unknown start, with
+``tb/fourstate_tb.sv`` driving the idle case after both resets, and fails when
+a control output (both ``tready``, ``m_axis_tvalid``, ``m_axis_tuser``,
+``pready``, ``pslverr``, ``scan_out``) or valid decision data is unknown in any
+cycle. The patch ``tests/faults/out_valid_no_reset.patch`` removes the reset
+of the output buffer's occupancy and makes it fail; the sign-off configuration
+plants it as a fault.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic. Of the survivors in the last draw, these were read and left:
+
+* ``offset < 0`` stuck at 0 in the tentative point of ``cmb_error``. Below the
+  lowest level the mutant takes the highest block of the residue instead of
+  the lowest, which gives an error of the same sign and a larger magnitude.
+  The base design uses only the sign and the marginal flag, both unchanged, so
+  the mutant is equivalent until a check on the error's magnitude is added.
+* The clock of ``u_gate_acc`` inverted, and the first stage of the core reset
+  synchronizer stuck at 1. Both move events by half a cycle or one cycle,
+  which the ports do not fix.
+* ``configured`` stuck at 1 in the step condition. The streams' ``tready`` is
+  held low until the configuration arrives, so no symbol can be stepped
+  earlier and the term is redundant.
+* The frame-age compare of the read side inverted, an inverted marker
+  condition in the open-marker profile, and APB served ahead of a needed
+  prefetch. These need a marker dropped on branch 0 and an APB bank write in
+  the cycle a prefetch becomes due; no case has them yet, which is a known gap.

@@ -1621,6 +1621,18 @@ module gakyid_cmb_tb;
       check_config_registers("after presetn alone from a random state");
       load_case(name);
 
+      // presetn while the core's reload request after rst_n is still open: the core must restart
+      // with no software action, so nothing is written here (the case's configuration is the reset one)
+      if (name == "resets") begin
+        for (int lag = 0; lag < 4; lag++) begin
+          pulse_reset(1, 0, RESET_MIN, 1);
+          repeat (lag) @(posedge pclk);
+          pulse_reset(0, 1, RESET_MIN, 1);
+          play_part(part / 4, $sformatf("presetn %0d pclk cycles after rst_n", lag));
+          check_counters("after presetn during the reload");
+        end
+      end
+
       // length of an undisturbed bank write
       reset_both(RESET_MIN);
       repeat (2) @(negedge pclk);
