@@ -29,12 +29,12 @@ REPORTS := build/orfs/reports/ihp-sg13g2/gakyid_cmb/$(VARIANT)
 STAMPS := build/orfs/stamps/$(VARIANT)
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/gakyid_cmb_func.sdc $(STAMPS)/synth_settings.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/density.tcl \
+FLOORPLAN_INPUTS := $(STAMPS)/floorplan_settings.mk flow/floorplan.tcl flow/scan_swap.tcl flow/density.tcl \
                     flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl flow/gakyid_cmb_func.sdc
-PLACE_INPUTS := flow/config.mk flow/global_place.tcl
-CTS_INPUTS := flow/config.mk flow/post_cts.tcl flow/gakyid_cmb_func.sdc
-ROUTE_INPUTS := flow/config.mk flow/global_route.tcl
-FINAL_INPUTS := flow/config.mk
+PLACE_INPUTS := $(STAMPS)/place_settings.mk flow/global_place.tcl flow/scan_stitch.tcl flow/gakyid_cmb_shift.sdc
+CTS_INPUTS := $(STAMPS)/cts_settings.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gakyid_cmb_func.sdc
+ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl flow/post_route.tcl
+FINAL_INPUTS := $(STAMPS)/final_settings.mk
 
 # The stamp is rewritten only when a hash differs, so its time marks the last change of content
 define stamp
@@ -50,7 +50,20 @@ $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
-# Synthesis reads only the settings above the floorplan section of the configuration
+# Synthesis reads the settings above the floorplan section of the configuration, and each later stage
+# only its own section, so that a changed routing setting reruns routing alone
+define settings
+$(STAMPS)/$(1)_settings.mk: FORCE
+	@mkdir -p $$(@D)
+	@sed -n '$(2),$(3)p' flow/config.mk > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call settings,floorplan,/^# FLOORPLAN/,/^# PLACEMENT/))
+$(eval $(call settings,place,/^# PLACEMENT/,/^# CLOCK TREE/))
+$(eval $(call settings,cts,/^# CLOCK TREE/,/^# ROUTING/))
+$(eval $(call settings,route,/^# ROUTING/,/^# FINISHING/))
+$(eval $(call settings,final,/^# FINISHING/,$$$$))
+
 $(STAMPS)/synth_settings.mk: FORCE
 	@mkdir -p $(@D)
 	@sed '/^# FLOORPLAN/,$$d' flow/config.mk > $@.new
@@ -100,6 +113,32 @@ $(REPORTS)/3_3_timing.txt: $(RESULTS)/3_3_place_gp.odb scripts/timing_report.tcl
 
 $(REPORTS)/3_3_place.png: $(RESULTS)/3_3_place_gp.odb scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/3_3_place_gp.odb --png $@ --width 800
+
+# CLOCK TREE AND FINAL REPORTS
+.PHONY: clock-report final-report
+clock-report: $(REPORTS)/4_clock_tree.txt
+final-report: $(REPORTS)/6_clock_tree.txt $(REPORTS)/6_timing_func_slow.txt $(REPORTS)/6_timing_func_fast.txt \
+              $(REPORTS)/6_timing_shift_slow.txt $(REPORTS)/6_timing_shift_fast.txt $(REPORTS)/6_final.png
+
+$(REPORTS)/4_clock_tree.txt: $(RESULTS)/4_cts.odb scripts/clock_report.tcl flow/gakyid_cmb_func.sdc
+	for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_SDC=flow/gakyid_cmb_func.sdc \
+	        openroad -no_init -exit scripts/clock_report.tcl; \
+	done > $@
+
+$(REPORTS)/6_clock_tree.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl flow/gakyid_cmb_func.sdc
+	for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
+	        CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl; \
+	done > $@
+
+$(REPORTS)/6_timing_%.txt: $(RESULTS)/6_final.gds scripts/timing_report.tcl flow/gakyid_cmb_func.sdc flow/gakyid_cmb_shift.sdc
+	TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_TREE=1 \
+	    TIMING_SDC=flow/gakyid_cmb_$(word 1,$(subst _, ,$*)).sdc TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	    openroad -no_init -exit scripts/timing_report.tcl > $@
+
+$(REPORTS)/6_final.png: $(RESULTS)/6_final.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/6_final.odb --png $@ --width 800
 
 # FLOW CHECKS
 .PHONY: ci-flow check-flow check-floorplan check-floorplan-fails

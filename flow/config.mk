@@ -58,9 +58,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the stock cluster and distance settings. Leaves of six sinks stay under the kit's fanout
+# limit of 8 with an SRAM added, and leave two places on every leaf for the ECO's flops.
+export CTS_CLUSTER_SIZE = 6
+export CTS_BUF_DISTANCE = 150
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
@@ -69,7 +74,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 
 # FINISHING
-# Decap goes in before detailed routing, where it stays clean, so the fillers hold none
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Plain fillers only: decap cells placed after detailed routing can break the Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -57,6 +57,20 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 10.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
+# SCAN PORTS
+# The chains are idle in this mode, but each scan_in still reaches a scan data pin and each scan_out is
+# driven by a flop, so the ports keep half a period of their chain's clock on each side
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 3.5 $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 3.5 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay {*}$apb_clock -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
+
 # ASYNCHRONOUS RESETS
 # Both resets are asserted at any time and released through synchronizers, so their paths are bounded
 # to 7 ns and have no hold check

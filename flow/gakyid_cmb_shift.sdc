@@ -28,18 +28,20 @@ set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
 # PORTS ON THE CORE CLOCK
-# Scan ports count on clk until the chains are stitched and a pclk chain takes its own pair
+# Chains 0 to 6 hold the core clock's flops
 set core_inputs [get_ports {s0_axis_tdata* s0_axis_tuser s0_axis_tvalid s1_axis_tdata* s1_axis_tuser s1_axis_tvalid
-    sb_valid sb_profile* m_axis_tready scan_in*}]
-set core_outputs [get_ports {s0_axis_tready s1_axis_tready m_axis_tdata* m_axis_tuser m_axis_tvalid scan_out*}]
+    sb_valid sb_profile* m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {s0_axis_tready s1_axis_tready m_axis_tdata* m_axis_tuser m_axis_tvalid
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_clock -max 10.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max 10.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # PORTS ON THE APB CLOCK
-set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
-set apb_outputs [get_ports {prdata* pready pslverr}]
+# Chain 7 holds the APB clock's flops
+set apb_inputs [get_ports {paddr* psel penable pwrite pwdata* scan_in[7]}]
+set apb_outputs [get_ports {prdata* pready pslverr scan_out[7]}]
 set_input_delay {*}$apb_clock -max 10.0 $apb_inputs
 set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 10.0 $apb_outputs

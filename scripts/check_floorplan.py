@@ -72,6 +72,25 @@ def source_net(net):
     return net
 
 
+def clock_port(net):
+    """The clock port behind a clock pin, through clock gates, buffers and inverters."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        pin = "CLK" if "lgcp" in master else "A" if re.match(r"sg13g2_(buf|inv|dlygate)", master) else None
+        if pin is None:
+            return None
+        net = inst.findITerm(pin).getNet()
+    return None
+
+
 def pin_face(inst):
     """The edge of the SRAM that holds its pins: all pins lie on the bottom edge of the unturned master."""
     return {"R0": "south", "MY": "south", "MX": "north", "R180": "north"}.get(inst.getOrient(), "side")
@@ -262,7 +281,36 @@ def main():
     ungated = sorted(inst.getName() for inst in gates if source_net(inst.findITerm("SCE").getNet()) != enable_net)
     check(not ungated, f"clock gates open in shift: {len(gates) - len(ungated)} of {len(gates)} take scan_en"
           + (f", not: {', '.join(ungated[:4])}" if ungated else ""))
-    print("     scan chains are stitched after placement, so chain order and length are not checked here")
+
+    # Chains from scan_in[c] to scan_out[c], each within one clock domain, none ending on a synchronizer's
+    # first stage; chains 0 to 6 hold the core clock's flops and chain 7 the APB clock's
+    on_chain = set()
+    for chain in range(8):
+        wanted = "pclk" if chain == 7 else "clk"
+        port_in, port_out = block.findBTerm(f"scan_in[{chain}]"), block.findBTerm(f"scan_out[{chain}]")
+        out_net = source_net(port_out.getNet()) if port_out else None
+        members, net = [], port_in.getNet() if port_in else None
+        while net is not None and net != out_net and len(members) <= len(flops):
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            step = [iterm.getInst() for iterm in loads if iterm.getMTerm().getName() == "SCD"]
+            buffers = [iterm.getInst() for iterm in loads if iterm.getInst().getMaster().getName().startswith("sg13g2_buf_")]
+            if len(step) == 1:
+                members.append(step[0])
+                net = step[0].findITerm("Q").getNet()
+            elif not step and len(buffers) == 1:
+                net = buffers[0].findITerm("X").getNet()
+            else:
+                net = None
+        closed = net is not None and net == out_net and members
+        clocks = {clock_port(inst.findITerm("CLK").getNet()) for inst in members}
+        last = members[-1].getName() if members else "none"
+        ends_well = "stage1" not in last and not last.startswith("u_reset_")
+        check(closed and clocks == {wanted} and ends_well,
+              f"scan chain {chain}: {len(members)} flops on {', '.join(sorted(c or '?' for c in clocks)) or 'no clock'}"
+              f" (planned {wanted}), {'closed' if closed else 'open'} to scan_out, last {last}")
+        on_chain.update(inst.getName() for inst in members)
+    missing = sorted(inst.getName() for inst in flops if inst.getName() not in on_chain)
+    check(not missing, f"every scan flop is on a chain ({len(missing)} are not)" + (f": {', '.join(missing[:4])}" if missing else ""))
 
     print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} floorplan and scan targets missed")
     sys.exit(1 if failures else 0)

@@ -1,0 +1,44 @@
+set block [ord::get_db_block]
+
+# ROOT GATES
+# Each root gate moves to the middle of the group that it feeds, so that the tree below it is short and a
+# port register's clock arrives near the mean
+foreach inst [$block getInsts] {
+    if {![string match u_gate_*.u_cell [$inst getName]]} {
+        continue
+    }
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+            incr sinks
+        }
+    }
+    if {$sinks} {
+        $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+        puts [format "Root gate %s beside its %d sinks" [$inst getName] $sinks]
+    }
+}
+detailed_placement
+
+# SRAM CLOCKS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from their registers, so
+# their clock pins leave the tree here and post_cts.tcl hangs them on its leaves
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend ::sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "SRAM clock pins off the tree: [llength $::sram_clock_pins]"
