@@ -97,6 +97,124 @@ cycle. The patch ``tests/faults/out_valid_no_reset.patch`` removes the reset
 of the output buffer's occupancy and makes it fail; the sign-off configuration
 plants it as a fault.
 
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py`` flushes every scan chain of a database (``--odb``,
+by default the variant's ``6_final.odb``) or of a Verilog netlist
+(``--netlist``). It writes the netlist with OpenROAD and traces each chain
+from ``scan_out[k]`` back to ``scan_in[k]`` through scan data pins, buffers
+and inverters. A chain's length, clock and inversion come from that trace
+alone, and the flow's chain report is only compared with it.
+
+The shift runs in ``tb/scan_shift_tb.sv`` under Verilator, with cell models
+that Yosys makes from the typical Liberty and the clock gate model in
+``tb/models``. Both clocks run at 40 ns, ``pclk`` 7 ns behind ``clk``, and
+``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` are held high, so every
+clock gate is open and the reset synchronizers are bypassed. Each chain gets
+its own random pattern of twice the longest chain plus 256 bits, presented on
+the falling edge of its clock, from a random start state. Once a chain has
+filled, its ``scan_out`` must equal its ``scan_in`` delayed by exactly its
+length in every cycle, so each chain compares more bits than the longest
+chain holds.
+
+The script prints a row for each chain and ends with ``SCAN SHIFT PASS`` or
+``SCAN SHIFT FAIL`` (exit 1). It fails when:
+
+* a chain cannot be traced (a tie, a gate or a loop on its path),
+* a chain holds flops of more than one clock,
+* a traced length differs from the flow's chain report,
+* a scan flop is on no chain, or a flop has no scan input,
+* a ``scan_out`` bit differs from its delayed ``scan_in``,
+* the database or netlist is missing or a tool fails.
+
+``tests/faults/break_scan_chain.py`` writes a copy of a netlist with chain 3
+broken. With ``--kind swap`` the flops a third and two thirds along the chain
+exchange their scan inputs, which cuts 227 flops out into a loop. With
+``--kind enable`` the first of them has ``SCE`` tied low, which the trace
+cannot see, so only the shift finds it.
+
+Idle power
+~~~~~~~~~~
+
+``scripts/idle_power.py`` gives the standard-cell power of ``test=idle`` as a
+share of ``test=workload`` and fails above 14%. It builds the testbench on the
+netlist of a database, with the cell models above, and runs both once to get
+their windows (``idle_start_ns`` to ``idle_end_ns``, ``window_start_ns`` to
+``window_end_ns``) and to see both pass on the netlist. A second top level,
+``tb/power_dump.sv``, instantiates nothing and dumps ``gakyid_cmb_tb.dut`` over
+the window given on the command line, then ends the run. The testbench itself
+writes no file.
+
+Power is computed in OpenROAD on the same database at the typical corner
+(the ``typ_1p20V_25C`` views of the cells and SRAMs), which is the sign-off
+power corner, with the functional SDC. Parasitics are the SPEF given with
+``--spef``, else the one beside the database, else estimated from placement.
+Every pin takes its activity from the VCD, the clock tree's included, so a
+gated branch counts as stopped. The figure is the total less ``Macro`` (the
+SRAMs), so the tree and the clock gates are in it. The script prints
+``FIGURE idle_power_ratio_pct`` and ends with ``IDLE POWER PASS`` or
+``IDLE POWER FAIL`` (exit 1).
+
+Two details of the activity are not obvious:
+
+* Verilator leaves names that start with an underscore out of its trace, and
+  Yosys names most nets that way, so the bench is built with
+  ``--trace-underscore``.
+* Verilator writes instance scopes unescaped, while the database escapes the
+  brackets in names such as ``u_acs.path_metric\[0\]$_DFFE_PN0P_``, so the
+  script escapes them in the VCD header.
+
+A naming fault shows as pins without activity, and the check fails when fewer
+than 95% of pins are annotated.
+
+Results
+~~~~~~~
+
+Both checks were run on the base variant's final database (``6_final.odb``
+after routing and fill). The scan shift also passed on the placed and CTS
+databases of the same flow run.
+
+=====  =====  =====  =============  ======
+Chain  Clock  Flops  Bits compared  Result
+=====  =====  =====  =============  ======
+0      clk    681    938            pass
+1      clk    682    937            pass
+2      clk    682    937            pass
+3      clk    681    938            pass
+4      clk    682    937            pass
+5      clk    682    937            pass
+6      clk    682    937            pass
+7      pclk   225    1394           pass
+=====  =====  =====  =============  ======
+
+The traced lengths equal the flow's chain report, and all 4,997 flops are on a
+chain. The bad inputs fail as intended:
+
+=======================  ==========================================================
+Input                    Outcome
+=======================  ==========================================================
+chain 3, ``swap``        454 flops traced against 681 in the report, 227 scan flops
+                         on no chain, ``SCAN SHIFT FAIL``
+chain 3, ``enable``      trace clean, 471 of 938 bits wrong, ``SCAN SHIFT FAIL``
+no database              ``SCAN SHIFT FAIL``
+=======================  ==========================================================
+
+The power figure comes from the final database with the flow's own
+extraction (``6_final.spef``) at the typical corner. Sign-off's parasitics did
+not exist for this database yet. The SRAMs (35.33 mW in the workload, 0.30 mW
+in idle) are left out.
+
+========  ===============  ==========  =============  =====  =========
+Run       Window (ns)      Sequential  Combinational  Clock  Std cells
+========  ===============  ==========  =============  =====  =========
+workload  24,320 - 38,404  33.42       25.46          37.81  96.69
+idle      891 - 22,017     1.20        0.46           4.37   6.03
+========  ===============  ==========  =============  =====  =========
+
+Power is in mW. Idle is 6.24% of the workload against the limit of 14%, and
+the clock tree takes 4.37 mW of it. Every pin was annotated in both runs. With ``--limit 0.1`` the same run ends in ``IDLE POWER FAIL``.
+
 Mutants
 -------
 
