@@ -189,6 +189,7 @@ module gakyid_cmb_tb;
   int          ready_burst_left;
   bit          drv_ready;
   int          rst_rise_edges;
+  bit          reset_seen;                  // the monitor judges nothing before the first reset
 
   // THROUGHPUT WINDOW
   int          figure_state;
@@ -667,7 +668,8 @@ module gakyid_cmb_tb;
       tuser_delivered = 0;
       stall_pending = 0;
       rst_rise_edges = 0;
-    end else begin
+      reset_seen = 1;
+    end else if (reset_seen) begin
       if (rst_rise_edges < 2) begin
         if (s0_axis_tready !== 1'b0 || s1_axis_tready !== 1'b0)
           note_error("reset", "a stream tready is high within two edges of the rst_n release");
