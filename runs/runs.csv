@@ -1,2 +1,8 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-trial-placement,7beb601,3_3_place_gp,-1.56,-167.06,,0,,667514,movable area; C13-C14 tap update short; fixed in 572ab16
+2026-12-24-placement-scan,7a4a2c4,3_3_place_gp,-0.06,-0.06,,,,682182,slow corner ideal clocks; scan chains stitched; C11 slack 4.65 ns
+2026-12-24-clock-tree,7a4a2c4,4_cts,-0.89,-23.48,-0.28,,,763661,first tree: traceback SRAM clocks on the step gate output; mean insertion 4.46 ns; skew 2.46 ns
+2026-12-24-clock-tree,7a4a2c4,4_cts,0.11,0.00,0.07,,,760464,SRAM clocks on leaves; buffer distance 150 um; 941 hold buffers; skew 0.80 ns slow
+2026-12-24-detailed-route,7a4a2c4,5_2_route,0.044,0.00,0.101,0,1478,787482,global-route figures; detailed routing stopped after 10 iterations over the traceback banks
+2026-12-24-detailed-route,7a4a2c4,6_final,-0.40,-3.67,-0.06,0,0,787509,TopMetal1 tracks 3.28 um and SRAMs kept free of Metal4/5; flow extraction; 0 antenna violations
+2026-12-24-signoff,7a4a2c4,signoff,-1.016,-28.57,-0.084,0,0,787509,whole run: SIGNOFF FAIL; drc lvs ir routing antenna pass; slack clocks electrical gatesim missed

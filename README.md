@@ -9,31 +9,39 @@ flat block, `gakyid_cmb`, on IHP SG13G2 at 142 MHz with eight SRAMs. The
 specification is in [doc/specification.rst](doc/specification.rst), the ports
 and registers in [doc/interface.rst](doc/interface.rst).
 
-![Placed trial layout](runs/trial_placement.png)
+![Routed layout](runs/2026-12-24-layout.png)
 
-*Trial placement (RTL of 7beb601, flow of 6da4543), see
-[runs/2026-12-24-trial-placement.rst](runs/2026-12-24-trial-placement.rst).*
+*Routed and filled layout of the first whole sign-off run (RTL of 572ab16,
+flow of 7a4a2c4), see [runs/2026-12-24-signoff.rst](runs/2026-12-24-signoff.rst).
+The SRAMs stand against the north and south edges, the traceback banks in two
+back-to-back pairs on the east side.*
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the bench and
-the flow through global placement are complete; clock tree, routing, GDS and
-the whole sign-off run are the open work, and every miss is listed in
-[signoff/pending](signoff/pending).
+The block is **not signed off**. The RTL, the reference model and the bench
+are complete, the design is routed to GDS with DRC and LVS clean, and the first
+whole run of `signoff` gave SIGNOFF FAIL on setup and hold slack, slew,
+capacitance, clock-tree fanout, port skew and clock slew. Each miss stands in
+[signoff/pending](signoff/pending) with its figure; the record
+[runs/2026-12-24-signoff.rst](runs/2026-12-24-signoff.rst) gives the causes and
+the flow changes that follow. The run table is [runs/runs.csv](runs/runs.csv).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 1000 symbols per 1000 cycles | 1000 | bench run test=workload, `signoff --only bench`, commit 572ab16 |
-| Bench runs on the RTL | all pass | 12 of 12 | `signoff --only design,bench`, commit 572ab16 |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit 676208c |
-| Cells | about 33,000 | 34,514 (plus 8 SRAMs) | synthesis of the trial run |
-| Utilization at floorplan | 52% | 52.00% | trial run, core 1850.88 x 1156.68 um |
-| Setup at the slow corner, placed | WNS >= -0.35 ns | -1.56 ns before the C14 fix | trial run; rerun open |
-| C11 setup slack | >= 2 ns | 5.9 ns | trial run |
-| Setup and hold, routed, both corners | >= 0 | not run | |
-| Static IR drop per rail | <= 3% | not run | |
-| Idle standard-cell power | <= 14% of full load | not run | |
-| DRC, LVS | clean | not run | |
+| Throughput | 1000 symbols per 1000 cycles | 1000 | bench run test=workload, signoff bench, 4eee670 |
+| Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12, 99.4% lines and 98.2% branches, 90% and 80% | whole sign-off run, runs/2026-12-24-signoff.rst |
+| Cells | about 33,000 | 35,930 logic cells synthesized, 47,987 placed with tree and repair | whole sign-off run |
+| Utilization at floorplan | 52% | 52.00%, 59.4% routed | floorplan of 7a4a2c4, whole sign-off run |
+| Core and die | aspect 1.6 | core 1858.08 x 1160.46 um, die 1884.96 x 1190.70 um (2.24 mm2) | whole sign-off run |
+| Setup, func, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | -1.016 ns routed (-0.06 ns at placement, +0.11 ns after the tree) | runs.csv |
+| Hold, func, fast corner | >= 0 | -0.084 ns | whole sign-off run |
+| Setup and hold, shift | >= 0 | setup +1.18 ns slow, hold -0.084 ns fast | whole sign-off run |
+| C11 setup slack for the ECO | >= 2 ns | 4.65 ns placed | runs/2026-12-24-placement-scan.rst |
+| Static IR drop per rail | <= 3% | VDD 0.28%, VSS 0.26% (assumed chip TopMetal2 grid of 200 um) | whole sign-off run |
+| Idle standard-cell power | <= 14% of full load | 6.24% (6.03 mW against 96.69 mW, typical corner) | scripts/idle_power.py on 6_final.odb |
+| DRC, LVS, antennas | clean | 0, clean, 0 | whole sign-off run |
+| Scan chains | full scan, within one domain | 7 clk chains of 681-682 flops, 1 pclk chain of 225; all shift | scripts/scan_shift.py on 6_final.odb |
+| Clock skew (slow) | port registers within 0.5 ns of the mean | 0.739 ns | whole sign-off run |
 
 ## Use
 
@@ -42,6 +50,9 @@ the whole sign-off run are the open work, and every miss is listed in
     make fourstate     # four-state Icarus run of the RTL
     make place         # synthesis, floorplan, global placement
     make cts route gds # later stages of the flow
+
+`make signoff` is not written yet; the whole run is started by hand with
+`signoff run signoff/gakyid_cmb.toml` after `make gds`.
 
 `make test` runs the model's unit tests, checks that the committed cases are
 what the generator writes, runs `signoff run signoff/gakyid_cmb.toml --only
