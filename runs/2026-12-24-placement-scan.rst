@@ -30,18 +30,21 @@ nearest earlier one. The scan ports get a buffer at their pins, and the tie cell
 ``scan_out`` low are removed. ``check-floorplan`` now traces every chain from ``scan_in`` to
 ``scan_out``.
 
-===== ===== ====== ========================================== ===============================================
-Chain Clock Length First flop                                 Last flop
-===== ===== ====== ========================================== ===============================================
-0     clk   681    ``u_ffe0.sample[198]``                     ``u_fifo1.pin_marker``
-1     clk   682    ``u_fifo1.accept``                         ``u_fifo1.read_pointer[3]``
-2     clk   682    ``u_fifo1.entry[16]``                      ``u_ffe0.f1_sum_q[20]``
-3     clk   681    ``u_ffe0.f1_carry_q[21]``                  ``u_error.line_q[91]``
-4     clk   682    ``u_error.line_q[103]``                    ``u_coef_store.u_last_good.read_data[25]``
-5     clk   682    ``u_traceback.u_bank0.read_data[23]``      ``u_traceback.g_row[8].held[10]``
-6     clk   682    ``u_traceback.g_row[10].held[9]``          ``u_traceback.u_bank0.read_data[62]``
-7     pclk  225    ``u_apb_regs.profile[32]``                 ``u_apb_regs.prdata[23]``
-===== ===== ====== ========================================== ===============================================
+The chains of the routed database (placement is not exactly repeatable, so the ends move from run to
+run):
+
+===== ===== ====== ============================================== ============================================
+Chain Clock Length First flop                                     Last flop
+===== ===== ====== ============================================== ============================================
+0     clk   681    ``u_ffe0.sample[198]``                         ``u_fifo1.u_sram.read_data[10]``
+1     clk   682    ``u_fifo1.entry[7]``                           ``u_fifo1.entry[48]``
+2     clk   682    ``u_align.skew_event``                         ``u_error.line_q[62]``
+3     clk   681    ``u_error.line_q[61]``                         ``u_error.line_constellation[14]``
+4     clk   682    ``u_error.line_constellation[12]``             ``u_traceback.u_bank3.read_data[23]``
+5     clk   682    ``u_traceback.u_bank2.read_data[24]``          ``u_traceback.g_row[14].held[6]``
+6     clk   682    ``u_traceback.g_row[13].held[3]``              ``u_traceback.u_bank0.read_data[63]``
+7     pclk  225    ``u_reset_apb.stage1``                         ``u_apb_regs.prdata[23]``
+===== ===== ====== ============================================== ============================================
 
 Both SDCs constrain the scan ports now. In ``shift`` chain 7's ports count on ``pclk`` and the others
 on ``clk``, 10 ns each way. In ``func`` the chains are idle, but ``scan_in`` still reaches a scan data
