@@ -30,8 +30,8 @@ Resets and start-up
 * Program the profile table and ``CTRL`` before traffic, or between frames:
   a change applies from the next frame start after it reaches the core.
 * The equalizer adapts decision-directed. From the default taps, 256-QAM did
-  not acquire in the reference model with 6 degrees of residual phase error,
-  while 16- to 64-QAM did, so a link should acquire on a smaller
+  not acquire in the reference model with 6 degrees of residual phase error.
+  A link should therefore acquire on a smaller
   constellation and change profile once the taps have converged.
 
 Clocks and test
