@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by readers who had no
-part in it, working concrete cases through it. Each row is a fault that a
-case showed, the fix now in the specification, and the bench run or flow run
-that covers it. Bench runs are the ``+test=`` runs of ``verification.rst``.
+Each row is a fault of the plan that a concrete case, worked through it
+against the requirements, showed: the case, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. R1 to R17 come
+from the first review of the plan and S1 to S5 from the second. Bench runs
+are the ``+test=`` runs of ``verification.rst``.
 
 ======  ========  ==========================================  ===========================================  ==============================
 Item    Severity  Failing case                                Fix                                          Covered by

@@ -1334,7 +1334,7 @@ module gakyid_cmb_tb;
     endtask
 
 
-    // CONFIGURATION HELPERS
+    // CONFIGURATION TASKS
     task automatic restore_defaults();
       apb_write(A_CTRL, 32'h1);
       apb_write(A_GOOD_LIMIT, 32'h10);
