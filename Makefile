@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/floorplan_settings.mk flow/floorplan.tcl flow/scan
                     flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl flow/gakyid_cmb_func.sdc
 PLACE_INPUTS := $(STAMPS)/place_settings.mk flow/global_place.tcl flow/scan_stitch.tcl flow/gakyid_cmb_shift.sdc
 CTS_INPUTS := $(STAMPS)/cts_settings.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gakyid_cmb_func.sdc
-ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl flow/post_route.tcl
+ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl
 FINAL_INPUTS := $(STAMPS)/final_settings.mk
 
 # The stamp is rewritten only when a hash differs, so its time marks the last change of content

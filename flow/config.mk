@@ -74,7 +74,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 
 # FINISHING
 # Plain fillers only: decap cells placed after detailed routing can break the Metal1 spacing rule M1.b

@@ -23,6 +23,33 @@ foreach inst [$block getInsts] {
         puts [format "Root gate %s beside its %d sinks" [$inst getName] $sinks]
     }
 }
+
+# SRAM READ REGISTERS
+# The macros' clock to output leaves little of the cycle, so each read register moves to the edge of the
+# keep-out straight across from its data pin
+set keep_out [expr {41 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $keep_out : [$box yMax] + $keep_out}]
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {[$load isInputSignal] && [string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+                $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] $y
+                incr moved
+            }
+        }
+    }
+}
+puts "SRAM read registers beside their pins: $moved"
 detailed_placement
 
 # SRAM CLOCKS

@@ -50,9 +50,8 @@ Fixes in the flow since this run
 
 * ``flow/pre_cts.tcl`` puts each SRAM read register at the edge of the keep-out across from its pin.
 * ``flow/post_cts.tcl`` shares out the loads of any tree buffer that drives more than 8.
-* ``flow/post_route.tcl`` (after detailed routing) extracts the layout, takes the output buffer's gate
-  clock from further up the delay chain when its port registers are late, repairs slew, capacitance,
-  setup and hold on the extracted parasitics, and routes the design again.
+
+A repair after detailed routing was tried and taken out again (see the post-route repair record).
 
 Figures of this run
 -------------------

@@ -6,3 +6,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-detailed-route,7a4a2c4,5_2_route,0.044,0.00,0.101,0,1478,787482,global-route figures; detailed routing stopped after 10 iterations over the traceback banks
 2026-12-24-detailed-route,7a4a2c4,6_final,-0.40,-3.67,-0.06,0,0,787509,TopMetal1 tracks 3.28 um and SRAMs kept free of Metal4/5; flow extraction; 0 antenna violations
 2026-12-24-signoff,7a4a2c4,signoff,-1.016,-28.57,-0.084,0,0,787509,whole run: SIGNOFF FAIL; drc lvs ir routing antenna pass; slack clocks electrical gatesim missed
+2026-12-24-post-route-repair,7a4a2c4+,6_final,-3.364,-34.85,,0,,,scratch run; repair after detailed routing then full reroute; nets round the traceback banks longer; hook removed
