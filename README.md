@@ -12,8 +12,8 @@ and registers in [doc/interface.rst](doc/interface.rst).
 ![Routed layout](runs/2026-12-24-layout.png)
 
 *Routed and filled layout of the first whole sign-off run (RTL of 572ab16,
-flow of 7a4a2c4 before the fan-out and post-route changes that the record lists
-as fixes since the run; those are committed and not yet run), see
+flow of 7a4a2c4 before the tree changes that the record lists as fixes since
+the run; those are committed and covered by no whole run yet), see
 [runs/2026-12-24-signoff.rst](runs/2026-12-24-signoff.rst).
 The SRAMs stand against the north and south edges, the traceback banks in two
 back-to-back pairs on the east side.*
