@@ -72,10 +72,11 @@ test=resets            each reset alone and together, mid-traffic, at the
                        access in the first cycle after each reset (R9, review
                        case 5)
 test=apb               every register and bank during traffic and idle, under a
-                       watchdog (R4)
+                       watchdog (R4), then bank writes that meet the write-back
+                       of each frame start
 test=backpressure      ``m_axis_tready`` toggling every cycle and in bursts (R7)
-test=slip              a relock that drops 100 symbols on branch 1 (review
-                       case 2)
+test=slip              relocks that drop 100 symbols on branch 1 and on branch 0
+                       (review case 2), a marker dropped on branch 0
 test=fade              a fade on a profile with a valid last-good set (review
                        case 1), prefetch across an idle pause (review case 3)
 test=idle              streams invalid and APB quiet after configuration, for
@@ -219,7 +220,11 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic. Of the survivors in the last draw, these were read and left:
+logic. In the last draw the benches catch 27 of the 30 and 17 of the 20. APB
+served ahead of a needed prefetch (``~need_fetch`` stuck at 1 in the bank port
+of ``cmb_coef_store``) is caught by test=apb: its bank writes arrive during
+the write-back of a frame start, and the mutant acknowledges them without
+writing. The survivors were read and left:
 
 * ``offset < 0`` stuck at 0 in the tentative point of ``cmb_error``. Below the
   lowest level the mutant takes the highest block of the residue instead of
@@ -232,7 +237,17 @@ logic. Of the survivors in the last draw, these were read and left:
 * ``configured`` stuck at 1 in the step condition. The streams' ``tready`` is
   held low until the configuration arrives, so no symbol can be stepped
   earlier and the term is redundant.
-* The frame-age compare of the read side inverted, an inverted marker
-  condition in the open-marker profile, and APB served ahead of a needed
-  prefetch. These need a marker dropped on branch 0 and an APB bank write in
-  the cycle a prefetch becomes due; no case has them yet, which is a known gap.
+* ``accept_marker0`` inverted where branch 0 sets the open marker's profile
+  in ``cmb_align``. It changes only the profile field that a branch 1 marker
+  word takes when branch 0 opened the frame. The frame's profile is read from
+  the branch 0 marker alone, so the field is never used and no port can show
+  the mutant.
+* The frame-age compare of the read side inverted. The compare decides only
+  when both heads hold markers of different frames that are both still live.
+  Under the interface's traffic that does not happen, because a marker whose
+  partner was dropped expires and is discarded at once, and the two markers
+  of a paired frame leave together. Only a frame number from four or more
+  frames back that still sits in a FIFO reaches the compare, which needs
+  frames far shorter than the 512-symbol minimum (we saw it only with random
+  markers about 70 words apart or closer). The case ``slip_b`` drops 100 symbols and
+  later a marker on branch 0, and it does not reach the compare either.

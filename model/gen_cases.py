@@ -30,7 +30,9 @@ resets          reset values written as configuration, so a presetn alone
                 changes no decision
 apb             bank and VALID preloads, words outside the taps
 backpressure    adaptation off, converged sets preloaded
-slip            branch 1 drops 100 symbols mid-frame
+slip_a          branch 1 drops 100 symbols mid-frame
+slip_b          branch 0 drops 100 symbols mid-frame, and later the marker
+                of one frame, which branch 1 then holds alone until it expires
 fade            a faded frame (gain 0.45, more noise) on a profile with a
                 valid last-good set
 idle            one frame after configuration, then nothing
@@ -92,6 +94,7 @@ class Case:
         self.config = options.get("config", ())
         self.drop_marker = options.get("drop_marker")
         self.drop_symbols = options.get("drop_symbols")
+        self.drop_branch = options.get("drop_branch", 1)
         self.bursts = options.get("bursts", ())
         self.marks = options.get("marks", ())
         self.edge_frame = options.get("edge_frame")
@@ -178,9 +181,15 @@ def all_cases():
         preload=[("conv", 5, (2, 8)), ("conv", 6, (2, 9))], settle=0))
 
     cases.append(Case(
-        "slip", 100,
+        "slip_a", 100,
         frames([2, 2, 3, 2, 3], [640, 700, 620, 640, 600]),
         {2: (2, 8), 3: (2, 7)}, drop_symbols=(1640, 100)))
+
+    cases.append(Case(
+        "slip_b", 101,
+        frames([3, 2, 3, 2, 3, 2], [620, 660, 600, 640, 620, 600]),
+        {2: (2, 8), 3: (1, 7)}, drop_symbols=(1000, 100), drop_marker=3, drop_branch=0,
+        channel=SECOND))
 
     cases.append(Case(
         "fade", 110,
@@ -239,13 +248,14 @@ def transmit(case):
             samples[b][j - first] = (model.sat(x_i + step, 12), model.sat(x_q + step, 12))
 
     markers = {begin for begin, _ in spans}
-    unmarked = set()
+    skips = [None, None]
+    unmarked = [set(), set()]
+    skips[case.drop_branch] = case.drop_symbols
     if case.drop_marker is not None:
-        unmarked.add(spans[case.drop_marker + 1][0])
+        unmarked[case.drop_branch].add(spans[case.drop_marker + 1][0])
     count = end - case.start
-    branches = [model.branch_words(samples[0], markers, first, starts[0], count),
-                model.branch_words(samples[1], markers, first, starts[1], count,
-                                   case.drop_symbols, unmarked)]
+    branches = [model.branch_words(samples[b], markers, first, starts[b], count, skips[b], unmarked[b])
+                for b in range(2)]
     return branches, spans, owner, sent
 
 

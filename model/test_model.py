@@ -119,6 +119,35 @@ def test_window(skew, expired):
     assert len(events) == (4 if expired else 2)
 
 
+def three_frames(branch, skip=None, unmarked=()):
+    samples = [(0, 0)] * 2000
+    words = [model.branch_words(samples, {0, 600, 1200}, -100, -100, 1500,
+                                skip if b == branch else None, unmarked if b == branch else ())
+             for b in range(2)]
+    fifos, events, skew_events = model.write_side(
+        words, model.lockstep_order([len(w) for w in words]))
+    paired, slip = model.read_side(fifos, [0] * len(events))
+    return paired, slip, skew_events
+
+
+@pytest.mark.parametrize("branch", (0, 1))
+def test_relock_slips_and_the_other_branch_discards(branch):
+    paired, slip, skew_events = three_frames(branch, skip=(300, 100))
+    assert slip and not skew_events
+    lead = [p.tags[branch] - p.tags[1 - branch] for p in paired]
+    assert lead == [0] * 300 + [100] * 200 + [0] * 800
+    assert [p.tags for p in paired if p.symbol.frame_start] == [(0, 0), (600, 600), (1200, 1200)]
+
+
+def test_marker_dropped_on_branch_0_expires_on_branch_1():
+    paired, slip, skew_events = three_frames(0, unmarked={600})
+    assert slip
+    assert [b for b, _ in skew_events] == [1]
+    assert all(p.tags[0] == p.tags[1] for p in paired)
+    assert [p.tags[0] for p in paired if p.symbol.frame_start] == [0, 1200]
+    assert len(paired) == 600 + 200
+
+
 def test_sideband_modes():
     lines = [(0, 1), (3, 2), (1, 3), (2, 4), (2, 5), (0, 6), (2, 7)]
     assert model.bind_profiles(lines) == [1, 2, 3, 3, 4, 6, 6]

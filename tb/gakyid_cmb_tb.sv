@@ -9,6 +9,8 @@ module gakyid_cmb_tb;
   localparam int DRIFT = 24;                 // index lead of one branch over the other with random gaps
   localparam int APB_TIMEOUT = 2000;         // pclk cycles
   localparam int MAX_REPORTS = 12;           // printed errors per group
+  localparam int START_WRITES = 4;           // bank writes timed against each frame start
+  localparam int START_SETTLE = 64;          // clk cycles for the FIFOs to drain behind held markers
   localparam realtime RESET_MIN = 80.0;
   localparam realtime PCLK_HALF = 10.0;
   localparam realtime PCLK_PHASE = 3.3;
@@ -1707,6 +1709,60 @@ module gakyid_cmb_tb;
       end
     endtask
 
+    // A frame start writes its end set back and then prefetches the next set, and a bank write that
+    // arrives meanwhile has to wait for both. The markers of each frame are held until the FIFOs have
+    // drained, and a burst of writes to words of no tap set starts a few cycles before they are let
+    // go. With a lead of 0 to 3 cycles the first write meets the write-back, one cycle earlier in it
+    // for each cycle of lead.
+    task automatic writes_at_frame_start(int frame, int lead);
+      logic [11:0] address [START_WRITES];
+      logic [31:0] value [START_WRITES];
+      logic [31:0] data;
+      int mark [2];
+      int previous [2];
+      for (int b = 0; b < 2; b++) begin
+        mark[b] = marker_index(b, frame);
+        previous[b] = marker_index(b, frame - 1);
+      end
+      if (mark[0] < 0 || mark[1] < 0)
+        return;
+      while (case_active && (next_index[0] <= previous[0] || next_index[1] <= previous[1])
+             && !stalled("the markers of the frame before"))
+        @(posedge clk);
+      hold_markers = 1;
+      while (case_active && !(next_index[0] == mark[0] && next_index[1] == mark[1]) && !streams_done()
+             && !stalled("markers held for a frame start"))
+        @(posedge clk);
+      if (next_index[0] != mark[0] || next_index[1] != mark[1]) begin
+        note_error("bank_port", $sformatf("markers of frame %0d not held at words %0d and %0d", frame, mark[0], mark[1]));
+        hold_markers = 0;
+        return;
+      end
+      wait_clk(START_SETTLE);
+
+      // words 8 to 15 of a profile hold branches 2 and 3, which no set has
+      for (int i = 0; i < START_WRITES; i++) begin
+        address[i] = (i % 2 == 0 ? A_CONV : A_GOOD) + 12'(4 * (16 * i + 8 + frame % 8));
+        value[i] = rand32();
+      end
+      @(negedge pclk);
+      fork
+        for (int i = 0; i < START_WRITES; i++)
+          apb_write(address[i], value[i]);
+        begin
+          repeat (lead) @(posedge clk);
+          @(negedge clk);
+          trace($sformatf("markers of frame %0d let go", frame));
+          hold_markers = 0;
+        end
+      join
+      for (int i = 0; i < START_WRITES; i++) begin
+        apb_read(address[i], data);
+        check(data == value[i], "bank_port", $sformatf("%03h reads %08h after writing %08h at the start of frame %0d",
+                                                       address[i], data, value[i], frame));
+      end
+    endtask
+
     task automatic run_apb();
       string name = pick_case('{"apb", "gaps", "workload"});
       logic [31:0] data;
@@ -1789,6 +1845,14 @@ module gakyid_cmb_tb;
         @(posedge pclk);
       finish_case();
 
+      // the case again, with bank writes against each frame start
+      gap_pct = 0;
+      ready_mode = READY_HIGH;
+      begin_case(RESET_MIN);
+      for (int frame = 1; frame < expect_frames; frame++)
+        writes_at_frame_start(frame, (frame - 1) % 4);
+      finish_case();
+
       // every bank word and the core registers, idle
       for (int w = 0; w < 256; w++) begin
         apb_write(A_CONV + 12'(4 * w), {8'(w), 8'hC3, 8'(~w), 8'h5A});
@@ -1823,7 +1887,7 @@ module gakyid_cmb_tb;
         "resets": run_resets();
         "apb": run_apb();
         "backpressure": run_backpressure();
-        "slip": run_standard('{"slip"}, 20, READY_RANDOM, 20);
+        "slip": run_standard('{"slip_a", "slip_b"}, 20, READY_RANDOM, 20);
         "fade": run_fade();
         "idle": run_idle();
         default: note_error("bench", $sformatf("unknown test %s", test_name));
