@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/floorplan_settings.mk flow/floorplan.tcl flow/scan
                     flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl flow/gakyid_cmb_func.sdc
 PLACE_INPUTS := $(STAMPS)/place_settings.mk flow/global_place.tcl flow/scan_stitch.tcl flow/gakyid_cmb_shift.sdc
 CTS_INPUTS := $(STAMPS)/cts_settings.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gakyid_cmb_func.sdc
-ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl
+ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl flow/post_global_route.tcl
 FINAL_INPUTS := $(STAMPS)/final_settings.mk
 
 # The stamp is rewritten only when a hash differs, so its time marks the last change of content
@@ -159,3 +159,55 @@ check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
 	    openroad -no_init -exit tests/cases/bad_floorplan/make_bad_floorplan.tcl
 	! openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
 	    --placed build/checks/bad_floorplan.odb --config build/checks/bad_floorplan.mk
+
+# HAND-OFF VIEWS
+# Each Liberty model is written in a session with one corner loaded, so that no corner's delays leak into another
+VIEWS := build/views/$(VARIANT)
+.PHONY: views
+views: $(VIEWS)/gakyid_cmb.gds $(VIEWS)/gakyid_cmb.spef $(VIEWS)/gakyid_cmb_typ.lib $(VIEWS)/gakyid_cmb_fast.lib
+
+$(VIEWS)/gakyid_cmb.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/gakyid_cmb.spef: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.spef $@
+
+$(VIEWS)/gakyid_cmb_slow.lib: $(RESULTS)/6_final.gds scripts/write_views.tcl flow/gakyid_cmb_func.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=slow VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	    openroad -no_init -exit scripts/write_views.tcl > $(VIEWS)/slow.log 2>&1 || (tail -20 $(VIEWS)/slow.log; false)
+
+$(VIEWS)/gakyid_cmb_%.lib: $(VIEWS)/gakyid_cmb_slow.lib
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	    openroad -no_init -exit scripts/write_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; false)
+
+# SIGN-OFF
+# Rebuilds every stage to GDS with its views and reports, runs the sign-off command and then the project's own
+# checks. Every step runs even after a failure, and the target fails if any of them failed.
+SIGNOFF_STEPS := signoff-command fourstate scan-shift idle-power check-flow check-floorplan check-floorplan-fails
+.PHONY: signoff $(addprefix step-,$(SIGNOFF_STEPS))
+signoff: gds views final-report
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory step-$$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+step-signoff-command:
+	signoff run signoff/gakyid_cmb.toml -D variant=$(VARIANT) -j $(NUM_CORES)
+
+step-fourstate:
+	scripts/fourstate.sh
+
+step-scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift.py --variant $(VARIANT)
+
+step-idle-power:
+	$(PYTHON_EXE) scripts/idle_power.py --variant $(VARIANT)
+
+step-check-flow: check-flow
+step-check-floorplan: check-floorplan
+step-check-floorplan-fails: check-floorplan-fails

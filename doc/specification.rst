@@ -462,19 +462,45 @@ Floorplan
 ---------
 
 The core is a rectangle of aspect 1.6, long side east-west, sized for 52%
-utilization of cells and macros at floorplan. The macros stand against the
-north and south edges with their pins toward the middle, in data-flow order
-from west to east: the branch 1 FIFO in the north-west corner and the branch 0
-FIFO in the south-west corner, the converged bank on the north edge and the
-last-good bank on the south edge about 1,000 um from the west edge, and the
-traceback banks in two back-to-back pairs against the east edge. Stream inputs
-are on the west edge (branch 0 lower half, branch 1 upper half), decisions on
-the east edge between the traceback pairs, APB and sideband on the north edge
-east of the converged bank, clocks and resets on the north edge just east of
-the branch 1 FIFO, and scan ports on the south edge. The loop sits in the
-middle with the taps to its west and the traceback control to its east. The
-floorplan script gives each region a density budget and keeps the area next to
-C11 and the APB decode below the core's average for the later ECO.
+utilization of cells and macros at floorplan. Every SRAM has its pins on one
+long edge and obstructs Metal1 to Metal4, and the flow keeps signals off
+Metal5 over every SRAM, where the straps join its Metal4 supply pins. Only
+TopMetal1 (upright, 3.28 um pitch) crosses an SRAM, with about 206 tracks over
+a 784 um traceback bank once the supply straps are taken out. The floorplan
+therefore avoids regions that are closed by a bank on the side that their
+logic must reach.
+
+* The branch 1 FIFO stands in the north-west corner and the branch 0 FIFO in
+  the south-west corner, with their pins toward the middle.
+* The converged bank faces the branch 1 FIFO, and the last-good bank the
+  branch 0 FIFO, across a shared pin channel of about 120 um (two 40 um
+  keep-outs and 40 um of rows). Each bank ends flush with its FIFO's east end,
+  so the channel opens west to the stream pins and east to the taps.
+* Two traceback banks stand in the north-east and south-east corners with
+  their pins toward the middle, and the other two stand back to back against
+  the east edge across its middle. The east half of the core is thus two open
+  strips, each faced by the pins of two banks.
+* Stream inputs are on the west edge (branch 0 lower half, branch 1 upper
+  half), decisions on the east edge in the upper strip, clocks and resets on
+  the north edge just east of the branch 1 FIFO, APB and sideband on the north
+  edge between the clock pins and the north-east bank, and scan ports on the
+  south edge.
+
+The loop sits in the middle with the taps to its west and the traceback
+control to its east. The floorplan script gives each region a density budget
+and keeps the area next to C11 and the APB decode below the core's average for
+the later ECO.
+
+This arrangement replaces the first one, in which both traceback pairs stood
+back to back and the coefficient banks stood on the north and south edges
+from about 1,000 um. There the outer banks and the east halves of the
+coefficient banks faced closed strips, and 317 nets crossed the two pairs
+after global placement. Global routing, which derates TopMetal1 to about 130
+tracks a pair, sent many of them round the banks' west end (one clock net of
+223 um ran 1.25 mm), and the first whole sign-off run missed setup by 1.02 ns
+on such nets. The middle pair of this arrangement is still crossed by about
+290 nets after global placement, because the placer also spreads loop logic
+into both strips.
 
 The power grid uses Metal1 rails, Metal5 straps over the SRAMs joining their
 Metal4 supply pins, and TopMetal1 straps across the core, which are the block's

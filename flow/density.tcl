@@ -17,45 +17,29 @@ proc density_budget {name x1 y1 x2 y2 budget} {
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] $budget]
 }
 
-proc sram_box {pattern} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-            return [$inst getBBox]
-        }
-    }
-    utl::error FLW 905 "no SRAM matches $pattern"
-}
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set pin_halo [microns 40]
 set side_halo [microns 20]
-set converged [sram_box *conv*]
-set last_good [sram_box *good*]
 set traceback_west [$core xMax]
-set traceback_top [$core yMin]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
         set traceback_west [expr {min($traceback_west, [[$inst getBBox] xMin])}]
-        set traceback_top [expr {max($traceback_top, [[$inst getBBox] yMax])}]
     }
 }
 
 # LOOP
-# The loop fills the middle between the coefficient banks; its budget leaves room for the tree and repair
-density_budget loop [expr {[$core xMin] + round(0.36 * [$core dx])}] [expr {[$last_good yMax] + $pin_halo}] \
-    [expr {$traceback_west - $side_halo}] [expr {[$converged yMin] - $pin_halo}] 0.50
+# The loop fills the middle west of the traceback banks; its budget leaves room for the tree and repair
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+density_budget loop [expr {[$core xMin] + round(0.36 * [$core dx])}] [expr {$centre_y - round(0.3 * [$core dy])}] \
+    [expr {$traceback_west - $side_halo}] [expr {$centre_y + round(0.3 * [$core dy])}] 0.50
 
 # ECO AREAS
 # C11 near the centre and the APB decode below the APB pins take the later ECO's cells, so both stay
 # below the core's average
 set eco_size [microns 160]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 density_budget c11 [expr {$centre_x - $eco_size / 2}] [expr {$centre_y - $eco_size / 2}] \
     [expr {$centre_x + $eco_size / 2}] [expr {$centre_y + $eco_size / 2}] 0.35
-density_budget apb_decode [expr {[$converged xMax] + $side_halo}] [expr {$traceback_top + $pin_halo}] \
-    [$core xMax] [$core yMax] 0.35
 
 # CLOCK ROOT
 # The strip below the clock pins stays nearly free for the root of the tree
@@ -68,3 +52,5 @@ foreach port {clk rst_n pclk presetn} {
 }
 density_budget clock_root [expr {$clock_west - [microns 30]}] [expr {[$core yMax] - [microns 120]}] \
     [expr {$clock_east + [microns 30]}] [$core yMax] 0.20
+density_budget apb_decode [expr {$clock_east + [microns 30]}] [expr {[$core yMax] - [microns 160]}] \
+    [expr {$traceback_west - $side_halo}] [$core yMax] 0.35

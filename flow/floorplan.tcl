@@ -153,32 +153,39 @@ set back_gap $row_height
 place_sram [pick $fifos *fifo1*] $west [expr {$north - $fifo_height}] R0 [list 0 $pin_halo $side_halo 0]
 place_sram [pick $fifos *fifo0*] $west $south MX [list 0 0 $side_halo $pin_halo]
 
-# Both coefficient banks start about 1,000 um from the west edge, beside the taps
-set bank_x [expr {$west + [snap [microns 1000] $site_width]}]
-place_sram [pick $coefficient_banks *conv*] $bank_x [expr {$north - $bank_height}] R0 \
-    [list $side_halo $pin_halo $side_halo 0]
-place_sram [pick $coefficient_banks *good*] $bank_x $south MX \
-    [list $side_halo 0 $side_halo $pin_halo]
+# Each coefficient bank faces its FIFO across a shared pin channel, flush with the FIFO's east end, so that
+# the north and south edges east of the FIFOs stay free for the outer traceback banks. The channel opens to
+# the stream pins on the west and to the taps on the east, and has 40 um of rows between the keep-outs for
+# the registers at both macros' pins.
+set channel [expr {2 * $pin_halo + [microns 40]}]
+set bank_x [expr {$west + $fifo_width - $bank_width}]
+set bank_x [expr {$bank_x - $bank_x % $site_width}]
+set fifo1_bottom [expr {$north - $fifo_height}]
+set converged_y [expr {$fifo1_bottom - $channel - $bank_height}]
+set converged_y [expr {$converged_y - ($converged_y - $south) % $row_height}]
+place_sram [pick $coefficient_banks *conv*] $bank_x $converged_y MX \
+    [list $side_halo $side_halo $side_halo $pin_halo]
+set fifo0_top [expr {$south + $fifo_height}]
+set last_good_y [expr {$fifo0_top + $channel}]
+set last_good_y [expr {$last_good_y + ($row_height - ($last_good_y - $south) % $row_height) % $row_height}]
+place_sram [pick $coefficient_banks *good*] $bank_x $last_good_y R0 \
+    [list $side_halo $pin_halo $side_halo $side_halo]
 
-# Traceback pairs stand back to back against the east edge, a quarter of the free height from the
-# coefficient banks, so the outer banks face the north and south edges and the inner banks the middle
+# The traceback banks stand against the east edge: one in each corner with its pins toward the middle, and
+# a back-to-back pair across the middle. Every bank then faces one of two open strips, each bounded by an
+# SRAM on two sides only, and no logic sits behind a bank that it must reach around the bank's 784 um.
 set traceback_x [expr {$east - $traceback_width}]
-set pair_height [expr {2 * $traceback_height + $back_gap}]
-set free_height [expr {$core_height - 2 * $bank_height - 2 * $pair_height}]
-set upper_top [snap [expr {$north - $bank_height - $free_height / 4}] $row_height]
-set lower_bottom [snap [expr {$south + $bank_height + $free_height / 4}] $row_height]
+set middle [expr {($south + $north) / 2}]
+set pair_bottom [expr {$middle - $traceback_height - $back_gap / 2}]
+set pair_bottom [expr {$pair_bottom - ($pair_bottom - $south) % $row_height}]
 lassign $traceback_banks bank0 bank1 bank2 bank3
-place_sram $bank0 $traceback_x [expr {$upper_top - $traceback_height}] MX \
+place_sram $bank0 $traceback_x [expr {$north - $traceback_height}] R0 [list $side_halo $pin_halo 0 0]
+place_sram $bank1 $traceback_x [expr {$pair_bottom + $traceback_height + $back_gap}] MX \
     [list $side_halo $back_gap 0 $pin_halo]
-place_sram $bank1 $traceback_x [expr {$upper_top - $pair_height}] R0 \
-    [list $side_halo $pin_halo 0 $back_gap]
-place_sram $bank2 $traceback_x [expr {$lower_bottom + $pair_height - $traceback_height}] MX \
-    [list $side_halo $back_gap 0 $pin_halo]
-place_sram $bank3 $traceback_x $lower_bottom R0 \
-    [list $side_halo $pin_halo 0 $back_gap]
+place_sram $bank2 $traceback_x $pair_bottom R0 [list $side_halo $pin_halo 0 $back_gap]
+place_sram $bank3 $traceback_x $south MX [list $side_halo 0 0 $pin_halo]
 
 # PINS
-set middle [expr {($south + $north) / 2}]
 set fifo_clearance [expr {$fifo_height + $pin_halo + [microns 10]}]
 
 set stream_pitch [microns 4.2]
@@ -187,16 +194,21 @@ place_pins $stream0 west [expr {$south + $fifo_clearance}] $stream_pitch
 set stream1 [lreverse [ports s1_axis_tdata* s1_axis_tuser s1_axis_tvalid s1_axis_tready]]
 place_pins $stream1 west [expr {$north - $fifo_clearance - ([llength $stream1] - 1) * $stream_pitch}] $stream_pitch
 
+# Decisions leave on the east edge in the upper strip, beside the output buffer
+set strip_bottom [expr {$pair_bottom + 2 * $traceback_height + $back_gap + $pin_halo}]
+set strip_top [expr {$north - $traceback_height - $pin_halo}]
 set decisions [ports m_axis_tdata* m_axis_tuser m_axis_tvalid m_axis_tready]
-place_pins $decisions east [expr {$middle - [llength $decisions] * $stream_pitch / 2}] $stream_pitch
+place_pins $decisions east [expr {($strip_bottom + $strip_top) / 2 - [llength $decisions] * $stream_pitch / 2}] $stream_pitch
 
 # Clocks and resets sit just east of the branch 1 FIFO, with a free strip below for the tree's root
 set clock_x [snap [expr {$west + $fifo_width + $side_halo + [microns 20]}] $site_width]
-place_pins [ports clk rst_n pclk presetn] north $clock_x [microns 9.6]
+set clock_pitch [microns 9.6]
+set clock_end [place_pins [ports clk rst_n pclk presetn] north $clock_x $clock_pitch]
 
+# APB and sideband fill the north edge between the clock pins and the corner traceback bank
 set apb [ports sb_valid sb_profile* psel penable pwrite paddr* pwdata* prdata* pready pslverr]
-set apb_start [snap [expr {$bank_x + $bank_width + $side_halo + [microns 10]}] $site_width]
-set apb_pitch [expr {min([microns 4.8], ($east - [microns 10] - $apb_start) / [llength $apb] / $site_width * $site_width)}]
+set apb_start [snap [expr {$clock_end + [microns 10]}] $site_width]
+set apb_pitch [expr {min([microns 4.8], ($traceback_x - $side_halo - $apb_start) / [llength $apb] / $site_width * $site_width)}]
 place_pins $apb north $apb_start $apb_pitch
 
 set scan [ports scan_en test_mode scan_in* scan_out*]

@@ -29,23 +29,27 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
+# The flow repairs hold on input ports 0.2 ns beyond the specification's minimum delay, because routing moves
+# the port registers' clock against the mean after the last hold repair
+set input_min [expr {[info exists ::env(GAKYID_FLOW_SDC)] ? -0.2 : 0.0}]
+
 # BRANCH STREAMS
 set stream_inputs [get_ports {s0_axis_tdata* s0_axis_tuser s0_axis_tvalid s1_axis_tdata* s1_axis_tuser s1_axis_tvalid}]
 set stream_ready [get_ports {s0_axis_tready s1_axis_tready}]
 set_input_delay {*}$core_clock -max 2.8 $stream_inputs
-set_input_delay {*}$core_clock -min 0.0 $stream_inputs
+set_input_delay {*}$core_clock -min $input_min $stream_inputs
 set_output_delay {*}$core_clock -max 2.8 $stream_ready
 set_output_delay {*}$core_clock -min 0.0 $stream_ready
 
 # PROFILE SIDEBAND
 set sideband [get_ports {sb_valid sb_profile*}]
 set_input_delay {*}$core_clock -max 3.5 $sideband
-set_input_delay {*}$core_clock -min 0.0 $sideband
+set_input_delay {*}$core_clock -min $input_min $sideband
 
 # DECISION STREAM
 set decisions [get_ports {m_axis_tdata* m_axis_tuser m_axis_tvalid}]
 set_input_delay {*}$core_clock -max 3.2 [get_ports m_axis_tready]
-set_input_delay {*}$core_clock -min 0.0 [get_ports m_axis_tready]
+set_input_delay {*}$core_clock -min $input_min [get_ports m_axis_tready]
 set_output_delay {*}$core_clock -max 3.2 $decisions
 set_output_delay {*}$core_clock -min 0.0 $decisions
 
@@ -53,7 +57,7 @@ set_output_delay {*}$core_clock -min 0.0 $decisions
 set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
 set apb_outputs [get_ports {prdata* pready pslverr}]
 set_input_delay {*}$apb_clock -max 10.0 $apb_inputs
-set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
+set_input_delay {*}$apb_clock -min $input_min $apb_inputs
 set_output_delay {*}$apb_clock -max 10.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
@@ -63,11 +67,11 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_clock -max 3.5 $core_scan_in
-set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_input_delay {*}$core_clock -min $input_min $core_scan_in
 set_output_delay {*}$core_clock -max 3.5 $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
 set_input_delay {*}$apb_clock -max 10.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -min $input_min [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 

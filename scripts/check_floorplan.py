@@ -19,7 +19,6 @@ SRAM_ROLES = {
 TRACEBACK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 PIN_HALO_UM = 40.0
 SIDE_HALO_UM = 20.0
-BANK_OFFSET_UM = 1000.0
 SCAN_TWINS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2"}
 SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfbbp_1"}
 
@@ -131,33 +130,33 @@ def main():
     banks = sorted((inst for inst in macros if inst.getMaster().getName() == TRACEBACK), key=lambda inst: -box(inst)[1])
     check(len(banks) == 4, f"four traceback banks: {len(banks)}")
     middle_y = (core[1] + core[3]) / 2
-    middle_x = (core[0] + core[2]) / 2
 
     def at(inst, edges):
         left, bottom, right, top = box(inst)
         spots = {"west": left == core[0], "east": right == core[2], "south": bottom == core[1], "north": top == core[3]}
         return all(spots[edge] for edge in edges)
 
-    plan = {"fifo1": (("north", "west"), "R0"), "fifo0": (("south", "west"), "MX"),
-            "converged": (("north",), "R0"), "last_good": (("south",), "MX")}
+    plan = {"fifo1": (("north", "west"), "R0"), "fifo0": (("south", "west"), "MX")}
     for name, (edges, orientation) in plan.items():
         if name in role:
             inst = role[name]
             check(at(inst, edges) and inst.getOrient() == orientation,
                   f"{name} {inst.getName()} against the {' and '.join(edges)} edge, {inst.getOrient()} (plan {orientation})")
-    for name in ("converged", "last_good"):
-        if name in role:
-            offset = (box(role[name])[0] - core[0]) / dbu
-            check(abs(offset - BANK_OFFSET_UM) <= 0.1 * BANK_OFFSET_UM, f"{name} starts {offset:.0f} um from the west edge")
+    for name, fifo, orientation in (("converged", "fifo1", "MX"), ("last_good", "fifo0", "R0")):
+        if name in role and fifo in role:
+            bank, partner = box(role[name]), box(role[fifo])
+            gap = (partner[1] - bank[3] if orientation == "MX" else bank[1] - partner[3]) / dbu
+            check(role[name].getOrient() == orientation and abs(bank[2] - partner[2]) <= 0.5 * dbu
+                  and 2 * PIN_HALO_UM <= gap <= 2 * PIN_HALO_UM + 60,
+                  f"{name} {role[name].getOrient()} faces the {fifo} across a {gap:.1f} um pin channel, "
+                  f"east ends {abs(bank[2] - partner[2]) / dbu:.2f} um apart (plan {orientation})")
     if len(banks) == 4:
-        upper, lower = banks[:2], banks[2:]
-        for pair, away in ((upper, "north"), (lower, "south")):
-            outer, inner = (pair[0], pair[1]) if away == "north" else (pair[1], pair[0])
-            toward = "south" if away == "north" else "north"
-            check(all(at(inst, ("east",)) for inst in pair), f"{away} traceback pair against the east edge")
-            check(pin_face(outer) == away and pin_face(inner) == toward,
-                  f"{away} traceback pair back to back: outer pins face {pin_face(outer)}, inner pins face {pin_face(inner)}")
-        check(box(upper[1])[1] > middle_y > box(lower[0])[3], "traceback pairs above and below the middle")
+        top, upper, lower, bottom = banks
+        check(all(at(inst, ("east",)) for inst in banks), "traceback banks against the east edge")
+        check(at(top, ("north",)) and pin_face(top) == "south", f"north-east traceback bank, pins face {pin_face(top)}")
+        check(at(bottom, ("south",)) and pin_face(bottom) == "north", f"south-east traceback bank, pins face {pin_face(bottom)}")
+        check(pin_face(upper) == "north" and pin_face(lower) == "south" and box(lower)[3] < middle_y < box(upper)[1] + 0.5 * (box(upper)[3] - box(upper)[1]),
+              f"middle traceback pair back to back across the middle: pins face {pin_face(upper)} and {pin_face(lower)}")
 
     # No SRAM's pins may face the back of another across a narrow channel
     for one in macros:
@@ -213,12 +212,13 @@ def main():
         "branch 0 stream": (r"s0_axis_.*", "west", lambda p: p[2] < middle_y),
         "branch 1 stream": (r"s1_axis_.*", "west", lambda p: p[2] > middle_y),
         "decision stream": (r"m_axis_.*", "east",
-                            lambda p: len(banks) < 4 or box(banks[2])[3] < p[2] and p[4] < box(banks[1])[1]),
+                            lambda p: len(banks) < 4 or box(banks[1])[3] < p[2] and p[4] < box(banks[0])[1]),
         "APB and sideband": (r"p(addr|sel|enable|write|wdata|rdata|ready|slverr).*|sb_.*", "north",
-                             lambda p: "converged" not in role or p[1] >= box(role["converged"])[2]),
+                             lambda p: "fifo1" not in role or len(banks) < 4
+                             or box(role["fifo1"])[2] <= p[1] and p[3] <= box(banks[0])[0]),
         "clocks and resets": (r"clk|rst_n|pclk|presetn", "north",
-                              lambda p: "fifo1" not in role or "converged" not in role
-                              or box(role["fifo1"])[2] <= p[1] and p[3] <= box(role["converged"])[0]),
+                              lambda p: "fifo1" not in role or len(banks) < 4
+                              or box(role["fifo1"])[2] <= p[1] and p[3] <= box(banks[0])[0]),
         "scan": (r"scan_.*|test_mode", "south", lambda p: True),
     }
     for group, (pattern, edge, placed) in groups.items():

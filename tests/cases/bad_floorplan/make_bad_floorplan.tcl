@@ -1,5 +1,5 @@
-# A placed database and settings that the floorplan check must reject: the upper outer traceback bank turned
-# to face its partner's back, the first decision pin moved to the north edge, and signals allowed on TopMetal2
+# A placed database and settings that the floorplan check must reject: the north-east traceback bank turned
+# to face the die edge, the first decision pin moved to the north edge, and signals allowed on TopMetal2
 read_db $::env(CHECK_IN)
 set block [ord::get_db_block]
 
@@ -9,12 +9,12 @@ foreach inst [$block getInsts] {
         lappend banks [list [[$inst getBBox] yMin] $inst]
     }
 }
-set upper_outer [lindex [lsort -integer -decreasing -index 0 $banks] 0 1]
-set location [$upper_outer getLocation]
-$upper_outer setPlacementStatus PLACED
-$upper_outer setOrient R0
-$upper_outer setLocation {*}$location
-$upper_outer setPlacementStatus FIRM
+set corner_bank [lindex [lsort -integer -decreasing -index 0 $banks] 0 1]
+set location [$corner_bank getLocation]
+$corner_bank setPlacementStatus PLACED
+$corner_bank setOrient MX
+$corner_bank setLocation {*}$location
+$corner_bank setPlacementStatus FIRM
 
 set die [$block getDieArea]
 place_pin -pin_name {m_axis_tdata[0]} -layer Metal2 -force_to_die_boundary \
