@@ -29,7 +29,7 @@ REPORTS := build/orfs/reports/ihp-sg13g2/gakyid_cmb/$(VARIANT)
 STAMPS := build/orfs/stamps/$(VARIANT)
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/gakyid_cmb_func.sdc $(STAMPS)/synth_settings.mk
-FLOORPLAN_INPUTS := $(STAMPS)/floorplan_settings.mk flow/floorplan.tcl flow/scan_swap.tcl flow/density.tcl \
+FLOORPLAN_INPUTS := $(STAMPS)/floorplan_settings.mk flow/floorplan.tcl flow/scan_swap.tcl flow/density.tcl flow/layer_rc.tcl \
                     flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl flow/gakyid_cmb_func.sdc
 PLACE_INPUTS := $(STAMPS)/place_settings.mk flow/global_place.tcl flow/scan_stitch.tcl flow/gakyid_cmb_shift.sdc
 CTS_INPUTS := $(STAMPS)/cts_settings.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gakyid_cmb_func.sdc
@@ -182,6 +182,15 @@ $(VIEWS)/gakyid_cmb_slow.lib: $(RESULTS)/6_final.gds scripts/write_views.tcl flo
 $(VIEWS)/gakyid_cmb_%.lib: $(VIEWS)/gakyid_cmb_slow.lib
 	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
 	    openroad -no_init -exit scripts/write_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; false)
+
+# WIRE CALIBRATION
+# Refits the flow's wire resistance and capacitance to the sign-off extraction of this variant's last whole run
+.PHONY: calibrate-rc
+calibrate-rc:
+	$(PYTHON_EXE) scripts/calibrate_rc.py --def $(RESULTS)/6_final.def --out flow/layer_rc.tcl \
+	    --spef slow build/signoff/gakyid_cmb-$(VARIANT)/parasitics/slow_1p08V_125C.spef \
+	    --spef fast build/signoff/gakyid_cmb-$(VARIANT)/parasitics/fast_1p32V_m40C.spef \
+	    --note "$(VARIANT) variant at $$(git rev-parse --short HEAD)"
 
 # SIGN-OFF
 # Rebuilds every stage to GDS with its views and reports, runs the sign-off command and then the project's own

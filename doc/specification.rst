@@ -477,9 +477,10 @@ logic must reach.
   keep-outs and 40 um of rows). Each bank ends flush with its FIFO's east end,
   so the channel opens west to the stream pins and east to the taps.
 * Two traceback banks stand in the north-east and south-east corners with
-  their pins toward the middle, and the other two stand back to back against
-  the east edge across its middle. The east half of the core is thus two open
-  strips, each faced by the pins of two banks.
+  their pins toward the middle, and the other two stand back to back across
+  the middle, 100 um off the east edge. The east half of the core is thus two
+  strips, each faced by the pins of two banks, which meet at both ends of the
+  middle pair.
 * Stream inputs are on the west edge (branch 0 lower half, branch 1 upper
   half), decisions on the east edge in the upper strip, clocks and resets on
   the north edge just east of the branch 1 FIFO, APB and sideband on the north
@@ -500,7 +501,15 @@ tracks a pair, sent many of them round the banks' west end (one clock net of
 223 um ran 1.25 mm), and the first whole sign-off run missed setup by 1.02 ns
 on such nets. The middle pair of this arrangement is still crossed by about
 290 nets after global placement, because the placer also spreads loop logic
-into both strips.
+into both strips. With the passage at the pair's east end, global routing
+needed a third less TopMetal1 and 45 mm less wire than with the pair against
+the edge.
+
+The flow estimates wires with the resistance and capacitance per layer that
+sign-off's extraction gives (``flow/layer_rc.tcl``, fitted by
+``scripts/calibrate_rc.py`` to a routed layout). The platform's values put
+Metal5 at 0.086 fF/um, and the extraction at 0.200 fF/um, so long Metal5 nets
+were under-repaired at global route and missed sign-off by up to 1.2 ns.
 
 The power grid uses Metal1 rails, Metal5 straps over the SRAMs joining their
 Metal4 supply pins, and TopMetal1 straps across the core, which are the block's

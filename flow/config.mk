@@ -44,6 +44,9 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 13.44
 export PLACE_SITE = CoreSite
+
+# Every stage estimates wires with the resistance and capacitance that sign-off extracts, per corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl

@@ -36,8 +36,9 @@ density_budget loop [expr {[$core xMin] + round(0.36 * [$core dx])}] [expr {$cen
 
 # ECO AREAS
 # C11 near the centre and the APB decode below the APB pins take the later ECO's cells, so both stay
-# below the core's average
+# below the core's average. The C11 box keeps clear of the middle traceback pair's west end.
 set eco_size [microns 160]
+set centre_x [expr {min($centre_x, $traceback_west - $side_halo - $eco_size / 2 - [microns 10])}]
 density_budget c11 [expr {$centre_x - $eco_size / 2}] [expr {$centre_y - $eco_size / 2}] \
     [expr {$centre_x + $eco_size / 2}] [expr {$centre_y + $eco_size / 2}] 0.35
 

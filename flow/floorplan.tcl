@@ -174,15 +174,20 @@ place_sram [pick $coefficient_banks *good*] $bank_x $last_good_y R0 \
 # The traceback banks stand against the east edge: one in each corner with its pins toward the middle, and
 # a back-to-back pair across the middle. Every bank then faces one of two open strips, each bounded by an
 # SRAM on two sides only, and no logic sits behind a bank that it must reach around the bank's 784 um.
+# The pair stands 100 um off the east edge, so that nets between the strips pass at both of its ends and not
+# only over it on TopMetal1.
 set traceback_x [expr {$east - $traceback_width}]
 set middle [expr {($south + $north) / 2}]
 set pair_bottom [expr {$middle - $traceback_height - $back_gap / 2}]
 set pair_bottom [expr {$pair_bottom - ($pair_bottom - $south) % $row_height}]
+set passage [microns 100]
+set pair_x [expr {$traceback_x - $passage}]
+set pair_x [expr {$pair_x - $pair_x % $site_width}]
 lassign $traceback_banks bank0 bank1 bank2 bank3
 place_sram $bank0 $traceback_x [expr {$north - $traceback_height}] R0 [list $side_halo $pin_halo 0 0]
-place_sram $bank1 $traceback_x [expr {$pair_bottom + $traceback_height + $back_gap}] MX \
-    [list $side_halo $back_gap 0 $pin_halo]
-place_sram $bank2 $traceback_x $pair_bottom R0 [list $side_halo $pin_halo 0 $back_gap]
+place_sram $bank1 $pair_x [expr {$pair_bottom + $traceback_height + $back_gap}] MX \
+    [list $side_halo $back_gap $side_halo $pin_halo]
+place_sram $bank2 $pair_x $pair_bottom R0 [list $side_halo $pin_halo $side_halo $back_gap]
 place_sram $bank3 $traceback_x $south MX [list $side_halo 0 0 $pin_halo]
 
 # PINS

@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM READ REGISTERS
-# The macros' clock to output leaves little of the cycle, so each read register moves to the edge of the
-# keep-out straight across from its data pin
+# The macros' clock to output leaves little of the cycle and their outputs drive at most 64 fF, so the first
+# load of each data pin, a read register or a buffer that placement put in front of one, moves to the edge of
+# the keep-out straight across from the pin
 set keep_out [expr {41 * [$block getDbUnitsPerMicron]}]
 set moved 0
 foreach inst [$block getInsts] {
@@ -42,14 +43,14 @@ foreach inst [$block getInsts] {
         set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $keep_out : [$box yMax] + $keep_out}]
         foreach load [[$iterm getNet] getITerms] {
             set flop [$load getInst]
-            if {[$load isInputSignal] && [string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+            if {[$load isInputSignal] && [regexp {^sg13g2_(sdf|buf_)} [[$flop getMaster] getName]]} {
                 $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] $y
                 incr moved
             }
         }
     }
 }
-puts "SRAM read registers beside their pins: $moved"
+puts "SRAM read loads beside their pins: $moved"
 detailed_placement
 
 # SRAM CLOCKS

@@ -152,7 +152,10 @@ def main():
                   f"east ends {abs(bank[2] - partner[2]) / dbu:.2f} um apart (plan {orientation})")
     if len(banks) == 4:
         top, upper, lower, bottom = banks
-        check(all(at(inst, ("east",)) for inst in banks), "traceback banks against the east edge")
+        check(at(top, ("east",)) and at(bottom, ("east",)), "corner traceback banks against the east edge")
+        passage = (core[2] - max(box(upper)[2], box(lower)[2])) / dbu
+        check(box(upper)[0] == box(lower)[0] and 50.0 <= passage <= 150.0,
+              f"middle traceback pair {passage:.1f} um off the east edge, its banks aligned")
         check(at(top, ("north",)) and pin_face(top) == "south", f"north-east traceback bank, pins face {pin_face(top)}")
         check(at(bottom, ("south",)) and pin_face(bottom) == "north", f"south-east traceback bank, pins face {pin_face(bottom)}")
         check(pin_face(upper) == "north" and pin_face(lower) == "south" and box(lower)[3] < middle_y < box(upper)[1] + 0.5 * (box(upper)[3] - box(upper)[1]),
