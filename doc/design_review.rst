@@ -4,7 +4,9 @@ Design review
 Each row is a fault of the plan that a concrete case, worked through it
 against the requirements, showed: the case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. R1 to R17 come
-from the first review of the plan and S1 to S5 from the second. Bench runs
+from the first review of the plan, S1 to S5 from the second, and R18 to R21
+from the review of the floorplan that replaced the first one after the first
+whole sign-off run. Bench runs
 are the ``+test=`` runs of ``verification.rst``.
 
 ======  ========  ==========================================  ===========================================  ==============================
@@ -16,7 +18,7 @@ R1      high      A full FIFO was read as skew: 53 cycles of  ``tready`` follows
 R2      high      Marker pairing locked one frame off for     Window of 200 symbols, frames of 512 or      test=phase
                   good with 300-symbol frames.                more, frame numbers in the marker words.
 R3      high      A unit centre tap cancelled at 180 degrees  Default set is 0.5 at tap 0 of each branch,  test=profiles
-                  with two taps on first use of a profile.    and the taps are kept when no bank is valid.
+                  with two taps on first use of a profile.    and the taps stay when no bank is valid.
 R4      high      Logic needed while ``step`` is low sat      Own gates for the output buffer, the core    test=apb, test=backpressure
                   behind the ``step`` gate, so the output     access and the configuration capture.
                   and APB core reads could hang.
@@ -38,16 +40,34 @@ R11     low       One cycle of pointer offset gave bank       All pointers from 
                   conflicts in the traceback.                 one-cycle trace recursion.                   every run
 R12     low       Update sign, snapshot instant and stored    Stated in the specification.                 test=profiles
                   tap width were open.
-R13     medium    Clock and reset pins fell over the          Pins east of the branch 1 FIFO; banks from   floorplan check in CI
-                  converged bank's obstruction.               about 1,000 um.
+R13     medium    Clock and reset pins fell over the          Pins east of the branch 1 FIFO, with no      floorplan check in CI
+                  converged bank's obstruction.               SRAM on the north edge up to the north-east
+                                                              traceback bank (R19).
 R14     medium    Root gates enabled straight from ports      Enables registered at the pins; gates        sign-off clocks and port
                   could not meet the port budgets.            placed beside their groups.                  paths after the tree
 R15     medium    The ECO's new flops had no free clock       Leaves of the APB, configuration and C11     leaf-slot count on the base
                   leaf.                                       branches carry at most six sinks.            database, ECO run
-R16     medium    Stacked traceback pairs crowded the loop    Back-to-back pairs and a density budget      floorplan check in CI
-                  region to 60 to 70%.                        per region.
+R16     medium    Stacked traceback pairs crowded the loop    A density budget per region; the pairs are   floorplan check in CI
+                  region to 60 to 70%.                        now arranged as R19 gives.
 R17     medium    SRAM inputs need up to 1.05 ns of hold at   Hold repair at both corners inserts delay    sign-off timing, both corners
                   the slow corner.                            on every SRAM input; masks are tied.
+R18     high      The free area west of x 1,067 (801,000      Accepted: the strips take the spill, and     whole sign-off run, crossing
+                  um2) cannot hold taps, coefficient store,   the middle pair stands 100 um off the east   count in the floorplan record
+                  FIFOs, APB and loop (about 583,000 um2 at   edge so nets between the strips pass at
+                  0.73), so the placer spread the loop into   both ends. A fence for C10 and C11 stopped
+                  both east strips.                           global placement (GPL-0304).
+R19     high      After the first whole run moved the banks,  Pair 100 um off the east edge, wire          whole sign-off run
+                  299 nets crossed the middle traceback pair  estimates fitted to sign-off's extraction,
+                  against 206 TopMetal1 tracks, and the path  and a second repair on the final global
+                  from ``path_metric`` to ``best_state`` was  routes.
+                  the worst at global route (-0.163 ns).
+R20     medium    The ECO box at the core's centre held none  Open: the box stays at the centre beside     ECO run
+                  of C11's registers, which were placed up    the pair's west end. The C11 leaves keep
+                  to 940 um from the C10 error registers.     room for the ECO's flops (R15).
+R21     low       The plan said only the traceback banks      Corrected in the specification, with the     specification, Floorplan
+                  close Metal5 and gave 130 TopMetal1 tracks  capacity derived there.
+                  per bank; every SRAM closes Metal4 and
+                  Metal5, and a bank has 206 clear tracks.
 S1      high      A profile left during a fade came back      The converged valid bit is set only when     test=fade
                   with its bad taps, because the converged    the frame just ended was good, so the
                   set is always valid on return and the       last-good set is loaded otherwise.
