@@ -122,6 +122,71 @@ foreach entry $::sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# FAR SINKS
+# A sparse group such as the ungated registers can leave one sink of a leaf hundreds of microns from its
+# buffer, whose clock edge then misses the clock-pin slew limit. Such a sink moves to the nearest leaf of the
+# same tree whose buffer is less than half as far and that has room, C11's leaves aside.
+proc location_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+set far [expr {150 * [$block getDbUnitsPerMicron]}]
+set roots {}
+foreach port {clk pclk} {
+    lappend roots [[$block findBTerm $port] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[string match u_gate_*.u_cell [$inst getName]]} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+    }
+}
+set moved 0
+foreach root $roots {
+    set leaves [tree_leaves $root]
+    foreach leaf $leaves {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [location_of $driver] driver_x driver_y
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal] || [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [location_of $iterm] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $far} {
+                continue
+            }
+            set best ""
+            set best_distance [expr {$distance / 2}]
+            foreach other $leaves {
+                lassign [leaf_sinks $other] count ecos
+                set other_driver [$other getFirstOutput]
+                if {$other eq $leaf || $count >= 6 || $ecos || $other_driver eq "NULL"} {
+                    continue
+                }
+                lassign [location_of $other_driver] other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                incr moved
+                puts [format "Clock sink %s/%s from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+                    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+            }
+        }
+    }
+}
+puts "Far clock sinks moved to nearer leaves: $moved"
+
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again before timing repair
 set ::clock_tree_built 1

@@ -8,9 +8,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Design repair runs again after timing repair, because hold buffers on SRAM inputs can leave a slow edge
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
+repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt
 
