@@ -2,6 +2,8 @@
 # They are made after the macro placement step, whose area check would count them as full blockages, and they
 # are soft, because the detailed placer takes every hard blockage as full and then cannot legalize the cells
 # that global placement left inside.
+# The placer overshoots a soft cap by a few points (0.363 in a region capped at 0.35), so each cap is
+# set a tenth under its budget.
 proc microns {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -10,7 +12,7 @@ proc density_budget {name x1 y1 x2 y2 budget} {
     set block [ord::get_db_block]
     set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
     $blockage setSoft
-    $blockage setMaxDensity [expr {min(100.0, 100.0 * $budget / $::env(PLACE_DENSITY))}]
+    $blockage setMaxDensity [expr {min(100.0, 90.0 * $budget / $::env(PLACE_DENSITY))}]
     odb::dbStringProperty_create $block "density_budget $name" "$x1 $y1 $x2 $y2 $budget"
     set dbu [$block getDbUnitsPerMicron]
     puts [format "Density budget %s: %.1f %.1f %.1f %.1f um at most %.2f" $name \
