@@ -117,15 +117,15 @@ from the core copy of the profile table and ``CTRL`` at the frame start, and
 hold for the whole frame. A configuration change therefore applies from the
 next frame start after its capture in the core.
 
-============  =====  ====  ====  ===========  =========
+=============  =====  ====  ====  ===========  =========
 Constellation  Code   NI    NQ    S = 2^sh     Info bits
-============  =====  ====  ====  ===========  =========
+=============  =====  ====  ====  ===========  =========
 16-QAM         0      4     4     256 (sh=8)   3
 32-QAM         1      8     4     128 (sh=7)   4
 64-QAM         2      8     8     128 (sh=7)   5
 128-QAM        3      16    8     64 (sh=6)    6
 256-QAM        4      16    16    64 (sh=6)    7
-============  =====  ====  ====  ===========  =========
+=============  =====  ====  ====  ===========  =========
 
 Codes 5 to 7 behave as code 4. The 32- and 128-point sets are rectangular
 (8 x 4 and 16 x 8), so every constellation is a full grid and the subset
@@ -236,7 +236,7 @@ Tentative decision and error (C10)
 The tentative subset of symbol n is ``SR[best][5]`` after step n+5, with best
 the best state after step n+5. The tentative point is the nearest point of
 that subset for y(n), and the error is e(n) = y(n) - v(point), two 13-bit
-values. A symbol is *marginal for quality* when |eI| or |eQ| exceeds
+values. A symbol is *marginal for quality* when the magnitude of eI or eQ exceeds
 S / 2 of its constellation.
 
 Adaptation loop (C11 to C14)
@@ -457,6 +457,28 @@ Register groups below them have gates of their own. The ``step`` logic, FIFO
 status, pin registers and synchronizers run on the ungated clock. Every flop is
 a scan flop, chains stay within one clock domain, and no chain ends on a
 synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit 572ab16.
+A later RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded with it.
+
+=============================  =========================================
+Figure                         Value
+=============================  =========================================
+Logic cells after synthesis    35,930
+Standard-cell area             628,766 um2 (scan flops in, before the tree
+                               and repair)
+SRAM area                      493,467 um2 (eight macros)
+Core at 52% and aspect 1.6     1858.08 x 1160.46 um (2,156,228 um2)
+Die                            1884.96 x 1190.70 um (2,244,422 um2)
+=============================  =========================================
+
+The core is the cell and SRAM area over 0.52, 1.6 times as wide as it is
+high, on the row and site grid, and the die adds a margin of 13.44 um
+(15.12 um on the north and south edges, to the row grid).
 
 Floorplan
 ---------

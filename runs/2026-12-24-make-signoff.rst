@@ -1,0 +1,66 @@
+make signoff runs
+=================
+
+Each run is ``make signoff NUM_CORES=8`` in a fresh clone of the commit named,
+with an empty build folder. The target synthesizes, runs every stage to GDS,
+writes the hand-off views, runs ``signoff run signoff/gakyid_cmb.toml`` and then
+the project's own checks. The clones sat outside the project's parent folder,
+so the sign-off command's lock check had nothing to compare (N/A) in all of
+them.
+
+=====  ========  ===============================================  ============  ===========  ======================
+Run    Commit    Flow                                             Setup slow    Hold fast    Verdict
+=====  ========  ===============================================  ============  ===========  ======================
+1      b4b9fcd   middle pair against the east edge, platform      -0.724 ns     -0.072 ns    SIGNOFF FAIL
+                 wire model
+2      9d47e40   middle pair 100 um off the edge, wire model      +0.165 ns     +0.053 ns    SIGNOFF FAIL
+                 fitted to sign-off's extraction
+=====  ========  ===============================================  ============  ===========  ======================
+
+Run 1
+-----
+
+Sign-off failed on setup (16 endpoints, -4.26 ns in all, the worst from
+``u_error.line_valid[2]`` to ``u_traceback.bank_address[17]``), hold at fast
+and typical (scan data from ``u_ffe1.sample[264]`` into
+``u_fifo0.pin_symbol[7]``), slew at slow on 9 pins and load on 14 pins (long
+traceback nets), and clock-pin slew at typical on 3 pins (352 ps). Port skew
+was 0.265 ns. Every other group passed, DRC and LVS clean. The own checks
+passed: four-state run, scan shift through 8 chains of 4,997 flops, idle power
+5.93% of the workload, the flow and floorplan checks and the floorplan check's
+negative test.
+
+Run 2
+-----
+
+Setup and hold passed at every corner in both modes. Two items were left::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_coef_store.u_last_good.u_macro/A_DIN[9] 0.6001 ns (at most 0.5952)
+    fail slew/func/typ_1p20V_25C: 165.61 ps (at most 150), u_fifo1.used[5]$_DFF_PN0_/CLK; 1 of 4997 pins over
+
+The SRAM input is driven from 690 um by a buffer that design repair placed
+before hold repair slowed its edge. The clock pin sits 585 um from its leaf
+buffer on the sparse tree of the ungated registers. The floorplan check failed
+once: the APB decode region held 0.363 against its budget of 0.35 (the core
+average was 0.413). The own checks otherwise passed, with idle power at 6.21%.
+
+=============================== ==========================================
+Figure (run 2)                  Value
+=============================== ==========================================
+Setup WNS func slow/typ/fast    +0.165 / +1.660 / +2.274 ns
+Setup WNS shift slow            +2.118 ns
+Hold WNS func slow/typ/fast     +0.145 / +0.092 / +0.053 ns
+DRC, router violations, LVS     0, 0, clean
+Cells, cell area                48,719 placed, 792,713 um2
+Utilization                     59.6%
+Wire length                     2.63 m, 326,872 vias
+Static IR drop                  0.31% (3.74 mV), worst rail
+Power (workload, typical)       108.0 mW, clock 31.2 mW, SRAMs 25.9 mW
+clk latency, skew (slow)        3.17 ns mean, 0.62 ns
+Port skew                       0.239 ns
+Clock-pin slew (typical)        165.6 ps, one pin
+=============================== ==========================================
+
+The fixes that followed are in commits 2a2f04b and 3846c1c
+(design repair again after hold repair at global route, far clock sinks moved
+to nearer leaves, density caps a tenth under their budgets).
