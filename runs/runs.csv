@@ -7,3 +7,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-detailed-route,7a4a2c4,6_final,-0.40,-3.67,-0.06,0,0,787509,TopMetal1 tracks 3.28 um and SRAMs kept free of Metal4/5; flow extraction; 0 antenna violations
 2026-12-24-signoff,7a4a2c4,signoff,-1.016,-28.57,-0.084,0,0,787509,whole run: SIGNOFF FAIL; drc lvs ir routing antenna pass; slack clocks electrical gatesim missed
 2026-12-24-post-route-repair,7a4a2c4+,6_final,-3.364,-34.85,,0,,,scratch run; repair after detailed routing then full reroute; nets round the traceback banks longer; hook removed
+2026-12-24-floorplan-strips,b4b9fcd,5_1_grt,0.03,0.00,0.10,0,,,v3: coefficient banks facing the FIFOs; traceback corners and a middle pair; TopMetal1 not derated; detailed routing left 115 violations and was stopped
+2026-12-24-floorplan-strips,b4b9fcd,3_3_place_gp,-1.21,-59.00,,,,,v4: face-to-face traceback pairs in the east corners; ACS missed; dropped
+2026-12-24-floorplan-strips,b4b9fcd,3_3_place_gp,-1.25,-60.78,,,,,v5: back-to-back pairs with the coefficient banks beside the FIFOs; ACS missed; dropped
+2026-12-24-floorplan-strips,b4b9fcd+,signoff,-1.238,-7.48,0.005,0,0,,v7: middle pair 100 um off the east edge; platform wire model; sign-off slack and clocks only
+2026-12-24-make-signoff,b4b9fcd,signoff,-0.724,-4.26,-0.072,0,0,788776,make signoff run 1: SIGNOFF FAIL on setup hold slew load and clock slew; own checks pass
+2026-12-24-make-signoff,9d47e40,signoff,0.165,0.00,0.053,0,0,792713,make signoff run 2: SIGNOFF FAIL on one SRAM input slew and one clock pin slew; APB decode density 0.363 over its budget

@@ -11,56 +11,66 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout](runs/2026-12-24-layout.png)
 
-*Routed and filled layout of the first whole sign-off run (RTL of 572ab16,
-flow of 7a4a2c4 before the tree changes that the record lists as fixes since
-the run; those are committed and covered by no whole run yet), see
-[runs/2026-12-24-signoff.rst](runs/2026-12-24-signoff.rst).
-The SRAMs stand against the north and south edges, the traceback banks in two
-back-to-back pairs on the east side.*
+*Routed and filled layout of make signoff run 2 (commit 9d47e40), see
+[runs/2026-12-24-make-signoff.rst](runs/2026-12-24-make-signoff.rst). The
+FIFOs stand in the west corners with the coefficient banks facing them, two
+traceback banks in the east corners and a back-to-back pair across the middle,
+100 um off the east edge.*
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the bench
-are complete, the design is routed to GDS with DRC and LVS clean, and the first
-whole run of `signoff` gave SIGNOFF FAIL on setup and hold slack, slew,
-capacitance, clock-tree fanout, port skew and clock slew. Each miss stands in
-[signoff/pending](signoff/pending) with its figure; the record
-[runs/2026-12-24-signoff.rst](runs/2026-12-24-signoff.rst) gives the causes and
-the flow changes that follow. The run table is [runs/runs.csv](runs/runs.csv).
+The block is **not signed off**. The RTL is frozen (see the specification,
+section RTL freeze). `make signoff` rebuilds everything from a clean checkout
+to GDS and the hand-off views, runs the sign-off command and the project's
+own checks. Its second run passed setup and hold at every corner in both
+modes, DRC, LVS, IR drop, antennas and port skew, and gave SIGNOFF FAIL on one
+SRAM input slew (0.600 ns against 0.595) and one clock pin (165.6 ps against
+150 at typical). Open items stand in [signoff/pending](signoff/pending). The run
+table is [runs/runs.csv](runs/runs.csv); the floorplan that replaced the first
+one is argued in
+[runs/2026-12-24-floorplan-strips.rst](runs/2026-12-24-floorplan-strips.rst).
+
+Figures from make signoff run 2 (commit 9d47e40) unless noted:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 1000 symbols per 1000 cycles | 1000 | bench run test=workload, signoff bench, 4eee670 |
-| Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12, 99.4% lines and 98.2% branches, 90% and 80% | whole sign-off run, runs/2026-12-24-signoff.rst |
-| Cells | about 33,000 | 35,930 logic cells synthesized, 47,987 placed with tree and repair | whole sign-off run |
-| Utilization at floorplan | 52% | 52.00%, 59.4% routed | floorplan of 7a4a2c4, whole sign-off run |
-| Core and die | aspect 1.6 | core 1858.08 x 1160.46 um, die 1884.96 x 1190.70 um (2.24 mm2) | whole sign-off run |
-| Setup, func, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | -1.016 ns routed (-0.06 ns at placement, +0.11 ns after the tree) | runs.csv |
-| Hold, func, fast corner | >= 0 | -0.084 ns | whole sign-off run |
-| Setup and hold, shift | >= 0 | setup +1.18 ns slow, hold -0.084 ns fast | whole sign-off run |
-| C11 setup slack for the ECO | >= 2 ns | 4.65 ns placed | runs/2026-12-24-placement-scan.rst |
-| Static IR drop per rail | <= 3% | VDD 0.28%, VSS 0.26% (assumed chip TopMetal2 grid of 200 um) | whole sign-off run |
-| Idle standard-cell power | <= 14% of full load | 6.24% (6.03 mW against 96.69 mW, typical corner) | scripts/idle_power.py on 6_final.odb |
-| DRC, LVS, antennas | clean | 0, clean, 0 | whole sign-off run |
-| Scan chains | full scan, within one domain | 7 clk chains of 681-682 flops, 1 pclk chain of 225; all shift | scripts/scan_shift.py on 6_final.odb |
-| Clock skew (slow) | port registers within 0.5 ns of the mean | 0.739 ns | whole sign-off run |
+| Throughput | 1000 symbols per 1000 cycles | 1000 | bench run test=workload |
+| Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12, 99.4% lines and 98.2% branches, 90% and 85% | sign-off command |
+| Cells | about 33,000 | 35,930 logic cells synthesized, 48,719 placed with scan, tree and repair | sign-off command |
+| Standard-cell area, outline | 52% at aspect 1.6 | 628,766 um2 of cells and 493,467 um2 of SRAM; core 1858.08 x 1160.46 um | floorplan log |
+| Die | | 1884.96 x 1190.70 um (2,244,422 um2) | sign-off command |
+| Utilization routed | | 59.6% | sign-off command |
+| Setup, func, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.165 ns (typical +1.660, fast +2.274) | sign-off command |
+| Hold, func | >= 0 | +0.145 slow, +0.092 typical, +0.053 fast ns | sign-off command |
+| Setup and hold, shift | >= 0 | setup +2.118 ns slow, hold +0.053 ns fast | sign-off command |
+| C11 setup slack for the ECO | >= 2 ns | 5.52 ns (flow extraction, 6_final) | make final-report |
+| Port skew | port registers within 0.5 ns of the mean | 0.239 ns | sign-off command |
+| Clock latency, skew (slow) | | 3.17 ns mean, 0.62 ns | sign-off command |
+| Clock-pin slew, typical | <= 150 ps | 165.6 ps on one pin | sign-off command, open |
+| Slew, load, fanout | Liberty and SDC limits | one SRAM input 0.600 ns against 0.595 | sign-off command, open |
+| Static IR drop per rail | <= 3% | 0.31% worst rail (assumed chip TopMetal2 grid of 200 um) | sign-off command |
+| Power, workload, typical | | 108.0 mW (clock 31.2 mW, SRAMs 25.9 mW) | sign-off command |
+| Idle standard-cell power | <= 14% of full load | 6.21% | scripts/idle_power.py |
+| DRC, LVS, antennas | clean | 0, clean, 0 | sign-off command |
+| Scan chains | full scan, within one domain | 7 clk chains of 681-682 flops, 1 pclk chain of 225; all shift | scripts/scan_shift.py |
 
 ## Use
 
     make test          # the project's tests, as CI runs them
+    make signoff       # every stage to GDS, the hand-off views, the sign-off command and the own checks
     make cases         # regenerate tests/cases from the reference model
     make fourstate     # four-state Icarus run of the RTL
     make place         # synthesis, floorplan, global placement
     make cts route gds # later stages of the flow
+    make views         # GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in build/views/
+    make calibrate-rc  # refit the flow's wire model to the last sign-off extraction
 
-`make signoff` is not written yet; the whole run is started by hand with
-`signoff run signoff/gakyid_cmb.toml` after `make gds`.
-
-`make test` runs the model's unit tests, checks that the committed cases are
-what the generator writes, runs `signoff run signoff/gakyid_cmb.toml --only
-lock,design,bench,coverage,mutants`, the four-state run, the flow through
-global placement with its checks, and `signoff run --early` on the placed
-database. It prints one verdict line per step and `N passed, N failed`.
+`make signoff` runs every step even after a failure and fails if any step
+failed. `make test` runs the model's unit tests, checks that the committed
+cases are what the generator writes, runs `signoff run signoff/gakyid_cmb.toml
+--only lock,design,bench,coverage,mutants`, the four-state run, the flow
+through global placement with its checks, and `signoff run --early` on the
+placed database. It prints one verdict line per step and `N passed, N failed`.
 
 ## Tools
 
