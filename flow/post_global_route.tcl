@@ -8,11 +8,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Design repair runs again after timing repair, because hold buffers on SRAM inputs can leave a slow edge
+# Design repair runs again after timing repair, because hold buffers on SRAM inputs can leave a slow edge.
+# That last pass also splits wires over 600 um: on the write-data bits of the last-good bank, driven from
+# 690 um, the estimate gave a fifth less slew than sign-off's extraction and the pins missed their limit.
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
-repair_design_helper
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 600
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt
 
