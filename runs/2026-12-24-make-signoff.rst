@@ -15,6 +15,8 @@ Run    Commit    Flow                                             Setup slow    
                  wire model
 2      9d47e40   middle pair 100 um off the edge, wire model      +0.165 ns     +0.053 ns    SIGNOFF FAIL
                  fitted to sign-off's extraction
+3      2a2f04b   run 2 with far clock sinks moved and design      +0.224 ns     +0.040 ns    SIGNOFF FAIL
+                 repair after hold repair
 =====  ========  ===============================================  ============  ===========  ======================
 
 Run 1
@@ -64,3 +66,19 @@ Clock-pin slew (typical)        165.6 ps, one pin
 The fixes that followed are in commits 2a2f04b and 3846c1c
 (design repair again after hold repair at global route, far clock sinks moved
 to nearer leaves, density caps a tenth under their budgets).
+
+Run 3
+-----
+
+The far-sink move took 27 sinks to nearer leaves, and the clock-pin slew fell
+to 92.6 ps at typical. Setup (+0.224 ns slow), hold (+0.040 ns fast), port
+skew (0.258 ns) and every layout group passed. One SRAM input was left::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_coef_store.u_last_good.u_macro/A_DIN[18] 0.6042 ns (at most 0.5952)
+
+Design repair after hold repair did not catch it, because the estimate at
+global route gave the 690 um write-data wire a fifth less slew than sign-off's
+extraction. The floorplan check failed on the APB decode density as in run 2
+(run 3 was started before the density caps changed). Idle power was 6.14%,
+C11 kept 5.59 ns with the flow's extraction, and the other own checks passed.
+Commit 3515896 splits wires over 600 um in the last repair at global route.

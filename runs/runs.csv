@@ -13,3 +13,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-floorplan-strips,b4b9fcd+,signoff,-1.238,-7.48,0.005,0,0,,v7: middle pair 100 um off the east edge; platform wire model; sign-off slack and clocks only
 2026-12-24-make-signoff,b4b9fcd,signoff,-0.724,-4.26,-0.072,0,0,788776,make signoff run 1: SIGNOFF FAIL on setup hold slew load and clock slew; own checks pass
 2026-12-24-make-signoff,9d47e40,signoff,0.165,0.00,0.053,0,0,792713,make signoff run 2: SIGNOFF FAIL on one SRAM input slew and one clock pin slew; APB decode density 0.363 over its budget
+2026-12-24-make-signoff,2a2f04b,signoff,0.224,0.00,0.040,0,0,790458,make signoff run 3: SIGNOFF FAIL on one SRAM input slew (0.604 against 0.595); clock-pin slew 92.6 ps; APB decode density 0.363 over its budget
