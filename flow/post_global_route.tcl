@@ -8,13 +8,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Design repair runs again after timing repair, because hold buffers on SRAM inputs can leave a slow edge.
-# That last pass also splits wires over 600 um: on the write-data bits of the last-good bank, driven from
-# 690 um, the estimate gave a fifth less slew than sign-off's extraction and the pins missed their limit.
+# Design repair runs again after timing repair, because hold buffers on SRAM inputs can leave a slow edge
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 600
+repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt
 
