@@ -220,7 +220,7 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic. In the last draw the benches catch 27 of the 30 and 17 of the 20. APB
+logic. In the last draw the benches catch 27 of the 30 and 17 of the 20 (recorded whole run of make signoff run 4). APB
 served ahead of a needed prefetch (``~need_fetch`` stuck at 1 in the bank port
 of ``cmb_coef_store``) is caught by test=apb: its bank writes arrive during
 the write-back of a frame start, and the mutant acknowledges them without
@@ -237,6 +237,9 @@ writing. The survivors were read and left:
 * ``configured`` stuck at 1 in the step condition. The streams' ``tready`` is
   held low until the configuration arrives, so no symbol can be stepped
   earlier and the term is redundant.
+* ``write_request[bank] || trace_request[bank]`` stuck at 1 in the bank
+  enable of ``cmb_traceback`` (a survivor of the recorded whole run). It has
+  not been read or analysed yet, so it stands as a known gap.
 * ``accept_marker0`` inverted where branch 0 sets the open marker's profile
   in ``cmb_align``. It changes only the profile field that a branch 1 marker
   word takes when branch 0 opened the frame. The frame's profile is read from

@@ -1,0 +1,20 @@
+name,figure,value
+gakyid_cmb-base,bench_cycles,10216
+gakyid_cmb-base,bench_idle_end_ns,22017
+gakyid_cmb-base,bench_idle_start_ns,891
+gakyid_cmb-base,bench_symbols_per_kcycle,1000
+gakyid_cmb-base,bench_window_end_ns,38404
+gakyid_cmb-base,bench_window_start_ns,24320
+gakyid_cmb-base,cell_area_um2,797783
+gakyid_cmb-base,core_area_um2,2.15623e+06
+gakyid_cmb-base,die_area_um2,2.24442e+06
+gakyid_cmb-base,excepted_endpoints,10438
+gakyid_cmb-base,exceptions,16
+gakyid_cmb-base,hold_slack_ns,0.009112
+gakyid_cmb-base,max_delays_ns,7
+gakyid_cmb-base,period_ns,7.042
+gakyid_cmb-base,power_mw,108.279
+gakyid_cmb-base,setup_slack_ns,0.048849
+gakyid_cmb-base,synth_cells,44256
+gakyid_cmb-base,timed_endpoints,30426
+gakyid_cmb-base,wire_length_um,2.66704e+06

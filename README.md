@@ -11,7 +11,8 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout](runs/2026-12-24-layout.png)
 
-*Routed and filled layout of make signoff run 2 (commit 9d47e40), see
+*Routed and filled layout of make signoff run 4 (commit 3846c1c, the same
+flow and RTL as the current main), see
 [runs/2026-12-24-make-signoff.rst](runs/2026-12-24-make-signoff.rst). The
 FIFOs stand in the west corners with the coefficient banks facing them, two
 traceback banks in the east corners and a back-to-back pair across the middle,
@@ -19,39 +20,44 @@ traceback banks in the east corners and a back-to-back pair across the middle,
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (see the specification,
-section RTL freeze). `make signoff` rebuilds everything from a clean checkout
-to GDS and the hand-off views, runs the sign-off command and the project's
-own checks. Its second run passed setup and hold at every corner in both
-modes, DRC, LVS, IR drop, antennas and port skew, and gave SIGNOFF FAIL on one
-SRAM input slew (0.600 ns against 0.595) and one clock pin (165.6 ps against
-150 at typical). Open items stand in [signoff/pending](signoff/pending). The run
-table is [runs/runs.csv](runs/runs.csv); the floorplan that replaced the first
-one is argued in
+**SIGNOFF PASS** on the layout of make signoff run 4: `signoff run
+signoff/gakyid_cmb.toml --record` gave 29 checks passed and wrote
+[runs/signoff.csv](runs/signoff.csv). That run was made in a clone outside the
+project's parent folder, where the lock check had nothing to compare (N/A);
+CI runs the lock check in the project's folder. The RTL is frozen (see the
+specification, section RTL freeze). `make signoff` rebuilds everything from a
+clean checkout to GDS and the hand-off views, runs the sign-off command and
+the project's own checks, all of which passed on run 4. The one row left in
+[signoff/pending](signoff/pending) is the locked cell limit, which is twice the
+specification's. The setup margin at the slow corner (49 ps) and the hold
+margin at the fast corner (9 ps) are thin. The run table is
+[runs/runs.csv](runs/runs.csv), and the floorplan that replaced the first one
+is argued in
 [runs/2026-12-24-floorplan-strips.rst](runs/2026-12-24-floorplan-strips.rst).
 
-Figures from make signoff run 2 (commit 9d47e40) unless noted:
+Figures from make signoff run 4 (commit 3846c1c) unless noted:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1000 symbols per 1000 cycles | 1000 | bench run test=workload |
 | Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12, 99.4% lines and 98.2% branches, 90% and 85% | sign-off command |
-| Cells | about 33,000 | 35,930 logic cells synthesized, 48,719 placed with scan, tree and repair | sign-off command |
+| Cells | about 33,000 | 35,930 logic cells synthesized, 49,083 placed with scan, tree and repair | sign-off command |
 | Standard-cell area, outline | 52% at aspect 1.6 | 628,766 um2 of cells and 493,467 um2 of SRAM; core 1858.08 x 1160.46 um | floorplan log |
 | Die | | 1884.96 x 1190.70 um (2,244,422 um2) | sign-off command |
-| Utilization routed | | 59.6% | sign-off command |
-| Setup, func, slow corner (1.08 V, 125 C, 5% OCV) | >= 0 | +0.165 ns (typical +1.660, fast +2.274) | sign-off command |
-| Hold, func | >= 0 | +0.145 slow, +0.092 typical, +0.053 fast ns | sign-off command |
-| Setup and hold, shift | >= 0 | setup +2.118 ns slow, hold +0.053 ns fast | sign-off command |
-| C11 setup slack for the ECO | >= 2 ns | 5.52 ns (flow extraction, 6_final) | make final-report |
-| Port skew | port registers within 0.5 ns of the mean | 0.239 ns | sign-off command |
-| Clock latency, skew (slow) | | 3.17 ns mean, 0.62 ns | sign-off command |
-| Clock-pin slew, typical | <= 150 ps | 165.6 ps on one pin | sign-off command, open |
-| Slew, load, fanout | Liberty and SDC limits | one SRAM input 0.600 ns against 0.595 | sign-off command, open |
-| Static IR drop per rail | <= 3% | 0.31% worst rail (assumed chip TopMetal2 grid of 200 um) | sign-off command |
-| Power, workload, typical | | 108.0 mW (clock 31.2 mW, SRAMs 25.9 mW) | sign-off command |
-| Idle standard-cell power | <= 14% of full load | 6.21% | scripts/idle_power.py |
+| Utilization routed | | 59.9% | sign-off command |
+| Setup, func (1.08 V, 125 C, 5% OCV) | >= 0 | +0.049 ns slow, +1.552 typical, +2.205 fast; TNS 0 | sign-off command |
+| Hold, func | >= 0 | +0.052 slow, +0.038 typical, +0.009 fast ns | sign-off command |
+| Setup and hold, shift | >= 0 | setup +2.019 ns slow, hold +0.009 ns fast | sign-off command |
+| C11 setup slack for the ECO | >= 2 ns | 5.49 ns | flow extraction, make final-report |
+| Port skew | port registers within 0.5 ns of the mean | 0.255 ns | sign-off command |
+| Clock latency, skew (slow) | | 3.25 ns mean, 0.62 ns | sign-off command |
+| Clock-pin slew, typical | <= 150 ps | 103.4 ps worst | sign-off command |
+| Slew, load, fanout | Liberty and SDC limits | all within | sign-off command |
+| Static IR drop per rail | <= 3% | VSS 0.378%, VDD 0.258% (assumed chip TopMetal2 grid of 200 um) | sign-off command |
+| Power, workload, typical | | 108.3 mW (clock 31.0 mW, SRAMs 25.9 mW) | sign-off command |
+| Idle standard-cell power | <= 14% of full load | 6.19% | scripts/idle_power.py |
 | DRC, LVS, antennas | clean | 0, clean, 0 | sign-off command |
+| Global-route overflow | 0 | 0 | flow log |
 | Scan chains | full scan, within one domain | 7 clk chains of 681-682 flops, 1 pclk chain of 225; all shift | scripts/scan_shift.py |
 
 ## Use
@@ -64,6 +70,8 @@ Figures from make signoff run 2 (commit 9d47e40) unless noted:
     make cts route gds # later stages of the flow
     make views         # GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in build/views/
     make calibrate-rc  # refit the flow's wire model to the last sign-off extraction
+
+`runs/signoff.csv` is written by `signoff run signoff/gakyid_cmb.toml --record`.
 
 `make signoff` runs every step even after a failure and fails if any step
 failed. `make test` runs the model's unit tests, checks that the committed
