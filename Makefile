@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 VARIANT ?= base
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 
 # TESTS

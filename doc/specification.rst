@@ -479,6 +479,9 @@ Die                            1884.96 x 1190.70 um (2,244,422 um2)
 The core is the cell and SRAM area over 0.52, 1.6 times as wide as it is
 high, on the row and site grid, and the die adds a margin of 13.44 um
 (15.12 um on the north and south edges, to the row grid).
+The floorplan script carries these core and margin sizes as figures and
+checks that they sit on the site and row grid, so a synthesis setting can no
+longer move the outline.
 
 Floorplan
 ---------

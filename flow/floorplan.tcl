@@ -92,20 +92,9 @@ proc ports {args} {
 }
 
 # CORE SIZE
+# The outline is frozen with the RTL, so a synthesis setting cannot move it
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
@@ -114,14 +103,18 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# The core's corner sits on the site and row grid, which the tracks share
-set margin_x [expr {int(ceil($::env(CORE_MARGIN) * $::dbu / $site_width)) * $site_width}]
-set margin_y [expr {int(ceil($::env(CORE_MARGIN) * $::dbu / $row_height)) * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) * $::dbu * $::dbu}]
-set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-puts "Core: cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2,\
-    [um $core_width] x [um $core_height] um at $::env(CORE_UTILIZATION)%"
+set margin_x [microns 13.44]
+set margin_y [microns 15.12]
+set core_width [microns 1858.08]
+set core_height [microns 1160.46]
+foreach {size pitch} [list $margin_x $site_width $core_width $site_width \
+                          $margin_y $row_height $core_height $row_height] {
+    if {$size % $pitch != 0} {
+        error "frozen outline size [um $size] um is off the site and row grid"
+    }
+}
+puts "Core: [um $core_width] x [um $core_height] um, die\
+    [um [expr {$core_width + 2 * $margin_x}]] x [um [expr {$core_height + 2 * $margin_y}]] um"
 
 set west $margin_x
 set south $margin_y

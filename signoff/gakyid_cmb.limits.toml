@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000
+cells = 33000
 
 [limits]
 ir_drop_pct = 3.0
@@ -68,3 +68,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+min = 2233000
+max = 2256000
