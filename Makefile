@@ -206,7 +206,7 @@ signoff: gds views final-report
 	echo "make signoff: every step passed"
 
 step-signoff-command:
-	signoff run signoff/gakyid_cmb.toml -D variant=$(VARIANT) -j $(NUM_CORES)
+	signoff run signoff/gakyid_cmb.toml -D variant=$(VARIANT) -j $(NUM_CORES) --record
 
 step-fourstate:
 	scripts/fourstate.sh
