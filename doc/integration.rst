@@ -52,3 +52,9 @@ Physical
   3% budget.
 * Pins are on Metal2 and Metal3 on the edges given in the specification's
   floorplan section; the pin order is in the flow's pin script.
+* The block carries no metal fill, so the sign-off DRC of the block notes that
+  density was not checked. Metal density is checked at chip level after the
+  chip's fill, which covers the block's free area together with the rest of
+  the die. Fill placed inside the block would be repeated or cut by the
+  chip's fill and could meet the chip's TopMetal2 grid, so it is left to the
+  chip.

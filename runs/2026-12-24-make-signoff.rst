@@ -143,3 +143,32 @@ C11 setup slack                 5.49 ns (flow extraction)
 The hold margin at the fast corner (9 ps) and the setup margin at the slow
 corner (49 ps) are thin, and the mutant survivor 111 in the traceback's bank
 enable is not analysed yet.
+
+Run 5: the recorded sign-off
+----------------------------
+
+Run 5 is the base revision's recorded sign-off. The outline had become fixed
+figures in the floorplan script and the default thread count 8, so we ran
+``make signoff`` with no arguments in an unmodified clean checkout of commit
+6a121ff, placed beside the locked limits so that the lock check was judged.
+Its sign-off step ran ``signoff run signoff/gakyid_cmb.toml -D variant=base -j 8
+--record`` with an empty pending list::
+
+    Core: 1858.080 x 1160.460 um, die 1884.960 x 1190.700 um
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 97 s
+    PASS  mutants      2 of 2 items passed, 479 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gakyid_cmb-base: 30 passed; not applicable: frozen, rebuilt, levels, record
+    make signoff: every step passed
+
+The final DEF of run 5 is identical to that of run 4 line for line (dates
+aside), so the die, core, SRAM places and every wire are unchanged by the
+fixed outline. The figures that ``--record`` wrote are the committed ones of
+run 4 to the last digit, among them setup 0.048849 ns, hold 0.009112 ns,
+44,256 synthesized cells and 2,244,420 um2 of die, inside the locked goal of
+2,233,000 to 2,256,000 um2. The mutants caught were 27 of 30 and 17 of 20, as in
+run 4, and the survivors (0, 11, 17, 91, 99 and 105) are among those analysed
+in the verification plan. The own checks (four-state, scan shift, idle power, flow
+and floorplan checks and the floorplan check's negative test) passed, with
+the same figures as in run 4. The whole run took 69 minutes.

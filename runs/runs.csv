@@ -15,3 +15,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-make-signoff,9d47e40,signoff,0.165,0.00,0.053,0,0,792713,make signoff run 2: SIGNOFF FAIL on one SRAM input slew and one clock pin slew; APB decode density 0.363 over its budget
 2026-12-24-make-signoff,2a2f04b,signoff,0.224,0.00,0.040,0,0,790458,make signoff run 3: SIGNOFF FAIL on one SRAM input slew (0.604 against 0.595); clock-pin slew 92.6 ps; APB decode density 0.363 over its budget
 2026-12-24-make-signoff,3846c1c,signoff,0.049,0.00,0.009,0,0,797783,make signoff run 4: every check passes (the clone's old pending rows aside); recorded run SIGNOFF PASS; own checks pass
+2026-12-24-make-signoff,6a121ff,signoff,0.049,0.00,0.009,0,0,797783,make signoff run 5: recorded SIGNOFF PASS from a clean checkout with the lock judged; layout identical to run 4; own checks pass

@@ -11,8 +11,9 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout](runs/2026-12-24-layout.png)
 
-*Routed and filled layout of make signoff run 4 (commit 3846c1c, the same
-flow and RTL as the current main), see
+*Routed and filled layout of the base revision. make signoff run 5 (commit
+6a121ff) rebuilt it from a clean checkout, and its final DEF is identical to
+that of run 4 (commit 3846c1c), from which the picture was drawn; see
 [runs/2026-12-24-make-signoff.rst](runs/2026-12-24-make-signoff.rst). The
 FIFOs stand in the west corners with the coefficient banks facing them, two
 traceback banks in the east corners and a back-to-back pair across the middle,
@@ -20,30 +21,36 @@ traceback banks in the east corners and a back-to-back pair across the middle,
 
 ## Status
 
-**SIGNOFF PASS** on the layout of make signoff run 4: `signoff run
-signoff/gakyid_cmb.toml --record` gave 29 checks passed and wrote
-[runs/signoff.csv](runs/signoff.csv). That run was made in a clone outside the
-project's parent folder, where the lock check had nothing to compare (N/A);
-CI runs the lock check in the project's folder. The RTL is frozen (see the
-specification, section RTL freeze). `make signoff` rebuilds everything from a
-clean checkout to GDS and the hand-off views, runs the sign-off command and
-the project's own checks, all of which passed on run 4. The one row left in
-[signoff/pending](signoff/pending) is the locked cell limit, which is twice the
-specification's. The setup margin at the slow corner (49 ps) and the hold
-margin at the fast corner (9 ps) are thin. The run table is
-[runs/runs.csv](runs/runs.csv), and the floorplan that replaced the first one
-is argued in
+**SIGNOFF PASS** for the base revision: make signoff run 5, from an unmodified
+clean checkout of commit 6a121ff beside the locked limits, ran `signoff run
+signoff/gakyid_cmb.toml -D variant=base --record`, which passed 30 checks with
+the lock check judged, and wrote [runs/signoff.csv](runs/signoff.csv). The
+project's own checks passed in the same run. [signoff/pending](signoff/pending)
+is empty. The RTL and the outline are frozen (see the specification, section
+RTL freeze), and `make signoff` with no arguments rebuilds the recorded layout
+exactly, at the pinned count of 8 threads. The setup margin at the slow corner
+(49 ps) and the hold margin at the fast corner (9 ps) are thin. The run table
+is [runs/runs.csv](runs/runs.csv), and the floorplan is argued in
 [runs/2026-12-24-floorplan-strips.rst](runs/2026-12-24-floorplan-strips.rst).
 
-Figures from make signoff run 4 (commit 3846c1c) unless noted:
+The block carries no metal fill. Its metal density is left to the chip, which
+checks it after its own fill over the whole die, because fill shapes placed
+in the block would be cut and repeated by the chip's fill and could short to
+the chip's TopMetal2 grid above. The sign-off DRC therefore notes that density
+was not checked.
+
+The functional ECO (marginal-decision freeze) is in progress and not signed
+off.
+
+Figures from make signoff run 5 (commit 6a121ff), equal to those of run 4, unless noted:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1000 symbols per 1000 cycles | 1000 | bench run test=workload |
 | Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12, 99.4% lines and 98.2% branches, 90% and 85% | sign-off command |
-| Cells | about 33,000 | 35,930 logic cells synthesized, 49,083 placed with scan, tree and repair | sign-off command |
+| Cells | about 33,000 (the command allows 1.5 times) | 44,256 synthesized cells as the command counts them (35,930 logic cells without buffers), 49,083 placed with scan, tree and repair | sign-off command |
 | Standard-cell area, outline | 52% at aspect 1.6 | 628,766 um2 of cells and 493,467 um2 of SRAM; core 1858.08 x 1160.46 um | floorplan log |
-| Die | | 1884.96 x 1190.70 um (2,244,422 um2) | sign-off command |
+| Die | 2,233,000 to 2,256,000 um2 | 1884.96 x 1190.70 um (2,244,422 um2) | sign-off command |
 | Utilization routed | | 59.9% | sign-off command |
 | Setup, func (1.08 V, 125 C, 5% OCV) | >= 0 | +0.049 ns slow, +1.552 typical, +2.205 fast; TNS 0 | sign-off command |
 | Hold, func | >= 0 | +0.052 slow, +0.038 typical, +0.009 fast ns | sign-off command |
@@ -56,7 +63,7 @@ Figures from make signoff run 4 (commit 3846c1c) unless noted:
 | Static IR drop per rail | <= 3% | VSS 0.378%, VDD 0.258% (assumed chip TopMetal2 grid of 200 um) | sign-off command |
 | Power, workload, typical | | 108.3 mW (clock 31.0 mW, SRAMs 25.9 mW) | sign-off command |
 | Idle standard-cell power | <= 14% of full load | 6.19% | scripts/idle_power.py |
-| DRC, LVS, antennas | clean | 0, clean, 0 | sign-off command |
+| DRC, LVS, antennas | clean | 0, clean, 0; density not checked (no fill in the block) | sign-off command |
 | Global-route overflow | 0 | 0 | flow log |
 | Scan chains | full scan, within one domain | 7 clk chains of 681-682 flops, 1 pclk chain of 225; all shift | scripts/scan_shift.py |
 
