@@ -17,6 +17,12 @@ cases:
 fourstate:
 	scripts/fourstate.sh
 
+# ECO REVISION SOURCES
+# The base RTL and testbench with the patches in eco/ applied, in build/eco
+.PHONY: eco-sources
+eco-sources:
+	scripts/eco_sources.sh
+
 # PHYSICAL FLOW
 # ORFS runs each stage and saves its database; this file decides when a stage is stale.
 # A stage reruns when the content of its inputs changes (their hashes in the stamp files),

@@ -101,6 +101,8 @@ Offset   Name        Type  Reset    Fields
 =======  ==========  ====  =======  =============================================
 0x000    ID          RO    note 1   [31:8] 0x434D42, [7:4] 1, [3:0] TAPS
 0x004    CTRL        RW    0x1      [0] adaptation enable
+0x008    MARGIN      RW    0x0      [7:0] freeze threshold T (ECO revision
+                                    only, unmapped in the base revision)
 0x00C    GOOD_LIMIT  RW    0x10     [15:0] largest count of a good frame
 0x040    PROFILE0    RW    0x804    [2:0] constellation code, [11:8] mu
 ...      ...
@@ -169,4 +171,39 @@ rst_n and a configuration transfer     The core drops it and requests a full
                                        reload after release.
 presetn and a configuration transfer   The core keeps its old copy until the
                                        transfer that follows the release.
+=====================================  =========================================
+
+ECO revision
+------------
+
+The ECO revision maps ``MARGIN`` at 0x008. Bits 7:0 hold the threshold T of
+the marginal-decision freeze and read back as written, and bits 31:8 read 0.
+A symbol's coefficient update is dropped when either component of its
+tentative error exceeds T in magnitude, and T = 0 turns the check off. As
+long as ``MARGIN`` is never written, the ECO revision behaves exactly as the
+base revision at every port.
+
+``MARGIN`` is a configuration register like ``CTRL``. A write starts a
+configuration transfer, and a write that arrives while a transfer is in flight
+holds ``pready`` low until that transfer has finished. ``presetn`` alone sets
+it to 0, and the core runs with T = 0 from its next frame start after the
+transfer that follows the release. After ``rst_n`` alone the core takes the
+current value with the reload transfer.
+
+A new value applies to the frame that starts first after the core has captured
+it. That frame's T judges the errors of the symbols from 13 before its first
+symbol to 14 before the first symbol of the next frame, the same symbols that
+its good-frame count covers, so the last 13 errors of the previous frame are
+judged with the new T. The specification gives the timing.
+
+=====================================  =========================================
+Case (ECO revision)                    Outcome
+=====================================  =========================================
+APB write to MARGIN and a frame start  The frame takes T as it stood in the
+                                       core at its start. A write that the core
+                                       captures in the same cycle applies from
+                                       the next frame.
+APB write to MARGIN during a           The write waits with ``pready`` low
+configuration transfer                 until the transfer has finished, and
+                                       then starts a transfer of its own.
 =====================================  =========================================

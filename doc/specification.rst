@@ -540,3 +540,99 @@ The power grid uses Metal1 rails, Metal5 straps over the SRAMs joining their
 Metal4 supply pins, and TopMetal1 straps across the core, which are the block's
 supply pins. TopMetal2 is left to the chip grid. Signals route on Metal1 to
 Metal5 and TopMetal1.
+
+ECO revision: marginal-decision freeze
+--------------------------------------
+
+The ECO revision stops the coefficient update of a symbol whose tentative
+decision is marginal. Everything above describes the base revision and holds
+for the ECO revision too, except where this section adds to it. The ECO
+revision is built from a copy of the base RTL with ``eco/rtl.patch`` applied
+(``scripts/eco_sources.sh`` writes it to ``build/eco/rtl``).
+
+Threshold and frozen updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB register ``MARGIN`` holds an 8-bit threshold (see ``interface.rst``).
+It is a configuration field like ``CTRL``. It crosses on the configuration
+bus, its core copy ``cfg_margin`` is captured on ``clk_cfg`` and is cleared
+only by ``rst_n``, and the reload transfer refills it.
+
+Each frame takes one threshold T from ``cfg_margin``. A symbol n is *marginal
+for the freeze* when the magnitude of eI(n) or eQ(n) exceeds T, with e(n) the
+two 13-bit error values of C10. Its update is not applied, so no tap of either
+branch takes it. This adds a fourth condition to the update rule of the
+adaptation loop: the update from symbol n is applied only when n is not
+marginal for the freeze. The quality count of the good-frame decision is unchanged, and a
+frozen symbol is still counted there when it is marginal for quality.
+
+T = 0 turns the check off. ``MARGIN`` resets to 0, so the ECO revision with
+``MARGIN`` never written is cycle exact with the base revision.
+
+Frame window of the threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The threshold copy is loaded at the frame-start step of each frame, the step
+that loads x(f) into the FFE input register (``head_frame_start`` high at a
+step). That step also latches the end set and restarts the good-frame count.
+In interval f-1 the C10 register holds e(f-14), whose update enable is formed
+at that step with the old T. From interval f on, C10 holds e(f-13) and later
+errors, which are judged with the new T. A frame starting at f, followed by a
+frame starting at f', therefore judges e(n) for n = f-13 to f'-14 with its own
+T, which is exactly the window of the good-frame count. For the first frame
+after reset the window starts at n = 0.
+
+This window is a choice. Judging each error with the T of its own symbol's
+frame would need a second copy of T, or a T field carried through the 13
+stages before C10, to cover the last 13 symbols of a frame. With the count's
+window one copy is enough, and the reference model takes T per frame with the
+same window.
+
+A write to ``MARGIN`` applies from the next frame start after its capture in
+the core, as for ``CTRL``. A value that the core captures in the cycle of a
+frame-start step applies from the frame after it.
+
+Structure and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The compare is combinational logic between the C10 error registers
+(``c10_error_i``, ``c10_error_q``) and the C11 update enable (``c11_update``)
+in ``cmb_error``::
+
+    c11_update <= c10_valid && c10_adapt && !(T != 0 && (|eI| > T || |eQ| > T))
+
+No stage is added, so D = 14 and L = 17 are unchanged and the loop timing
+above holds as written. The path from C10 to C11 gains two 13-bit magnitude
+compares against 8 bits and an AND term.
+
+The ECO revision adds 24 flops:
+
+================  ==============  ================  ====  =====  ==============
+Register          Instance        Clock             Bits  Reset  Cleared by
+================  ==============  ================  ====  =====  ==============
+``margin``        ``u_apb_regs``  ``pclk_apb``      8     0      ``presetn``
+``cfg_margin``    ``u_apb_regs``  ``clk_cfg``       8     0      ``rst_n``
+``margin_frame``  ``u_error``     ``clk_step``      8     0      ``rst_n``
+================  ==============  ================  ====  =====  ==============
+
+``margin_frame`` is the frame copy of T. It sits on the datapath clock with
+its load enable on ``head_frame_start``, next to the C10 and C11 registers.
+
+Existing registers change their next state only in these places:
+
+=============================  =================================================
+Register                       Change
+=============================  =================================================
+``u_error.c11_update``         low for a symbol marginal for the freeze
+``u_apb_regs.send_pending``    set by a write to ``MARGIN``
+``u_apb_regs.wait_config``     set by a write to ``MARGIN`` while a transfer
+                               is in flight
+``u_apb_regs.pready``          held low by that wait
+``u_apb_regs.finished``        held low by that wait
+``u_apb_regs.prdata``          not loaded during that wait, and loaded with
+                               ``margin`` instead of 0 by an access to 0x008
+=============================  =================================================
+
+The enables of ``ctrl_adapt``, ``good_limit`` and the profile table are the
+same functions as in the base revision, because each is qualified by its own
+address. Every other existing register is unchanged.

@@ -87,6 +87,104 @@ R6 (the F1 and F2 stages in the loop) and R11 (one access per bank and cycle)
 are checked by every run with adaptation on, the second by an assertion in the
 traceback.
 
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision adds the ``MARGIN`` register and freezes the coefficient
+update of a marginal symbol. The model takes T per frame, judging e(n) from
+13 symbols before the frame start to 14 before the next start, and with T = 0
+it gives the base outputs (``model/test_model.py`` checks both, the window
+edges and the compare against T and T + 1). Its testbench is the base
+testbench with ``eco/testbench.patch`` applied by ``scripts/eco_sources.sh``.
+The base runs stay as they are and run on the ECO revision with T = 0. Only
+``test=apb`` changes its register part, because 0x008 is now mapped: it
+writes ones and a pattern to ``MARGIN`` instead of checking 0x008 as unmapped,
+and ``test=apb`` and ``test=resets`` read ``MARGIN`` back with the other
+configuration registers.
+
+The sign-off command takes at most twelve runs, and the base bench already
+has twelve. Each ECO test therefore runs after a base test in the same
+simulation, named by ``+eco=NAME``, and starts from both resets. The margin
+cases come from ``model/gen_cases.py`` like the others. A case whose T changes
+between frames has ``margin.hex``, a 64-bit line for each write:
+``{4'b0, mode[3:0], branch 0 word[23:0], branch 1 word[23:0], T[7:0]}``,
+where the words are the first markers of the frame from which T applies. In
+mode 0 the bench holds those markers until the FIFOs have drained and the
+write has reached the core, and every second such write follows a ``CTRL``
+write at once, so that it waits for that transfer. In mode 1 the bench lets
+the markers go 0 to 16 ``clk`` cycles into the write, so the capture can fall
+on either side of the frame start.
+
+=============================================  ===============================================
+Run                                            Checks
+=============================================  ===============================================
+test=profiles +eco=margin                      ``MARGIN`` reads 0 after reset, bits 31:8 read
+                                               0 and byte address bits are ignored.
+                                               margin_levels: T = 40 from the configuration,
+                                               then 8, 0, 24 and 6 written between frames of a
+                                               256- and a 128-QAM profile, a noisy frame.
+                                               margin_full: T = 255 with errors above 255 on a
+                                               64-QAM frame at gain 1.7. margin_window (E1): T
+                                               from 0 to 20 and back between frames of one
+                                               profile, with large errors at 14 and 13 symbols
+                                               before both starts and at 5 before the first.
+test=sideband +eco=margin_swap                 margin_swap: ``MARGIN`` written while the
+                                               markers of a profile change are let go, three
+                                               times, 0 to 3, 4 to 8 and 9 to 16 cycles into
+                                               the write, then a noisy frame that the new T
+                                               freezes.
+test=backpressure +seed=3 +eco=margin_resets   margin_resets (T = 40): ``rst_n`` alone after two
+                                               and after three configuration writes with
+                                               ``MARGIN`` among them, and in mid-traffic, where
+                                               only the reload restores T. ``presetn`` alone in
+                                               mid-traffic (``MARGIN`` reads 0, and a write in
+                                               its first ``pclk`` cycle reads back), both resets
+                                               and each alone from a random state that includes
+                                               ``MARGIN`` writes, then the whole case.
+=============================================  ===============================================
+
+The generator checks each margin case before it writes it. T from the
+configuration and every write between frames must change the decisions or
+the banks read at the end, a mode 1 write must give the same decisions and
+banks whichever frame takes it, and in margin_window a window of 12, 14 or 0
+symbols instead of 13 must change the decisions. Every case also decodes
+without error after settling.
+
+The three runs passed with the ECO revision's RTL in ``signoff run --only
+design,bench`` on ``eco/design.json`` (all twelve runs, 18 s for the bench
+check), and with seeds 2 to 9 of each ECO test on the same Verilator build.
+The same bench fails where it should:
+
+==================================================  =============================================
+Input                                               Outcome
+==================================================  =============================================
+base RTL                                            all three ECO tests fail (``MARGIN`` reads 0,
+                                                    9 to 198 decision errors)
+cases from a model with a window of 12, 14 or 0     ``+eco=margin`` fails (26 to 40 decision
+                                                    errors, 20 bank words)
+cases from a model that ignores T                   all three ECO tests fail
+cases from a model that freezes at abs(e) >= T      all three ECO tests fail
+==================================================  =============================================
+
+These inputs were made on throw-away copies. In the same way, a copy of
+margin_swap in which the frame does matter (T = 10) showed that the lead
+bands put the capture on both sides of the frame start with this RTL: leads
+up to 5 cycles gave the later frame and leads from 6 the earlier one. A copy
+of the bench that prints the wait states showed 2 or 3 for the ``MARGIN``
+writes that follow a ``CTRL`` write, against 1 for the others.
+
+Known weaknesses:
+
+* Decisions barely move with a few suppressed updates in a converged channel.
+  In margin_levels the writes of 8, 0 and 24 show in the decisions only from
+  decision 2,431 on, and the write of 6 only in 9 bank words read at the end.
+* The bench cannot see which frame took a mode 1 write. It only checks that
+  the swap and the decisions are undisturbed.
+* The most negative error (-3,008) against T = 255 is checked in the model's
+  unit tests only, not in a bench case.
+* The bank-write handshake sweep of ``test=resets`` is not repeated with T
+  set, because T takes no part in a core access.
+
 Own checks
 ----------
 
@@ -220,7 +318,7 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic. In the last draw the benches catch 27 of the 30 and 17 of the 20 (recorded whole run of make signoff run 4). APB
+logic. In the draws of make signoff runs 4 and 5 the benches catch 27 of the 30 and 17 of the 20. Survivor 111 came up in run 4, survivor 105 (``configured`` below) in run 5. APB
 served ahead of a needed prefetch (``~need_fetch`` stuck at 1 in the bank port
 of ``cmb_coef_store``) is caught by test=apb: its bank writes arrive during
 the write-back of a frame start, and the mutant acknowledges them without
@@ -237,9 +335,31 @@ writing. The survivors were read and left:
 * ``configured`` stuck at 1 in the step condition. The streams' ``tready`` is
   held low until the configuration arrives, so no symbol can be stepped
   earlier and the term is redundant.
-* ``write_request[bank] || trace_request[bank]`` stuck at 1 in the bank
-  enable of ``cmb_traceback`` (a survivor of the recorded whole run). It has
-  not been read or analysed yet, so it stands as a known gap.
+* ``write_request[bank] || trace_request[bank]`` stuck at 1 in the enable of
+  traceback bank 2 is equivalent. The write enable is a register of its own
+  and ``A_REN`` is its inverse, so the mutant only adds reads, and no word of
+  the array changes. The added reads reload the macro's output register in
+  the periods where the base design leaves it holding its last read. These
+  are the periods in which bank 2 waits (period 0 mod 4) and the first
+  period 1 after a core reset, where the decode of bank 2 is not enabled yet.
+  The trace and decode selects take bank 2 only in periods 3 and 1 mod 4,
+  and the base design reads bank 2 in every cycle of those periods as well,
+  so the selected data is the same. The exception is the first period 1
+  after reset. The decode then runs on other data, but ``decode_active`` is
+  low, so no row of the reversal buffer is written, and at the last word of
+  the period the decode state is reloaded from the trace of bank 0, which
+  the mutant does not touch. No port can show the mutant.
+
+  We checked this on throw-away copies that are not kept in the repository.
+  All twelve bench runs pass on the mutant. They also pass with the base and
+  mutant traceback side by side and ``decision_valid``, ``decision_first``
+  and ``decision_data`` compared in every cycle, while the read data of
+  bank 2 differs in 109 to 9,699 cycles of each run. A random test of the
+  traceback alone, six seeds of one million cycles with input gaps, frame
+  starts and asynchronous core resets, shows no output difference either.
+  The same comparison fails in every run when the enable is stuck at 0
+  instead. The command's own analysis of unused reads runs out of time on
+  this mutant, so it is still counted as a survivor.
 * ``accept_marker0`` inverted where branch 0 sets the open marker's profile
   in ``cmb_align``. It changes only the profile field that a branch 1 marker
   word takes when branch 0 opened the frame. The frame's profile is read from

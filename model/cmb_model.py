@@ -288,6 +288,7 @@ class Registers:
         self.taps = taps
         self.ctrl = 1
         self.good_limit = 0x10
+        self.margin = 0
         self.profiles = [PROFILE_RESET] * 16
         self.conv_valid = 0
         self.good_valid = 0
@@ -302,6 +303,8 @@ class Registers:
         address &= 0xFFC
         if address == 0x004:
             self.ctrl = data & 1
+        elif address == 0x008:
+            self.margin = data & 0xFF
         elif address == 0x00C:
             self.good_limit = data & 0xFFFF
         elif 0x040 <= address <= 0x07C:
@@ -323,6 +326,8 @@ class Registers:
             return ID_BASE + self.taps
         if address == 0x004:
             return self.ctrl
+        if address == 0x008:
+            return self.margin
         if address == 0x00C:
             return self.good_limit
         if 0x040 <= address <= 0x07C:
@@ -442,9 +447,38 @@ class CoreResult(NamedTuple):
     marginal: list
     taps: list          # coefficients at the end
     frame_log: list     # (symbol, profile, swap, good, source)
+    frozen: list        # updates suppressed by MARGIN
 
 
-def run_core(symbols, regs):
+# MARGINAL-DECISION FREEZE
+
+def margin_thresholds(symbols, first, changes=None, lead=QUALITY_DELAY):
+    """T that judges e(n) for every symbol n. Frame k takes changes[k] when given, else the
+    T of the frame before (first for frame 0). A frame starting at f judges e(n) from
+    n = f - lead up to the next start less lead, the quality window."""
+    changes = changes or {}
+    starts = [n for n, symbol in enumerate(symbols) if symbol.frame_start]
+    values = []
+    value = first
+    for k in range(len(starts)):
+        value = changes.get(k, value)
+        values.append(value)
+    thresholds = []
+    k = 0
+    for n in range(len(symbols)):
+        while k + 1 < len(starts) and starts[k + 1] - lead <= n:
+            k += 1
+        thresholds.append(values[k] if values else first)
+    return thresholds
+
+
+def freezes(error, threshold):
+    return threshold != 0 and (abs(error[0]) > threshold or abs(error[1]) > threshold)
+
+
+def run_core(symbols, regs, thresholds=None):
+    if thresholds is None:
+        thresholds = [regs.margin] * len(symbols)
     taps = regs.taps
     tap_set = default_taps(taps)
     lines = [[(0, 0)] * taps for _ in range(2)]
@@ -456,7 +490,7 @@ def run_core(symbols, regs):
     sr = [[0] * DEPTH_RE for _ in range(8)]
     pending = {}
     landing = {}
-    words, starts, errors, marginal, frame_log = [], [], [], [], []
+    words, starts, errors, marginal, frame_log, frozen = [], [], [], [], [], []
 
     for n, symbol in enumerate(symbols):
         if n == 0 and not symbol.frame_start:
@@ -525,14 +559,15 @@ def run_core(symbols, regs):
             half = record.const.step >> 1
             errors.append(error)
             marginal.append(abs(error[0]) > half or abs(error[1]) > half)
-            if record.adapt:
+            frozen.append(freezes(error, thresholds[t]))
+            if record.adapt and not frozen[t]:
                 landing[t + LOOP_DELAY] = (record.gen,
                                            lms_deltas(error, record.lines, record.mu))
 
     while len(errors) < len(symbols):
         errors.append(None)
     regs.symbols = max(0, len(symbols) - DECISION_LAG)
-    return CoreResult(words, starts, errors, marginal, tap_set, frame_log)
+    return CoreResult(words, starts, errors, marginal, tap_set, frame_log, frozen)
 
 
 # TRACEBACK
@@ -681,7 +716,8 @@ class Outcome(NamedTuple):
     fifos: list
 
 
-def run_case(branches, lines, config, taps, order=None):
+def run_case(branches, lines, config, taps, order=None, margins=None, lead=QUALITY_DELAY):
+    """margins: {frame index: T} for MARGIN writes that apply from that frame start."""
     regs = Registers(taps)
     for address, data in config:
         regs.write(address, data)
@@ -692,7 +728,11 @@ def run_case(branches, lines, config, taps, order=None):
         raise ValueError("%d sideband lines for %d frames" % (len(lines), len(events)))
     bound = bind_profiles(lines)
     paired, slip = read_side(fifos, bound)
-    core = run_core([p.symbol for p in paired], regs)
+    symbols = [p.symbol for p in paired]
+    thresholds = margin_thresholds(symbols, regs.margin, margins, lead)
+    core = run_core(symbols, regs, thresholds)
+    if margins:
+        regs.margin = margins[max(margins)]
     regs.skew = bool(skew_events)
     regs.slip = slip
     decisions = traceback(core.words, core.starts)

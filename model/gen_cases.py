@@ -36,7 +36,25 @@ slip_b          branch 0 drops 100 symbols mid-frame, and later the marker
 fade            a faded frame (gain 0.45, more noise) on a profile with a
                 valid last-good set
 idle            one frame after configuration, then nothing
+margin_levels   MARGIN at 40 from the configuration, written after the profile
+                table, then 8, 0, 24 and 6
+                written between frames, a noisy frame, 256- and 128-QAM
+                profiles
+margin_full     MARGIN at 255 with a 64-QAM frame at gain 1.7, whose outer
+                points give errors above 255
+margin_window   one profile, MARGIN from 0 to 20 and back written between
+                frames, with large errors on both edges of the window and
+                among the last 13 symbols of the first frame
+margin_swap     MARGIN written while the markers of a profile change are let
+                go, so that it may apply to either frame, and a noisy frame
+                after it
+margin_resets   MARGIN at 40 from the configuration, for the reset run
 ==============  =================================================================
+
+The margin cases add margin.hex when MARGIN is written between frames. The
+generator checks that every MARGIN value of a case changes its decisions or
+the banks read at the end, and that a write during a swap gives the same
+result for either frame.
 
 Cases without the lockstep flag bind the same frames for any interleaving in
 which neither branch gets more than 48 accepted words ahead of the other; the
@@ -101,6 +119,11 @@ class Case:
         self.skew_clear = options.get("skew_clear", 0)
         self.settle = options.get("settle", SETTLE)
         self.junk = options.get("junk", True)
+        self.threshold = options.get("threshold")
+        self.threshold_writes = options.get("threshold_writes", ())
+        self.window_check = options.get("window_check", False)
+        self.threshold_early = options.get("threshold_early")
+        self.threshold_last = options.get("threshold_last", False)
 
     def register(self, profile):
         if profile in self.profiles:
@@ -200,6 +223,42 @@ def all_cases():
     cases.append(Case(
         "idle", 120, frames([1], [600]), {1: (4, 9)}, settle=0,
         config=[(0x004, 0x1), (0x00C, 0x10)]))
+
+    # MARGINAL-DECISION FREEZE
+    # Writes between frames are (frame index, T, mode): mode 0 holds the markers until the
+    # write has reached the core, mode 1 writes while the markers of the frame are let go.
+    cases.append(Case(
+        "margin_levels", 130,
+        frames([14, 14, 14, 15, 15, 15, 14], [600, 560, 620, 580, 600, 560, 540]),
+        {14: (4, 7), 15: (3, 7)}, threshold=40, threshold_last=True,
+        threshold_writes=[(1, 8, 0), (2, 0, 0), (4, 24, 0), (5, 6, 0)],
+        bursts=[(2400, 2800, 12, None)]))
+
+    cases.append(Case(
+        "margin_full", 131,
+        frames([6, 6, 6, 6], [620, 640, 600, 600]),
+        {6: (2, 8)}, threshold=255, threshold_last=True,
+        bursts=[(800, 1300, 0, 27853)]))
+
+    cases.append(Case(
+        "margin_window", 132,
+        frames([10, 10, 10, 10], [600, 600, 600, 600]),
+        {10: (4, 6)},
+        threshold_writes=[(1, 20, 0), (2, 0, 0)],
+        marks=[600 - 14, 600 - 13, 600 - 5, 1200 - 14, 1200 - 13], window_check=True))
+
+    cases.append(Case(
+        "margin_swap", 133,
+        frames([7, 7, 8, 8, 7], [600, 580, 620, 600, 580]),
+        {7: (2, 8), 8: (4, 9)},
+        threshold_writes=[(2, 30, 1)],
+        bursts=[(1900, 2300, 14, None)]))
+
+    cases.append(Case(
+        "margin_resets", 134,
+        frames([0, 1, 0, 2, 0], [640, 600, 620, 580, 600]),
+        {0: (4, 9), 1: (2, 8), 2: (4, 8)}, threshold=40, threshold_early=100,
+        channel=SECOND))
 
     return cases
 
@@ -302,6 +361,8 @@ def trained_set(channel, code, mu, taps):
 
 def config_writes(case, taps):
     writes = list(case.config)
+    if case.threshold is not None and not case.threshold_last:
+        writes.append((0x008, case.threshold))
     if case.ctrl != 1:
         writes.append((0x004, case.ctrl))
     if case.good_limit is not None:
@@ -322,6 +383,8 @@ def config_writes(case, taps):
         valid |= 1 << (profile + (0 if bank == "conv" else 16))
     if valid:
         writes.append((0x10C, valid))
+    if case.threshold is not None and case.threshold_last:
+        writes.append((0x008, case.threshold))
     return writes
 
 
@@ -414,18 +477,101 @@ class Simulation(NamedTuple):
     config: list
 
 
+def threshold_changes(case):
+    return {frame: value for frame, value, _ in case.threshold_writes}
+
+
 def simulate(case, taps):
     branches, spans, owner, sent = transmit(case)
     order = model.lockstep_order([len(w) for w in branches])
     _, events, _ = model.write_side(branches, order)
     lines = sideband_lines(events, spans, owner)
     config = config_writes(case, taps)
-    outcome = model.run_case(branches, lines, config, taps)
+    outcome = model.run_case(branches, lines, config, taps, margins=threshold_changes(case))
     return Simulation(outcome, branches, spans, sent, lines, config)
 
 
+# MARGIN CHECKS
+
+def variant(case, sim, taps, changes, first=None, lead=model.QUALITY_DELAY):
+    config = [(a, first if a == 0x008 and first is not None else d) for a, d in sim.config]
+    outcome = model.run_case(sim.branches, sim.lines, config, taps, margins=changes, lead=lead)
+    return outcome.decisions, readback(case, outcome, taps)
+
+
+def first_difference(one, other):
+    for index, (a, b) in enumerate(zip(one, other)):
+        if a != b:
+            return index
+    return None if len(one) == len(other) else min(len(one), len(other))
+
+
+def check_thresholds(case, sim, taps):
+    """Each MARGIN value must change the decisions or the readback, a write during a swap
+    must give the same result from either frame, and the window must sit exactly 13
+    symbols ahead."""
+    outcome = sim.outcome
+    decisions = outcome.decisions
+    expected = (decisions, readback(case, outcome, taps))
+    changes = threshold_changes(case)
+    notes = []
+
+    def differs(other, what):
+        index = first_difference(decisions, other[0])
+        if index is not None:
+            notes.append("%s from decision %d" % (what, index))
+            return index
+        words = [a for (a, d), (_, e) in zip(expected[1], other[1]) if d != e]
+        if not words:
+            raise SystemExit("%s: %s gives the same decisions and readback" % (case.name, what))
+        notes.append("%s in %d words of readback" % (what, len(words)))
+        return len(decisions)
+
+    if case.threshold:
+        index = differs(variant(case, sim, taps, changes, first=0), "T = 0 at the start")
+        if case.threshold_early is not None and index >= case.threshold_early:
+            raise SystemExit("%s: MARGIN shows only from decision %d" % (case.name, index))
+    for frame, value, mode in case.threshold_writes:
+        without = {k: v for k, v in changes.items() if k != frame}
+        differs(variant(case, sim, taps, without), "no write at frame %d" % frame)
+        if mode == 1:
+            later = dict(without)
+            later[frame + 1] = changes.get(frame + 1, value)
+            if variant(case, sim, taps, later) != expected:
+                raise SystemExit("%s: the write at frame %d depends on its frame" % (case.name, frame))
+    if case.window_check:
+        symbol = {p.tags[0]: n for n, p in enumerate(outcome.paired)}
+        largest = max(value for _, value, _ in case.threshold_writes)
+        for j in case.marks:
+            error = outcome.core.errors[symbol[j]]
+            if max(abs(error[0]), abs(error[1])) <= largest:
+                raise SystemExit("%s: the error at marked symbol %d is only %s" % (case.name, j, error))
+        for lead in (model.QUALITY_DELAY - 1, model.QUALITY_DELAY + 1, 0):
+            differs(variant(case, sim, taps, changes, lead=lead), "window lead %d" % lead)
+    frozen = sum(outcome.core.frozen)
+    return "frozen %d, differs with %s" % (frozen, ", ".join(notes))
+
+
+def threshold_lines(case, sim):
+    """margin.hex: {mode, branch 0 index, branch 1 index, T} of each write between frames,
+    with the word indices of the first marker of the frame from which it applies."""
+    starts = [p.tags for p in sim.outcome.paired if p.symbol.frame_start]
+    lines = []
+    for frame, value, mode in case.threshold_writes:
+        indices = []
+        for b in range(2):
+            tag = starts[frame][b]
+            index = [i for i, word in enumerate(sim.branches[b]) if word[2] == tag][0]
+            if not sim.branches[b][index][0]:
+                raise SystemExit("%s: frame %d starts on no marker" % (case.name, frame))
+            indices.append(index)
+        lines.append(mode << 56 | indices[0] << 32 | indices[1] << 8 | value)
+    return lines
+
+
 def generate(case, taps, root):
-    outcome, branches, spans, sent, lines, config = simulate(case, taps)
+    sim = simulate(case, taps)
+    outcome, branches, spans, sent, lines, config = sim
 
     if not case.lockstep:
         rng = model.Rng(case.seed)
@@ -436,6 +582,9 @@ def generate(case, taps, root):
 
     if case.edge_frame is not None:
         check_edges(case, outcome, spans)
+    note = None
+    if case.threshold or case.threshold_writes:
+        note = check_thresholds(case, sim, taps)
     if sum(d >> 16 for d in outcome.decisions) != outcome.regs.frames:
         raise SystemExit("%s: a frame starts after the last decision" % case.name)
 
@@ -465,10 +614,12 @@ def generate(case, taps, root):
     write_file(os.path.join(directory, "expect.hex"), 5, outcome.decisions)
     write_file(os.path.join(directory, "banks.hex"), 11,
                [a << 32 | d for a, d in readback(case, outcome, taps)])
+    if case.threshold_writes:
+        write_file(os.path.join(directory, "margin.hex"), 16, threshold_lines(case, sim))
     flags = int(case.lockstep) | int(outcome.regs.skew) << 1 | int(outcome.regs.slip) << 2
     write_file(os.path.join(directory, "info.hex"), 8,
                [len(branches[0]), len(branches[1]), len(outcome.decisions), flags, clear_from])
-    return outcome, symbol_errors(case, outcome, sent)
+    return outcome, symbol_errors(case, outcome, sent), note
 
 
 def main():
@@ -483,7 +634,7 @@ def main():
     for case in all_cases():
         if args.only and case.name not in args.only:
             continue
-        outcome, (checked, errors, early) = generate(case, args.taps, args.root)
+        outcome, (checked, errors, early), note = generate(case, args.taps, args.root)
         words = len(outcome.fifos[0])
         total += words
         rate = errors / checked if checked else 0.0
@@ -492,6 +643,8 @@ def main():
               % (case.name, words, len(outcome.paired), len(outcome.decisions),
                  outcome.regs.frames, len(outcome.skew_events), outcome.regs.slip,
                  checked, errors, rate, early))
+        if note:
+            print("%-13s %s" % ("", note))
         if errors:
             failed.append(case.name)
     print("total words on branch 0: %d" % total)

@@ -162,3 +162,83 @@ def test_idle_case_regenerates(tmp_path):
         with open(os.path.join(tmp_path, "idle", name + ".hex")) as new:
             with open(os.path.join(CASES, "idle", name + ".hex")) as committed:
                 assert new.read() == committed.read(), name
+
+
+# MARGINAL-DECISION FREEZE
+
+def test_margin_register():
+    regs = model.Registers(2)
+    assert regs.read(0x008) == 0
+    regs.write(0x008, 0x1FF)
+    assert regs.read(0x008) == 0xFF
+    regs.write(0x00B, 0x12)
+    assert regs.read(0x008) == 0x12
+
+
+@pytest.mark.parametrize("error, threshold, frozen", (
+    ((5, -5), 0, False), ((-3008, 3007), 0, False),
+    ((21, 0), 20, True), ((0, -21), 20, True), ((20, -20), 20, False),
+    ((256, 0), 255, True), ((-255, 255), 255, False), ((-3008, 0), 255, True),
+    ((1, 1), 1, False), ((-2, 0), 1, True)))
+def test_freeze_rule(error, threshold, frozen):
+    assert model.freezes(error, threshold) == frozen
+
+
+def frames_of(starts, count):
+    return [model.Symbol((0, 0), (0, 0), n in starts, 0) for n in range(count)]
+
+
+def test_threshold_window_edges():
+    symbols = frames_of({0, 600, 1200}, 1800)
+    thresholds = model.margin_thresholds(symbols, 7, {1: 20, 2: 0})
+    assert thresholds[0] == 7 and thresholds[586] == 7
+    assert thresholds[587] == 20 and thresholds[595] == 20 and thresholds[1186] == 20
+    assert thresholds[1187] == 0 and thresholds[-1] == 0
+    own_frame = model.margin_thresholds(symbols, 7, {1: 20, 2: 0}, lead=0)
+    assert own_frame[599] == 7 and own_frame[600] == 20
+
+
+def test_frozen_updates_leave_the_taps():
+    _, symbols = clean_symbols(4, 300, 9)
+    # branch 1 silent, so y is half the point and every error is large
+    symbols = [s._replace(x1=(0, 0)) for s in symbols]
+    regs = model.Registers(2)
+    regs.write(0x040, 0x904)
+    adapted = model.run_core(symbols, regs)
+    assert adapted.taps != model.default_taps(2)
+    regs = model.Registers(2)
+    regs.write(0x040, 0x904)
+    regs.write(0x008, 1)
+    frozen = model.run_core(symbols, regs)
+    assert all(frozen.frozen)
+    assert frozen.taps == model.default_taps(2)
+
+
+def test_zero_threshold_is_the_base():
+    case = [c for c in gen_cases.all_cases() if c.name == "resets"][0]
+    sim = gen_cases.simulate(case, gen_cases.SPEC_TAPS)
+    written = model.run_case(sim.branches, sim.lines, sim.config + [(0x008, 0)], gen_cases.SPEC_TAPS,
+                             margins={1: 0, 3: 0})
+    assert not any(written.core.frozen)
+    assert written.decisions == sim.outcome.decisions
+    with open(os.path.join(CASES, "resets", "expect.hex")) as committed:
+        lines = [int(line, 16) for line in committed.read().splitlines()[1:-1]]
+    assert lines == sim.outcome.decisions
+
+
+def test_full_threshold_freezes_only_errors_above_255():
+    case = [c for c in gen_cases.all_cases() if c.name == "margin_full"][0]
+    core = gen_cases.simulate(case, gen_cases.SPEC_TAPS).outcome.core
+    large = [e is not None and max(abs(e[0]), abs(e[1])) > 255 for e in core.errors]
+    assert any(core.frozen)
+    assert core.frozen == large[:len(core.frozen)]
+
+
+@pytest.mark.parametrize("name", ("margin_window", "margin_swap"))
+def test_margin_case_regenerates(tmp_path, name):
+    case = [c for c in gen_cases.all_cases() if c.name == name][0]
+    gen_cases.generate(case, gen_cases.SPEC_TAPS, str(tmp_path))
+    for file in ("branch0", "branch1", "sideband", "config", "expect", "banks", "info", "margin"):
+        with open(os.path.join(tmp_path, name, file + ".hex")) as new:
+            with open(os.path.join(CASES, name, file + ".hex")) as committed:
+                assert new.read() == committed.read(), file

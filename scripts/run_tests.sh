@@ -40,6 +40,10 @@ step cases-current cases_current
 step signoff-function signoff_partial signoff/gakyid_cmb.toml --only lock,design,bench,coverage,mutants
 step fourstate scripts/fourstate.sh
 
+# ECO REVISION
+step eco-sources scripts/eco_sources.sh
+step eco-function signoff_partial signoff/gakyid_cmb.toml -D variant=eco --only lock,design,bench
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow-place make ci-flow
 step signoff-early signoff_partial signoff/gakyid_cmb.toml --early build/orfs/results/ihp-sg13g2/gakyid_cmb/base/3_3_place_gp.odb

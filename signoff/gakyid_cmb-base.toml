@@ -1,0 +1,2 @@
+# BASE REVISION
+design = "design.json"
