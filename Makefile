@@ -166,6 +166,26 @@ check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
 	! openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
 	    --placed build/checks/bad_floorplan.odb --config build/checks/bad_floorplan.mk
 
+# ECO ROUTING TRIAL
+# One buffer placed and routed on the base's final database by the ECO's own steps, as variant trial
+TRIAL_WORK := $(CURDIR)/build/eco/trial
+TRIAL_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/trial
+TRIAL_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=trial NUM_CORES=$(NUM_CORES)
+.PHONY: eco-trial
+eco-trial: build/orfs/results/ihp-sg13g2/gakyid_cmb/base/6_final.gds
+	rm -rf $(TRIAL_WORK) $(TRIAL_RESULTS)
+	mkdir -p $(TRIAL_WORK) $(TRIAL_RESULTS)
+	ECO_BASE_ODB=$(CURDIR)/build/orfs/results/ihp-sg13g2/gakyid_cmb/base/6_final.odb ECO_WORK=$(TRIAL_WORK) \
+	    $(TRIAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/trial_buffer.tcl
+	openroad -python -exit flow/eco/clock_nets.py --odb $(TRIAL_WORK)/patched.odb --out $(TRIAL_WORK)/clock_nets.txt
+	ECO_WORK=$(TRIAL_WORK) $(TRIAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py
+	cp $(TRIAL_WORK)/routed.odb $(TRIAL_RESULTS)/6_1_fill.odb
+	for file in 6_1_fill.sdc 6_final.sdc 1_2_yosys.v 1_2_yosys.sdc mem.json; do \
+	    cp build/orfs/results/ihp-sg13g2/gakyid_cmb/base/$$file $(TRIAL_RESULTS)/; \
+	done
+	$(TRIAL_ORFS) do-6_report do-gds
+
 # HAND-OFF VIEWS
 # Each Liberty model is written in a session with one corner loaded, so that no corner's delays leak into another
 VIEWS := build/views/$(VARIANT)

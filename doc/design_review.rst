@@ -6,8 +6,11 @@ against the requirements, showed: the case, its severity, the fix now in the
 specification, and the bench run or flow run that covers it. R1 to R17 come
 from the first review of the plan, S1 to S5 from the second, and R18 to R21
 from the review of the floorplan that replaced the first one after the first
-whole sign-off run. Bench runs
-are the ``+test=`` runs of ``verification.rst``.
+whole sign-off run. E1 to E3 come from the review of the ECO's plan, and the
+rows after them from the review of the ECO revision's specification. Bench
+runs are the ``+test=`` runs of ``verification.rst``. Every bench run named
+below passed on the current main in CI and in make signoff run 5 (commit
+6a121ff), and "run 5" names that whole run, whose sign-off passed every check.
 
 ======  ========  ==========================================  ===========================================  ==============================
 Item    Severity  Failing case                                Fix                                          Covered by
@@ -40,28 +43,28 @@ R11     low       One cycle of pointer offset gave bank       All pointers from 
                   conflicts in the traceback.                 one-cycle trace recursion.                   every run
 R12     low       Update sign, snapshot instant and stored    Stated in the specification.                 test=profiles
                   tap width were open.
-R13     medium    Clock and reset pins fell over the          Pins east of the branch 1 FIFO, with no      floorplan check in CI
+R13     medium    Clock and reset pins fell over the          Pins east of the branch 1 FIFO, with no      floorplan check in CI and run 5
                   converged bank's obstruction.               SRAM on the north edge up to the north-east
                                                               traceback bank (R19).
 R14     medium    Root gates enabled straight from ports      Enables registered at the pins; gates        sign-off clocks and port
-                  could not meet the port budgets.            placed beside their groups.                  paths after the tree
-R15     medium    The ECO's new flops had no free clock       Leaves of the APB, configuration and C11     leaf-slot count on the base
-                  leaf.                                       branches carry at most six sinks.            database, ECO run
-R16     medium    Stacked traceback pairs crowded the loop    A density budget per region; the pairs are   floorplan check in CI
+                  could not meet the port budgets.            placed beside their groups.                  paths after the tree, run 5
+R15     medium    The ECO's new flops had no free clock       Leaves of the APB, configuration and C11     leaf count on run 5's layout
+                  leaf.                                       branches carry at most six sinks.            (clock record); ECO run to come
+R16     medium    Stacked traceback pairs crowded the loop    A density budget per region; the pairs are   floorplan check in CI and run 5
                   region to 60 to 70%.                        now arranged as R19 gives.
-R17     medium    SRAM inputs need up to 1.05 ns of hold at   Hold repair at both corners inserts delay    sign-off timing, both corners
+R17     medium    SRAM inputs need up to 1.05 ns of hold at   Hold repair at both corners inserts delay    sign-off slack, both corners, run 5
                   the slow corner.                            on every SRAM input; masks are tied.
-R18     high      The free area west of x 1,067 (801,000      Accepted: the strips take the spill, and     whole sign-off run, crossing
+R18     high      The free area west of x 1,067 (801,000      Accepted: the strips take the spill, and     run 5, crossing
                   um2) cannot hold taps, coefficient store,   the middle pair stands 100 um off the east   count in the floorplan record
                   FIFOs, APB and loop (about 583,000 um2 at   edge so nets between the strips pass at
                   0.73), so the placer spread the loop into   both ends. A fence for C10 and C11 stopped
                   both east strips.                           global placement (GPL-0304).
-R19     high      After the first whole run moved the banks,  Pair 100 um off the east edge, wire          whole sign-off run
+R19     high      After the first whole run moved the banks,  Pair 100 um off the east edge, wire          run 5
                   299 nets crossed the middle traceback pair  estimates fitted to sign-off's extraction,
                   against 206 TopMetal1 tracks, and the path  and a second repair on the final global
                   from ``path_metric`` to ``best_state`` was  routes.
                   the worst at global route (-0.163 ns).
-R20     medium    The ECO box at the core's centre held none  Open: the box stays at the centre beside     ECO run
+R20     medium    The ECO box at the core's centre held none  Open: the box stays at the centre beside     open until the ECO run
                   of C11's registers, which were placed up    the pair's west end. The C11 leaves keep
                   to 940 um from the C10 error registers.     room for the ECO's flops (R15).
 R21     low       The plan said only the traceback banks      Corrected in the specification, with the     specification, Floorplan
@@ -85,4 +88,22 @@ S5      medium    The reload after ``rst_n`` could be lost    The request is a l
                   to a ``presetn`` pulse or a quiet APB,      sets and only a completed transfer clears;
                   leaving the core stopped.                   the APB side answers it after its own
                                                               reset and its logic is not behind ``psel``.
+E1      high      One frame copy of T loaded at the frame     The specification makes a frame's T judge    test=profiles +eco=margin
+                  start judges symbols f-13 to f-1 of the     the errors from 13 before its start to 14    (case margin_window) on the
+                  old frame with the new T, because e(n) is   before the next start, the good-frame        ECO revision, in CI
+                  in C10 in interval n+13. With T = 20        count's window, and the model takes T per
+                  written in frame k and abs(eI) = 40 at      frame with that window.
+                  f-5, a model with one T per symbol's frame
+                  and the RTL differ from y(f+12) on.
+E2      high      Incremental detailed routing on the base    Every unchanged net's wiring is held as      open: one-buffer trial routed
+                  database failed twice during closure, and   special wiring in a scratch session, only    with 0 violations; ECO run
+                  the router moves neighbours and clock       the changed nets and those over new cells'   to come
+                  trunks, so an incremental route cannot      pins are routed, and their wires are copied
+                  keep the clock tree frozen with +9 ps of    into the patched database.
+                  hold.
+E3      medium    With the added logic in a module of its     The core copy stays in ``u_apb_regs`` as     open: ECO run's crossings
+                  own, the core copy of MARGIN matches        ``cfg_margin``; its qualified crossing is    and slack checks to come
+                  neither the SDC's ``u_apb_regs.cfg_*/D``    in the ECO revision's own sign-off part.
+                  nor the sign-off crossing list, so its 8
+                  paths from pclk are timed as synchronous.
 ======  ========  ==========================================  ===========================================  ==============================

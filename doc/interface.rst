@@ -122,7 +122,11 @@ Note 1: ID reads 0x434D4210 + TAPS.
 Writes to read-only registers and fields are ignored. A write to CTRL,
 GOOD_LIMIT or a PROFILE register starts a configuration transfer to the core,
 which takes about four ``clk`` and three ``pclk`` cycles. The core applies the
-new values from its next frame start.
+new values from its next frame start. A write to a
+configuration register that arrives while a transfer is in flight holds
+``pready`` low until that transfer has finished, and then starts a transfer of
+its own. A reset of either domain ends that wait, and the write then completes
+without an error.
 
 Core accesses
 ~~~~~~~~~~~~~
@@ -181,7 +185,9 @@ the marginal-decision freeze and read back as written, and bits 31:8 read 0.
 A symbol's coefficient update is dropped when either component of its
 tentative error exceeds T in magnitude, and T = 0 turns the check off. As
 long as ``MARGIN`` is never written, the ECO revision behaves exactly as the
-base revision at every port.
+base revision at every port. ID reads the same in both revisions, so software
+tells them apart by the chip's own revision register, never by a probe write
+to ``MARGIN``, which would start a transfer.
 
 ``MARGIN`` is a configuration register like ``CTRL``. A write starts a
 configuration transfer, and a write that arrives while a transfer is in flight
@@ -206,4 +212,11 @@ APB write to MARGIN and a frame start  The frame takes T as it stood in the
 APB write to MARGIN during a           The write waits with ``pready`` low
 configuration transfer                 until the transfer has finished, and
                                        then starts a transfer of its own.
+rst_n during a waiting MARGIN write    The reset ends the transfer in flight
+                                       and so the wait. The write completes
+                                       without an error, ``margin`` takes the
+                                       value, and the reload after release
+                                       carries it to the core.
+presetn during a waiting MARGIN write  The APB side is reset, the access is
+                                       abandoned and ``margin`` is 0.
 =====================================  =========================================
