@@ -106,4 +106,25 @@ E3      medium    With the added logic in a module of its     The core copy stay
                   neither the SDC's ``u_apb_regs.cfg_*/D``    in the ECO revision's own sign-off part.
                   nor the sign-off crossing list, so its 8
                   paths from pclk are timed as synchronous.
+E4      medium    The ECO section named no clock leaf, scan   The specification's ECO section gains a      open until the ECO run
+                  chain or crossing entry for the 24 new      physical subsection: leaves and chains per
+                  flops, so the scan-shift run had no         register group, the crossing entry in the
+                  expected chain lengths and the leaf         ECO's own sign-off part, and the routing
+                  latency shift went unchecked.               rule.
+E5      medium    CTRL in flight, a MARGIN write waiting,     The interface states both outcomes: after    open: no bench case yet sweeps
+                  then ``rst_n`` alone for 80 ns: neither     ``rst_n`` the write completes and the        a reset through the wait
+                  document said whether the access ends,      reload carries it; after ``presetn`` the
+                  with ``pslverr`` or not, or whether         access is abandoned and ``margin`` is 0.
+                  ``margin`` takes the value.
+E6      medium    The base interface said ``pready`` is       The wait is stated once for every            test=apb on the ECO revision
+                  high in the access phase of every           configuration register, with the resets      (MARGIN write behind CTRL)
+                  register access, while a configuration      that end it.
+                  write during a transfer waits.
+E7      low       No cell or timing budget was written for    The physical subsection gives the patch's    open until the ECO run
+                  a change on the loop's tightest path.       200 gates and 24 flops and the compare's
+                                                              1.3 to 2.1 ns against 5.49 ns of slack.
+E8      low       ID reads the same in both revisions, so     No change: the ECO revision with T = 0 must  interface, ECO revision
+                  software can only probe MARGIN, which       behave as the base at every port. The
+                  starts a configuration transfer.            interface tells software to use the chip's
+                                                              revision register.
 ======  ========  ==========================================  ===========================================  ==============================

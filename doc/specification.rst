@@ -636,3 +636,28 @@ Register                       Change
 The enables of ``ctrl_adapt``, ``good_limit`` and the profile table are the
 same functions as in the base revision, because each is qualified by its own
 address. Every other existing register is unchanged.
+
+Physical change
+~~~~~~~~~~~~~~~
+
+The ECO is made on the routed base database by a script, and the clock tree,
+SRAMs, power grid, pins and outline stay as they are.
+
+* The added logic is derived by hand as new next-state functions of the
+  changed registers (``eco/margin_patch.v``). Mapped alone with the kit's
+  library at the default script it takes 200 gates besides the 24 flops,
+  within the limit of 300 cells added or moved together with the repair's
+  buffers.
+* ``margin`` joins a leaf of ``pclk_apb`` and the pclk scan chain,
+  ``cfg_margin`` a leaf of ``clk_cfg`` and ``margin_frame`` a leaf of the C11
+  registers' step clock, both on clk chains, each next to a nearby flop of its
+  own domain and never at a synchronizer's first stage. A leaf takes at most 8
+  sinks.
+* The compare adds about 1.3 to 2.1 ns at the slow corner to the C10 to C11
+  path, whose base slack is 5.49 ns with the flow's extraction.
+* The crossing from ``margin`` to ``cfg_margin`` is qualified like the rest of
+  the configuration bus. Its entry stands in the ECO revision's own sign-off
+  part, and the func SDC's bound on ``u_apb_regs.cfg_*`` pins covers it.
+* Only the nets whose pins change, and those whose Metal1 or Metal2 wiring
+  crosses a new cell, are routed again. Every other net, clock nets included,
+  keeps its wiring.
