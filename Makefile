@@ -166,6 +166,37 @@ check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
 	! openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
 	    --placed build/checks/bad_floorplan.odb --config build/checks/bad_floorplan.mk
 
+# ECO REVISION
+# The patch goes onto the base's final database: mapped alone, inserted and placed with every base cell
+# locked, then only its nets routed. The resynthesised ECO RTL is the equivalence reference (files.synth).
+ECO_WORK := $(CURDIR)/build/eco/work
+ECO_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/eco
+BASE_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/base
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS) eco/rtl.patch scripts/eco_sources.sh
+	scripts/eco_sources.sh
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth VERILOG_FILES="$(patsubst rtl/%,$(CURDIR)/build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))"
+
+$(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v \
+                            flow/eco/apply_patch.py flow/eco/clock_nets.py flow/eco/route_changed.py
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)
+	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(STDCELL_LIB); \
+	    opt_clean -purge; stat; write_json $(ECO_WORK)/margin_patch.json" > $(ECO_WORK)/map_patch.log
+	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_WORK=$(ECO_WORK) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.py
+	openroad -python -exit flow/eco/clock_nets.py --odb $(ECO_WORK)/patched.odb --out $(ECO_WORK)/clock_nets.txt
+	ECO_WORK=$(ECO_WORK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py
+	cp $(ECO_WORK)/routed.odb $(ECO_RESULTS)/6_1_fill.odb
+	for file in 6_1_fill.sdc 6_final.sdc mem.json; do cp $(BASE_RESULTS)/$$file $(ECO_RESULTS)/; done
+	$(ECO_ORFS) do-6_report do-gds
+
 # ECO ROUTING TRIAL
 # One buffer placed and routed on the base's final database by the ECO's own steps, as variant trial
 TRIAL_WORK := $(CURDIR)/build/eco/trial

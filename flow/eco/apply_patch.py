@@ -1,0 +1,291 @@
+"""Inserts the mapped ECO patch into the routed base database and places its cells.
+
+The patch (eco/margin_patch.v, mapped by flow/eco/map_patch.ys) gives new next-state functions of existing
+registers and the next states of the new ones. Its ports are tied to the base netlist by register name
+below. New flops are scan flops on an existing leaf of their own gated clock, each inserted into the scan
+chain right after a flop of that leaf. Every base cell is locked while the new cells are legalized.
+"""
+
+import json
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+work = os.environ["ECO_WORK"]
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["ECO_BASE_ODB"])
+tcl = design.evalTclString
+block = design.getBlock()
+database = block.getDb()
+dbu = block.getDbUnitsPerMicron()
+
+with open(f"{work}/margin_patch.json") as handle:
+    patch = json.load(handle)["modules"]["margin_patch"]
+
+# REGISTERS OF THE BASE NETLIST
+registers = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if "$_" in name and inst.getMaster().getName().startswith("sg13g2_sdf"):
+        registers[name.split("$_")[0]] = inst
+
+
+def register(name):
+    inst = registers.get(name)
+    if inst is None:
+        sys.exit(f"apply_patch: no register {name} in the base database")
+    return inst
+
+
+# Patch inputs read from existing registers' outputs
+REGISTER_INPUTS = {
+    "psel_registered": "u_apb_regs.psel_registered",
+    "penable_registered": "u_apb_regs.penable_registered",
+    "pwrite_registered": "u_apb_regs.pwrite_registered",
+    "paddr_registered": "u_apb_regs.paddr_registered",
+    "pwdata_registered": "u_apb_regs.pwdata_registered",
+    "wait_config": "u_apb_regs.wait_config",
+    "wait_core": "u_apb_regs.wait_core",
+    "finished": "u_apb_regs.finished",
+    "config_toggle": "u_apb_regs.config_toggle",
+    "config_ack_sync": "u_apb_regs.u_config_ack_sync.sync_out",
+    "rst_n_pclk": "u_reset_core_pclk.stage2",
+    "send_pending": "u_apb_regs.send_pending",
+    "reload_sync": "u_apb_regs.u_reload_sync.sync_out",
+    "reload_answered": "u_apb_regs.reload_answered",
+    "prdata": "u_apb_regs.prdata",
+    "c10_error_i": "u_error.c10_error_i",
+    "c10_error_q": "u_error.c10_error_q",
+}
+# head_frame_start is bit 24 of the branch 0 FIFO's head word
+SINGLE_INPUTS = {"head_frame_start": "u_fifo0.head_word[24]"}
+
+# Existing registers whose next state the patch replaces
+CHANGED = {
+    "c11_update": "u_error.c11_update",
+    "send_pending": "u_apb_regs.send_pending",
+    "wait_config": "u_apb_regs.wait_config",
+    "pready": "u_apb_regs.pready",
+    "finished": "u_apb_regs.finished",
+    "prdata": "u_apb_regs.prdata",
+}
+
+# New registers: name in the resynthesised ECO netlist, and the registers whose leaves they join
+NEW = {
+    "margin": ("u_apb_regs.margin", "$_DFFE_PN0P_", ["u_apb_regs.good_limit", "u_apb_regs.ctrl_adapt"]),
+    "cfg_margin": ("u_apb_regs.cfg_margin", "$_DFF_PN0_", ["u_apb_regs.cfg_good_limit", "u_apb_regs.cfg_adapt"]),
+    "margin_frame": ("u_error.margin_frame", "$_DFFE_PN0P_", ["u_error.c11_", "u_error.c10_"]),
+}
+
+touched = set()
+new_cells = []
+
+
+def connect(iterm, net):
+    old = iterm.getNet()
+    if old is not None:
+        touched.add(old.getName())
+        iterm.disconnect()
+    iterm.connect(net)
+    touched.add(net.getName())
+
+
+def bit_name(base, width, index):
+    return base if width == 1 else f"{base}[{index}]"
+
+
+# NEW FLOPS AND THEIR LEAVES
+flop_master = database.findMaster("sg13g2_sdfrbpq_1")
+leaf_load = {}
+
+
+def sinks(net):
+    return sum(1 for iterm in net.getITerms() if iterm.getSigType() == "CLOCK")
+
+
+new_flops = {}
+for port, (base, suffix, groups) in NEW.items():
+    width = len(patch["ports"][f"{port}_next"]["bits"])
+    candidates = [inst for name, inst in registers.items() if any(name.startswith(group) for group in groups)]
+    for index in range(width):
+        leaves = {}
+        for inst in candidates:
+            net = inst.findITerm("CLK").getNet()
+            load = leaf_load.get(net.getName(), sinks(net))
+            if load < 8:
+                leaves.setdefault(net.getName(), inst)
+        if not leaves:
+            sys.exit(f"apply_patch: no leaf of {groups} has a free place for {base}")
+        name = min(leaves, key=lambda leaf: (leaf_load.get(leaf, sinks(block.findNet(leaf))), leaf))
+        reference = leaves[name]
+        flop = odb.dbInst_create(block, flop_master, bit_name(base, width, index) + suffix)
+        for pin in ("CLK", "RESET_B", "SCE"):
+            connect(flop.findITerm(pin), reference.findITerm(pin).getNet())
+        leaf_load[name] = leaf_load.get(name, sinks(block.findNet(name))) + 1
+        flop.setLocation(*reference.getLocation())
+        new_flops[(port, index)] = (flop, reference)
+        new_cells.append(flop)
+
+# SCAN CHAINS
+# Each new flop follows its reference flop: the reference's chain successor now takes the new flop's Q
+BUFFERS = ("sg13g2_buf", "sg13g2_dly")
+for (port, index), (flop, reference) in new_flops.items():
+    pending = [reference.findITerm("Q").getNet()]
+    successor = None
+    while pending and successor is None:
+        net = pending.pop()
+        for iterm in net.getITerms():
+            if iterm.getMTerm().getName() == "SCD" and iterm.getInst() not in (reference, flop):
+                successor = iterm
+                break
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(BUFFERS):
+                for output in iterm.getInst().getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    if successor is None:
+        for bterm in reference.findITerm("Q").getNet().getBTerms():
+            successor = bterm
+    if successor is None:
+        sys.exit(f"apply_patch: no scan successor after {reference.getName()}")
+    q_net = odb.dbNet_create(block, f"eco_{flop.getName().split('$')[0]}_q")
+    connect(flop.findITerm("Q"), q_net)
+    if isinstance(successor, odb.dbBTerm):
+        sys.exit(f"apply_patch: {reference.getName()} ends a chain, pick another reference")
+    connect(flop.findITerm("SCD"), successor.getNet())
+    connect(successor, q_net)
+
+# PORT NETS
+bit_nets = {}
+
+
+def net_for_bit(bit):
+    if bit not in bit_nets:
+        bit_nets[bit] = odb.dbNet_create(block, f"eco_patch_net_{bit}")
+    return bit_nets[bit]
+
+
+# The base next states are read before the registers' D pins are moved to the patch
+ports = patch["ports"]
+for port, info in sorted(ports.items(), key=lambda item: item[0].endswith("_next")):
+    bits = info["bits"]
+    width = len(bits)
+    for index, bit in enumerate(bits):
+        if isinstance(bit, str):
+            sys.exit(f"apply_patch: port bit {port}[{index}] is the constant {bit}")
+        if port in REGISTER_INPUTS:
+            net = register(bit_name(REGISTER_INPUTS[port], width, index)).findITerm("Q").getNet()
+        elif port in SINGLE_INPUTS:
+            net = register(SINGLE_INPUTS[port]).findITerm("Q").getNet()
+        elif port.endswith("_base"):
+            net = register(bit_name(CHANGED[port[:-5]], width, index)).findITerm("D").getNet()
+        elif port in NEW:
+            net = new_flops[(port, index)][0].findITerm("Q").getNet()
+        elif port.endswith("_next") and port[:-5] in CHANGED:
+            target = register(bit_name(CHANGED[port[:-5]], width, index)).findITerm("D")
+            net = odb.dbNet_create(block, f"eco_{target.getInst().getName().split('$')[0]}_next")
+            connect(target, net)
+        elif port.endswith("_next") and port[:-5] in NEW:
+            net = odb.dbNet_create(block, f"eco_{new_flops[(port[:-5], index)][0].getName().split('$')[0]}_d")
+            connect(new_flops[(port[:-5], index)][0].findITerm("D"), net)
+        else:
+            sys.exit(f"apply_patch: port {port} has no place in the base netlist")
+        if bit in bit_nets and bit_nets[bit] is not net:
+            sys.exit(f"apply_patch: bit {bit} of {port} is already bound to another net")
+        bit_nets[bit] = net
+
+# GATES
+for number, (name, cell) in enumerate(sorted(patch["cells"].items())):
+    master = database.findMaster(cell["type"])
+    if master is None:
+        sys.exit(f"apply_patch: cell type {cell['type']} is not in the library")
+    inst = odb.dbInst_create(block, master, f"eco_patch_{number}")
+    new_cells.append(inst)
+    for pin, bits in cell["connections"].items():
+        if len(bits) != 1 or isinstance(bits[0], str):
+            sys.exit(f"apply_patch: {cell['type']} pin {pin} is tied to {bits}")
+        connect(inst.findITerm(pin), net_for_bit(bits[0]))
+
+# PLACEMENT TARGETS
+# A cell goes to the middle of the base pins that it reaches, a cell with none to the middle of its neighbours
+new_set = set(inst.getName() for inst in new_cells)
+targets = {}
+for inst in new_cells:
+    if inst.getName() in targets:
+        continue
+    points = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.isSpecial() or iterm.getSigType() == "CLOCK":
+            continue
+        for other in net.getITerms():
+            if other.getInst().getName() not in new_set:
+                points.append(other.getInst().getLocation())
+    if points:
+        targets[inst.getName()] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+for _ in range(4):
+    for inst in new_cells:
+        if inst.getName() in targets and not inst.getName().startswith("eco_patch_"):
+            continue
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.isSpecial() or iterm.getSigType() == "CLOCK":
+                continue
+            for other in net.getITerms():
+                name = other.getInst().getName()
+                if name != inst.getName():
+                    if name in new_set and name in targets:
+                        points.append(targets[name])
+                    elif name not in new_set:
+                        points.append(other.getInst().getLocation())
+        if points:
+            targets[inst.getName()] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+missing = [inst.getName() for inst in new_cells if inst.getName() not in targets]
+if missing:
+    sys.exit(f"apply_patch: no placement target for {missing[:5]}")
+
+# PLACEMENT
+window = 15 * dbu
+removed_fillers = 0
+spacers = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]
+for inst in spacers:
+    box = inst.getBBox()
+    for x, y in targets.values():
+        if box.xMax() > x - window and box.xMin() < x + window and box.yMax() > y - window and box.yMin() < y + window:
+            odb.dbInst_destroy(inst)
+            removed_fillers += 1
+            break
+for inst in new_cells:
+    inst.setLocation(*targets[inst.getName()])
+    inst.setPlacementStatus("PLACED")
+locked = []
+for inst in block.getInsts():
+    if inst.getName() not in new_set and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+tcl("global_connect")
+tcl("check_placement")
+print(f"apply_patch: {len(new_cells)} cells added ({len(new_flops)} flops), {removed_fillers} fillers made room")
+
+# CHANGED NETS
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+with open(f"{work}/changed_nets.txt", "w") as handle:
+    handle.write("".join(f"{name}\n" for name in sorted(touched)))
+with open(f"{work}/new_cells.txt", "w") as handle:
+    handle.write("".join(f"{inst.getName()}\n" for inst in new_cells))
+odb.write_db(database, f"{work}/patched.odb")
+
+# The scratch session reads DEF, which cannot carry soft partial placement blockages; routing needs none
+for blockage in list(block.getBlockages()):
+    odb.dbBlockage_destroy(blockage)
+tcl(f"write_def {work}/scratch.def")
