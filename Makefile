@@ -252,7 +252,8 @@ calibrate-rc:
 # SIGN-OFF
 # Rebuilds every stage to GDS with its views and reports, runs the sign-off command and then the project's own
 # checks. Every step runs even after a failure, and the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-command fourstate scan-shift idle-power check-flow check-floorplan check-floorplan-fails
+SIGNOFF_STEPS := signoff-command fourstate scan-shift idle-power check-flow check-floorplan check-floorplan-fails \
+                 eco-build eco-signoff-command eco-scan-shift eco-idle-power check-eco-frozen check-eco-frozen-fails
 .PHONY: signoff $(addprefix step-,$(SIGNOFF_STEPS))
 signoff: gds views final-report
 	@failed=""; \
@@ -273,6 +274,27 @@ step-scan-shift:
 
 step-idle-power:
 	$(PYTHON_EXE) scripts/idle_power.py --variant $(VARIANT)
+
+# The ECO is built as a step, so that a failure there leaves the base's steps to run
+step-eco-build: eco
+
+step-eco-signoff-command:
+	signoff run signoff/gakyid_cmb.toml -D variant=eco -j $(NUM_CORES) --record
+
+step-eco-scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift.py --variant eco
+
+step-eco-idle-power:
+	$(PYTHON_EXE) scripts/idle_power.py --variant eco
+
+# The ECO's own frozen check must reject a moved SRAM
+step-check-eco-frozen:
+	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb
+
+step-check-eco-frozen-fails:
+	@mkdir -p build/checks
+	openroad -python -exit tests/faults/move_sram.py $(ECO_RESULTS)/6_final.odb build/checks/moved_sram.odb
+	! openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco build/checks/moved_sram.odb
 
 step-check-flow: check-flow
 step-check-floorplan: check-floorplan

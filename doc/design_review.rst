@@ -95,10 +95,10 @@ E1      high      One frame copy of T loaded at the frame     The specification 
                   written in frame k and abs(eI) = 40 at      frame with that window.
                   f-5, a model with one T per symbol's frame
                   and the RTL differ from y(f+12) on.
-E2      high      Incremental detailed routing on the base    Every unchanged net's wiring is held as      open: one-buffer trial routed
-                  database failed twice during closure, and   special wiring in a scratch session, only    with 0 violations; ECO run
-                  the router moves neighbours and clock       the changed nets and those over new cells'   to come
-                  trunks, so an incremental route cannot      pins are routed, and their wires are copied
+E2      high      Incremental detailed routing on the base    Every unchanged net's wiring is held as      open: one-buffer trial passes
+                  database failed twice during closure, and   special wiring in a scratch session, only    frozen, DRC, LVS and slack; the
+                  the router moves neighbours and clock       the changed nets and those over new cells'   ECO patch stalled at 58 router
+                  trunks, so an incremental route cannot      pins are routed, and their wires are copied  violations (routing record)
                   keep the clock tree frozen with +9 ps of    into the patched database.
                   hold.
 E3      medium    With the added logic in a module of its     The core copy stays in ``u_apb_regs`` as     open: ECO run's crossings

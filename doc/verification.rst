@@ -173,6 +173,16 @@ up to 5 cycles gave the later frame and leads from 6 the earlier one. A copy
 of the bench that prints the wait states showed 2 or 3 for the ``MARGIN``
 writes that follow a ``CTRL`` write, against 1 for the others.
 
+Coverage and mutants of the ECO revision came from ``signoff run
+signoff/gakyid_cmb.toml -D variant=eco --only design,bench,coverage,mutants``
+on commit 26939c5. Coverage is 99.4% of lines and 98.2% of branches. The
+benches catch 27 of 30 mutants over all modules and 18 of 20 in control
+logic. One mutant fell in the new logic (``c10_error[axis] > threshold``
+inverted in ``u_error.beyond``) and ``test=profiles +eco=margin`` caught it.
+The survivors are the base revision's (0, 11, 17, 91 and the frame-age
+compare), analysed below. Gate-level simulation of the ECO revision has not
+run, since its netlist is not routed yet.
+
 Known weaknesses:
 
 * Decisions barely move with a few suppressed updates in a converged channel.

@@ -16,3 +16,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-make-signoff,2a2f04b,signoff,0.224,0.00,0.040,0,0,790458,make signoff run 3: SIGNOFF FAIL on one SRAM input slew (0.604 against 0.595); clock-pin slew 92.6 ps; APB decode density 0.363 over its budget
 2026-12-24-make-signoff,3846c1c,signoff,0.049,0.00,0.009,0,0,797783,make signoff run 4: every check passes (the clone's old pending rows aside); recorded run SIGNOFF PASS; own checks pass
 2026-12-24-make-signoff,6a121ff,signoff,0.049,0.00,0.009,0,0,797783,make signoff run 5: recorded SIGNOFF PASS from a clean checkout with the lock judged; layout identical to run 4; own checks pass
+2026-12-24-eco-routing,1d9045b,eco-trial,0.049,0.00,0.009,0,0,797792,one buffer placed and routed with every other net held; frozen DRC LVS antenna slack pass
+2026-12-24-eco-routing,3df5a40,eco-route,,,,,58,,ECO patch of 224 cells placed; detailed router stalled at 58 Metal2 violations at new pins; not routed

@@ -30,7 +30,7 @@ registers = {}
 for inst in block.getInsts():
     name = inst.getName()
     if "$_" in name and inst.getMaster().getName().startswith("sg13g2_sdf"):
-        registers[name.split("$_")[0]] = inst
+        registers[name.split("$_")[0].replace("\\", "")] = inst
 
 
 def register(name):
@@ -60,6 +60,8 @@ REGISTER_INPUTS = {
     "c10_error_i": "u_error.c10_error_i",
     "c10_error_q": "u_error.c10_error_q",
 }
+# paddr_registered is declared [11:2]
+BIT_OFFSET = {"paddr_registered": 2}
 # head_frame_start is bit 24 of the branch 0 FIFO's head word
 SINGLE_INPUTS = {"head_frame_start": "u_fifo0.head_word[24]"}
 
@@ -121,7 +123,9 @@ for port, (base, suffix, groups) in NEW.items():
             sys.exit(f"apply_patch: no leaf of {groups} has a free place for {base}")
         name = min(leaves, key=lambda leaf: (leaf_load.get(leaf, sinks(block.findNet(leaf))), leaf))
         reference = leaves[name]
-        flop = odb.dbInst_create(block, flop_master, bit_name(base, width, index) + suffix)
+        # Names in the database escape the brackets of a bit select
+        escaped = bit_name(base, width, index).replace("[", "\\[").replace("]", "\\]")
+        flop = odb.dbInst_create(block, flop_master, escaped + suffix)
         for pin in ("CLK", "RESET_B", "SCE"):
             connect(flop.findITerm(pin), reference.findITerm(pin).getNet())
         leaf_load[name] = leaf_load.get(name, sinks(block.findNet(name))) + 1
@@ -176,20 +180,23 @@ for port, info in sorted(ports.items(), key=lambda item: item[0].endswith("_next
         if isinstance(bit, str):
             sys.exit(f"apply_patch: port bit {port}[{index}] is the constant {bit}")
         if port in REGISTER_INPUTS:
-            net = register(bit_name(REGISTER_INPUTS[port], width, index)).findITerm("Q").getNet()
+            net = register(bit_name(REGISTER_INPUTS[port], width, index + BIT_OFFSET.get(port, 0))).findITerm("Q").getNet()
         elif port in SINGLE_INPUTS:
             net = register(SINGLE_INPUTS[port]).findITerm("Q").getNet()
         elif port.endswith("_base"):
             net = register(bit_name(CHANGED[port[:-5]], width, index)).findITerm("D").getNet()
         elif port in NEW:
             net = new_flops[(port, index)][0].findITerm("Q").getNet()
-        elif port.endswith("_next") and port[:-5] in CHANGED:
-            target = register(bit_name(CHANGED[port[:-5]], width, index)).findITerm("D")
-            net = odb.dbNet_create(block, f"eco_{target.getInst().getName().split('$')[0]}_next")
+        elif port.endswith("_next"):
+            # A next state that equals an input of the patch is that input's net itself
+            if port[:-5] in CHANGED:
+                target = register(bit_name(CHANGED[port[:-5]], width, index)).findITerm("D")
+            elif port[:-5] in NEW:
+                target = new_flops[(port[:-5], index)][0].findITerm("D")
+            else:
+                sys.exit(f"apply_patch: port {port} has no place in the base netlist")
+            net = bit_nets.get(bit) or odb.dbNet_create(block, f"eco_{target.getInst().getName().split('$')[0]}_d")
             connect(target, net)
-        elif port.endswith("_next") and port[:-5] in NEW:
-            net = odb.dbNet_create(block, f"eco_{new_flops[(port[:-5], index)][0].getName().split('$')[0]}_d")
-            connect(new_flops[(port[:-5], index)][0].findITerm("D"), net)
         else:
             sys.exit(f"apply_patch: port {port} has no place in the base netlist")
         if bit in bit_nets and bit_nets[bit] is not net:

@@ -62,13 +62,25 @@ def shapes(wire):
 
 
 # RELEASED NETS
-# A held wire on Metal1 or Metal2 over a new cell blocks its pin access, so such a net is rerouted too
+# A held wire on Metal1 or Metal2 over a new cell's pin blocks its access, so such a net is rerouted too.
+# Clock nets are never released: the router must reach those pins elsewhere on their shapes.
 pin_layers = {"Metal1", "Metal2", "Via1"}
-margin = int(0.5 * dbu)
+margin = int(0.3 * dbu)
 areas = []
 for inst in new_cells:
-    box = inst.getBBox()
-    areas.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        areas.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+
+# Pin areas sorted into 20 um buckets, so each wire shape is compared with the few near it
+bucket = 20 * dbu
+buckets = {}
+for index, (x1, y1, x2, y2) in enumerate(areas):
+    for column in range(x1 // bucket, x2 // bucket + 1):
+        for row in range(y1 // bucket, y2 // bucket + 1):
+            buckets.setdefault((column, row), []).append(index)
 
 released = set()
 for net in block.getNets():
@@ -84,13 +96,19 @@ for net in block.getNets():
         if layer not in pin_layers:
             continue
         box = shape.getBox()
-        if any(box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2 for x1, y1, x2, y2 in areas):
+        nearby = set()
+        for column in range(box.xMin() // bucket, box.xMax() // bucket + 1):
+            for row in range(box.yMin() // bucket, box.yMax() // bucket + 1):
+                nearby.update(buckets.get((column, row), ()))
+        if any(box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2
+               for x1, y1, x2, y2 in (areas[index] for index in nearby)):
             released.add(net.getName())
             break
 
-blocked_clocks = sorted(released & clock_nets)
-if blocked_clocks:
-    sys.exit(f"route_changed: clock nets cross new cells' pins and cannot be released: {blocked_clocks}")
+held_clocks = sorted(released & clock_nets)
+released -= clock_nets
+if held_clocks:
+    print(f"route_changed: {len(held_clocks)} clock nets pass over new pins and stay held: {held_clocks}")
 print(f"route_changed: {len(changed)} changed nets, {len(released)} more released over new cells")
 routed = changed | released
 

@@ -1,0 +1,112 @@
+"""Holds the ECO's final database to the base's: supply wiring, SRAM places and clock wiring unchanged.
+
+A clock net may differ only where it is a leaf that gained one of the ECO's flops.
+"""
+
+import argparse
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "eco"))
+from clock_nets import clock_nets  # noqa: E402
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--base", required=True, help="the base's final database")
+parser.add_argument("--eco", required=True, help="the ECO's final database")
+args = parser.parse_args()
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+base = load(args.base)
+eco = load(args.eco)
+failures = []
+
+
+def check(ok, text):
+    print(("ok   " if ok else "FAIL ") + text)
+    if not ok:
+        failures.append(text)
+
+
+def special_shapes(net):
+    found = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                found.append(("via", via.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            else:
+                found.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(found)
+
+
+def wire_shapes(net):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    found = []
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            box = shape.getBox()
+            layer = (shape.getTechVia() or shape.getVia()).getName() if shape.isVia() else shape.getTechLayer().getName()
+            found.append((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(found)
+
+
+# POWER GRID
+supplies = [net for net in base.getNets() if net.isSpecial() and net.getSigType() in ("POWER", "GROUND")]
+check(len(supplies) > 0, f"{len(supplies)} supply nets in the base")
+for net in supplies:
+    other = eco.findNet(net.getName())
+    shapes = special_shapes(net)
+    check(other is not None and special_shapes(other) == shapes,
+          f"special wiring of {net.getName()} unchanged ({len(shapes)} shapes)")
+
+# SRAMS
+macros = [inst for inst in base.getInsts() if inst.getMaster().isBlock()]
+check(len(macros) == 8, f"{len(macros)} SRAMs in the base")
+for inst in macros:
+    other = eco.findInst(inst.getName())
+    check(other is not None and other.getLocation() == inst.getLocation() and other.getOrient() == inst.getOrient()
+          and other.getMaster().getName() == inst.getMaster().getName(),
+          f"{inst.getName()} at {inst.getLocation()} {inst.getOrient()}")
+
+# CLOCK NETS
+base_clocks = clock_nets(base)
+check(len(base_clocks) > 0, f"{len(base_clocks)} clock nets in the base")
+changed = []
+for name in sorted(base_clocks):
+    net = base.findNet(name)
+    other = eco.findNet(name)
+    if other is None:
+        check(False, f"clock net {name} is missing from the ECO")
+        continue
+    before = set(iterm.getInst().getName() for iterm in net.getITerms())
+    after = set(iterm.getInst().getName() for iterm in other.getITerms())
+    added = after - before
+    if before - after:
+        check(False, f"clock net {name} lost sinks: {sorted(before - after)}")
+    elif added:
+        new_flops = all(base.findInst(inst) is None for inst in added)
+        check(new_flops and len(after) <= 8 + 1, f"leaf {name} gained {len(added)} new flops, {len(after) - 1} sinks")
+        changed.append(name)
+    elif wire_shapes(net) != wire_shapes(other):
+        check(False, f"wiring of clock net {name} changed")
+check(True, f"{len(base_clocks) - len(changed)} clock nets keep their wiring, {len(changed)} leaves gained flops")
+
+if failures:
+    print(f"ECO FROZEN FAIL: {len(failures)} differences")
+    sys.exit(1)
+print("ECO FROZEN PASS")

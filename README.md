@@ -39,8 +39,16 @@ in the block would be cut and repeated by the chip's fill and could short to
 the chip's TopMetal2 grid above. The sign-off DRC therefore notes that density
 was not checked.
 
-The functional ECO (marginal-decision freeze) is in progress and not signed
-off.
+The functional ECO (marginal-decision freeze, specification section "ECO
+revision") is in progress and **not signed off**. Its RTL and testbench are
+patches in `eco/`, and CI runs the lock, design and bench checks on it; its
+coverage and mutants pass as well (see the verification plan). The ECO stage
+(`make eco`) places the 224-cell patch on the base's final database with every
+base cell locked, but its routing stalled at 58 router violations at the new
+cells' pins, so no ECO database is routed yet and `make signoff`, which now
+runs the ECO after the base, fails at that step. The routing method itself
+passed the sign-off command's frozen, DRC, LVS and slack checks on a
+one-buffer trial ([runs/2026-12-24-eco-routing.rst](runs/2026-12-24-eco-routing.rst)).
 
 Figures from make signoff run 5 (commit 6a121ff), equal to those of run 4, unless noted:
 
@@ -77,13 +85,21 @@ Figures from make signoff run 5 (commit 6a121ff), equal to those of run 4, unles
     make cts route gds # later stages of the flow
     make views         # GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in build/views/
     make calibrate-rc  # refit the flow's wire model to the last sign-off extraction
+    make eco-sources   # the ECO revision's RTL and testbench in build/eco
+    make eco           # the ECO stage on the base's final database (variant eco)
+    make eco-trial     # one buffer placed and routed by the ECO's steps (variant trial)
 
 `runs/signoff.csv` is written by `signoff run signoff/gakyid_cmb.toml --record`.
 
 `make signoff` runs every step even after a failure and fails if any step
-failed. `make test` runs the model's unit tests, checks that the committed
+failed. After the base it builds the ECO revision and runs the command with
+`-D variant=eco`, the scan shift, idle power and the ECO's frozen check
+(`scripts/check_eco_frozen.py`, with its negative test) on it.
+
+`make test` runs the model's unit tests, checks that the committed
 cases are what the generator writes, runs `signoff run signoff/gakyid_cmb.toml
---only lock,design,bench,coverage,mutants`, the four-state run, the flow
+--only lock,design,bench,coverage,mutants`, the four-state run, the ECO
+revision's sources and `--only lock,design,bench` with `-D variant=eco`, the flow
 through global placement with its checks, and `signoff run --early` on the
 placed database. It prints one verdict line per step and `N passed, N failed`.
 
