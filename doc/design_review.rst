@@ -97,7 +97,7 @@ E1      high      One frame copy of T loaded at the frame     The specification 
                   and the RTL differ from y(f+12) on.
 E2      high      Incremental detailed routing on the base    Every unchanged net's wiring is held as      open: one-buffer trial passes
                   database failed twice during closure, and   special wiring in a scratch session, only    frozen, DRC, LVS and slack; the
-                  the router moves neighbours and clock       the changed nets and those over new cells'   ECO patch stalled at 58 router
+                  the router moves neighbours and clock       the changed nets and those over new cells'   ECO patch left 20 router
                   trunks, so an incremental route cannot      pins are routed, and their wires are copied  violations (routing record)
                   keep the clock tree frozen with +9 ps of    into the patched database.
                   hold.

@@ -98,15 +98,41 @@ and spacing at new cells' pins, and its later passes took several minutes
 each, so the patch is not routed. The placement put the new cells at the
 middle of the base pins that they reach and legalized them into the room of
 2,490 removed fillers, one of them 309 um from its target. The 224 cells are
-within the limit of 300, but there is no room left for repair buffers
-larger than 76 cells.
+within the limit of 300, which leaves 76 for repair buffers.
+
+Second patch run
+----------------
+
+Two changes followed from that diagnosis. While the new cells are legalized,
+the sites under held clock wiring on Metal1 and Metal2 near them are blocked,
+so no new pin lies under a clock wire. After a short pass of 8 router
+iterations, the held signal nets named in the remaining violations are
+released and routed with the rest, and a last pass runs to the end::
+
+    apply_patch: 224 cells added (24 flops), 2490 fillers made room, 1479 clock wire shapes kept clear
+    route_changed: 416 changed nets, 157 more released over new cells
+    route_changed: pass 1, 20 violations
+    route_changed: 18 held nets in violations released
+    route_changed: pass 2, 20 violations
+    route_changed: 0 held nets in violations released
+    route_changed: pass 3, 20 violations
+    route_changed: 20 routing violations left
+
+No clock net passed over a new pin any more, and the router went from 1,505
+violations to 20 within its first pass. The 20 left are on Metal2, 19 of
+spacing and one short, each between two nets that are both routed in the
+scratch session, near the new cells (for example ``_34896_`` and
+``u_combiner.y_i[8]`` at 1266.3, 724.0 um). The router's later passes did not
+reduce them, so the patch is still not routed. Their cause has not been
+found. Held special wiring next to the pins, which the router treats as
+fixed, is the likely one.
 
 Next steps, none of them run yet:
 
-* Keep new cells off the sites under held clock wiring on Metal2, since the
-  router cannot reach a pin that such a wire covers.
-* Read the violations' nets after a short first pass and release the held
-  signal nets among them in a second scratch session.
+* Release the held nets whose wiring lies within one track of a violation,
+  not only those that the report names.
+* Spread the new cells over more removed fillers, so that fewer of them sit
+  next to each other's pins.
 * Map the patch with an area script. The default one gave 200 gates, of which
   33 are 2-input multiplexers.
 

@@ -18,3 +18,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-make-signoff,6a121ff,signoff,0.049,0.00,0.009,0,0,797783,make signoff run 5: recorded SIGNOFF PASS from a clean checkout with the lock judged; layout identical to run 4; own checks pass
 2026-12-24-eco-routing,1d9045b,eco-trial,0.049,0.00,0.009,0,0,797792,one buffer placed and routed with every other net held; frozen DRC LVS antenna slack pass
 2026-12-24-eco-routing,3df5a40,eco-route,,,,,58,,ECO patch of 224 cells placed; detailed router stalled at 58 Metal2 violations at new pins; not routed
+2026-12-24-eco-routing,7e668ce,eco-route,,,,,20,,ECO patch with clock wire sites blocked and blocking nets released; router left 20 Metal2 violations; not routed

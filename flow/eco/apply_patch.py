@@ -13,6 +13,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_nets import clock_nets  # noqa: E402
+
 work = os.environ["ECO_WORK"]
 tech = Tech()
 design = Design(tech)
@@ -268,6 +271,29 @@ for inst in spacers:
 for inst in new_cells:
     inst.setLocation(*targets[inst.getName()])
     inst.setPlacementStatus("PLACED")
+# Held clock wires on Metal1 and Metal2 would cover new pins, which the router then cannot reach, so the
+# sites under them are blocked while the new cells are legalized
+clock_blockages = []
+pin_layers = ("Metal1", "Metal2")
+for name in clock_nets(block) - touched:
+    wire = block.findNet(name).getWire()
+    if wire is None:
+        continue
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            layer = (shape.getTechVia() or shape.getVia()).getBottomLayer() if shape.isVia() else shape.getTechLayer()
+            if layer.getName() not in pin_layers:
+                continue
+            box = shape.getBox()
+            if any(box.xMax() > x - window and box.xMin() < x + window and box.yMax() > y - window
+                   and box.yMin() < y + window for x, y in targets.values()):
+                clock_blockages.append(odb.dbBlockage_create(block, box.xMin() - 300, box.yMin() - 300,
+                                                             box.xMax() + 300, box.yMax() + 300))
 locked = []
 for inst in block.getInsts():
     if inst.getName() not in new_set and inst.getPlacementStatus() == "PLACED":
@@ -276,10 +302,13 @@ for inst in block.getInsts():
 tcl("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
+for blockage in clock_blockages:
+    odb.dbBlockage_destroy(blockage)
 tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
 tcl("global_connect")
 tcl("check_placement")
-print(f"apply_patch: {len(new_cells)} cells added ({len(new_flops)} flops), {removed_fillers} fillers made room")
+print(f"apply_patch: {len(new_cells)} cells added ({len(new_flops)} flops), {removed_fillers} fillers made room, "
+      f"{len(clock_blockages)} clock wire shapes kept clear")
 
 # CHANGED NETS
 for name in sorted(touched):

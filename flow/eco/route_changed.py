@@ -144,11 +144,43 @@ tcl(f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['
 tcl("set_global_routing_layer_adjustment Metal2 0.65")
 tcl("set_global_routing_layer_adjustment Metal3 0.5")
 tcl(f"set_global_routing_layer_adjustment Metal4-{os.environ['MAX_ROUTING_LAYER']} 0.15")
-tcl("global_route -verbose")
 report = os.path.splitext(args.out)[0] + "_drc.rpt"
-tcl(f"detailed_route -droute_end_iter 64 -verbose 1 -output_drc {report}")
-with open(report) as handle:
-    violations = handle.read().count("violation type")
+
+
+def route(iterations):
+    tcl("global_route -verbose")
+    tcl(f"detailed_route -droute_end_iter {iterations} -verbose 1 -output_drc {report}")
+    with open(report) as handle:
+        text = handle.read()
+    nets = set()
+    for line in text.splitlines():
+        if line.strip().startswith("srcs:"):
+            nets.update(word[4:] for word in line.split() if word.startswith("net:"))
+    return text.count("violation type"), nets
+
+
+# A short first pass shows which held nets block the new pins. Those that are not clock nets are
+# released and routed with the rest; the last pass runs to the end.
+passes = 0
+final = False
+while True:
+    passes += 1
+    violations, nets = route(64 if final else 8)
+    print(f"route_changed: pass {passes}, {violations} violations")
+    blocking = set()
+    for name in nets:
+        net = block.findNet(name)
+        if net is not None and net.isSpecial() and net.getSigType() == "SIGNAL" and name not in clock_nets:
+            blocking.add(net)
+    if violations == 0 or final:
+        break
+    for net in blocking:
+        net.destroySWires()
+        net.clearSpecial()
+        released.add(net.getName())
+    print(f"route_changed: {len(blocking)} held nets in violations released")
+    final = not blocking or passes == 2
+routed = changed | released
 if violations:
     sys.exit(f"route_changed: {violations} routing violations left, see {report}")
 

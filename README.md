@@ -44,7 +44,7 @@ revision") is in progress and **not signed off**. Its RTL and testbench are
 patches in `eco/`, and CI runs the lock, design and bench checks on it; its
 coverage and mutants pass as well (see the verification plan). The ECO stage
 (`make eco`) places the 224-cell patch on the base's final database with every
-base cell locked, but its routing stalled at 58 router violations at the new
+base cell locked, but its routing stalled at 20 router violations near the new
 cells' pins, so no ECO database is routed yet and `make signoff`, which now
 runs the ECO after the base, fails at that step. The routing method itself
 passed the sign-off command's frozen, DRC, LVS and slack checks on a
