@@ -26,7 +26,7 @@ clean checkout of commit 6a121ff beside the locked limits, ran `signoff run
 signoff/gakyid_cmb.toml -D variant=base --record`, which passed 30 checks with
 the lock check judged, and wrote [runs/signoff.csv](runs/signoff.csv). The
 project's own checks passed in the same run. [signoff/pending](signoff/pending)
-is empty. The RTL and the outline are frozen (see the specification, section
+holds no row for the base revision; its one row is the ECO's routing (below). The RTL and the outline are frozen (see the specification, section
 RTL freeze), and `make signoff` with no arguments rebuilds the recorded layout
 exactly, at the pinned count of 8 threads. The setup margin at the slow corner
 (49 ps) and the hold margin at the fast corner (9 ps) are thin. The run table
