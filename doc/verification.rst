@@ -167,9 +167,9 @@ cases from a model that freezes at abs(e) >= T      all three ECO tests fail
 ==================================================  =============================================
 
 These inputs were made on throw-away copies. In the same way, a copy of
-margin_swap in which the frame does matter (T = 10) showed that the lead
-bands put the capture on both sides of the frame start with this RTL: leads
-up to 5 cycles gave the later frame and leads from 6 the earlier one. A copy
+margin_swap in which the frame does matter (T = 10) showed that the delay
+bands put the capture on both sides of the frame start with this RTL: delays
+up to 5 cycles gave the later frame and delays from 6 the earlier one. A copy
 of the bench that prints the wait states showed 2 or 3 for the ``MARGIN``
 writes that follow a ``CTRL`` write, against 1 for the others.
 
