@@ -111,10 +111,10 @@ E4      medium    The ECO section named no clock leaf, scan   The specification'
                   flops, so the scan-shift run had no         register group, the crossing entry in the
                   expected chain lengths and the leaf         ECO's own sign-off part, and the routing
                   latency shift went unchecked.               rule.
-E5      medium    CTRL in flight, a MARGIN write waiting,     The interface states both outcomes: after    open: no bench case yet sweeps
-                  then ``rst_n`` alone for 80 ns: neither     ``rst_n`` the write completes and the        a reset through the wait
-                  document said whether the access ends,      reload carries it; after ``presetn`` the
-                  with ``pslverr`` or not, or whether         access is abandoned and ``margin`` is 0.
+E5      medium    CTRL in flight, a MARGIN write waiting,     The interface states both outcomes: after    test=backpressure +seed=3
+                  then ``rst_n`` alone for 80 ns: neither     ``rst_n`` the write completes and the        +eco=margin_resets on the ECO
+                  document said whether the access ends,      reload carries it; after ``presetn`` the     revision, each reset alone in
+                  with ``pslverr`` or not, or whether         access is abandoned and ``margin`` is 0.     every clk cycle of the write
                   ``margin`` takes the value.
 E6      medium    The base interface said ``pready`` is       The wait is stated once for every            test=apb on the ECO revision
                   high in the access phase of every           configuration register, with the resets      (MARGIN write behind CTRL)

@@ -125,8 +125,9 @@ which takes about four ``clk`` and three ``pclk`` cycles. The core applies the
 new values from its next frame start. A write to a
 configuration register that arrives while a transfer is in flight holds
 ``pready`` low until that transfer has finished, and then starts a transfer of
-its own. A reset of either domain ends that wait, and the write then completes
-without an error.
+its own. An ``rst_n`` ends that wait, and the write then completes without
+an error. A ``presetn`` resets the APB side, so the waiting access is
+abandoned.
 
 Core accesses
 ~~~~~~~~~~~~~

@@ -140,7 +140,10 @@ test=backpressure +seed=3 +eco=margin_resets   margin_resets (T = 40): ``rst_n``
                                                mid-traffic (``MARGIN`` reads 0, and a write in
                                                its first ``pclk`` cycle reads back), both resets
                                                and each alone from a random state that includes
-                                               ``MARGIN`` writes, then the whole case.
+                                               ``MARGIN`` writes. Then each reset alone in every
+                                               ``clk`` cycle of a ``MARGIN`` write that waits
+                                               behind a ``CTRL`` write (E5, below), and the
+                                               whole case.
 =============================================  ===============================================
 
 The generator checks each margin case before it writes it. T from the
@@ -148,12 +151,46 @@ configuration and every write between frames must change the decisions or
 the banks read at the end, a mode 1 write must give the same decisions and
 banks whichever frame takes it, and in margin_window a window of 12, 14 or 0
 symbols instead of 13 must change the decisions. Every case also decodes
-without error after settling.
+without error after settling. The resets case, which the E5 part plays with
+T = 0, must differ before decision 100 when T is 40 or 20 in its
+configuration (both differ from decision 23).
+
+The E5 part follows the interface's two outcomes for a reset during a waiting
+``MARGIN`` write. It first times an undisturbed ``MARGIN`` write alone and right
+behind a ``CTRL`` write (50 and 70 ns here, so the write waits one ``pclk``
+cycle for the transfer). The write behind ``CTRL`` is then repeated after both
+resets, and one reset alone is asserted for 80 ns at a random point of each
+``clk`` cycle from the write's setup phase to two cycles past its undisturbed
+end, 13 cycles in all:
+
+* ``rst_n``, with T = 0 in the core and the case's T = 40 written. The write
+  must end without ``pslverr``, and before ``rst_n`` is released when the reset
+  fell while it was open. ``MARGIN`` must then read 40, and the first 100
+  decisions of margin_resets must match, so the reload carried T to the core.
+* ``presetn``, with T = 40 in the core and 20 written. ``pready`` must stay low
+  while ``presetn`` is low, as in every run, and the bench drops the access the
+  way a master in reset does. ``MARGIN`` must read 0 after the release, and the
+  first 100 decisions of the resets case must match its T = 0 model, so neither
+  value is left in the core after the transfer that follows the release.
+
+The interface gives no cycle count for the end of the wait after ``rst_n``. We
+take the reset section's rule that a reset reaches the other domain at once,
+and that its minimum length covers the release of every handshake, so the write
+must end before a pulse of the minimum length ends. The bench sees the wait
+only at the ports. It counts a reset as falling in the wait when it falls after
+an undisturbed write would have ended and before this one ends, which was 2 to
+4 of the 13 cycles for each reset with seeds 1 to 9.
 
 The three runs passed with the ECO revision's RTL in ``signoff run --only
 design,bench`` on ``eco/design.json`` (all twelve runs, 18 s for the bench
 check), and with seeds 2 to 9 of each ECO test on the same Verilator build.
-The same bench fails where it should:
+With the E5 part added, ``signoff run signoff/gakyid_cmb.toml -D variant=eco
+--only bench`` passed all twelve runs (19 s for the bench check), and seeds 1,
+2 and 4 to 9 of the margin_resets run passed on a Verilator build with the same
+options. That run grew from 216 to 403 microseconds of simulated time (30,674
+to 57,265 ``clk`` cycles, 0.34 to 0.54 s of wall time). The base bench
+(``-D variant=base``) gave the same logs run for run, apart from the wall
+times. The same bench fails where it should:
 
 ==================================================  =============================================
 Input                                               Outcome
@@ -164,9 +201,19 @@ cases from a model with a window of 12, 14 or 0     ``+eco=margin`` fails (26 to
                                                     errors, 20 bank words)
 cases from a model that ignores T                   all three ECO tests fail
 cases from a model that freezes at abs(e) >= T      all three ECO tests fail
+RTL in which ``rst_n`` drops a waiting write        ``+eco=margin_resets`` fails in the E5 part
+(``wait_config`` term of ``config_write`` gated     (``MARGIN`` reads 0 after 3 of the resets,
+by ``rst_n_pclk``)                                  30 decision errors)
+RTL in which the wait holds while ``rst_n_pclk``    ``+eco=margin_resets`` fails in the E5 part
+is low                                              (4 writes end at 190 ns, after the release)
+RTL with no transfer after ``presetn``              ``+eco=margin_resets`` fails in the E5 part
+(``send_pending`` reset to 0)                       (resets case from decision 23, 200 errors)
+RTL in which the reload leaves ``cfg_margin`` at    ``+eco=margin_resets`` fails before the E5
+its reset value                                     part (``rst_n`` after two writes)
 ==================================================  =============================================
 
-These inputs were made on throw-away copies. In the same way, a copy of
+These inputs were made on throw-away copies. The first three RTL inputs pass
+the bench as it was before the E5 part. In the same way, a copy of
 margin_swap in which the frame does matter (T = 10) showed that the delay
 bands put the capture on both sides of the frame start with this RTL: delays
 up to 5 cycles gave the later frame and delays from 6 the earlier one. A copy
@@ -194,6 +241,9 @@ Known weaknesses:
   unit tests only, not in a bench case.
 * The bank-write handshake sweep of ``test=resets`` is not repeated with T
   set, because T takes no part in a core access.
+* Both resets together during a waiting ``MARGIN`` write are not swept. The
+  bench also cannot see whether a write whose wait ``rst_n`` ended sends a
+  transfer of its own besides the reload, because the values are the same.
 
 Own checks
 ----------

@@ -161,7 +161,7 @@
        check_config_registers("after restoring the reset values");
  
        // case with accesses in traffic
-@@ -1875,6 +1900,216 @@
+@@ -1875,6 +1900,355 @@
        check(data == 32'h4, "registers", $sformatf("STATUS reads %08h after writing 7", data));
      endtask
  
@@ -277,6 +277,142 @@
 +      run_margin_case(name, 10, 10, 9, 16);
 +    endtask
 +
++    // the case's configuration without its MARGIN line, after both resets
++    task automatic configure_without_margin();
++      reset_both(RESET_MIN);
++      repeat (2) @(negedge pclk);
++      for (int i = 0; i < config_count; i++)
++        if ({config_mem[i][43:34], 2'b00} != A_MARGIN)
++          apb_write(config_mem[i][43:32], config_mem[i][31:0]);
++      settle_config();
++    endtask
++
++    // A MARGIN write right behind a CTRL write waits for the CTRL transfer. rst_n alone in each clk
++    // cycle of that write must let it complete without an error before the release, and the reload
++    // then carries T to the core. presetn alone abandons it, and the core returns to T = 0.
++    task automatic margin_write_resets(string name);
++      string zero_name = pick_case('{"resets"});
++      logic [31:0] data;
++      logic [31:0] value;
++      logic [31:0] written;
++      bit slverr;
++      bit aborted;
++      bit found;
++      bit waiting;
++      int last;
++      int in_wait [2];
++      realtime start;
++      realtime fall;
++      realtime done;
++      realtime alone_ns;
++      realtime behind_ns;
++      if (zero_name == "") begin
++        note_error("case", "no case with T = 0 for presetn during a MARGIN write");
++        return;
++      end
++
++      // T of the case, which must reach the core through the reload
++      load_case(name);
++      found = 0;
++      value = '0;
++      for (int i = 0; i < config_count; i++)
++        if ({config_mem[i][43:34], 2'b00} == A_MARGIN) begin
++          value = config_mem[i][31:0] & 32'hFF;
++          found = 1;
++        end
++      check(found && value != 0, "case", $sformatf("%s has no MARGIN in its configuration", name));
++      gap_pct = 20;
++      ready_mode = READY_RANDOM;
++      ready_low_pct = 20;
++
++      // undisturbed MARGIN writes, alone and behind a CTRL write
++      configure_without_margin();
++      @(negedge pclk);
++      start = $realtime;
++      apb_transfer(1, A_MARGIN, value, data, slverr, aborted, 1);
++      alone_ns = apb_done_time - start;
++      settle_config();
++      apb_write(A_CTRL, model_ctrl);
++      start = $realtime;
++      apb_transfer(1, A_MARGIN, value, data, slverr, aborted, 1);
++      behind_ns = apb_done_time - start;
++      $display("MARGIN write takes %0.1f ns alone and %0.1f ns behind a CTRL write", alone_ns, behind_ns);
++      check(behind_ns > alone_ns, "margin", "MARGIN write behind a CTRL write did not wait");
++      last = int'(behind_ns / period_ns) + 2;
++
++      // rst_n alone in each clk cycle of the write
++      in_wait[0] = 0;
++      for (int offset = 0; offset <= last; offset++) begin
++        configure_without_margin();
++        apb_write(A_CTRL, model_ctrl);
++        written = value | (rand32() & 32'hFFFF_FF00);
++        start = $realtime;
++        fall = 0;
++        fork
++          apb_transfer(1, A_MARGIN, written, data, slverr, aborted, 1);
++          begin
++            repeat (offset) @(posedge clk);
++            #(rand_range(1, 999) * 0.001 * period_ns);
++            fall = $realtime;
++            rst_n = 0;
++            #(RESET_MIN);
++            rst_n = 1;
++          end
++        join
++        done = apb_done_time;
++        waiting = fall > start + alone_ns && fall < done;
++        in_wait[0] += int'(waiting);
++        trace($sformatf("rst_n %0.1f ns into a MARGIN write, done at %0.1f ns", fall - start, done - start));
++        check(!aborted && !slverr, "margin", $sformatf("MARGIN write with rst_n %0.1f ns into it ended with pslverr %0d, aborted %0d",
++                                                       fall - start, slverr, aborted));
++        check(fall > done || done < fall + RESET_MIN, "margin",
++              $sformatf("MARGIN write with rst_n %0.1f ns into it waited until %0.1f ns, after the release", fall - start, done - start));
++        settle_config();
++        apb_read(A_MARGIN, data);
++        check(data == value, "margin", $sformatf("MARGIN reads %08h after rst_n %0.1f ns into a write of %08h", data, fall - start,
++                                                 written));
++        play_part(100, $sformatf("T after rst_n %0.1f ns into a MARGIN write", fall - start));
++      end
++
++      // presetn alone in each clk cycle of the write: the generator checks that T = 40 and T = 20
++      // each change the first decisions of the T = 0 case
++      load_case(zero_name);
++      in_wait[1] = 0;
++      for (int offset = 0; offset <= last; offset++) begin
++        reset_both(RESET_MIN);
++        repeat (2) @(negedge pclk);
++        apb_write(A_MARGIN, 32'd40);
++        settle_config();
++        apb_write(A_CTRL, model_ctrl);
++        start = $realtime;
++        fall = 0;
++        fork
++          apb_transfer(1, A_MARGIN, 32'd20, data, slverr, aborted, 1);
++          begin
++            repeat (offset) @(posedge clk);
++            #(rand_range(1, 999) * 0.001 * period_ns);
++            fall = $realtime;
++            presetn = 0;
++            #(RESET_MIN);
++            presetn = 1;
++          end
++        join
++        model_reset();
++        done = apb_done_time;
++        waiting = fall > start + alone_ns && (aborted || fall < done);
++        in_wait[1] += int'(waiting);
++        trace($sformatf("presetn %0.1f ns into a MARGIN write, aborted %0d", fall - start, aborted));
++        settle_config();
++        apb_read(A_MARGIN, data);
++        check(data == 32'h0, "margin", $sformatf("MARGIN reads %08h after presetn %0.1f ns into a write of 20", data, fall - start));
++        play_part(100, $sformatf("T = 0 after presetn %0.1f ns into a MARGIN write", fall - start));
++      end
++      check_config_registers("after presetn during MARGIN writes");
++      $display("resets in the wait of a MARGIN write: %0d rst_n, %0d presetn", in_wait[0], in_wait[1]);
++      check(in_wait[0] > 0 && in_wait[1] > 0, "margin", "no reset fell while a MARGIN write waited");
++      load_case(name);
++    endtask
++
 +    // rst_n alone restores T through the reload, presetn alone clears it until it is written again
 +    task automatic run_margin_resets();
 +      string name = pick_case('{"margin_resets"});
@@ -369,6 +505,9 @@
 +      check_config_registers("after presetn alone from a random state");
 +      load_case(name);
 +
++      // resets while a MARGIN write waits
++      margin_write_resets(name);
++
 +      // whole case after both resets
 +      ready_mode = READY_RANDOM;
 +      begin_case(RESET_MIN + 23.0);
@@ -378,7 +517,7 @@
      task automatic run(string test_name);
        case (test_name)
          "workload": run_workload();
-@@ -1890,6 +2125,9 @@
+@@ -1890,6 +2264,9 @@
          "slip": run_standard('{"slip_a", "slip_b"}, 20, READY_RANDOM, 20);
          "fade": run_fade();
          "idle": run_idle();
@@ -388,7 +527,7 @@
          default: note_error("bench", $sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -1972,6 +2210,8 @@
+@@ -1972,6 +2349,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -397,7 +536,7 @@
      rng = new(seed);
      watchdog_cycles = 400000;
      $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
-@@ -1985,6 +2225,10 @@
+@@ -1985,6 +2364,10 @@
      rst_n = 0;
      presetn = 0;
      sequencer.run(test_name);

@@ -27,7 +27,8 @@ profiles        first use, A to B to A at 512 symbols, a noisy frame end
                 frame's quality window with GOOD_LIMIT at its count
 sideband        sideband modes 0 to 3 and a marker dropped on branch 1
 resets          reset values written as configuration, so a presetn alone
-                changes no decision
+                changes no decision, and T = 40 or 20 in MARGIN changes its
+                first 100 decisions
 apb             bank and VALID preloads, words outside the taps
 backpressure    adaptation off, converged sets preloaded
 slip_a          branch 1 drops 100 symbols mid-frame
@@ -124,6 +125,7 @@ class Case:
         self.window_check = options.get("window_check", False)
         self.threshold_early = options.get("threshold_early")
         self.threshold_last = options.get("threshold_last", False)
+        self.threshold_probe = options.get("threshold_probe", ())
 
     def register(self, profile):
         if profile in self.profiles:
@@ -189,7 +191,8 @@ def all_cases():
     cases.append(Case(
         "resets", 70,
         frames([0, 1, 0, 2, 0], [640, 600, 620, 580, 600]), {},
-        config=[(0x004, 0x1), (0x00C, 0x10), (0x040, 0x804)], channel=SECOND))
+        config=[(0x004, 0x1), (0x00C, 0x10), (0x040, 0x804)], channel=SECOND,
+        threshold_probe=(40, 20), threshold_early=100))
 
     cases.append(Case(
         "apb", 80,
@@ -552,6 +555,19 @@ def check_thresholds(case, sim, taps):
     return "frozen %d, differs with %s" % (frozen, ", ".join(notes))
 
 
+def check_probe(case, sim, taps):
+    """A case with T = 0 shows a stale or leaked MARGIN value in the bench only when each
+    probe value changes its decisions before threshold_early."""
+    notes = []
+    for value in case.threshold_probe:
+        outcome = model.run_case(sim.branches, sim.lines, sim.config + [(0x008, value)], taps)
+        index = first_difference(sim.outcome.decisions, outcome.decisions)
+        if index is None or index >= case.threshold_early:
+            raise SystemExit("%s: T = %d shows only from decision %s" % (case.name, value, index))
+        notes.append("T = %d from decision %d" % (value, index))
+    return "differs with " + ", ".join(notes)
+
+
 def threshold_lines(case, sim):
     """margin.hex: {mode, branch 0 index, branch 1 index, T} of each write between frames,
     with the word indices of the first marker of the frame from which it applies."""
@@ -585,6 +601,8 @@ def generate(case, taps, root):
     note = None
     if case.threshold or case.threshold_writes:
         note = check_thresholds(case, sim, taps)
+    if case.threshold_probe:
+        note = check_probe(case, sim, taps)
     if sum(d >> 16 for d in outcome.decisions) != outcome.regs.frames:
         raise SystemExit("%s: a frame starts after the last decision" % case.name)
 
