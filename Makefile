@@ -46,8 +46,7 @@ FINAL_INPUTS := $(STAMPS)/final_settings.mk
 define stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -61,8 +60,7 @@ $(eval $(call stamp,final,$(FINAL_INPUTS)))
 define settings
 $(STAMPS)/$(1)_settings.mk: FORCE
 	@mkdir -p $$(@D)
-	@sed -n '$(2),$(3)p' flow/config.mk > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sed -n '$(2),$(3)p' flow/config.mk > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(eval $(call settings,floorplan,/^# FLOORPLAN/,/^# PLACEMENT/))
 $(eval $(call settings,place,/^# PLACEMENT/,/^# CLOCK TREE/))
@@ -72,8 +70,7 @@ $(eval $(call settings,final,/^# FINISHING/,$$$$))
 
 $(STAMPS)/synth_settings.mk: FORCE
 	@mkdir -p $(@D)
-	@sed '/^# FLOORPLAN/,$$d' flow/config.mk > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sed '/^# FLOORPLAN/,$$d' flow/config.mk > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: synth floorplan place cts route final gds FORCE
 synth: $(RESULTS)/1_synth.odb $(REPORTS)/unit_cells.txt
@@ -83,6 +80,8 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final gds: $(RESULTS)/6_final.gds
 
+# The ECO revision is built by make eco from the base's final database, never by these stages
+ifneq ($(VARIANT),eco)
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -108,6 +107,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+endif
 
 # PLACEMENT REPORT
 .PHONY: place-report
@@ -121,10 +121,12 @@ $(REPORTS)/3_3_place.png: $(RESULTS)/3_3_place_gp.odb scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/3_3_place_gp.odb --png $@ --width 800
 
 # CLOCK TREE AND FINAL REPORTS
-.PHONY: clock-report final-report
+.PHONY: clock-report loop-report final-report
 clock-report: $(REPORTS)/4_clock_tree.txt
+loop-report: $(REPORTS)/6_loop.txt
 final-report: $(REPORTS)/6_clock_tree.txt $(REPORTS)/6_timing_func_slow.txt $(REPORTS)/6_timing_func_fast.txt \
-              $(REPORTS)/6_timing_shift_slow.txt $(REPORTS)/6_timing_shift_fast.txt $(REPORTS)/6_final.png
+              $(REPORTS)/6_timing_shift_slow.txt $(REPORTS)/6_timing_shift_fast.txt $(REPORTS)/6_loop.txt \
+              $(REPORTS)/6_final.png
 
 $(REPORTS)/4_clock_tree.txt: $(RESULTS)/4_cts.odb scripts/clock_report.tcl flow/gakyid_cmb_func.sdc
 	for corner in slow fast; do \
@@ -133,7 +135,7 @@ $(REPORTS)/4_clock_tree.txt: $(RESULTS)/4_cts.odb scripts/clock_report.tcl flow/
 	done > $@
 
 $(REPORTS)/6_clock_tree.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl flow/gakyid_cmb_func.sdc
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	    CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
 	        CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl; \
 	done > $@
@@ -142,6 +144,13 @@ $(REPORTS)/6_timing_%.txt: $(RESULTS)/6_final.gds scripts/timing_report.tcl flow
 	TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_TREE=1 \
 	    TIMING_SDC=flow/gakyid_cmb_$(word 1,$(subst _, ,$*)).sdc TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	    openroad -no_init -exit scripts/timing_report.tcl > $@
+
+# The ECO's final GDS is also the target of a stage rule, which would rebuild that variant from synthesis,
+# so the loop report of any other variant reads its final database as it stands (make eco comes first)
+LOOP_INPUT := $(if $(filter base,$(VARIANT)),$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb)
+$(REPORTS)/6_loop.txt: $(LOOP_INPUT) scripts/loop_report.tcl flow/gakyid_cmb_func.sdc
+	LOOP_ODB=$(RESULTS)/6_final.odb LOOP_SPEF=$(RESULTS)/6_final.spef LOOP_SDC=flow/gakyid_cmb_func.sdc \
+	    LOOP_CORNER=slow LOOP_VARIANT=$(VARIANT) openroad -no_init -exit scripts/loop_report.tcl > $@ || (tail -1 $@; false)
 
 $(REPORTS)/6_final.png: $(RESULTS)/6_final.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/6_final.odb --png $@ --width 800
@@ -172,8 +181,11 @@ check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
 ECO_WORK := $(CURDIR)/build/eco/work
 ECO_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/eco
 BASE_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/base
+# The ECO has a thread count of its own, since the router's result depends on it and the ECO runs beside the
+# base's sign-off in make signoff
+ECO_THREADS ?= 6
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-            WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+            WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -184,7 +196,7 @@ $(ECO_RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS) eco/rtl.patch scripts/eco_sources.sh
 	$(ECO_ORFS) synth VERILOG_FILES="$(patsubst rtl/%,$(CURDIR)/build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))"
 
 $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v \
-                            flow/eco/apply_patch.py flow/eco/clock_nets.py flow/eco/route_changed.py
+                            flow/eco/apply_patch.py flow/eco/clock_nets.py flow/eco/route_changed.py flow/eco/repair_changed.py
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)
 	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(STDCELL_LIB); \
@@ -192,10 +204,41 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_WORK=$(ECO_WORK) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.py
 	openroad -python -exit flow/eco/clock_nets.py --odb $(ECO_WORK)/patched.odb --out $(ECO_WORK)/clock_nets.txt
-	ECO_WORK=$(ECO_WORK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py
-	cp $(ECO_WORK)/routed.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(call route_passes,patch,routed)
+	for mode in func shift; do \
+	    ECO_WORK=$(ECO_WORK) ECO_IN=$$([ $$mode = func ] && echo routed.odb || echo repaired.odb) ECO_CORNER=fast \
+	        ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc ECO_REPAIR=1 \
+	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_repair_$$mode || exit 1; \
+	done
+	if [ -s $(ECO_WORK)/repair_cells.txt ]; then \
+	    $(MAKE) --no-print-directory eco-route-repair; \
+	else \
+	    cp $(ECO_WORK)/repaired.odb $(ECO_WORK)/routed_repair.odb; touch $(ECO_WORK)/routed_repair_nets.txt; \
+	fi
+	for mode in func shift; do for corner in slow fast; do \
+	    ECO_WORK=$(ECO_WORK) ECO_IN=routed_repair.odb ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc \
+	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_check_$${mode}_$$corner \
+	        || exit 1; \
+	done; done
+	cp $(ECO_WORK)/routed_repair.odb $(ECO_RESULTS)/6_1_fill.odb
 	for file in 6_1_fill.sdc 6_final.sdc mem.json; do cp $(BASE_RESULTS)/$$file $(ECO_RESULTS)/; done
 	$(ECO_ORFS) do-6_report do-gds
+
+# Each routing pass is a session of its own. A pass that leaves violations names the held nets round them,
+# which the next pass routes too; the fifth is the last.
+define route_passes
+	rm -f $(ECO_WORK)/$(2)_release.txt $(ECO_WORK)/$(2)_retry
+	for pass in 1 2 3 4 5; do \
+	    ECO_WORK=$(ECO_WORK) ECO_ROUTE=$(1) ECO_PASS=$$pass $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py \
+	        RUN_LOG_NAME_STEM=eco_route_$(1)_$$pass && break; \
+	    [ -f $(ECO_WORK)/$(2)_retry ] || exit 1; \
+	    rm $(ECO_WORK)/$(2)_retry; \
+	done
+endef
+
+.PHONY: eco-route-repair
+eco-route-repair:
+	$(call route_passes,repair,routed_repair)
 
 # ECO ROUTING TRIAL
 # One buffer placed and routed on the base's final database by the ECO's own steps, as variant trial
@@ -218,27 +261,110 @@ eco-trial: build/orfs/results/ihp-sg13g2/gakyid_cmb/base/6_final.gds
 	$(TRIAL_ORFS) do-6_report do-gds
 
 # HAND-OFF VIEWS
-# Each Liberty model is written in a session with one corner loaded, so that no corner's delays leak into another
+# The views are written from the final database as it stands and start no flow stage, because for the ECO
+# revision the stage rules would rebuild it from synthesis (its final GDS is the target of a stage rule and of
+# the ECO's). make gds, or make eco, comes first.
 VIEWS := build/views/$(VARIANT)
-.PHONY: views
-views: $(VIEWS)/gakyid_cmb.gds $(VIEWS)/gakyid_cmb.spef $(VIEWS)/gakyid_cmb_typ.lib $(VIEWS)/gakyid_cmb_fast.lib
+VIEW_WORK := build/views/work/$(VARIANT)
+VIEW_ODB := $(RESULTS)/6_final.odb
+SIGNOFF_RUN := build/signoff/gakyid_cmb-$(VARIANT)
+FLOW_VIEWS := $(addprefix $(VIEWS)/,gakyid_cmb.gds gakyid_cmb.lef gakyid_cmb_antenna.csv gakyid_cmb.v \
+              gakyid_cmb_func.sdc gakyid_cmb_shift.sdc gakyid_cmb_pins.csv \
+              timing_func_slow.txt timing_func_fast.txt timing_shift_slow.txt timing_shift_fast.txt)
+SIGNOFF_VIEWS := $(foreach corner,slow typ fast,$(VIEWS)/gakyid_cmb_$(corner).spef $(VIEWS)/gakyid_cmb_$(corner).lib) \
+                 $(addprefix $(VIEWS)/ir/,VDD.voltage.csv VSS.voltage.csv VDD.current.csv VSS.current.csv) \
+                 $(VIEWS)/signoff_report.json
+.PHONY: views flow-views pin-order-fails pin-antenna-fails
+views: $(FLOW_VIEWS) $(SIGNOFF_VIEWS)
+flow-views: $(FLOW_VIEWS)
 
-$(VIEWS)/gakyid_cmb.gds: $(RESULTS)/6_final.gds
+$(VIEW_ODB) $(RESULTS)/6_final.spef:
+	@echo "$@ is missing: make gds, or make eco for the ECO revision, writes it"; false
+
+# LAYOUT
+$(VIEWS)/gakyid_cmb.gds: $(VIEW_ODB)
 	@mkdir -p $(@D)
-	cp $< $@
+	@test $(RESULTS)/6_final.gds -nt $(VIEW_ODB) || { echo "$(RESULTS)/6_final.gds is older than the final database"; false; }
+	cp $(RESULTS)/6_final.gds $@
 
-$(VIEWS)/gakyid_cmb.spef: $(RESULTS)/6_final.gds
+# NETLIST, CONSTRAINTS AND ABSTRACT
+# Each mode's SDC is written as read on the final layout, with the port delays' clock reference pins resolved
+$(VIEWS)/gakyid_cmb.v $(VIEWS)/gakyid_cmb_func.sdc $(VIEW_WORK)/gakyid_cmb_abstract.lef &: $(VIEW_ODB) $(RESULTS)/6_final.spef \
+                                                                                      scripts/write_views.tcl flow/gakyid_cmb_func.sdc
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	VIEW_MODE=func VIEW_CORNER=slow VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(RESULTS)/6_final.spef \
+	    VIEW_SDC=$(VIEWS)/gakyid_cmb_func.sdc VIEW_NETLIST=$(VIEWS)/gakyid_cmb.v VIEW_ABSTRACT=$(VIEW_WORK)/gakyid_cmb_abstract.lef \
+	    openroad -no_init -exit scripts/write_views.tcl > $(VIEW_WORK)/func.log 2>&1 || (tail -20 $(VIEW_WORK)/func.log; false)
+
+$(VIEWS)/gakyid_cmb_shift.sdc: $(VIEW_ODB) $(RESULTS)/6_final.spef scripts/write_views.tcl flow/gakyid_cmb_shift.sdc
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	VIEW_MODE=shift VIEW_CORNER=slow VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$@ \
+	    openroad -no_init -exit scripts/write_views.tcl > $(VIEW_WORK)/shift.log 2>&1 || (tail -20 $(VIEW_WORK)/shift.log; false)
+
+# PIN ORDER AND ANTENNA AREAS
+# OpenROAD's abstract has no antenna areas on the pins, so they are summed from the cells on each pin's net
+$(VIEWS)/gakyid_cmb_pins.csv: $(VIEW_ODB) scripts/pin_order.py
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.spef $@
+	openroad -python -exit scripts/pin_order.py --odb $(VIEW_ODB) --out $@
 
-$(VIEWS)/gakyid_cmb_slow.lib: $(RESULTS)/6_final.gds scripts/write_views.tcl flow/gakyid_cmb_func.sdc
+$(VIEWS)/gakyid_cmb.lef $(VIEWS)/gakyid_cmb_antenna.csv &: $(VIEW_WORK)/gakyid_cmb_abstract.lef $(VIEW_ODB) scripts/pin_antenna.py \
+                                                           signoff/gakyid_cmb.toml
+	openroad -python -exit scripts/pin_antenna.py --odb $(VIEW_ODB) --lef $< --config signoff/gakyid_cmb.toml \
+	    --out-lef $(VIEWS)/gakyid_cmb.lef --table $(VIEWS)/gakyid_cmb_antenna.csv
+
+# The pin order must reject a pin moved off its edge, and the antenna areas an input cut from its buffer
+pin-order-fails: $(VIEW_ODB)
+	@mkdir -p build/checks
+	openroad -python -exit tests/faults/move_pin.py $(VIEW_ODB) build/checks/moved_pin.odb
+	! openroad -python -exit scripts/pin_order.py --odb build/checks/moved_pin.odb --out build/checks/moved_pin.csv \
+	    > build/checks/moved_pin.log 2>&1
+	grep "FAIL m_axis_tvalid .* lies on no edge" build/checks/moved_pin.log
+
+pin-antenna-fails: $(VIEW_WORK)/gakyid_cmb_abstract.lef
+	@mkdir -p build/checks
+	openroad -python -exit tests/faults/cut_pin_net.py $(VIEW_ODB) build/checks/cut_pin.odb
+	! openroad -python -exit scripts/pin_antenna.py --odb build/checks/cut_pin.odb --lef $< --config signoff/gakyid_cmb.toml \
+	    --out-lef build/checks/cut_pin.lef --table build/checks/cut_pin.csv > build/checks/cut_pin.log 2>&1
+	grep "FAIL psel (INPUT) reaches no cell pin" build/checks/cut_pin.log
+
+# TIMING
+# The final report's setup and hold at slow and fast in each mode, on the flow's extraction. They are written here
+# rather than copied from make final-report, which with VARIANT=eco would start the flow's stages.
+$(VIEWS)/timing_%.txt: $(VIEW_ODB) $(RESULTS)/6_final.spef scripts/timing_report.tcl flow/gakyid_cmb_func.sdc \
+                       flow/gakyid_cmb_shift.sdc
 	@mkdir -p $(@D)
-	VIEW_CORNER=slow VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-	    openroad -no_init -exit scripts/write_views.tcl > $(VIEWS)/slow.log 2>&1 || (tail -20 $(VIEWS)/slow.log; false)
+	TIMING_ODB=$(VIEW_ODB) TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_TREE=1 \
+	    TIMING_SDC=flow/gakyid_cmb_$(word 1,$(subst _, ,$*)).sdc TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	    openroad -no_init -exit scripts/timing_report.tcl > $@
 
-$(VIEWS)/gakyid_cmb_%.lib: $(VIEWS)/gakyid_cmb_slow.lib
-	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-	    openroad -no_init -exit scripts/write_views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; false)
+# SIGN-OFF PARASITICS AND IR
+# Each corner's SPEF is the sign-off command's own extraction of the final database (its slow corner with the
+# maximum RC, fast with the minimum), copied from its last run. The IR views are that run's node voltages and
+# segment currents of each supply, and its report holds the drop figures. A file older than the final database
+# comes from an earlier layout and stops the copy.
+define signoff_copy
+$(1): $(2) $(VIEW_ODB)
+	@mkdir -p $$(@D)
+	@test $$< -nt $(VIEW_ODB) || { echo "$$< is older than $(VIEW_ODB): run the sign-off command again"; false; }
+	cp $$< $$@
+endef
+$(eval $(call signoff_copy,$(VIEWS)/gakyid_cmb_slow.spef,$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef))
+$(eval $(call signoff_copy,$(VIEWS)/gakyid_cmb_typ.spef,$(SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef))
+$(eval $(call signoff_copy,$(VIEWS)/gakyid_cmb_fast.spef,$(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef))
+$(foreach file,VDD.voltage.csv VSS.voltage.csv VDD.current.csv VSS.current.csv, \
+    $(eval $(call signoff_copy,$(VIEWS)/ir/$(file),$(SIGNOFF_RUN)/ir/$(file))))
+$(eval $(call signoff_copy,$(VIEWS)/signoff_report.json,$(SIGNOFF_RUN)/report.json))
+
+$(SIGNOFF_RUN)/%:
+	@echo "$@ is missing: the sign-off command writes it (make signoff)"; false
+
+# TIMING MODELS
+# Each corner is modelled with that corner's sign-off parasitics, in a session of its own, so that no corner's
+# delays leak into another
+$(VIEWS)/gakyid_cmb_%.lib: $(VIEWS)/gakyid_cmb_%.spef $(VIEW_ODB) scripts/write_views.tcl flow/gakyid_cmb_func.sdc
+	@mkdir -p $(VIEW_WORK)
+	VIEW_MODE=func VIEW_CORNER=$* VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$< VIEW_LIBERTY=$@ \
+	    openroad -no_init -exit scripts/write_views.tcl > $(VIEW_WORK)/$*.log 2>&1 || (tail -20 $(VIEW_WORK)/$*.log; false)
 
 # WIRE CALIBRATION
 # Refits the flow's wire resistance and capacitance to the sign-off extraction of this variant's last whole run
@@ -250,14 +376,23 @@ calibrate-rc:
 	    --note "$(VARIANT) variant at $$(git rev-parse --short HEAD)"
 
 # SIGN-OFF
-# Rebuilds every stage to GDS with its views and reports, runs the sign-off command and then the project's own
-# checks. Every step runs even after a failure, and the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-command fourstate scan-shift idle-power check-flow check-floorplan check-floorplan-fails \
-                 eco-build eco-signoff-command eco-scan-shift eco-idle-power check-eco-frozen check-eco-frozen-fails
-.PHONY: signoff $(addprefix step-,$(SIGNOFF_STEPS))
-signoff: gds views final-report
+# Rebuilds every stage to GDS with its reports, runs the sign-off command, then writes the hand-off views, which take
+# the command's parasitics and IR results, and runs the project's own checks. Every step runs even after a failure,
+# and the target fails if any of them failed.
+BASE_STEPS := signoff-command views pin-order-fails pin-antenna-fails fourstate scan-shift idle-power check-flow \
+              check-floorplan check-floorplan-fails
+ECO_STEPS := eco-signoff-command eco-views eco-scan-shift eco-idle-power check-eco-frozen check-eco-frozen-fails
+.PHONY: signoff step-eco-build $(addprefix step-,$(BASE_STEPS) $(ECO_STEPS))
+# The ECO is built beside the base's steps, from the base's final database, and its own steps follow
+signoff: gds final-report
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	mkdir -p build/eco; \
+	$(MAKE) --no-print-directory step-eco-build > build/eco/build.log 2>&1 & eco_build=$$!; \
+	for step in $(BASE_STEPS); do \
+	    $(MAKE) --no-print-directory step-$$step || failed="$$failed $$step"; \
+	done; \
+	wait $$eco_build || { tail -40 build/eco/build.log; failed="$$failed eco-build"; }; \
+	for step in $(ECO_STEPS); do \
 	    $(MAKE) --no-print-directory step-$$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -275,11 +410,18 @@ step-scan-shift:
 step-idle-power:
 	$(PYTHON_EXE) scripts/idle_power.py --variant $(VARIANT)
 
+step-views: views
+step-pin-order-fails: pin-order-fails
+step-pin-antenna-fails: pin-antenna-fails
+
 # The ECO is built as a step, so that a failure there leaves the base's steps to run
 step-eco-build: eco
 
 step-eco-signoff-command:
 	signoff run signoff/gakyid_cmb.toml -D variant=eco -j $(NUM_CORES) --record
+
+step-eco-views:
+	$(MAKE) --no-print-directory views VARIANT=eco
 
 step-eco-scan-shift:
 	$(PYTHON_EXE) scripts/scan_shift.py --variant eco

@@ -2,7 +2,8 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``gakyid_cmb``. The ports and
-registers are in ``interface.rst`` and the function in ``specification.rst``.
+registers are given in the Gakyid-CMB interface note and the function in the
+Gakyid-CMB specification.
 
 Front end and deframer
 ----------------------
@@ -43,18 +44,114 @@ Clocks and test
 * In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
   high. The chains stay within one clock domain.
 
+Clock latency
+~~~~~~~~~~~~~
+
+Insertion delay is measured from the clock pin to every register and SRAM
+clock pin of its domain (4,782 sinks of ``clk`` and 225 of ``pclk``). The table gives the flow's final clock report
+(``make final-report``) on a dev rebuild of commit 7ccfc36, with the flow's
+extraction at nominal RC and the SDC's 5% late derate on every arrival. At the
+slow corner, sign-off's extraction without the derate gives 3.251 ns mean and
+0.618 ns skew for ``clk``, and 1.158 ns and 0.025 ns for ``pclk`` (make signoff
+run 4, whose layout run 5 repeated).
+
+=====  ======  ========  =========  ========  =========
+Clock  Corner  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+=====  ======  ========  =========  ========  =========
+clk    slow    3.055     3.313      3.719     0.664
+clk    typ     2.002     2.155      2.495     0.493
+clk    fast    1.373     1.492      1.806     0.433
+pclk   slow    1.175     1.191      1.201     0.025
+pclk   typ     0.755     0.770      0.782     0.027
+pclk   fast    0.506     0.522      0.533     0.027
+=====  ======  ========  =========  ========  =========
+
+The scan chains are clocked from the same pins through the same tree, with
+every clock gate open, so the shift mode has the same latencies. The report
+was run once with the shift SDC at the slow and fast corners and gave the
+table's figures to the last digit. The ECO revision's new flops join existing
+leaves. Its figures will come from the same report on the ECO's final
+database, which has not been run yet.
+
+Scan chains
+~~~~~~~~~~~
+
+Each chain runs from its ``scan_in`` pin to the ``scan_out`` pin of the same
+index, both on the south edge, and the scan pins have 10 ns of input and output
+delay in shift. The stitch orders each domain's flops by place after placement,
+so a chain's members change with the layout, but not its length.
+
+=====  ===============================  =====  ===========  ===========================
+Chain  Ports                            Clock  Flops, base  Flops, ECO
+=====  ===============================  =====  ===========  ===========================
+0      ``scan_in[0]``, ``scan_out[0]``  clk    681          to be read from the ECO run
+1      ``scan_in[1]``, ``scan_out[1]``  clk    682          to be read from the ECO run
+2      ``scan_in[2]``, ``scan_out[2]``  clk    682          to be read from the ECO run
+3      ``scan_in[3]``, ``scan_out[3]``  clk    681          to be read from the ECO run
+4      ``scan_in[4]``, ``scan_out[4]``  clk    682          to be read from the ECO run
+5      ``scan_in[5]``, ``scan_out[5]``  clk    682          to be read from the ECO run
+6      ``scan_in[6]``, ``scan_out[6]``  clk    682          to be read from the ECO run
+7      ``scan_in[7]``, ``scan_out[7]``  pclk   225          to be read from the ECO run
+=====  ===============================  =====  ===========  ===========================
+
+The base lengths are those of make signoff run 5, and the dev rebuild of commit
+7ccfc36 gave the same. The ECO adds 24 flops to existing chains, each right
+after a flop on the clock leaf that it joins. The 8 bits of ``margin`` go into
+the ``pclk`` chain, and the 8 of ``cfg_margin`` and the 8 of ``margin_frame``
+into ``clk`` chains, so the ``clk`` chains grow by 16 flops in all and the
+``pclk`` chain by 8. Which ``clk`` chain takes each flop follows from the
+ECO's placement, so the ECO lengths will be read from its final database.
+
 Physical
 --------
 
-* The block's supply pins are its TopMetal1 straps. TopMetal2 belongs to the
-  chip grid, which must cross the straps at the pitch stated in the run
-  records so that the static drop stays within the block's share of the chip's
-  3% budget.
 * Pins are on Metal2 and Metal3 on the edges given in the specification's
   floorplan section; the pin order is in the flow's pin script.
-* The block carries no metal fill, so the sign-off DRC of the block notes that
-  density was not checked. Metal density is checked at chip level after the
-  chip's fill, which covers the block's free area together with the rest of
-  the die. Fill placed inside the block would be repeated or cut by the
-  chip's fill and could meet the chip's TopMetal2 grid, so it is left to the
-  chip.
+* The abstract LEF of the hand-off views carries the antenna data of every
+  signal pin, for the chip's antenna check.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's supply pins are its TopMetal1 straps, which run upright at a
+pitch of 100.32 um for each net (VDD from x = 88.68 um, VSS from x = 38.52 um).
+TopMetal2 belongs to the chip grid. We assume that the chip runs one
+horizontal TopMetal2 strap of each net every 200 um, VSS half a pitch from VDD,
+and feeds the block where such a strap crosses a TopMetal1 strap of its net.
+Coordinates are from the block's lower left corner.
+
+The static drops of the chip grid and of the block add, so the 3% of each
+rail is shared between them. We give the block 0.5% of each rail, which is
+above its measured drop with some margin, and leave 2.5% to the chip from its
+supply to the feed points. The block's drop
+was measured by sign-off's static analysis in make signoff run 5, with ideal
+supplies at the feed points.
+
+====  ==========================  ===========  ================  ===========  ================
+Rail  Assumed TopMetal2 straps    Feed points  Block drop        Block share  Left to the chip
+====  ==========================  ===========  ================  ===========  ================
+VDD   y = 65.12 um + k * 200 um   108          0.258% (3.10 mV)  0.5%         2.5%
+VSS   y = 165.12 um + k * 200 um  114          0.378% (4.53 mV)  0.5%         2.5%
+====  ==========================  ===========  ================  ===========  ================
+
+A coarser chip grid moves the feed points apart and raises the block's drop,
+so the figures hold only for a grid with at least these crossings.
+
+Metal density
+~~~~~~~~~~~~~
+
+The block carries no metal fill, so the sign-off DRC of the block notes that
+density was not checked. Metal density is checked at chip level after the
+chip's fill, which covers the block's free area together with the rest of the
+die. Fill placed inside the block would be repeated or cut by the chip's fill
+and could meet the chip's TopMetal2 grid, so it is left to the chip.
+
+ECO revision
+------------
+
+The ECO revision has the same pins, outline, power grid and clock tree as the
+base revision, apart from its 24 new flops on existing clock leaves, and its
+own hand-off views (``make views VARIANT=eco``). It maps
+one more register, ``MARGIN`` at 0x008, which the Gakyid-CMB interface note
+describes in its section ECO revision, together with the way software tells the
+two revisions apart. Its scan chain lengths are given above.

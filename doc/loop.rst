@@ -2,59 +2,152 @@ Adaptation loop
 ===============
 
 The loop runs from the combined symbol in C0 to the coefficient update in
-C14 and closes through the F1 and F2 stages of the feedforward sections, so a
-symbol's update first reaches the products of the symbol 17 steps later. This
-note gives its structure as built and where it lies on the die.
+C14 and closes through the F1 and F2 stages of the feedforward sections. It
+has D = 14 stages from C0 to C14, and a symbol's update first reaches the
+products of the symbol 17 steps later (L = 17). Both revisions build the same
+stages. The ECO revision adds the marginal-decision compare between the C10
+error registers and the C11 enable register, so no stage is added and D and L
+are unchanged.
 
 Structure
 ---------
 
-================  =======================  ================================================
-Stage             Unit                     Logic between its registers
-================  =======================  ================================================
-C0                ``cmb_combiner``         sum of the two branch sums, shift, saturation
-C1                ``cmb_slicer``           eight per-axis residue slicers (four a axis)
-C2                ``cmb_branch_metric``    squares, 16 residue pairs, eight subset minima
-C3                ``cmb_acs``              one ACS step; compares split into shared path- and
-                                           branch-metric differences
-C4 to C9          ``cmb_survivor``         register exchange, best-state tree at C9
-C10               ``cmb_error``            tentative point from the best survivor, error
-C11               ``cmb_error``            error signs and the update enable
-C12               ``cmb_error``            broadcast register near the middle of the core
-C13               ``cmb_ffe`` (each)       rounded, shifted step per tap from the C12
-                                           broadcast and the branch's own sample line
-C14               ``cmb_ffe`` (each)       add with carry-in and saturation into the taps
-================  =======================  ================================================
+============  =====================  ==========================================  ==============================================
+Stage         Unit                   Registers                                   Logic in front of the registers
+============  =====================  ==========================================  ==============================================
+C0            ``cmb_combiner``       ``u_combiner.y_*``, ``u_combiner.c0_*``     sum of the two branch sums, shift, saturation
+C1            ``cmb_slicer``         ``u_slicer.c1_*``                           eight per-axis residue slicers (four an axis)
+C2            ``cmb_branch_metric``  ``u_branch_metric.c2_*``                    squares, 16 residue pairs, eight subset minima
+C3            ``cmb_acs``            ``u_acs.path_metric``                       one ACS step, with the compares split into
+                                                                                 shared path- and branch-metric differences
+C4 to C9      ``cmb_survivor``       ``u_survivor.survivor``,                    register exchange, best-state tree at C9
+                                     ``u_survivor.best_state``
+C1 to C9      ``cmb_error``          ``u_error.line_*``                          symbol line, y(n) waiting for its decision
+C10           ``cmb_error``          ``u_error.c10_*``                           tentative point from the best survivor, error
+C11           ``cmb_error``          ``u_error.c11_*``                           error signs and the update enable
+C12           ``cmb_error``          ``u_error.c12_*``                           broadcast register near the middle of the core
+C13           ``cmb_ffe`` (each)     ``u_ffe0.c13_*``, ``u_ffe1.c13_*``          rounded, shifted step per tap from the C12
+                                                                                 broadcast and the branch's own sample line
+C14           ``cmb_ffe`` (each)     ``u_ffe0.taps``, ``u_ffe1.taps``            add with carry-in and saturation into the taps
+============  =====================  ==========================================  ==============================================
 
-Each branch keeps its own C13 registers beside its taps. A first placement
-showed why: flat synthesis had merged the two branches' copies, and branch 0's
-taps were then driven from across the die (run record of the trial
-placement). The shift by mu was moved from C14 into C13 for the same run.
+The C13 step registers (``c13_addend_*``, 52 a branch) are kept per branch
+beside the branch's taps. The four C13 control flops (update, generation and
+the two carries) exist once, in ``u_ffe1``, because synthesis merged the two
+branches' copies although the update and generation nets carry ``keep``. The
+update and generation flops sit beside C12 at about (1,040, 835) um, and their
+paths to both tap gates keep 3.66 ns of slack, so the merge is not binding.
 
-Stage C11 holds the sign registers and the enable only. It had 4.65 ns of
-setup slack into its registers and 5.17 ns out of them at placement, which
-leaves room for the marginal-decision check of the planned ECO. The error
-word itself is kept whole in C10, since the quality flag is formed from it.
+In the ECO revision the compare of both 13-bit errors against the frame
+threshold sits in front of ``u_error.c11_update``, and the frame copy of the
+threshold (``u_error.margin_frame``, 8 flops) takes free places on the leaves
+of the C10 and C11 registers. Every other stage is unchanged.
 
-Wire
-----
+Base revision on the final layout
+---------------------------------
 
-At placement the flops of the loop's units lie along the middle of the core:
-the combiner near x = 1,060 um, the slicer at 990 um, the branch metrics and
-the ACS at 1,330 and 1,410 um, the register exchange at 740 um and the error
-unit at 910 um, with its C11 and C12 registers at about (580, 690) um. The
-C13 registers sit beside the taps at x = 310 to 330 um, so the broadcast
-crosses about 270 um from C12 to C13 and about 1,100 um of the loop runs east
-to west over C0 to C12.
+The figures come from ``make loop-report`` (``scripts/loop_report.tcl``) on a
+dev rebuild of commit 7ccfc36, flow extraction. That is the flow's own
+extraction (``6_final.spef``) at nominal RC, timed at the slow corner (1.08 V,
+125 C) with the func mode's SDC, 5% OCV and propagated clocks. Sign-off's
+extraction adds 12% of capacitance at the slow corner, so its slacks are lower
+on paths with long wires (by up to 0.43 ns in make signoff run 4). The
+rebuild's flow figures match those recorded for run 4 where we compared them
+(worst setup +0.25 ns, the register exchange path below +0.331 ns, ``clk``
+insertion 3.313 ns mean), but its layout was not compared with that of run 5.
+Coordinates are in um from the die's lower left corner. The slack is the worst
+setup slack of the paths that end at the stage's registers. The C13 row of
+branch 1 includes the four shared control flops, which stretch its box east to
+x = 1,075 um.
+
+=============  =====  ===============  ===============  ==============  ==========
+Stage          Flops  x (um)           y (um)           Centroid (um)   Slack (ns)
+=============  =====  ===============  ===============  ==============  ==========
+C0             39     1,060 to 1,262   374 to 873       (1,212, 572)    0.894
+C1             61     1,172 to 1,509   404 to 839       (1,324, 759)    0.570
+C2             113    1,241 to 1,821   400 to 997       (1,576, 838)    0.784
+C3             96     1,222 to 1,850   876 to 1,009     (1,533, 949)    0.562
+C4 to C9       140    1,210 to 1,548   154 to 291       (1,382, 215)    0.331
+C1 to C9 line  358    1,067 to 1,655   272 to 899       (1,309, 465)    2.674
+C10            32     1,001 to 1,445   283 to 861       (1,329, 402)    1.137
+C11            8      935 to 1,331     340 to 854       (1,096, 688)    5.354
+C12            8      814 to 1,111     381 to 846       (993, 690)      5.349
+C13 branch 0   52     559 to 732       491 to 608       (655, 549)      0.621
+C13 branch 1   56     405 to 1,075     540 to 842       (553, 647)      0.722
+C14 branch 0   64     450 to 701       487 to 638       (576, 550)      0.799
+C14 branch 1   64     319 to 542       532 to 721       (406, 645)      0.872
+=============  =====  ===============  ===============  ==============  ==========
+
+==============================  ==========  ==============================================
+Path                            Slack (ns)  Worst path
+==============================  ==========  ==============================================
+C10 to C11                      5.354       ``c10_mu[3]`` to ``c11_mu[3]``
+C12 to C13, branch 0            0.621       ``c12_sign_q`` to ``u_ffe0.c13_addend_q[3]``
+C12 to C13, branch 1            0.722       ``c12_mu[1]`` to ``u_ffe1.c13_addend_i[19]``
+C13 to the tap gate, branch 0   3.655       ``u_ffe1.c13_gen`` to the gate's enable
+C13 to the tap gate, branch 1   3.656       ``u_ffe1.c13_gen`` to the gate's enable
+==============================  ==========  ==============================================
+
+The loop runs east from the taps (x = 320 to 700 um) through the combiner to
+the slicers, branch metrics and ACS north-east of the core's centre (C2 and C3
+reach x = 1,850 um), down to the register exchange near the south edge, and
+back west through the error unit and C12 to the taps. From the C12 centroid
+to those of the C13 step registers it is about 480 um (branch 0) and 500 um
+(branch 1), in x and y together.
+
+The stage with the least slack is the register exchange, on the path from
+``u_acs.tb_word[9]`` to ``u_survivor.survivor[68]``. That net also feeds the
+traceback banks' data inputs and carries their hold delay ahead of its fork,
+and sign-off's extraction gave it +0.086 ns in run 4 (run record "Margins
+and clock tree of make signoff run 4"). Stage C11 keeps more than the 2 ns
+that the specification reserves for the ECO's compare. Its worst path is the
+copy of ``mu``. The error-sign flops ``c11_sign_i`` and ``c11_sign_q`` stand
+next to C10 at about (1,300, 355) um, some 450 um south and 300 um east of the
+other six.
 
 The references on wire prediction (Cong, Liu and Luo, "Quantitative Studies
 of Impact of 3D IC Design on Repeater Usage", section III, Repeater
 Estimation, and "Partition-Based Placement with Wirelength Prediction") were
-read for this, but no Steiner-tree or repeater estimate was computed. The
-broadcast got a full stage of its own (C12 to C13) on the plan's reasoning,
-and the placed and routed runs were used instead of an estimate. In the first
-whole sign-off run (slow corner, maximum RC) the ACS recursion of stage C3
-missed setup by 0.63 ns (``u_acs.path_metric`` to itself), next to the paths
-round the traceback banks that missed by up to 1.02 ns; the flow repaired
-nothing after detailed routing in that run. The ACS is the loop's binding
-stage, and the C12 to C13 broadcast was not among the worst paths.
+read, but no Steiner-tree or repeater estimate was computed. The broadcast
+got a full stage of its own (C12 to C13) on the plan's reasoning, and the
+placed and routed runs were used instead of an estimate.
+
+ECO revision on the final layout
+--------------------------------
+
+The ECO revision's figures come from the same report on the ECO's final
+database (``make loop-report VARIANT=eco``), which also gives the frame
+threshold copy and the paths from the C10 error and from the threshold into
+the C11 enable. No ECO database had been routed when this note was written,
+so the cells are not yet run.
+
+=============  ===========  ===========  ===========  ==============  ===========
+Stage          Flops        x (um)       y (um)       Centroid (um)   Slack (ns)
+=============  ===========  ===========  ===========  ==============  ===========
+C0             not yet run  not yet run  not yet run  not yet run     not yet run
+C1             not yet run  not yet run  not yet run  not yet run     not yet run
+C2             not yet run  not yet run  not yet run  not yet run     not yet run
+C3             not yet run  not yet run  not yet run  not yet run     not yet run
+C4 to C9       not yet run  not yet run  not yet run  not yet run     not yet run
+C1 to C9 line  not yet run  not yet run  not yet run  not yet run     not yet run
+C10            not yet run  not yet run  not yet run  not yet run     not yet run
+C11            not yet run  not yet run  not yet run  not yet run     not yet run
+C12            not yet run  not yet run  not yet run  not yet run     not yet run
+C13 branch 0   not yet run  not yet run  not yet run  not yet run     not yet run
+C13 branch 1   not yet run  not yet run  not yet run  not yet run     not yet run
+C14 branch 0   not yet run  not yet run  not yet run  not yet run     not yet run
+C14 branch 1   not yet run  not yet run  not yet run  not yet run     not yet run
+C11 threshold  not yet run  not yet run  not yet run  not yet run     not yet run
+=============  ===========  ===========  ===========  ==============  ===========
+
+==============================  ===========  ===========
+Path                            Slack (ns)   Worst path
+==============================  ===========  ===========
+C10 to C11                      not yet run  not yet run
+C10 error to the C11 enable     not yet run  not yet run
+threshold to the C11 enable     not yet run  not yet run
+C12 to C13, branch 0            not yet run  not yet run
+C12 to C13, branch 1            not yet run  not yet run
+C13 to the tap gate, branch 0   not yet run  not yet run
+C13 to the tap gate, branch 1   not yet run  not yet run
+==============================  ===========  ===========

@@ -45,18 +45,22 @@ module margin_patch (
     output wire [7:0]  margin_frame_next
 );
 
+    // send_pending resets to 1, so the base netlist keeps it inverted in a flop that resets to 0. Its ports here
+    // carry that stored value.
+    wire send_pending_value = ~send_pending;
+
     // APB DECODE OF MARGIN
     // In the base netlist 0x008 is unmapped: it loads prdata with 0 and never waits, which the terms below correct
     wire hit_margin   = paddr_registered == 10'h002;
     wire start        = psel_registered & ~wait_config & ~wait_core & (~finished | ~penable_registered);
     wire config_busy  = config_toggle ^ config_ack_sync;
-    wire send         = rst_n_pclk & ~config_busy & (send_pending | (reload_sync & ~reload_answered));
+    wire send         = rst_n_pclk & ~config_busy & (send_pending_value | (reload_sync & ~reload_answered));
     wire config_hold  = config_busy | send;
     wire margin_write = hit_margin & pwrite_registered & ~config_hold & (start | wait_config);
     wire margin_wait  = hit_margin & start & pwrite_registered & config_hold;
     wire margin_read  = hit_margin & start & ~(pwrite_registered & config_hold);
 
-    assign send_pending_next = send_pending_base | margin_write;
+    assign send_pending_next = send_pending_base & ~margin_write;
     assign wait_config_next  = wait_config_base | margin_wait;
     assign pready_next       = pready_base & ~margin_wait;
     assign finished_next     = finished_base & ~margin_wait;

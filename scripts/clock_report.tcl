@@ -1,8 +1,8 @@
 # Insertion delay and skew of each clock at one corner, from the arrivals at every register and SRAM clock pin,
 # and the sinks on each leaf of the branches that keep room for the ECO
 set corner $::env(CLOCK_CORNER)
-set corner_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set corner_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_${corner_lib}.lib
 foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {

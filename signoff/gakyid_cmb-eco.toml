@@ -12,7 +12,8 @@ reason = "MARGIN is held in its pclk register while a configuration transfer is 
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/gakyid_cmb/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO is a patch on the base revision's final database, whose pins, outline, clock tree and placement stay as they are; the added flops join existing clock leaves"
+except = ["u_apb_regs.margin*", "u_apb_regs.cfg_margin*", "u_error.margin_frame*"]
+reason = "the ECO is a patch on the base revision's final database, whose pins, outline, clock tree and placement stay as they are; the 24 flops of MARGIN, its configuration copy and its frame copy are new sinks on existing clock leaves, and are the clock tree's only changes"
 
 [[goal]]
 figure = "eco_cells"

@@ -8,6 +8,7 @@ chain right after a flop of that leaf. Every base cell is locked while the new c
 
 import json
 import os
+import re
 import sys
 
 import odb
@@ -35,11 +36,17 @@ for inst in block.getInsts():
     if "$_" in name and inst.getMaster().getName().startswith("sg13g2_sdf"):
         registers[name.split("$_")[0].replace("\\", "")] = inst
 
+# A register that resets to 1 is kept inverted in a flop that resets to 0, and the patch must say so
+STORED_INVERTED = {"u_apb_regs.send_pending"}
+
 
 def register(name):
     inst = registers.get(name)
     if inst is None:
         sys.exit(f"apply_patch: no register {name} in the base database")
+    inverted = re.search(r"\$_DFFE?_[PN][PN]1", inst.getName()) is not None
+    if inverted != (name.split("[")[0] in STORED_INVERTED):
+        sys.exit(f"apply_patch: {name} is {'' if inverted else 'not '}stored inverted, unlike the patch's port")
     return inst
 
 
@@ -258,7 +265,7 @@ if missing:
     sys.exit(f"apply_patch: no placement target for {missing[:5]}")
 
 # PLACEMENT
-window = 15 * dbu
+window = 20 * dbu
 removed_fillers = 0
 spacers = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]
 for inst in spacers:
@@ -299,6 +306,134 @@ for inst in block.getInsts():
     if inst.getName() not in new_set and inst.getPlacementStatus() == "PLACED":
         inst.setPlacementStatus("LOCKED")
         locked.append(inst)
+# A free site beside each new cell leaves its pins a second access track, since many new cells would
+# otherwise abut one another's pins under held wiring
+with open(f"{work}/new_cells.txt", "w") as handle:
+    handle.write("".join(f"{inst.getName()}\n" for inst in new_cells))
+tcl(f"""
+set block [ord::get_db_block]
+set handle [open {work}/new_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] {{
+    dpl::set_padding_inst [$block findInst $name] 1 1
+}}
+close $handle
+""")
+tcl("detailed_placement")
+
+# PINS CLEAR OF HELD WIRING
+# A new pin under another net's wiring on Metal1 or Metal2 makes the router reroute that whole net, and a long
+# net rerouted so can meet pins at its far end that it can no longer reach. A cell with such a pin is moved
+# along its row, or to a row nearby, to the nearest free sites where its pins are clear.
+PIN_CLEARANCE = int(0.3 * dbu)
+bucket = 10 * dbu
+held_shapes = {}
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.isSpecial() or net.getName() in touched:
+        continue
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            layer = (shape.getTechVia() or shape.getVia()).getBottomLayer() if shape.isVia() else shape.getTechLayer()
+            if layer.getName() not in pin_layers:
+                continue
+            box = shape.getBox()
+            rectangle = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for column in range(rectangle[0] // bucket, rectangle[2] // bucket + 1):
+                for row in range(rectangle[1] // bucket, rectangle[3] // bucket + 1):
+                    held_shapes.setdefault((column, row), []).append(rectangle)
+
+
+def pins_covered(inst):
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") or iterm.getNet() is None:
+            continue
+        box = iterm.getBBox()
+        x1, y1 = box.xMin() - PIN_CLEARANCE, box.yMin() - PIN_CLEARANCE
+        x2, y2 = box.xMax() + PIN_CLEARANCE, box.yMax() + PIN_CLEARANCE
+        for column in range(x1 // bucket, x2 // bucket + 1):
+            for row in range(y1 // bucket, y2 // bucket + 1):
+                for a1, b1, a2, b2 in held_shapes.get((column, row), ()):
+                    if a2 > x1 and a1 < x2 and b2 > y1 and b1 < y2:
+                        return True
+    return False
+
+
+# Rows are split round the SRAMs, so each height keeps its segments
+rows = {}
+for row in block.getRows():
+    origin = row.getOrigin()
+    site = row.getSite()
+    rows.setdefault(origin[1], []).append((origin[0], origin[0] + site.getWidth() * row.getSiteCount(), row.getOrient()))
+site_width = block.getRows()[0].getSite().getWidth()
+row_height = block.getRows()[0].getSite().getHeight()
+occupied = {}
+for inst in block.getInsts():
+    if not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    for y in range(box.yMin() - box.yMin() % row_height, box.yMax(), row_height):
+        occupied.setdefault(y, []).append([box.xMin(), box.xMax(), inst.getName()])
+
+
+def free(y, x1, x2, name):
+    return all(right <= x1 or left >= x2 or owner == name for left, right, owner in occupied.get(y, ()))
+
+
+nudged = 0
+stuck = []
+for inst in new_cells:
+    if not pins_covered(inst):
+        continue
+    start_x, start_y = inst.getLocation()
+    start_orient = inst.getOrient()
+    width = inst.getMaster().getWidth()
+    candidates = []
+    for row_step in (0, 1, -1, 2, -2, 3, -3):
+        y = start_y + row_step * row_height
+        if y not in rows or inst.getMaster().getHeight() != row_height:
+            continue
+        for site_step in range(-60, 61):
+            x = start_x + site_step * site_width
+            for row_start, row_end, orient in rows[y]:
+                if x >= row_start + site_width and x + width <= row_end - site_width:
+                    candidates.append((abs(site_step) * site_width + abs(row_step) * row_height, x, y, orient))
+    candidates.sort()
+    placed = False
+    for _, x, y, orient in candidates:
+        if not free(y, x - site_width, x + width + site_width, inst.getName()):
+            continue
+        inst.setLocation(x, y)
+        inst.setOrient(orient)
+        if pins_covered(inst):
+            continue
+        for entry in occupied.get(start_y, []):
+            if entry[2] == inst.getName():
+                entry[0], entry[1] = x, x + width
+                occupied[start_y].remove(entry)
+                occupied.setdefault(y, []).append(entry)
+                break
+        placed = True
+        nudged += 1
+        break
+    if not placed:
+        inst.setLocation(start_x, start_y)
+        inst.setOrient(start_orient)
+        stuck.append(inst.getName())
+print(f"apply_patch: {nudged} new cells moved clear of held wiring, {len(stuck)} left under it")
+tcl(f"""
+set block [ord::get_db_block]
+set handle [open {work}/new_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] {{
+    dpl::set_padding_inst [$block findInst $name] 0 0
+}}
+close $handle
+""")
+# The placer keeps its own copy of the rows, which the moves above left stale
 tcl("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
@@ -317,8 +452,6 @@ for name in sorted(touched):
         odb.dbWire_destroy(net.getWire())
 with open(f"{work}/changed_nets.txt", "w") as handle:
     handle.write("".join(f"{name}\n" for name in sorted(touched)))
-with open(f"{work}/new_cells.txt", "w") as handle:
-    handle.write("".join(f"{inst.getName()}\n" for inst in new_cells))
 odb.write_db(database, f"{work}/patched.odb")
 
 # The scratch session reads DEF, which cannot carry soft partial placement blockages; routing needs none

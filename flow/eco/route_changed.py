@@ -8,6 +8,7 @@ patched database.
 
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -15,13 +16,19 @@ import odb
 from openroad import Design, Tech
 
 work = os.environ.get("ECO_WORK", ".")
+# The hold repair's delay cells are routed by a second run of this script on the repaired database
+stage = {"patch": ("scratch.def", "changed_nets.txt", "new_cells.txt", "patched.odb", "routed.odb"),
+         "repair": ("repaired.def", "repair_nets.txt", "repair_cells.txt", "repaired.odb", "routed_repair.odb")}
+files = stage[os.environ.get("ECO_ROUTE", "patch")]
 parser = argparse.ArgumentParser()
-parser.add_argument("--def", dest="def_file", default=f"{work}/scratch.def", help="patched design without placement blockages")
-parser.add_argument("--changed", default=f"{work}/changed_nets.txt", help="nets whose pins changed, one a line")
-parser.add_argument("--new-cells", default=f"{work}/new_cells.txt", help="instances that the ECO added or moved, one a line")
+parser.add_argument("--def", dest="def_file", default=f"{work}/{files[0]}", help="design to route, without placement blockages")
+parser.add_argument("--changed", default=f"{work}/{files[1]}", help="nets whose pins changed, one a line")
+parser.add_argument("--new-cells", default=f"{work}/{files[2]}", help="instances that the ECO added or moved, one a line")
 parser.add_argument("--clock-nets", default=f"{work}/clock_nets.txt", help="clock nets, which are never released")
-parser.add_argument("--odb", default=f"{work}/patched.odb", help="patched database, into which the routes are copied")
-parser.add_argument("--out", default=f"{work}/routed.odb", help="routed database")
+parser.add_argument("--odb", default=f"{work}/{files[3]}", help="database into which the routes are copied")
+parser.add_argument("--out", default=f"{work}/{files[4]}", help="routed database")
+parser.add_argument("--passes", type=int, nargs=2, default=[int(os.environ.get("ECO_PASS", "1")), 5],
+                    metavar=("PASS", "LAST"), help="this pass and the last, which runs the router to the end")
 parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_CORES", "4")))
 args = parser.parse_args()
 
@@ -110,6 +117,16 @@ released -= clock_nets
 if held_clocks:
     print(f"route_changed: {len(held_clocks)} clock nets pass over new pins and stay held: {held_clocks}")
 print(f"route_changed: {len(changed)} changed nets, {len(released)} more released over new cells")
+
+# Nets that an earlier pass found in or near its violations. Each pass is a session of its own, since a
+# second detailed_route in one session left the nets whose wires had been destroyed unrouted.
+release_file = os.path.splitext(args.out)[0] + "_release.txt"
+retry_file = os.path.splitext(args.out)[0] + "_retry"
+earlier = set(lines(release_file)) if os.path.exists(release_file) else set()
+if any(block.findNet(name) is None for name in earlier):
+    sys.exit("route_changed: a net released by an earlier pass is missing from the DEF")
+released |= earlier - clock_nets
+print(f"route_changed: pass {args.passes[0]} of {args.passes[1]}, {len(earlier)} nets released by earlier passes")
 routed = changed | released
 
 # HELD NETS
@@ -145,44 +162,49 @@ tcl("set_global_routing_layer_adjustment Metal2 0.65")
 tcl("set_global_routing_layer_adjustment Metal3 0.5")
 tcl(f"set_global_routing_layer_adjustment Metal4-{os.environ['MAX_ROUTING_LAYER']} 0.15")
 report = os.path.splitext(args.out)[0] + "_drc.rpt"
+tcl("global_route -verbose")
+final = args.passes[0] == args.passes[1]
+# Left violations stopped falling after about six iterations, so the passes are kept short
+tcl(f"detailed_route -droute_end_iter {24 if final else 10} -verbose 1 -output_drc {report}")
+with open(report) as handle:
+    text = handle.read()
+named = set()
+boxes = []
+for line in text.splitlines():
+    line = line.strip()
+    if line.startswith("srcs:"):
+        named.update(word[4:] for word in line.split() if word.startswith("net:"))
+    match = re.match(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)", line)
+    if match:
+        boxes.append([int(float(value) * dbu) for value in match.groups()])
+violations = len(boxes)
+if violations != text.count("violation type"):
+    sys.exit(f"route_changed: {report} has a violation without a box")
+print(f"route_changed: pass {args.passes[0]}, {violations} violations")
 
-
-def route(iterations):
-    tcl("global_route -verbose")
-    tcl(f"detailed_route -droute_end_iter {iterations} -verbose 1 -output_drc {report}")
-    with open(report) as handle:
-        text = handle.read()
-    nets = set()
-    for line in text.splitlines():
-        if line.strip().startswith("srcs:"):
-            nets.update(word[4:] for word in line.split() if word.startswith("net:"))
-    return text.count("violation type"), nets
-
-
-# A short first pass shows which held nets block the new pins. Those that are not clock nets are
-# released and routed with the rest; the last pass runs to the end.
-passes = 0
-final = False
-while True:
-    passes += 1
-    violations, nets = route(64 if final else 8)
-    print(f"route_changed: pass {passes}, {violations} violations")
-    blocking = set()
-    for name in nets:
-        net = block.findNet(name)
-        if net is not None and net.isSpecial() and net.getSigType() == "SIGNAL" and name not in clock_nets:
-            blocking.add(net)
-    if violations == 0 or final:
-        break
-    for net in blocking:
-        net.destroySWires()
-        net.clearSpecial()
-        released.add(net.getName())
-    print(f"route_changed: {len(blocking)} held nets in violations released")
-    final = not blocking or passes == 2
-routed = changed | released
+# The router cannot move held wiring, so a violation that it cannot clear is hemmed in by held nets. The
+# held signal nets named in a violation or with wiring within 1 um of one are released for the next pass.
 if violations:
-    sys.exit(f"route_changed: {violations} routing violations left, see {report}")
+    odb.write_db(block.getDb(), os.path.splitext(args.out)[0] + "_scratch.odb")
+    reach = 1 * dbu
+    blocking = set()
+    for net in block.getNets():
+        name = net.getName()
+        if not net.isSpecial() or net.getSigType() != "SIGNAL" or name in clock_nets:
+            continue
+        if name in named or any(box.xMax() > x1 - reach and box.xMin() < x2 + reach and box.yMax() > y1 - reach
+                                and box.yMin() < y2 + reach
+                                for swire in net.getSWires() for box in swire.getWires() for x1, y1, x2, y2 in boxes):
+            blocking.add(name)
+    print(f"route_changed: {len(blocking)} held nets in or near violations")
+    if blocking and not final:
+        with open(release_file, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in sorted(earlier | blocking)))
+        open(retry_file, "w").close()
+        sys.exit(f"route_changed: {violations} routing violations left, see {report}")
+    # The last pass keeps its routes with the violations left, so that the revision is built to the end and
+    # the sign-off command judges it; make eco records the count
+    print(f"route_changed: {violations} routing violations left after the last pass, see {report}")
 
 # ROUTES INTO THE PATCHED DATABASE
 # The patched database keeps the base's own wiring of every held net; only the routed nets' wires are copied

@@ -1,0 +1,165 @@
+"""Checks and repairs the timing of the nets that the ECO routed, at one corner and one mode a session.
+
+With --repair, a data pin on those nets that misses hold by the margin gets delay cells ahead of it, which
+are then placed with every other cell locked and routed by route_changed.py. Without it, any miss fails.
+"""
+
+import argparse
+import os
+import sys
+
+import odb
+from openroad import Design, Tech, Timing
+
+work = os.environ.get("ECO_WORK", ".")
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", default=f"{work}/{os.environ.get('ECO_IN', 'routed.odb')}")
+parser.add_argument("--nets", nargs="+", default=[f"{work}/routed_nets.txt", f"{work}/repair_nets.txt"],
+                    help="nets that the ECO routed or repaired, one a line; missing files are read as empty")
+parser.add_argument("--corner", choices=["slow", "fast"], default=os.environ.get("ECO_CORNER"))
+parser.add_argument("--sdc", default=os.environ.get("ECO_SDC"))
+parser.add_argument("--repair", action="store_true", default=os.environ.get("ECO_REPAIR") == "1",
+                    help="insert delay cells for hold misses")
+parser.add_argument("--out", default=f"{work}/repaired.odb")
+args = parser.parse_args()
+if args.corner is None or args.sdc is None:
+    sys.exit("repair_changed: give the corner and the SDC (ECO_CORNER, ECO_SDC)")
+
+# Margins over the flow's extraction, which sign-off scales to each corner
+SETUP_MARGIN = 0.5
+HOLD_MARGIN = 0.05
+DELAY_CELL = "sg13g2_dlygate4sd3_1"
+ROUNDS = 4
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+
+# TIMING AT ONE CORNER
+cell_corner = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}[args.corner]
+sram_corner = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}[args.corner]
+tcl(f"read_liberty {os.environ['FLOW_HOME']}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{cell_corner}.lib")
+for sram in ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"):
+    tcl(f"read_liberty {os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{sram}_{sram_corner}.lib")
+design.readDb(args.odb)
+block = design.getBlock()
+database = block.getDb()
+dbu = block.getDbUnitsPerMicron()
+tcl("set ::clock_tree_built 1")
+tcl(f"read_sdc {args.sdc}")
+spef = f"{work}/repair_{args.corner}.spef"
+tcl("extract_parasitics -ext_model_file $::env(RCX_RULES)")
+tcl(f"write_spef {spef}")
+tcl(f"read_spef {spef}")
+timing = Timing(design)
+corner = timing.getCorners()[0]
+
+names = []
+for path in args.nets:
+    if path.endswith("repair_nets.txt") and not os.path.exists(path):
+        continue
+    with open(path) as handle:
+        names.extend(line.strip() for line in handle if line.strip())
+names = sorted(set(names))
+endpoints = []
+for name in names:
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"repair_changed: net {name} is not in the database")
+    endpoints.extend(iterm for iterm in net.getITerms() if iterm.isInputSignal() and timing.isEndpoint(iterm))
+if not endpoints:
+    sys.exit("repair_changed: the routed nets reach no timing endpoint")
+
+
+# The Timing object gives seconds; an unconstrained pin reads as infinite
+def slack(iterm, min_max):
+    value = min(timing.getPinSlack(iterm, edge, min_max) for edge in (timing.Rise, timing.Fall))
+    return float("inf") if timing.isTimeInf(value) else value * 1e9
+
+
+def pin_name(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+def misses():
+    setup = [(slack(iterm, timing.Max), iterm) for iterm in endpoints]
+    hold = [(slack(iterm, timing.Min), iterm) for iterm in endpoints]
+    return ([item for item in setup if item[0] < SETUP_MARGIN], [item for item in hold if item[0] < HOLD_MARGIN],
+            min(value for value, _ in setup), min(value for value, _ in hold))
+
+
+setup_misses, hold_misses, worst_setup, worst_hold = misses()
+print(f"repair_changed: {args.corner} {os.path.basename(args.sdc)}: {len(endpoints)} endpoints, "
+      f"worst setup {worst_setup:.3f} ns, worst hold {worst_hold:.3f} ns")
+for value, iterm in sorted(setup_misses, key=lambda item: item[0])[:10]:
+    print(f"repair_changed: setup {value:.3f} ns at {pin_name(iterm)}")
+for value, iterm in sorted(hold_misses, key=lambda item: item[0])[:10]:
+    print(f"repair_changed: hold {value:.3f} ns at {pin_name(iterm)}")
+
+if not args.repair:
+    if setup_misses or hold_misses:
+        sys.exit(f"repair_changed: {len(setup_misses)} setup and {len(hold_misses)} hold misses within the margins")
+    sys.exit(0)
+if setup_misses:
+    sys.exit("repair_changed: setup misses are not repaired by delay cells")
+
+# HOLD REPAIR
+# Each round puts one more delay cell ahead of every pin that still misses, on a net of its own
+master = database.findMaster(DELAY_CELL)
+prefix = "eco_hold_" + os.path.splitext(os.path.basename(args.sdc))[0].split("_")[-1]
+new_cells = []
+changed = set()
+for number in range(ROUNDS):
+    if not hold_misses:
+        break
+    for value, iterm in hold_misses:
+        net = iterm.getNet()
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        cell = odb.dbInst_create(block, master, f"{prefix}_{len(new_cells)}")
+        new_net = odb.dbNet_create(block, f"{prefix}_net_{len(new_cells)}")
+        iterm.disconnect()
+        iterm.connect(new_net)
+        cell.findITerm("A").connect(net)
+        cell.findITerm("X").connect(new_net)
+        cell.setLocation(*iterm.getInst().getLocation())
+        cell.setPlacementStatus("PLACED")
+        new_cells.append(cell)
+        changed.update((net.getName(), new_net.getName()))
+    setup_misses, hold_misses, worst_setup, worst_hold = misses()
+    print(f"repair_changed: round {number + 1}, {len(new_cells)} delay cells, worst hold {worst_hold:.3f} ns, "
+          f"worst setup {worst_setup:.3f} ns")
+if hold_misses or setup_misses:
+    sys.exit(f"repair_changed: {len(hold_misses)} hold and {len(setup_misses)} setup misses left after {ROUNDS} rounds")
+
+# PLACEMENT
+window = 10 * dbu
+new_set = set(cell.getName() for cell in new_cells)
+for inst in [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]:
+    box = inst.getBBox()
+    for cell in new_cells:
+        x, y = cell.getLocation()
+        if box.xMax() > x - window and box.xMin() < x + window and box.yMax() > y - window and box.yMin() < y + window:
+            odb.dbInst_destroy(inst)
+            break
+locked = []
+for inst in block.getInsts():
+    if inst.getName() not in new_set and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+if new_cells:
+    tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+tcl("global_connect")
+tcl("check_placement")
+print(f"repair_changed: {len(new_cells)} delay cells added for hold")
+
+# A second session (the other mode) adds to the lists of the first
+with open(f"{work}/repair_nets.txt", "a") as handle:
+    handle.write("".join(f"{name}\n" for name in sorted(changed)))
+with open(f"{work}/repair_cells.txt", "a") as handle:
+    handle.write("".join(f"{cell.getName()}\n" for cell in new_cells))
+odb.write_db(database, args.out)
+tcl(f"write_def {os.path.splitext(args.out)[0]}.def")
