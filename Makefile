@@ -225,10 +225,10 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	$(ECO_ORFS) do-6_report do-gds
 
 # Each routing pass is a session of its own. A pass that leaves violations names the held nets round them,
-# which the next pass routes too; the fifth is the last.
+# which the next pass routes too; the seventh is the last.
 define route_passes
 	rm -f $(ECO_WORK)/$(2)_release.txt $(ECO_WORK)/$(2)_retry
-	for pass in 1 2 3 4 5; do \
+	for pass in 1 2 3 4 5 6 7; do \
 	    ECO_WORK=$(ECO_WORK) ECO_ROUTE=$(1) ECO_PASS=$$pass $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py \
 	        RUN_LOG_NAME_STEM=eco_route_$(1)_$$pass && break; \
 	    [ -f $(ECO_WORK)/$(2)_retry ] || exit 1; \

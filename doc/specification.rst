@@ -645,19 +645,27 @@ SRAMs, power grid, pins and outline stay as they are.
 
 * The added logic is derived by hand as new next-state functions of the
   changed registers (``eco/margin_patch.v``). Mapped alone with the kit's
-  library at the default script it takes 200 gates besides the 24 flops,
-  within the limit of 300 cells added or moved together with the repair's
-  buffers.
+  library at the default script it takes 200 gates besides the 24 flops.
+  ``send_pending`` resets to 1, so the base netlist keeps it inverted in a
+  flop that resets to 0, and the patch works on that stored value.
 * ``margin`` joins a leaf of ``pclk_apb`` and the pclk scan chain,
-  ``cfg_margin`` a leaf of ``clk_cfg`` and ``margin_frame`` a leaf of the C11
-  registers' step clock, both on clk chains, each next to a nearby flop of its
-  own domain and never at a synchronizer's first stage. A leaf takes at most 8
-  sinks.
-* The compare adds about 1.3 to 2.1 ns at the slow corner to the C10 to C11
-  path, whose base slack is 5.49 ns with the flow's extraction.
+  ``cfg_margin`` a leaf of ``clk_cfg`` and ``margin_frame`` a leaf of the C10
+  or C11 registers' step clock, both on clk chains, each next to a flop of its
+  own leaf and never at a synchronizer's first stage. A leaf takes at most 8
+  sinks. The frame copy takes the leaves with room nearest to
+  ``c11_update``.
+* The cone of the new ``c11_update`` (107 gates) is placed at that register,
+  because the C10 error registers lie some 450 by 580 um apart and a cone
+  spread between them missed setup by 3.9 ns in the first routed trial. The
+  ECO's own nets are then sized and buffered for setup with every other cell
+  and net left untouched. The cells that this adds count against the limit
+  of 300 cells added, removed, resized or moved.
 * The crossing from ``margin`` to ``cfg_margin`` is qualified like the rest of
   the configuration bus. Its entry stands in the ECO revision's own sign-off
   part, and the func SDC's bound on ``u_apb_regs.cfg_*`` pins covers it.
-* Only the nets whose pins change, and those whose Metal1 or Metal2 wiring
-  crosses a new cell, are routed again. Every other net, clock nets included,
-  keeps its wiring.
+* New cells are moved along their rows until no other net's Metal1 or Metal2
+  wiring lies over their pins. Only the nets whose pins change, and those
+  whose wiring still covers a new pin, are routed again. Every other net,
+  clock nets included, keeps its wiring. A routing pass that leaves
+  violations releases the held signal nets in or within 1 um of them for the
+  next pass.

@@ -138,3 +138,45 @@ Next steps, none of them run yet:
 
 Sign-off of the ECO revision, its views and its own checks (scan shift, idle
 power, frozen check) have not run on an ECO database, since none is routed.
+
+Third series: equivalence, far-end violations and setup
+--------------------------------------------------------
+
+These runs were made on a rebuild of the base from a clean clone of commit
+7ccfc36 (``make gds`` at 8 threads, 40 minutes), with each script change
+tried in a work folder of its own. Four causes were found and fixed.
+
+* **Passes in one session.** A second ``detailed_route`` in the same session
+  left every net whose wires had been destroyed without wires, and reported
+  the first pass's violations again, so the earlier passes 2 and 3 had never
+  routed anything. Each pass is now a session of its own, and the held nets
+  in or within 1 um of a pass's violations are released for the next one.
+* **Patch polarity.** The sign-off command's equivalence check on the placed,
+  unrouted patch (``--only equiv``) found 44 registers of the APB side with
+  wrong next states. ``send_pending`` resets to 1, and synthesis keeps it
+  inverted in a flop that resets to 0, which the patch had not taken into
+  account. The patch now works on the stored value, and
+  ``flow/eco/apply_patch.py`` stops if any register it ties to is stored
+  inverted without the patch saying so. Equivalence then passed (6 of 6).
+* **Far-end violations.** With the patch's 158 released nets the router left
+  23 violations, 17 of them at base cells 20 to 140 um from any new cell,
+  where a rerouted long net reached a pin beside a held net's pin access. New
+  cells are now moved along their rows until no held Metal1 or Metal2 wiring
+  lies over their pins, which cut the released nets to 61. The passes then
+  left 16, 17, 6, 3 and 0 violations.
+* **Setup at C11.** That routed patch missed setup by 3.868 ns at
+  ``u_error.c11_update`` at the slow corner (flow extraction): the compare's
+  cells stood at the centroids of the C10 error registers, which lie about
+  450 by 580 um apart, so 1-drive gates drove up to 0.14 pF. The cone of the
+  new enable (107 gates) is now placed at ``c11_update``, the frame copy joins
+  the C10 or C11 leaves with room nearest to it, and the ECO's own cells and
+  nets are sized and buffered for setup with every other cell and net
+  do-not-touch. The flow's placement estimate then gave +1.93 ns on that path,
+  with 29 buffers added.
+
+Two tool traps were met on the way. ``filler_placement`` after cells had been
+moved by script ran for over half an hour (the placer's copy of the rows was
+stale), so fillers now go back in the repair session after routing. Errors of
+Tcl commands do not stop an OpenROAD Python session, so the new cells'
+legality is checked by the script itself.
+

@@ -20,8 +20,16 @@ from clock_nets import clock_nets  # noqa: E402
 work = os.environ["ECO_WORK"]
 tech = Tech()
 design = Design(tech)
-design.readDb(os.environ["ECO_BASE_ODB"])
 tcl = design.evalTclString
+
+# Liberty comes before the database, or the timer finds no cells
+tcl("define_corners slow fast")
+for corner, sram_corner in (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m55C")):
+    cell_corner = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}[corner]
+    tcl(f"read_liberty -corner {corner} {os.environ['FLOW_HOME']}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{cell_corner}.lib")
+    for sram in ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"):
+        tcl(f"read_liberty -corner {corner} {os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{sram}_{sram_corner}.lib")
+design.readDb(os.environ["ECO_BASE_ODB"])
 block = design.getBlock()
 database = block.getDb()
 dbu = block.getDbUnitsPerMicron()
@@ -118,6 +126,15 @@ def sinks(net):
     return sum(1 for iterm in net.getITerms() if iterm.getSigType() == "CLOCK")
 
 
+# The marginal-decision check is placed at C11's enable register, which its output drives
+anchor = register("u_error.c11_update").getLocation()
+
+
+def anchor_distance(inst):
+    x, y = inst.getLocation()
+    return abs(x - anchor[0]) + abs(y - anchor[1])
+
+
 new_flops = {}
 for port, (base, suffix, groups) in NEW.items():
     width = len(patch["ports"][f"{port}_next"]["bits"])
@@ -128,10 +145,18 @@ for port, (base, suffix, groups) in NEW.items():
             net = inst.findITerm("CLK").getNet()
             load = leaf_load.get(net.getName(), sinks(net))
             if load < 8:
-                leaves.setdefault(net.getName(), inst)
+                leaves.setdefault(net.getName(), []).append(inst)
         if not leaves:
             sys.exit(f"apply_patch: no leaf of {groups} has a free place for {base}")
-        name = min(leaves, key=lambda leaf: (leaf_load.get(leaf, sinks(block.findNet(leaf))), leaf))
+        if port == "margin_frame":
+            # The frame copy feeds the compare in front of C11's enable, so it takes the free leaves nearest to it
+            for leaf in leaves:
+                leaves[leaf] = min(leaves[leaf], key=anchor_distance)
+            name = min(leaves, key=lambda leaf: (anchor_distance(leaves[leaf]), leaf))
+        else:
+            for leaf in leaves:
+                leaves[leaf] = leaves[leaf][0]
+            name = min(leaves, key=lambda leaf: (leaf_load.get(leaf, sinks(block.findNet(leaf))), leaf))
         reference = leaves[name]
         # Names in the database escape the brackets of a bit select
         escaped = bit_name(base, width, index).replace("[", "\\[").replace("]", "\\]")
@@ -227,15 +252,39 @@ for number, (name, cell) in enumerate(sorted(patch["cells"].items())):
 
 # PLACEMENT TARGETS
 # A cell goes to the middle of the base pins that it reaches, a cell with none to the middle of its neighbours
+# New flops stay beside the flop whose leaf they join, and the cone of C11's new enable goes to that register.
+# Reset and scan-enable nets reach the whole die and do not count.
 new_set = set(inst.getName() for inst in new_cells)
-targets = {}
+targets = {flop.getName(): reference.getLocation() for flop, reference in new_flops.values()}
+def is_output(cell, pin):
+    return database.findMaster(cell["type"]).findMTerm(pin).getIoType() == "OUTPUT"
+
+
+drivers = {}
+for number, (name, cell) in enumerate(sorted(patch["cells"].items())):
+    for pin, bits in cell["connections"].items():
+        if is_output(cell, pin):
+            drivers[bits[0]] = (f"eco_patch_{number}", cell)
+cone = set()
+pending = list(patch["ports"]["c11_update_next"]["bits"])
+while pending:
+    bit = pending.pop()
+    if bit not in drivers or drivers[bit][0] in cone:
+        continue
+    name, cell = drivers[bit]
+    cone.add(name)
+    pending.extend(bits[0] for pin, bits in cell["connections"].items() if not is_output(cell, pin))
+for name in cone:
+    targets[name] = anchor
+print(f"apply_patch: {len(cone)} cells in the cone of the C11 enable")
+GLOBAL_NET_PINS = 30
 for inst in new_cells:
     if inst.getName() in targets:
         continue
     points = []
     for iterm in inst.getITerms():
         net = iterm.getNet()
-        if net is None or net.isSpecial() or iterm.getSigType() == "CLOCK":
+        if net is None or net.isSpecial() or iterm.getSigType() == "CLOCK" or net.getITermCount() > GLOBAL_NET_PINS:
             continue
         for other in net.getITerms():
             if other.getInst().getName() not in new_set:
@@ -244,12 +293,12 @@ for inst in new_cells:
         targets[inst.getName()] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 for _ in range(4):
     for inst in new_cells:
-        if inst.getName() in targets and not inst.getName().startswith("eco_patch_"):
+        if inst.getName() in targets and (not inst.getName().startswith("eco_patch_") or inst.getName() in cone):
             continue
         points = []
         for iterm in inst.getITerms():
             net = iterm.getNet()
-            if net is None or net.isSpecial() or iterm.getSigType() == "CLOCK":
+            if net is None or net.isSpecial() or iterm.getSigType() == "CLOCK" or net.getITermCount() > GLOBAL_NET_PINS:
                 continue
             for other in net.getITerms():
                 name = other.getInst().getName()
@@ -265,7 +314,7 @@ if missing:
     sys.exit(f"apply_patch: no placement target for {missing[:5]}")
 
 # PLACEMENT
-window = 20 * dbu
+window = 40 * dbu
 removed_fillers = 0
 spacers = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]
 for inst in spacers:
@@ -318,6 +367,53 @@ foreach name [split [string trim [read $handle]] "\n"] {{
 }}
 close $handle
 """)
+tcl("detailed_placement")
+
+# SETUP REPAIR
+# The patch is timed where it was legalized, with the flow's wire model, and only its cells and the nets that the ECO
+# changed may be sized or buffered: every other cell and net is do-not-touch meanwhile. The compare spans the
+# C10 error registers, which lie far apart, so its long nets need buffers.
+SETUP_MARGIN = 1.0
+clock_set = clock_nets(block)
+untouchable_insts = [inst for inst in block.getInsts() if inst.getName() not in new_set]
+untouchable_nets = [net for net in block.getNets()
+                    if net.getName() not in touched or net.getName() in clock_set or net.isSpecial()]
+for inst in untouchable_insts:
+    inst.setDoNotTouch(True)
+for net in untouchable_nets:
+    net.setDoNotTouch(True)
+before = set(inst.getName() for inst in block.getInsts())
+tcl("set ::clock_tree_built 1")
+tcl(f"read_sdc {os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'gakyid_cmb_func.sdc')}")
+tcl(f"source {os.environ['LAYER_PARASITICS_FILE']}")
+tcl("estimate_parasitics -placement")
+tcl("repair_design")
+tcl(f"repair_timing -setup -setup_margin {SETUP_MARGIN}")
+for inst in untouchable_insts:
+    inst.setDoNotTouch(False)
+for net in untouchable_nets:
+    net.setDoNotTouch(False)
+repair_cells = [inst for inst in block.getInsts() if inst.getName() not in before]
+for inst in repair_cells:
+    new_cells.append(inst)
+    new_set.add(inst.getName())
+for inst in new_cells:
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+            touched.add(iterm.getNet().getName())
+# The repair's buffers stand where the resizer put them, so the fillers round them make room too
+for inst in [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]:
+    box = inst.getBBox()
+    for cell in repair_cells:
+        x, y = cell.getLocation()
+        if box.xMax() > x - window and box.xMin() < x + window and box.yMax() > y - window and box.yMin() < y + window:
+            odb.dbInst_destroy(inst)
+            removed_fillers += 1
+            break
+print(f"apply_patch: setup repair added {len(repair_cells)} cells")
+print(tcl("report_checks -path_delay max -to [get_pins u_error.c11_update*/D] -format end"))
+
+# The repair's buffers are legalized before the pins are cleared
 tcl("detailed_placement")
 
 # PINS CLEAR OF HELD WIRING
@@ -425,6 +521,7 @@ for inst in new_cells:
         inst.setOrient(start_orient)
         stuck.append(inst.getName())
 print(f"apply_patch: {nudged} new cells moved clear of held wiring, {len(stuck)} left under it")
+
 tcl(f"""
 set block [ord::get_db_block]
 set handle [open {work}/new_cells.txt]
@@ -439,9 +536,24 @@ for inst in locked:
     inst.setPlacementStatus("PLACED")
 for blockage in clock_blockages:
     odb.dbBlockage_destroy(blockage)
-tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+# Fillers go back after routing, in a session of its own: here the placer's stale copy of the rows made
+# filler_placement run for over half an hour
 tcl("global_connect")
 tcl("check_placement")
+
+# Tcl errors do not stop this session, so the new cells' legality is checked here as well
+row_origins = {}
+for row in block.getRows():
+    origin = row.getOrigin()
+    row_origins.setdefault(origin[1], []).append((origin[0], origin[0] + row.getSite().getWidth() * row.getSiteCount()))
+illegal = []
+for inst in new_cells:
+    x, y = inst.getLocation()
+    if not any(start <= x and x + inst.getMaster().getWidth() <= end and (x - start) % site_width == 0
+               for start, end in row_origins.get(y, ())):
+        illegal.append(inst.getName())
+if illegal:
+    sys.exit(f"apply_patch: {len(illegal)} new cells are not on a row's sites, e.g. {illegal[:5]}")
 print(f"apply_patch: {len(new_cells)} cells added ({len(new_flops)} flops), {removed_fillers} fillers made room, "
       f"{len(clock_blockages)} clock wire shapes kept clear")
 
@@ -452,6 +564,8 @@ for name in sorted(touched):
         odb.dbWire_destroy(net.getWire())
 with open(f"{work}/changed_nets.txt", "w") as handle:
     handle.write("".join(f"{name}\n" for name in sorted(touched)))
+with open(f"{work}/new_cells.txt", "w") as handle:
+    handle.write("".join(f"{inst.getName()}\n" for inst in new_cells))
 odb.write_db(database, f"{work}/patched.odb")
 
 # The scratch session reads DEF, which cannot carry soft partial placement blockages; routing needs none

@@ -151,7 +151,7 @@ if new_cells:
     tcl("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
-tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+tcl(f"filler_placement -prefix ECO_FILLER_ {{{os.environ['FILL_CELLS']}}}")
 tcl("global_connect")
 tcl("check_placement")
 print(f"repair_changed: {len(new_cells)} delay cells added for hold")

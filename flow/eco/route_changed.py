@@ -27,7 +27,7 @@ parser.add_argument("--new-cells", default=f"{work}/{files[2]}", help="instances
 parser.add_argument("--clock-nets", default=f"{work}/clock_nets.txt", help="clock nets, which are never released")
 parser.add_argument("--odb", default=f"{work}/{files[3]}", help="database into which the routes are copied")
 parser.add_argument("--out", default=f"{work}/{files[4]}", help="routed database")
-parser.add_argument("--passes", type=int, nargs=2, default=[int(os.environ.get("ECO_PASS", "1")), 5],
+parser.add_argument("--passes", type=int, nargs=2, default=[int(os.environ.get("ECO_PASS", "1")), 7],
                     metavar=("PASS", "LAST"), help="this pass and the last, which runs the router to the end")
 parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_CORES", "4")))
 args = parser.parse_args()
