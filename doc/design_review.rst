@@ -64,9 +64,15 @@ R19     high      After the first whole run moved the banks,  Pair 100 um off th
                   against 206 TopMetal1 tracks, and the path  and a second repair on the final global
                   from ``path_metric`` to ``best_state`` was  routes.
                   the worst at global route (-0.163 ns).
-R20     medium    The ECO box at the core's centre held none  Open: the box stays at the centre beside     open until the ECO run
-                  of C11's registers, which were placed up    the pair's west end. The C11 leaves keep
-                  to 940 um from the C10 error registers.     room for the ECO's flops (R15).
+R20     medium    The ECO box at the core's centre held none  The ECO does not use the box. On the base's  free-site figures on the dev
+                  of C11's registers, which were placed up    final database the C10 registers lie over    rebuild of 7ccfc36; ECO
+                  to 940 um from the C10 error registers.     444 x 578 um and the C11 registers over 396  placement in make eco
+                                                              x 514 um, with 26.5% of the row area free
+                                                              within 20 um of each C11 register (at least
+                                                              14.0%) and 35.6% round each C10 register
+                                                              (scripts/free_sites.py). The enable's cone
+                                                              is placed at c11_update and the frame copy
+                                                              on the nearest C10 or C11 leaves with room.
 R21     low       The plan said only the traceback banks      Corrected in the specification, with the     specification, Floorplan
                   close Metal5 and gave 130 TopMetal1 tracks  capacity derived there.
                   per bank; every SRAM closes Metal4 and
@@ -95,15 +101,17 @@ E1      high      One frame copy of T loaded at the frame     The specification 
                   written in frame k and abs(eI) = 40 at      frame with that window.
                   f-5, a model with one T per symbol's frame
                   and the RTL differ from y(f+12) on.
-E2      high      Incremental detailed routing on the base    Every unchanged net's wiring is held as      open: one-buffer trial passes
-                  database failed twice during closure, and   special wiring in a scratch session, only    frozen, DRC, LVS and slack; the
-                  the router moves neighbours and clock       the changed nets and those over new cells'   ECO patch left 20 router
-                  trunks, so an incremental route cannot      pins are routed, and their wires are copied  violations (routing record)
-                  keep the clock tree frozen with +9 ps of    into the patched database.
-                  hold.
-E3      medium    With the added logic in a module of its     The core copy stays in ``u_apb_regs`` as     open: ECO run's crossings
-                  own, the core copy of MARGIN matches        ``cfg_margin``; its qualified crossing is    and slack checks to come
-                  neither the SDC's ``u_apb_regs.cfg_*/D``    in the ECO revision's own sign-off part.
+E2      high      Incremental detailed routing on the base    Every unchanged net's wiring is held as      one-buffer trial passes; ECO
+                  database failed twice during closure, and   special wiring in a scratch session, new     routing record, third series
+                  the router moves neighbours and clock       cells are moved clear of held wiring over
+                  trunks, so an incremental route cannot      their pins, only the changed nets and those
+                  keep the clock tree frozen with +9 ps of    still over new pins are routed, in passes
+                  hold.                                       of their own sessions that release the held
+                                                              nets round any violation, and the wires are
+                                                              copied into the patched database.
+E3      medium    With the added logic in a module of its     The core copy stays in u_apb_regs as         crossings 11 of 11 on the
+                  own, the core copy of MARGIN matches        cfg_margin; its qualified crossing is in     placed ECO patch (--only); ECO
+                  neither the SDC's ``u_apb_regs.cfg_*/D``    the ECO revision's own sign-off part.        sign-off run to come
                   nor the sign-off crossing list, so its 8
                   paths from pclk are timed as synchronous.
 E4      medium    The ECO section named no clock leaf, scan   The specification's ECO section gains a      open until the ECO run

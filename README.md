@@ -43,12 +43,19 @@ The functional ECO (marginal-decision freeze, specification section "ECO
 revision") is in progress and **not signed off**. Its RTL and testbench are
 patches in `eco/`, and CI runs the lock, design and bench checks on it; its
 coverage and mutants pass as well (see the verification plan). The ECO stage
-(`make eco`) places the 224-cell patch on the base's final database with every
-base cell locked, but its routing stalled at 20 router violations near the new
-cells' pins, so no ECO database is routed yet and `make signoff`, which now
-runs the ECO after the base, fails at that step. The routing method itself
-passed the sign-off command's frozen, DRC, LVS and slack checks on a
-one-buffer trial ([runs/2026-12-24-eco-routing.rst](runs/2026-12-24-eco-routing.rst)).
+(`make eco`) inserts the hand-derived patch into the base's final database
+with every base cell locked. On a rebuild of the base from a clean clone (whose
+sign-off run gave SIGNOFF PASS with the figures below), the sign-off command's
+equivalence check proved the placed patch against the resynthesised ECO RTL,
+and the frozen check passed with the 24 new flops as the only clock-tree
+changes. The patch then takes 251 cells, the compare's cone sits at
+`u_error.c11_update`, and setup repair of the ECO's own nets gave +1.93 ns on
+that path in the flow's placement estimate. The last complete routing trial
+left 5 router violations, 4 of them at repair buffers under held clock wiring,
+which the committed placement now keeps clear; that version of the stage has
+not yet routed to the end ([runs/2026-12-24-eco-routing.rst](runs/2026-12-24-eco-routing.rst),
+third series). So there is no routed ECO database, no ECO sign-off, no ECO
+views and no release yet.
 
 Figures from make signoff run 5 (commit 6a121ff), equal to those of run 4, unless noted:
 
@@ -83,11 +90,21 @@ Figures from make signoff run 5 (commit 6a121ff), equal to those of run 4, unles
     make fourstate     # four-state Icarus run of the RTL
     make place         # synthesis, floorplan, global placement
     make cts route gds # later stages of the flow
-    make views         # GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in build/views/
+    make views         # hand-off views of VARIANT (base or eco) in build/views/VARIANT, after the sign-off command
     make calibrate-rc  # refit the flow's wire model to the last sign-off extraction
     make eco-sources   # the ECO revision's RTL and testbench in build/eco
     make eco           # the ECO stage on the base's final database (variant eco)
     make eco-trial     # one buffer placed and routed by the ECO's steps (variant trial)
+
+`make views` writes, for each revision, the GDS, the abstract LEF with each
+signal pin's antenna gate and diffusion areas (also as
+`gakyid_cmb_antenna.csv`), the scan-inserted netlist, the resolved SDC of
+each mode, the pin order (`gakyid_cmb_pins.csv`: edge, order, layer and
+position of every pin), the flow's final timing reports, and, from the
+sign-off command's last run, the SPEF of each corner, a Liberty model of each
+corner written in a session of its own, the IR node voltages and segment
+currents of each rail and the run's report. On the base revision it was run
+once on the rebuild's own sign-off run; on the ECO revision it has not run.
 
 `runs/signoff.csv` is written by `signoff run signoff/gakyid_cmb.toml --record`.
 
