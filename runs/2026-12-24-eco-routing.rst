@@ -180,3 +180,23 @@ stale), so fillers now go back in the repair session after routing. Errors of
 Tcl commands do not stop an OpenROAD Python session, so the new cells'
 legality is checked by the script itself.
 
+The committed stage (commit 8d5da79) was then run on the same base database,
+placing the repair's buffers before the pins are cleared::
+
+    apply_patch: 107 cells in the cone of the C11 enable
+    apply_patch: setup repair added 27 cells
+    apply_patch: 110 new cells moved clear of held wiring, 38 left under it
+    apply_patch: 251 cells added (24 flops), 5580 fillers made room, 2214 clock wire shapes kept clear
+    route_changed: 444 changed nets, 49 more released over new cells
+    route_changed: pass 1, 19 violations
+    route_changed: pass 2, 17 violations
+    route_changed: pass 3, 3 violations
+    route_changed: pass 4, 1 violations
+    route_changed: pass 5, 1 violations
+    route_changed: pass 6, 0 violations
+    route_changed: 628 nets routed and copied into .../routed.odb (184 released over new cells)
+    repair_changed: fast gakyid_cmb_func.sdc: 615 endpoints, worst setup 4.731 ns, worst hold 0.059 ns
+
+The shift-mode hold session, the four check sessions, the report and GDS
+steps, the ECO's sign-off and its own checks had not run when the session
+ended. Each routing pass took 6 to 10 minutes at 6 threads.

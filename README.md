@@ -50,12 +50,14 @@ equivalence check proved the placed patch against the resynthesised ECO RTL,
 and the frozen check passed with the 24 new flops as the only clock-tree
 changes. The patch then takes 251 cells, the compare's cone sits at
 `u_error.c11_update`, and setup repair of the ECO's own nets gave +1.93 ns on
-that path in the flow's placement estimate. The last complete routing trial
-left 5 router violations, 4 of them at repair buffers under held clock wiring,
-which the committed placement now keeps clear; that version of the stage has
-not yet routed to the end ([runs/2026-12-24-eco-routing.rst](runs/2026-12-24-eco-routing.rst),
-third series). So there is no routed ECO database, no ECO sign-off, no ECO
-views and no release yet.
+that path in the flow's placement estimate. The committed stage (commit 8d5da79) then routed the patch with 0 router
+violations in 6 passes (released nets 19, 17, 3, 1, 1, 0 violations), and its
+hold check at the fast corner found +0.059 ns in func mode with the flow's
+extraction, so no delay cell was added. The slow-corner checks, the report and
+GDS steps and the ECO's sign-off were not reached before the session's end
+([runs/2026-12-24-eco-routing.rst](runs/2026-12-24-eco-routing.rst), third
+series). So there is no ECO sign-off, no ECO views, no make signoff of both revisions
+from one clean checkout and no release yet.
 
 Figures from make signoff run 5 (commit 6a121ff), equal to those of run 4, unless noted:
 
