@@ -196,7 +196,8 @@ $(ECO_RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS) eco/rtl.patch scripts/eco_sources.sh
 	$(ECO_ORFS) synth VERILOG_FILES="$(patsubst rtl/%,$(CURDIR)/build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))"
 
 $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v \
-                            flow/eco/apply_patch.py flow/eco/clock_nets.py flow/eco/route_changed.py flow/eco/repair_changed.py
+                            flow/eco/apply_patch.py flow/eco/clock_nets.py flow/eco/route_changed.py flow/eco/repair_changed.py \
+                            flow/eco/fill_gaps.py
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)
 	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(STDCELL_LIB); \
@@ -207,7 +208,7 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	$(call route_passes,patch,routed)
 	for mode in func shift; do \
 	    ECO_WORK=$(ECO_WORK) ECO_IN=$$([ $$mode = func ] && echo routed.odb || echo repaired.odb) ECO_CORNER=fast \
-	        ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc ECO_REPAIR=1 \
+	        ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc ECO_REPAIR=1 ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb \
 	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_repair_$$mode || exit 1; \
 	done
 	if [ -s $(ECO_WORK)/repair_cells.txt ]; then \
@@ -221,6 +222,7 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	        || exit 1; \
 	done; done
 	cp $(ECO_WORK)/routed_repair.odb $(ECO_RESULTS)/6_1_fill.odb
+	openroad -python -exit flow/eco/fill_gaps.py $(ECO_RESULTS)/6_1_fill.odb $(BASE_RESULTS)/6_final.odb
 	for file in 6_1_fill.sdc 6_final.sdc mem.json; do cp $(BASE_RESULTS)/$$file $(ECO_RESULTS)/; done
 	$(ECO_ORFS) do-6_report do-gds
 
@@ -381,7 +383,7 @@ calibrate-rc:
 # and the target fails if any of them failed.
 BASE_STEPS := signoff-command views pin-order-fails pin-antenna-fails fourstate scan-shift idle-power check-flow \
               check-floorplan check-floorplan-fails
-ECO_STEPS := eco-signoff-command eco-views eco-scan-shift eco-idle-power check-eco-frozen check-eco-frozen-fails
+ECO_STEPS := eco-signoff-command eco-views eco-scan-shift eco-idle-power check-eco-frozen check-eco-frozen-fails check-eco-fill-fails
 .PHONY: signoff step-eco-build $(addprefix step-,$(BASE_STEPS) $(ECO_STEPS))
 # The ECO is built beside the base's steps, from the base's final database, and its own steps follow
 signoff: gds final-report
@@ -432,6 +434,11 @@ step-eco-idle-power:
 # The ECO's own frozen check must reject a moved SRAM
 step-check-eco-frozen:
 	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb
+
+# The fill check must fail on the patched database, from which the patch's room was cleared of fillers
+step-check-eco-fill-fails:
+	test -f $(ECO_WORK)/patched.odb
+	! openroad -python -exit flow/eco/fill_gaps.py $(ECO_WORK)/patched.odb $(BASE_RESULTS)/6_final.odb
 
 step-check-eco-frozen-fails:
 	@mkdir -p build/checks

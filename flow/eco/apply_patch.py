@@ -401,15 +401,21 @@ for inst in new_cells:
     for iterm in inst.getITerms():
         if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
             touched.add(iterm.getNet().getName())
-# The repair's buffers stand where the resizer put them, so the fillers round them make room too
+# The repair's buffers stand where the resizer put them, so the fillers round them make room too. They
+# leave the list of locked cells first: setting the status of a destroyed instance writes into the freed
+# slot, and the database's next new instances then overwrite live ones.
+destroyed = set()
 for inst in [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]:
     box = inst.getBBox()
     for cell in repair_cells:
         x, y = cell.getLocation()
         if box.xMax() > x - window and box.xMin() < x + window and box.yMax() > y - window and box.yMin() < y + window:
-            odb.dbInst_destroy(inst)
-            removed_fillers += 1
+            destroyed.add(inst.getId())
             break
+locked = [inst for inst in locked if inst.getId() not in destroyed]
+for inst in [inst for inst in block.getInsts() if inst.getId() in destroyed]:
+    odb.dbInst_destroy(inst)
+    removed_fillers += 1
 print(f"apply_patch: setup repair added {len(repair_cells)} cells")
 print(tcl("report_checks -path_delay max -to [get_pins u_error.c11_update*/D] -format end"))
 
@@ -536,8 +542,7 @@ for inst in locked:
     inst.setPlacementStatus("PLACED")
 for blockage in clock_blockages:
     odb.dbBlockage_destroy(blockage)
-# Fillers go back after routing, in a session of its own: here the placer's stale copy of the rows made
-# filler_placement run for over half an hour
+# Fillers go back after routing, in the first repair session (fill_gaps.py)
 tcl("global_connect")
 tcl("check_placement")
 

@@ -8,6 +8,9 @@ import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fill_gaps  # noqa: E402
+
 import odb
 from openroad import Design, Tech, Timing
 
@@ -21,9 +24,13 @@ parser.add_argument("--sdc", default=os.environ.get("ECO_SDC"))
 parser.add_argument("--repair", action="store_true", default=os.environ.get("ECO_REPAIR") == "1",
                     help="insert delay cells for hold misses")
 parser.add_argument("--out", default=f"{work}/repaired.odb")
+parser.add_argument("--base", default=os.environ.get("ECO_BASE_ODB"),
+                    help="the base's final database, whose covered sites get fillers back where they are empty")
 args = parser.parse_args()
 if args.corner is None or args.sdc is None:
     sys.exit("repair_changed: give the corner and the SDC (ECO_CORNER, ECO_SDC)")
+if args.repair and args.base is None:
+    sys.exit("repair_changed: a repair session gives the base's database for the fillers (ECO_BASE_ODB)")
 
 # Margins over the flow's extraction, which sign-off scales to each corner
 SETUP_MARGIN = 0.5
@@ -151,7 +158,12 @@ if new_cells:
     tcl("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
-tcl(f"filler_placement -prefix ECO_FILLER_ {{{os.environ['FILL_CELLS']}}}")
+# The fillers that the patch and the delay cells displaced go back on the sites that the base covered
+reference = odb.dbDatabase.create()
+odb.read_db(reference, args.base)
+fillers, sites = fill_gaps.fill_gaps(block, reference.getChip().getBlock(), os.environ["FILL_CELLS"].split(),
+                                     f"ECO_FILLER_{os.path.splitext(os.path.basename(args.sdc))[0].split('_')[-1]}_")
+print(f"repair_changed: {fillers} fillers on {sites} sites")
 tcl("global_connect")
 tcl("check_placement")
 print(f"repair_changed: {len(new_cells)} delay cells added for hold")
