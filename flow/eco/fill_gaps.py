@@ -1,7 +1,8 @@
 """Puts fillers back on the sites that held cells in the base revision and are empty in the ECO's database.
 
-The ECO places its fillers itself so that they go back exactly where the patch displaced them: the base's own
-empty sites (halos and blockages round the SRAMs, where the flow put no fillers) stay empty, and the result
+The ECO places its fillers itself so that they go back exactly where the patch displaced them. Each of the
+base's fillers whose sites are all still empty returns under its own name, and new ones fill the rest. The base's
+own empty sites (halos and blockages round the SRAMs, where the flow put no fillers) stay empty, and the result
 does not depend on the placer. Run alone, it checks that no such site is left empty.
 """
 
@@ -63,7 +64,8 @@ def runs_to_fill(block, reference):
 
 
 def fill_gaps(block, reference, master_names, prefix):
-    """Places fillers, widest first, in each run; returns (fillers placed, sites filled)."""
+    """Restores the base's fillers whose sites are all empty, under their own names, then fills what is left,
+    widest first, with new ones; returns (fillers restored, fillers added, sites filled)."""
     database = block.getDb()
     masters = []
     for name in master_names:
@@ -72,8 +74,40 @@ def fill_gaps(block, reference, master_names, prefix):
             sys.exit(f"fill_gaps: no master {name}")
         masters.append(master)
     masters.sort(key=lambda master: -master.getWidth())
+    sites_filled = sum(count for _, _, count in runs_to_fill(block, reference))
+
+    # The base's own fillers first, each where it stood if none of its sites is taken
+    here = occupancy(block)
+    rows = {}
+    for row in block.getRows():
+        rows.setdefault(row.getBBox().yMin(), []).append(row)
+    restore = []
+    for inst in reference.getInsts():
+        if inst.getMaster().getType() != "CORE_SPACER" or block.findInst(inst.getName()) is not None:
+            continue
+        box = inst.getBBox()
+        row = next((row for row in rows.get(box.yMin(), []) if row.getBBox().xMin() <= box.xMin()
+                    and box.xMax() <= row.getBBox().xMax()), None)
+        if row is None:
+            sys.exit(f"fill_gaps: the base's filler {inst.getName()} stands on no row here")
+        width = row.getSite().getWidth()
+        first = (box.xMin() - row.getBBox().xMin()) // width
+        last = first + inst.getMaster().getWidth() // width
+        if not any(here[row.getName()][first:last]):
+            restore.append((inst.getName(), inst.getMaster().getName(), box.xMin(), box.yMin(), inst.getOrient()))
+    created = []
+    for name, master_name, _, _, _ in restore:
+        inst = odb.dbInst_create(block, database.findMaster(master_name), name)
+        if inst is None:
+            sys.exit(f"fill_gaps: could not restore {name}")
+        created.append(inst)
+    for inst, (_, _, x, y, orient) in zip(created, restore):
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+
+    # New fillers on the rest
     places = []
-    sites_filled = 0
     for row, start, count in list(runs_to_fill(block, reference)):
         width = row.getSite().getWidth()
         x = row.getBBox().xMin() + start * width
@@ -85,7 +119,6 @@ def fill_gaps(block, reference, master_names, prefix):
                 left -= master.getWidth()
         if left:
             sys.exit(f"fill_gaps: {left} dbu left unfilled in row {row.getName()}")
-        sites_filled += count
     fillers = []
     for master, _, _, _ in places:
         inst = odb.dbInst_create(block, master, f"{prefix}{len(fillers)}")
@@ -96,8 +129,7 @@ def fill_gaps(block, reference, master_names, prefix):
         inst.setOrient(orient)
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
-    placed = len(fillers)
-    return placed, sites_filled
+    return len(created), len(fillers), sites_filled
 
 
 if __name__ == "__main__":

@@ -161,9 +161,10 @@ for inst in locked:
 # The fillers that the patch and the delay cells displaced go back on the sites that the base covered
 reference = odb.dbDatabase.create()
 odb.read_db(reference, args.base)
-fillers, sites = fill_gaps.fill_gaps(block, reference.getChip().getBlock(), os.environ["FILL_CELLS"].split(),
-                                     f"ECO_FILLER_{os.path.splitext(os.path.basename(args.sdc))[0].split('_')[-1]}_")
-print(f"repair_changed: {fillers} fillers on {sites} sites")
+restored, added, sites = fill_gaps.fill_gaps(
+    block, reference.getChip().getBlock(), os.environ["FILL_CELLS"].split(),
+    f"ECO_FILLER_{os.path.splitext(os.path.basename(args.sdc))[0].split('_')[-1]}_")
+print(f"repair_changed: {restored} of the base's fillers restored and {added} added, on {sites} sites")
 tcl("global_connect")
 tcl("check_placement")
 print(f"repair_changed: {len(new_cells)} delay cells added for hold")
