@@ -209,6 +209,7 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	for mode in func shift; do \
 	    ECO_WORK=$(ECO_WORK) ECO_IN=$$([ $$mode = func ] && echo routed.odb || echo repaired.odb) ECO_CORNER=fast \
 	        ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc ECO_REPAIR=1 ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb \
+	        ECO_ANTENNA=$$([ $$mode = func ] && echo repair) \
 	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_repair_$$mode || exit 1; \
 	done
 	if [ -s $(ECO_WORK)/repair_cells.txt ]; then \
@@ -218,6 +219,7 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	fi
 	for mode in func shift; do for corner in slow fast; do \
 	    ECO_WORK=$(ECO_WORK) ECO_IN=routed_repair.odb ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc \
+	        ECO_ANTENNA=$$([ $$mode$$corner = funcslow ] && echo check) \
 	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_check_$${mode}_$$corner \
 	        || exit 1; \
 	done; done

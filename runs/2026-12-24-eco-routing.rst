@@ -174,11 +174,11 @@ tried in a work folder of its own. Four causes were found and fixed.
   do-not-touch. The flow's placement estimate then gave +1.93 ns on that path,
   with 29 buffers added.
 
-Two tool traps were met on the way. ``filler_placement`` after cells had been
-moved by script ran for over half an hour (the placer's copy of the rows was
-stale), so fillers now go back in the repair session after routing. Errors of
-Tcl commands do not stop an OpenROAD Python session, so the new cells'
-legality is checked by the script itself.
+Two traps were met on the way. ``filler_placement`` after cells had been
+moved by script ran for over half an hour, so fillers were moved to the repair
+session after routing (the cause was found later and was not the placer; see
+the fourth series). Errors of Tcl commands do not stop an OpenROAD Python
+session, so the new cells' legality is checked by the script itself.
 
 The committed stage (commit 8d5da79) was then run on the same base database,
 placing the repair's buffers before the pins are cleared::
@@ -200,3 +200,35 @@ placing the repair's buffers before the pins are cleared::
 The shift-mode hold session, the four check sessions, the report and GDS
 steps, the ECO's sign-off and its own checks had not run when the session
 ended. Each routing pass took 6 to 10 minutes at 6 threads.
+
+Fourth series: a corrupted patched database, and the fillers
+------------------------------------------------------------
+
+The fast-corner repair session of the committed stage (commit 8d5da79) never
+ended: after its timing report it spent over ten minutes in the step that puts
+the fillers back. A stack sample showed ``dbInst::create`` looping in the
+instance-name table. On ``patched.odb``, creating about 1,100 instances in a
+plain OpenDB session and then walking the instance list crashed (signal 11),
+while the base's final database took 20,000 without fault. Databases written
+at checkpoints inside ``flow/eco/apply_patch.py`` placed the fault between the
+third legalization and the end of the script: the loop that sets the locked
+base cells back to ``PLACED`` also set the status of the fillers that had been
+destroyed round the repair's buffers after the list of locked cells was made.
+Writing the status of a destroyed instance corrupts the freed slot, and the
+database's next new instances then overwrite live ones. The patched database
+of every earlier ECO trial had this fault; routing creates no instances, so it
+showed only at the first filler.
+
+The fix removes those fillers from the locked list before they are destroyed
+(commit 57e7bdd). On the fixed database, 3,000 new instances and a walk of the
+list ran clean, and the patch's own figures were unchanged (251 cells, 27
+repair buffers, 110 cells moved clear of held wiring, 5,580 fillers made room).
+
+The fillers now go back by ``flow/eco/fill_gaps.py`` instead of
+``filler_placement``: each of the base's fillers whose sites are all empty
+returns under its own name and at its own place, and new fillers fill the
+remaining sites that the base covered. On the patched database of the dev
+rebuild, 5,137 of the 5,580 fillers returned and 506 were added, on 26,919
+sites. The ECO stage then checks that no site which the base covered is
+empty (``fill_gaps.py`` run alone), and ``make signoff`` checks that this
+check fails on the patched database, from which the fillers were cleared.

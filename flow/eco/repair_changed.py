@@ -2,6 +2,8 @@
 
 With --repair, a data pin on those nets that misses hold by the margin gets delay cells ahead of it, which
 are then placed with every other cell locked and routed by route_changed.py. Without it, any miss fails.
+With --antenna, the antenna rules are checked on the whole database as well; in a repair session each
+violating gate pin on one of the ECO's nets gets a diode beside it, and that net is routed again.
 """
 
 import argparse
@@ -23,6 +25,8 @@ parser.add_argument("--corner", choices=["slow", "fast"], default=os.environ.get
 parser.add_argument("--sdc", default=os.environ.get("ECO_SDC"))
 parser.add_argument("--repair", action="store_true", default=os.environ.get("ECO_REPAIR") == "1",
                     help="insert delay cells for hold misses")
+parser.add_argument("--antenna", choices=["repair", "check"], default=os.environ.get("ECO_ANTENNA") or None,
+                    help="check the antenna rules of the whole database; repair puts a diode at each violating pin")
 parser.add_argument("--out", default=f"{work}/repaired.odb")
 parser.add_argument("--base", default=os.environ.get("ECO_BASE_ODB"),
                     help="the base's final database, whose covered sites get fillers back where they are empty")
@@ -36,6 +40,7 @@ if args.repair and args.base is None:
 SETUP_MARGIN = 0.5
 HOLD_MARGIN = 0.05
 DELAY_CELL = "sg13g2_dlygate4sd3_1"
+DIODE_CELL = "sg13g2_antennanp"
 ROUNDS = 4
 
 tech = Tech()
@@ -103,9 +108,47 @@ for value, iterm in sorted(setup_misses, key=lambda item: item[0])[:10]:
 for value, iterm in sorted(hold_misses, key=lambda item: item[0])[:10]:
     print(f"repair_changed: hold {value:.3f} ns at {pin_name(iterm)}")
 
+
+
+# ANTENNAS
+# The report names each net, then each of its gate pins, then the layers; a rule broken at a pin is
+# marked VIOLATED under it
+def antenna_violations():
+    report = f"{work}/antenna_{args.corner}_{os.path.splitext(os.path.basename(args.sdc))[0].split('_')[-1]}.rpt"
+    if os.path.exists(report):
+        os.remove(report)
+    count = tcl(f"check_antennas -report_file {report}")
+    if not os.path.exists(report):
+        sys.exit(f"repair_changed: check_antennas wrote no report ({count!r})")
+    found = []
+    net_name = pin = None
+    with open(report) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("Net:"):
+                net_name, pin = text.split(None, 1)[1].replace("\\", ""), None
+            elif text.startswith("Pin:"):
+                pin = text.split()[1].replace("\\", "")
+            elif "VIOLATED" in text:
+                if net_name is None or pin is None:
+                    sys.exit(f"repair_changed: a violation before any net or pin in {report}")
+                if (net_name, pin) not in found:
+                    found.append((net_name, pin))
+    if len(set(name for name, _ in found)) != int(count or 0):
+        sys.exit(f"repair_changed: check_antennas gave {count!r} violating nets, the report {len(found)} pins")
+    return found
+
+
+antenna_pins = antenna_violations() if args.antenna else []
+if args.antenna:
+    print(f"repair_changed: {len(antenna_pins)} gate pins break the antenna rules")
+    for net_name, pin in antenna_pins[:10]:
+        print(f"repair_changed: antenna at {pin} on {net_name}")
+
 if not args.repair:
-    if setup_misses or hold_misses:
-        sys.exit(f"repair_changed: {len(setup_misses)} setup and {len(hold_misses)} hold misses within the margins")
+    if setup_misses or hold_misses or antenna_pins:
+        sys.exit(f"repair_changed: {len(setup_misses)} setup and {len(hold_misses)} hold misses within the margins, "
+                 f"{len(antenna_pins)} antenna violations")
     sys.exit(0)
 if setup_misses:
     sys.exit("repair_changed: setup misses are not repaired by delay cells")
@@ -139,6 +182,30 @@ for number in range(ROUNDS):
 if hold_misses or setup_misses:
     sys.exit(f"repair_changed: {len(hold_misses)} hold and {len(setup_misses)} setup misses left after {ROUNDS} rounds")
 
+# ANTENNA REPAIR
+# A diode beside each violating gate pin, on the ECO's own nets only: the base's nets were repaired by the flow
+diode = database.findMaster(DIODE_CELL)
+routed_names = set(names)
+diodes = 0
+for net_name, pin in antenna_pins:
+    net = block.findNet(net_name)
+    if net is None or net_name not in routed_names:
+        sys.exit(f"repair_changed: antenna violation on {net_name}, which the ECO did not route")
+    inst_name, term_name = pin.rsplit("/", 1)
+    inst = block.findInst(inst_name)
+    if inst is None or inst.findITerm(term_name) is None:
+        sys.exit(f"repair_changed: no pin {pin}")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    cell = odb.dbInst_create(block, diode, f"eco_antenna_{args.corner}_{diodes}")
+    cell.findITerm("A").connect(net)
+    cell.setLocation(*inst.getLocation())
+    cell.setPlacementStatus("PLACED")
+    new_cells.append(cell)
+    changed.add(net_name)
+    diodes += 1
+print(f"repair_changed: {diodes} antenna diodes added")
+
 # PLACEMENT
 window = 10 * dbu
 new_set = set(cell.getName() for cell in new_cells)
@@ -167,7 +234,7 @@ restored, added, sites = fill_gaps.fill_gaps(
 print(f"repair_changed: {restored} of the base's fillers restored and {added} added, on {sites} sites")
 tcl("global_connect")
 tcl("check_placement")
-print(f"repair_changed: {len(new_cells)} delay cells added for hold")
+print(f"repair_changed: {len(new_cells) - diodes} delay cells added for hold")
 
 # A second session (the other mode) adds to the lists of the first
 with open(f"{work}/repair_nets.txt", "a") as handle:
