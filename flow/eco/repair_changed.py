@@ -126,9 +126,9 @@ def antenna_violations():
         for line in handle:
             text = line.strip()
             if text.startswith("Net:"):
-                net_name, pin = text.split(None, 1)[1].replace("\\", ""), None
+                net_name, pin = text.split(None, 1)[1], None
             elif text.startswith("Pin:"):
-                pin = text.split()[1].replace("\\", "")
+                pin = text.split()[1]
             elif "VIOLATED" in text:
                 if net_name is None or pin is None:
                     sys.exit(f"repair_changed: a violation before any net or pin in {report}")
