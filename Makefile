@@ -197,7 +197,7 @@ $(ECO_RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS) eco/rtl.patch scripts/eco_sources.sh
 
 $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v \
                             flow/eco/apply_patch.py flow/eco/clock_nets.py flow/eco/route_changed.py flow/eco/repair_changed.py \
-                            flow/eco/fill_gaps.py
+                            flow/eco/apply_repair.py flow/eco/fill_gaps.py
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)
 	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(STDCELL_LIB); \
@@ -207,10 +207,13 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	openroad -python -exit flow/eco/clock_nets.py --odb $(ECO_WORK)/patched.odb --out $(ECO_WORK)/clock_nets.txt
 	$(call route_passes,patch,routed)
 	for mode in func shift; do \
-	    ECO_WORK=$(ECO_WORK) ECO_IN=$$([ $$mode = func ] && echo routed.odb || echo repaired.odb) ECO_CORNER=fast \
-	        ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc ECO_REPAIR=1 ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb \
+	    input=$$([ $$mode = func ] && echo routed.odb || echo repaired.odb); \
+	    ECO_WORK=$(ECO_WORK) ECO_IN=$$input ECO_CORNER=fast ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc ECO_REPAIR=1 \
 	        ECO_ANTENNA=$$([ $$mode = func ] && echo repair) \
 	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_repair_$$mode || exit 1; \
+	    ECO_WORK=$(ECO_WORK) ECO_IN=$$input ECO_MODE=$$mode ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb \
+	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_repair.py RUN_LOG_NAME_STEM=eco_apply_repair_$$mode \
+	        || exit 1; \
 	done
 	if [ -s $(ECO_WORK)/repair_cells.txt ]; then \
 	    $(MAKE) --no-print-directory eco-route-repair; \

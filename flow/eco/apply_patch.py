@@ -126,6 +126,84 @@ def sinks(net):
     return sum(1 for iterm in net.getITerms() if iterm.getSigType() == "CLOCK")
 
 
+# The reset and scan-enable nets of the leaves are buffered to the Liberty's fanout limit of 8, so a new
+# flop takes them from a reference whose nets have a free place where there is one. Where there is none, it
+# takes another leaf of the same tree within 100 um with a free place, or a new buffer one level up.
+FANOUT_LIMIT = 8
+pin_load = {}
+
+
+def loads(net):
+    return pin_load.get(net.getName(), sum(1 for iterm in net.getITerms() if iterm.isInputSignal()))
+
+
+def distance(point, other):
+    return abs(point[0] - other[0]) + abs(point[1] - other[1])
+
+
+def driver_of(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+tap_targets = {}
+TAP_REACH = 100
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith("sg13g2_buf")
+
+
+def tree_nets(net):
+    """The nets of the buffer tree that net belongs to, each with its depth below the tree's root net."""
+    root = net
+    while driver_of(root) is not None and is_buffer(driver_of(root).getInst()):
+        root = driver_of(root).getInst().findITerm("A").getNet()
+    found = []
+    pending = [(root, 0)]
+    while pending:
+        here, depth = pending.pop()
+        found.append((here, depth))
+        for iterm in here.getITerms():
+            if iterm.isInputSignal() and is_buffer(iterm.getInst()):
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is not None:
+                    pending.append((output, depth + 1))
+    return found
+
+
+def tap(net, near):
+    """A net of the same buffer tree and depth as net with a free place within reach of near: net itself,
+    another leaf, or the output of a new buffer on the nearest net one level up with a free place."""
+    if loads(net) < FANOUT_LIMIT:
+        return net
+    nets = tree_nets(net)
+    depth = next(level for candidate, level in nets if candidate.getName() == net.getName())
+
+    def place(candidate):
+        driver = driver_of(candidate)
+        return driver.getInst().getLocation() if driver is not None else near
+
+    reach = TAP_REACH * dbu
+    leaves = [candidate for candidate, level in nets if level == depth and loads(candidate) < FANOUT_LIMIT
+              and distance(place(candidate), near) <= reach]
+    if leaves:
+        return min(leaves, key=lambda candidate: (distance(place(candidate), near), candidate.getName()))
+    parents = [candidate for candidate, level in nets if level == depth - 1 and loads(candidate) < FANOUT_LIMIT]
+    if not parents:
+        sys.exit(f"apply_patch: the tree of {net.getName()} has no free place for a new leaf")
+    feed = min(parents, key=lambda candidate: (distance(place(candidate), near), candidate.getName()))
+    number = len(tap_targets)
+    buffer = odb.dbInst_create(block, driver_of(net).getInst().getMaster(), f"eco_tap_{number}")
+    output = odb.dbNet_create(block, f"eco_tap_net_{number}")
+    pin_load[feed.getName()] = loads(feed) + 1
+    pin_load[output.getName()] = 0
+    connect(buffer.findITerm("A"), feed)
+    connect(buffer.findITerm("X"), output)
+    new_cells.append(buffer)
+    tap_targets[buffer.getName()] = near
+    return output
+
+
 # The marginal-decision check is placed at C11's enable register, which its output drives
 anchor = register("u_error.c11_update").getLocation()
 
@@ -141,11 +219,16 @@ for port, (base, suffix, groups) in NEW.items():
     candidates = [inst for name, inst in registers.items() if any(name.startswith(group) for group in groups)]
     for index in range(width):
         leaves = {}
-        for inst in candidates:
-            net = inst.findITerm("CLK").getNet()
-            load = leaf_load.get(net.getName(), sinks(net))
-            if load < 8:
-                leaves.setdefault(net.getName(), []).append(inst)
+        for spare_only in (True, False):
+            for inst in candidates:
+                net = inst.findITerm("CLK").getNet()
+                load = leaf_load.get(net.getName(), sinks(net))
+                if spare_only and any(loads(inst.findITerm(pin).getNet()) >= FANOUT_LIMIT for pin in ("RESET_B", "SCE")):
+                    continue
+                if load < 8:
+                    leaves.setdefault(net.getName(), []).append(inst)
+            if leaves:
+                break
         if not leaves:
             sys.exit(f"apply_patch: no leaf of {groups} has a free place for {base}")
         if port == "margin_frame":
@@ -162,7 +245,11 @@ for port, (base, suffix, groups) in NEW.items():
         escaped = bit_name(base, width, index).replace("[", "\\[").replace("]", "\\]")
         flop = odb.dbInst_create(block, flop_master, escaped + suffix)
         for pin in ("CLK", "RESET_B", "SCE"):
-            connect(flop.findITerm(pin), reference.findITerm(pin).getNet())
+            net = reference.findITerm(pin).getNet()
+            if pin != "CLK":
+                net = tap(net, reference.getLocation())
+                pin_load[net.getName()] = loads(net) + 1
+            connect(flop.findITerm(pin), net)
         leaf_load[name] = leaf_load.get(name, sinks(block.findNet(name))) + 1
         flop.setLocation(*reference.getLocation())
         new_flops[(port, index)] = (flop, reference)
@@ -256,6 +343,7 @@ for number, (name, cell) in enumerate(sorted(patch["cells"].items())):
 # Reset and scan-enable nets reach the whole die and do not count.
 new_set = set(inst.getName() for inst in new_cells)
 targets = {flop.getName(): reference.getLocation() for flop, reference in new_flops.values()}
+targets.update(tap_targets)
 def is_output(cell, pin):
     return database.findMaster(cell["type"]).findMTerm(pin).getIoType() == "OUTPUT"
 
@@ -383,11 +471,57 @@ for inst in untouchable_insts:
 for net in untouchable_nets:
     net.setDoNotTouch(True)
 before = set(inst.getName() for inst in block.getInsts())
+
+# FANOUT
+# A net with more pins than the Liberty's limit of 8 gets the fewest buffers that bring it within the limit,
+# each driving up to 8 of the ECO's own loads in order of place; the base's loads stay on the net. repair_design would stop at the first net with a base
+# load (RSZ-3006: a do-not-touch load pin).
+split_buffer = database.findMaster("sg13g2_buf_2")
+splits = 0
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is None or net.isSpecial() or name in clock_set:
+        continue
+    sinks_here = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if len(sinks_here) <= FANOUT_LIMIT:
+        continue
+    origin = driver_of(net).getInst().getLocation()
+    own = sorted((iterm for iterm in sinks_here if iterm.getInst().getName() in new_set),
+                 key=lambda iterm: (distance(iterm.getInst().getLocation(), origin), iterm.getInst().getName()))
+    kept = len(sinks_here) - len(own)
+    # The fewest buffers that leave the driver within the limit; the loads nearest the driver stay on it
+    count = 1
+    while kept + count + max(0, len(own) - FANOUT_LIMIT * count) > FANOUT_LIMIT:
+        count += 1
+        if count > FANOUT_LIMIT:
+            sys.exit(f"apply_patch: {name} keeps {kept} base loads, too many for one level of buffers")
+    direct = max(0, len(own) - FANOUT_LIMIT * count)
+    rest = sorted(own[direct:], key=lambda iterm: (iterm.getInst().getLocation(), iterm.getInst().getName()))
+    groups = [rest[start:start + FANOUT_LIMIT] for start in range(0, len(rest), FANOUT_LIMIT)]
+    for group in groups:
+        buffer = odb.dbInst_create(block, split_buffer, f"eco_fanout_{splits}")
+        output = odb.dbNet_create(block, f"eco_fanout_net_{splits}")
+        for iterm in group:
+            iterm.disconnect()
+            iterm.connect(output)
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(output)
+        touched.add(output.getName())
+        points = [iterm.getInst().getLocation() for iterm in group]
+        buffer.setLocation(sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+        buffer.setPlacementStatus("PLACED")
+        splits += 1
+print(f"apply_patch: {splits} buffers for the fanout limit")
 tcl("set ::clock_tree_built 1")
 tcl(f"read_sdc {os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'gakyid_cmb_func.sdc')}")
 tcl(f"source {os.environ['LAYER_PARASITICS_FILE']}")
 tcl("estimate_parasitics -placement")
-tcl("repair_design")
+# Sign-off holds every net to the Liberty's fanout limit, which repair_design takes only from the SDC. A Tcl
+# error does not stop this session, so the command's own result is read.
+tcl(f"set_max_fanout {FANOUT_LIMIT} [current_design]")
+result = tcl("if {[catch {repair_design} message]} {set message} else {set message OK}")
+if result != "OK":
+    sys.exit(f"apply_patch: repair_design failed: {result}")
 tcl(f"repair_timing -setup -setup_margin {SETUP_MARGIN}")
 for inst in untouchable_insts:
     inst.setDoNotTouch(False)

@@ -1,17 +1,17 @@
-"""Checks and repairs the timing of the nets that the ECO routed, at one corner and one mode a session.
+"""Checks the timing of the nets that the ECO routed, at one corner and one mode a session.
 
-With --repair, a data pin on those nets that misses hold by the margin gets delay cells ahead of it, which
-are then placed with every other cell locked and routed by route_changed.py. Without it, any miss fails.
-With --antenna, the antenna rules are checked on the whole database as well; in a repair session each
-violating gate pin on one of the ECO's nets gets a diode beside it, and that net is routed again.
+With --repair, a data pin on those nets that misses hold by the margin gets delay cells ahead of it; they
+are written to repair_edits_MODE.txt, and apply_repair.py makes them, places them with every other cell
+locked, and route_changed.py routes them. Without it, any miss fails. With --antenna, the antenna rules are
+checked on the whole database as well; in a repair session each violating gate pin on one of the ECO's nets
+gets a diode beside it, written to the same file, and that net is routed again.
+
+This session writes no database: extraction rewrites the wires of the database that it reads.
 """
 
 import argparse
 import os
 import sys
-
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import fill_gaps  # noqa: E402
 
 import odb
 from openroad import Design, Tech, Timing
@@ -27,14 +27,9 @@ parser.add_argument("--repair", action="store_true", default=os.environ.get("ECO
                     help="insert delay cells for hold misses")
 parser.add_argument("--antenna", choices=["repair", "check"], default=os.environ.get("ECO_ANTENNA") or None,
                     help="check the antenna rules of the whole database; repair puts a diode at each violating pin")
-parser.add_argument("--out", default=f"{work}/repaired.odb")
-parser.add_argument("--base", default=os.environ.get("ECO_BASE_ODB"),
-                    help="the base's final database, whose covered sites get fillers back where they are empty")
 args = parser.parse_args()
 if args.corner is None or args.sdc is None:
     sys.exit("repair_changed: give the corner and the SDC (ECO_CORNER, ECO_SDC)")
-if args.repair and args.base is None:
-    sys.exit("repair_changed: a repair session gives the base's database for the fillers (ECO_BASE_ODB)")
 
 # Margins over the flow's extraction, which sign-off scales to each corner
 SETUP_MARGIN = 0.5
@@ -57,6 +52,45 @@ design.readDb(args.odb)
 block = design.getBlock()
 database = block.getDb()
 dbu = block.getDbUnitsPerMicron()
+
+
+# ANTENNAS
+# Checked before extraction, which rewrites the wires. The report names each net, then each of its gate
+# pins, then the layers; a rule broken at a pin is marked VIOLATED under it
+def antenna_violations():
+    report = f"{work}/antenna_{args.corner}_{os.path.splitext(os.path.basename(args.sdc))[0].split('_')[-1]}.rpt"
+    if os.path.exists(report):
+        os.remove(report)
+    count = tcl(f"check_antennas -report_file {report}")
+    if not os.path.exists(report):
+        sys.exit(f"repair_changed: check_antennas wrote no report ({count!r})")
+    found = []
+    net_name = pin = None
+    with open(report) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("Net:"):
+                net_name, pin = text.split(None, 1)[1], None
+            elif text.startswith("Pin:"):
+                pin = text.split()[1]
+            elif "VIOLATED" in text:
+                if net_name is None or pin is None:
+                    sys.exit(f"repair_changed: a violation before any net or pin in {report}")
+                if (net_name, pin) not in found:
+                    found.append((net_name, pin))
+    if len(set(name for name, _ in found)) != int(count or 0):
+        sys.exit(f"repair_changed: check_antennas gave {count!r} violating nets, the report {len(found)} pins")
+    return found
+
+
+antenna_pins = antenna_violations() if args.antenna else []
+if args.antenna:
+    print(f"repair_changed: {len(antenna_pins)} gate pins break the antenna rules")
+    for net_name, pin in antenna_pins[:10]:
+        print(f"repair_changed: antenna at {pin} on {net_name}")
+
+
+# TIMING
 tcl("set ::clock_tree_built 1")
 tcl(f"read_sdc {args.sdc}")
 spef = f"{work}/repair_{args.corner}.spef"
@@ -110,41 +144,6 @@ for value, iterm in sorted(hold_misses, key=lambda item: item[0])[:10]:
 
 
 
-# ANTENNAS
-# The report names each net, then each of its gate pins, then the layers; a rule broken at a pin is
-# marked VIOLATED under it
-def antenna_violations():
-    report = f"{work}/antenna_{args.corner}_{os.path.splitext(os.path.basename(args.sdc))[0].split('_')[-1]}.rpt"
-    if os.path.exists(report):
-        os.remove(report)
-    count = tcl(f"check_antennas -report_file {report}")
-    if not os.path.exists(report):
-        sys.exit(f"repair_changed: check_antennas wrote no report ({count!r})")
-    found = []
-    net_name = pin = None
-    with open(report) as handle:
-        for line in handle:
-            text = line.strip()
-            if text.startswith("Net:"):
-                net_name, pin = text.split(None, 1)[1], None
-            elif text.startswith("Pin:"):
-                pin = text.split()[1]
-            elif "VIOLATED" in text:
-                if net_name is None or pin is None:
-                    sys.exit(f"repair_changed: a violation before any net or pin in {report}")
-                if (net_name, pin) not in found:
-                    found.append((net_name, pin))
-    if len(set(name for name, _ in found)) != int(count or 0):
-        sys.exit(f"repair_changed: check_antennas gave {count!r} violating nets, the report {len(found)} pins")
-    return found
-
-
-antenna_pins = antenna_violations() if args.antenna else []
-if args.antenna:
-    print(f"repair_changed: {len(antenna_pins)} gate pins break the antenna rules")
-    for net_name, pin in antenna_pins[:10]:
-        print(f"repair_changed: antenna at {pin} on {net_name}")
-
 if not args.repair:
     if setup_misses or hold_misses or antenna_pins:
         sys.exit(f"repair_changed: {len(setup_misses)} setup and {len(hold_misses)} hold misses within the margins, "
@@ -154,92 +153,44 @@ if setup_misses:
     sys.exit("repair_changed: setup misses are not repaired by delay cells")
 
 # HOLD REPAIR
-# Each round puts one more delay cell ahead of every pin that still misses, on a net of its own
+# Each round puts one more delay cell ahead of every pin that still misses, on a net of its own. The cells
+# are tried here for timing only: extraction rewrites every wire of this session's database (it drops the
+# routed patches), so the edits go to a file, and apply_repair.py makes them on the database as read.
+mode = os.path.splitext(os.path.basename(args.sdc))[0].split("_")[-1]
 master = database.findMaster(DELAY_CELL)
-prefix = "eco_hold_" + os.path.splitext(os.path.basename(args.sdc))[0].split("_")[-1]
-new_cells = []
-changed = set()
+prefix = f"eco_hold_{mode}"
+edits = []
+added = 0
 for number in range(ROUNDS):
     if not hold_misses:
         break
     for value, iterm in hold_misses:
+        edits.append(("hold", f"{prefix}_{added}", f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
         net = iterm.getNet()
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-        cell = odb.dbInst_create(block, master, f"{prefix}_{len(new_cells)}")
-        new_net = odb.dbNet_create(block, f"{prefix}_net_{len(new_cells)}")
+        cell = odb.dbInst_create(block, master, f"{prefix}_{added}")
+        new_net = odb.dbNet_create(block, f"{prefix}_net_{added}")
         iterm.disconnect()
         iterm.connect(new_net)
         cell.findITerm("A").connect(net)
         cell.findITerm("X").connect(new_net)
         cell.setLocation(*iterm.getInst().getLocation())
         cell.setPlacementStatus("PLACED")
-        new_cells.append(cell)
-        changed.update((net.getName(), new_net.getName()))
+        added += 1
     setup_misses, hold_misses, worst_setup, worst_hold = misses()
-    print(f"repair_changed: round {number + 1}, {len(new_cells)} delay cells, worst hold {worst_hold:.3f} ns, "
+    print(f"repair_changed: round {number + 1}, {added} delay cells, worst hold {worst_hold:.3f} ns, "
           f"worst setup {worst_setup:.3f} ns")
 if hold_misses or setup_misses:
     sys.exit(f"repair_changed: {len(hold_misses)} hold and {len(setup_misses)} setup misses left after {ROUNDS} rounds")
 
 # ANTENNA REPAIR
 # A diode beside each violating gate pin, on the ECO's own nets only: the base's nets were repaired by the flow
-diode = database.findMaster(DIODE_CELL)
 routed_names = set(names)
 diodes = 0
 for net_name, pin in antenna_pins:
-    net = block.findNet(net_name)
-    if net is None or net_name not in routed_names:
+    if block.findNet(net_name) is None or net_name not in routed_names:
         sys.exit(f"repair_changed: antenna violation on {net_name}, which the ECO did not route")
-    inst_name, term_name = pin.rsplit("/", 1)
-    inst = block.findInst(inst_name)
-    if inst is None or inst.findITerm(term_name) is None:
-        sys.exit(f"repair_changed: no pin {pin}")
-    if net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-    cell = odb.dbInst_create(block, diode, f"eco_antenna_{args.corner}_{diodes}")
-    cell.findITerm("A").connect(net)
-    cell.setLocation(*inst.getLocation())
-    cell.setPlacementStatus("PLACED")
-    new_cells.append(cell)
-    changed.add(net_name)
+    edits.append(("diode", f"eco_antenna_{mode}_{diodes}", pin, net_name))
     diodes += 1
-print(f"repair_changed: {diodes} antenna diodes added")
-
-# PLACEMENT
-window = 10 * dbu
-new_set = set(cell.getName() for cell in new_cells)
-for inst in [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]:
-    box = inst.getBBox()
-    for cell in new_cells:
-        x, y = cell.getLocation()
-        if box.xMax() > x - window and box.xMin() < x + window and box.yMax() > y - window and box.yMin() < y + window:
-            odb.dbInst_destroy(inst)
-            break
-locked = []
-for inst in block.getInsts():
-    if inst.getName() not in new_set and inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-if new_cells:
-    tcl("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
-# The fillers that the patch and the delay cells displaced go back on the sites that the base covered
-reference = odb.dbDatabase.create()
-odb.read_db(reference, args.base)
-restored, added, sites = fill_gaps.fill_gaps(
-    block, reference.getChip().getBlock(), os.environ["FILL_CELLS"].split(),
-    f"ECO_FILLER_{os.path.splitext(os.path.basename(args.sdc))[0].split('_')[-1]}_")
-print(f"repair_changed: {restored} of the base's fillers restored and {added} added, on {sites} sites")
-tcl("global_connect")
-tcl("check_placement")
-print(f"repair_changed: {len(new_cells) - diodes} delay cells added for hold")
-
-# A second session (the other mode) adds to the lists of the first
-with open(f"{work}/repair_nets.txt", "a") as handle:
-    handle.write("".join(f"{name}\n" for name in sorted(changed)))
-with open(f"{work}/repair_cells.txt", "a") as handle:
-    handle.write("".join(f"{cell.getName()}\n" for cell in new_cells))
-odb.write_db(database, args.out)
-tcl(f"write_def {os.path.splitext(args.out)[0]}.def")
+print(f"repair_changed: {added} delay cells for hold and {diodes} antenna diodes to add")
+with open(f"{work}/repair_edits_{mode}.txt", "w") as handle:
+    handle.write("".join(" ".join(edit) + "\n" for edit in edits))
