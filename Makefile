@@ -216,7 +216,17 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	        || exit 1; \
 	done
 	if [ -s $(ECO_WORK)/repair_cells.txt ]; then \
-	    $(MAKE) --no-print-directory eco-route-repair; \
+	    for round in 1 2 3; do \
+	        $(MAKE) --no-print-directory eco-route-repair || exit 1; \
+	        ECO_WORK=$(ECO_WORK) ECO_IN=routed_repair.odb ECO_CORNER=fast ECO_SDC=$(CURDIR)/flow/gakyid_cmb_func.sdc \
+	            ECO_REPAIR=1 ECO_ANTENNA=repair $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py \
+	            RUN_LOG_NAME_STEM=eco_repair_again_$$round || exit 1; \
+	        [ -s $(ECO_WORK)/repair_edits_func.txt ] || break; \
+	        [ $$round != 3 ] || { echo "make eco: repairs still wanted after 3 rounds"; exit 1; }; \
+	        ECO_WORK=$(ECO_WORK) ECO_IN=routed_repair.odb ECO_MODE=func ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb \
+	            $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_repair.py RUN_LOG_NAME_STEM=eco_apply_again_$$round \
+	            || exit 1; \
+	    done; \
 	else \
 	    cp $(ECO_WORK)/repaired.odb $(ECO_WORK)/routed_repair.odb; touch $(ECO_WORK)/routed_repair_nets.txt; \
 	fi

@@ -654,6 +654,12 @@ SRAMs, power grid, pins and outline stay as they are.
   own leaf and never at a synchronizer's first stage. A leaf takes at most 8
   sinks. The frame copy takes the leaves with room nearest to
   ``c11_update``.
+* Every net keeps to the Liberty's fanout limit of 8. A new flop takes the
+  reset and scan-enable nets of its neighbour where they have room, else
+  another leaf of the same buffer tree within 100 um, else a new buffer one
+  level up in that tree. An ECO net with more than 8 loads gets the fewest
+  buffers that bring it within the limit, with the base's loads left on the
+  net.
 * The cone of the new ``c11_update`` (107 gates) is placed at that register,
   because the C10 error registers lie some 450 by 580 um apart and a cone
   spread between them missed setup by 3.9 ns in the first routed trial. The
@@ -669,3 +675,8 @@ SRAMs, power grid, pins and outline stay as they are.
   clock nets included, keeps its wiring. A routing pass that leaves
   violations releases the held signal nets in or within 1 um of them for the
   next pass.
+* After routing, a gate pin on an ECO net that breaks the antenna rules gets
+  a diode beside it, and a data pin that misses hold at the fast corner gets
+  delay cells; those nets are routed again. The fillers that the new cells
+  displaced return where their sites are still free, and new fillers close
+  the rest, so that every site the base covered is covered again.

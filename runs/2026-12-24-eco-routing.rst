@@ -232,3 +232,41 @@ rebuild, 5,137 of the 5,580 fillers returned and 506 were added, on 26,919
 sites. The ECO stage then checks that no site which the base covered is
 empty (``fill_gaps.py`` run alone), and ``make signoff`` checks that this
 check fails on the patched database, from which the fillers were cleared.
+
+Fifth series: the first sign-off run on a routed ECO
+----------------------------------------------------
+
+With the fixes above, the dev rebuild's ECO stage ran to its GDS (routing
+passes 19, 17, 3, 1, 1, 0 violations; the slow-corner check +1.882 ns setup
+and +0.271 ns hold, the fast one +4.731 ns and +0.059 ns in func, and +2.503
+and +5.142 ns setup in shift). The sign-off command was then run on it
+(``signoff run signoff/gakyid_cmb.toml -D variant=eco``, in a dev checkout
+without the locked limits beside it, so its lock check does not count). It
+failed three groups, each for a cause in the ECO stage:
+
+* **routing**: 9,805 minimum-area violations on Metal2 to Metal4 over the
+  whole block, and 6 spacing violations. The repair session extracted
+  parasitics and then wrote its database; extraction rewrites every wire and
+  drops the routed patches (net ``_00131_``: 21 wire codes and 1 patch in
+  the base, 10 and none after the session). The repair session now writes
+  only a list of edits, and ``flow/eco/apply_repair.py`` makes them on the
+  database as read.
+* **electrical**: 14 pins over the fanout limit of 8: ECO gates driving up to
+  40 loads, and 9 reset and scan-enable leaves of the base that the new flops
+  had joined. ``repair_design`` in the placement session had stopped at its
+  first such net with RSZ-3006 (a do-not-touch load pin), in this and every
+  earlier ECO run, without stopping the session. New flops now join a leaf
+  with room, another leaf of the same tree within 100 um, or a new buffer one
+  level up; ECO nets over 8 loads are split by script; and the result of
+  ``repair_design`` is read. On the dev base the patched database then had no
+  pin over the limit (OpenSTA ``report_check_types -max_fanout``), with 272
+  cells added: 24 flops, 200 gates, 11 leaf buffers, 11 fanout buffers and 26
+  setup-repair buffers.
+* **antenna**: 5 gate pins on ECO nets broke the cumulative area ratio (203
+  to 326 against 200; ``check_antennas`` found the same five). The func repair
+  session now checks antennas on the routed database and puts a diode beside
+  each such pin, and the slow func check session fails on any left.
+
+Equivalence (6 of 6), frozen (7 of 7), crossings, placement, slack (39 of
+39), corners, bench and the remaining groups up to the point of reading had
+passed in that run.

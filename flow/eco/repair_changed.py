@@ -160,15 +160,27 @@ mode = os.path.splitext(os.path.basename(args.sdc))[0].split("_")[-1]
 master = database.findMaster(DELAY_CELL)
 prefix = f"eco_hold_{mode}"
 edits = []
+
+
+def free_index(stem):
+    """The first number after stem that names no instance yet: an earlier round's cells keep theirs."""
+    number = 0
+    while block.findInst(f"{stem}_{number}") is not None:
+        number += 1
+    return number
+
+
+first = free_index(prefix)
 added = 0
 for number in range(ROUNDS):
     if not hold_misses:
         break
     for value, iterm in hold_misses:
-        edits.append(("hold", f"{prefix}_{added}", f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
+        name = f"{prefix}_{first + added}"
+        edits.append(("hold", name, f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
         net = iterm.getNet()
-        cell = odb.dbInst_create(block, master, f"{prefix}_{added}")
-        new_net = odb.dbNet_create(block, f"{prefix}_net_{added}")
+        cell = odb.dbInst_create(block, master, name)
+        new_net = odb.dbNet_create(block, f"{prefix}_net_{first + added}")
         iterm.disconnect()
         iterm.connect(new_net)
         cell.findITerm("A").connect(net)
@@ -185,11 +197,12 @@ if hold_misses or setup_misses:
 # ANTENNA REPAIR
 # A diode beside each violating gate pin, on the ECO's own nets only: the base's nets were repaired by the flow
 routed_names = set(names)
+first = free_index(f"eco_antenna_{mode}")
 diodes = 0
 for net_name, pin in antenna_pins:
     if block.findNet(net_name) is None or net_name not in routed_names:
         sys.exit(f"repair_changed: antenna violation on {net_name}, which the ECO did not route")
-    edits.append(("diode", f"eco_antenna_{mode}_{diodes}", pin, net_name))
+    edits.append(("diode", f"eco_antenna_{mode}_{first + diodes}", pin, net_name))
     diodes += 1
 print(f"repair_changed: {added} delay cells for hold and {diodes} antenna diodes to add")
 with open(f"{work}/repair_edits_{mode}.txt", "w") as handle:
