@@ -119,11 +119,15 @@ def fill_gaps(block, reference, master_names, prefix):
                 left -= master.getWidth()
         if left:
             sys.exit(f"fill_gaps: {left} dbu left unfilled in row {row.getName()}")
+    # A later round's fillers take the numbers that no instance uses yet
     fillers = []
+    number = 0
     for master, _, _, _ in places:
-        inst = odb.dbInst_create(block, master, f"{prefix}{len(fillers)}")
+        while block.findInst(f"{prefix}{number}") is not None:
+            number += 1
+        inst = odb.dbInst_create(block, master, f"{prefix}{number}")
         if inst is None:
-            sys.exit(f"fill_gaps: could not create {prefix}{len(fillers)}")
+            sys.exit(f"fill_gaps: could not create {prefix}{number}")
         fillers.append(inst)
     for inst, (_, x, y, orient) in zip(fillers, places):
         inst.setOrient(orient)
