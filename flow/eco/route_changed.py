@@ -129,9 +129,63 @@ released |= earlier - clock_nets
 print(f"route_changed: pass {args.passes[0]} of {args.passes[1]}, {len(earlier)} nets released by earlier passes")
 routed = changed | released
 
+# PATCHES
+# A routed wire's minimum-area patches (RECT in the DEF) are not among the shapes that the path iterator
+# gives, and Python cannot read them from the wire, so they are read from the DEF's NETS section. Without
+# them the router took the held nets' patches for free space and left spacing faults and shorts there.
+def def_patches(path):
+    found = {}
+    with open(path) as handle:
+        text = handle.read()
+    start_at = re.search(r"^NETS \d+ ;", text, re.M)
+    end_at = re.search(r"^END NETS", text, re.M)
+    if start_at is None or end_at is None:
+        sys.exit(f"route_changed: no NETS section in {path}")
+    for statement in text[start_at.end():end_at.start()].split(";"):
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if len(tokens) < 2 or tokens[0] != "-":
+            continue
+        name, layer, point, index = tokens[1], None, None, 2
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+                layer, point = tokens[index + 1], None
+                index += 2
+            elif token == "(" and layer is not None:
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                point = (x, y)
+                index = close + 1
+            elif token == "RECT":
+                if point is None or tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                    sys.exit(f"route_changed: cannot read a patch of {name} in {path}")
+                x1, y1, x2, y2 = (int(value) for value in tokens[index + 2:index + 6])
+                found.setdefault(name, []).append((layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+                index += 7
+            else:
+                index += 1
+    return found
+
+
+def patch_count(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    count = 0
+    while True:
+        code = decoder.next()
+        if code == odb.dbWireDecoder.END_DECODE:
+            return count
+        count += code == odb.dbWireDecoder.RECT
+
+
+patches = def_patches(args.def_file)
+
 # HELD NETS
 start = time.time()
 held = 0
+held_patches = 0
 for net in block.getNets():
     wire = net.getWire()
     if net.isSpecial() or net.getName() in routed:
@@ -146,10 +200,16 @@ for net in block.getNets():
         else:
             box = shape.getBox()
             odb.dbSBox_create(special, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    net_patches = patches.get(net.getName(), [])
+    if len(net_patches) != patch_count(wire):
+        sys.exit(f"route_changed: {net.getName()} has {patch_count(wire)} patches, the DEF {len(net_patches)}")
+    for layer_name, x1, y1, x2, y2 in net_patches:
+        odb.dbSBox_create(special, block.getDb().getTech().findLayer(layer_name), x1, y1, x2, y2, "NONE")
+    held_patches += len(net_patches)
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"route_changed: {held} nets held as special wiring ({time.time() - start:.0f} s)")
+print(f"route_changed: {held} nets held as special wiring with {held_patches} patches ({time.time() - start:.0f} s)")
 for name in routed:
     net = block.findNet(name)
     if net is not None and net.getWire() is not None:
