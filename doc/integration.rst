@@ -69,9 +69,27 @@ pclk   fast    0.506     0.522      0.533     0.027
 The scan chains are clocked from the same pins through the same tree, with
 every clock gate open, so the shift mode has the same latencies. The report
 was run once with the shift SDC at the slow and fast corners and gave the
-table's figures to the last digit. The ECO revision's new flops join existing
-leaves. Its figures will come from the same report on the ECO's final
-database, which has not been run yet.
+table's figures to the last digit.
+
+The ECO revision's 24 new flops join existing leaves (4,798 sinks of ``clk``
+and 233 of ``pclk``). The same report on its final database from make signoff
+run 6 (``scripts/clock_report.tcl``, func SDC, the ECO's own flow extraction)
+gives:
+
+=====  ======  ========  =========  ========  =========
+Clock  Corner  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+=====  ======  ========  =========  ========  =========
+clk    slow    3.062     3.322      3.725     0.662
+clk    typ     2.007     2.161      2.505     0.498
+clk    fast    1.376     1.495      1.813     0.437
+pclk   slow    1.205     1.218      1.231     0.026
+pclk   typ     0.770     0.786      0.802     0.032
+pclk   fast    0.518     0.532      0.546     0.028
+=====  ======  ========  =========  ========  =========
+
+The ``clk`` mean moved by 6 to 9 ps and the ``pclk`` mean by 10 to 27 ps, the
+latter because the 8 ``margin`` flops load the APB register leaves, which are
+now full (8 sinks each).
 
 Scan chains
 ~~~~~~~~~~~

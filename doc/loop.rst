@@ -117,8 +117,8 @@ ECO revision on the final layout
 
 The ECO revision's figures come from the same report on the ECO's final
 database (``make loop-report VARIANT=eco``), flow extraction at the slow
-corner, in make signoff run 6 (commit f7ac2e0; see the make signoff record).
-The report also gives the frame threshold copy and the paths from the C10
+corner, in make signoff run 6 (ECO built at commit d0d1f33; see the make
+signoff record). The report also gives the frame threshold copy and the paths from the C10
 error and from the threshold into the C11 enable. The other stages moved by at
 most 0.01 ns from the base, since only the ECO's nets were routed again.
 
@@ -129,36 +129,36 @@ C0             39     1,060 to 1,262   374 to 873       (1,212, 572)    0.896
 C1             61     1,172 to 1,509   404 to 839       (1,324, 759)    0.571
 C2             113    1,241 to 1,821   400 to 997       (1,576, 838)    0.783
 C3             96     1,222 to 1,850   876 to 1,009     (1,533, 949)    0.562
-C4 to C9       140    1,210 to 1,548   154 to 291       (1,382, 215)    0.324
+C4 to C9       140    1,210 to 1,548   154 to 291       (1,382, 215)    0.325
 C1 to C9 line  358    1,067 to 1,655   272 to 899       (1,309, 465)    2.664
 C10            32     1,001 to 1,445   283 to 861       (1,329, 402)    1.127
-C11            8      935 to 1,331     340 to 854       (1,096, 688)    1.178
+C11            8      935 to 1,331     340 to 854       (1,096, 688)    1.114
 C12            8      814 to 1,111     381 to 846       (993, 690)      5.346
 C13 branch 0   52     559 to 732       491 to 608       (655, 549)      0.620
-C13 branch 1   56     405 to 1,075     540 to 842       (553, 647)      0.709
+C13 branch 1   56     405 to 1,075     540 to 842       (553, 647)      0.710
 C14 branch 0   64     450 to 701       487 to 638       (576, 550)      0.799
 C14 branch 1   64     319 to 542       532 to 721       (406, 645)      0.872
-C11 threshold  8      947 to 1,430     287 to 854       (1,155, 633)    1.312
+C11 threshold  8      947 to 1,430     287 to 854       (1,155, 633)    1.365
 =============  =====  ===============  ===============  ==============  ==========
 
 ==============================  ==========  ==============================================
 Path                            Slack (ns)  Worst path
 ==============================  ==========  ==============================================
-C10 to C11                      1.984       ``c10_error_i[1]`` to ``c11_update``
-C10 error to the C11 enable     1.984       ``c10_error_i[1]`` to ``c11_update``
-threshold to the C11 enable     1.178       ``margin_frame[4]`` to ``c11_update``
+C10 to C11                      2.008       ``c10_error_i[1]`` to ``c11_update``
+C10 error to the C11 enable     2.008       ``c10_error_i[1]`` to ``c11_update``
+threshold to the C11 enable     1.114       ``margin_frame[4]`` to ``c11_update``
 C12 to C13, branch 0            0.620       ``c12_sign_q`` to ``u_ffe0.c13_addend_q[3]``
-C12 to C13, branch 1            0.709       ``c12_mu[1]`` to ``u_ffe1.c13_addend_i[19]``
-C13 to the tap gate, branch 0   3.582       ``u_ffe1.c13_gen`` to the gate's enable
+C12 to C13, branch 1            0.710       ``c12_mu[1]`` to ``u_ffe1.c13_addend_i[19]``
+C13 to the tap gate, branch 0   3.581       ``u_ffe1.c13_gen`` to the gate's enable
 C13 to the tap gate, branch 1   3.582       ``u_ffe1.c13_gen`` to the gate's enable
 ==============================  ==========  ==============================================
 
-The compare took C11 from 5.35 ns to 1.18 ns of slack (flow extraction), so
-it cost 4.17 ns, against the specification's reserve of 2 ns and the review's
-estimate of 1.3 to 2.1 ns for the compare. The reserve was kept in the sense
-that setup is met, not in the estimate of the compare's own delay. The worst
+The compare took C11 from 5.35 ns to 1.11 ns of slack (flow extraction), so
+it cost 4.24 ns, against the specification's reserve of 2 ns and the review's
+estimate of 1.3 to 2.1 ns for the compare. Setup is met with 1.11 ns left,
+but the compare with its routing cost twice the estimate. The worst
 path now starts at the frame threshold copy, whose flops stand on the C10 and
 C11 leaves nearest ``c11_update`` but spread over 483 by 567 um, and runs
 through the compare's cone at ``c11_update``. The C10 error bits reach the
-enable with 1.98 ns to spare. The register exchange (C4 to C9) stays the
+enable with 2.01 ns to spare. The register exchange (C4 to C9) stays the
 loop's tightest stage.

@@ -270,3 +270,32 @@ failed three groups, each for a cause in the ECO stage:
 Equivalence (6 of 6), frozen (7 of 7), crossings, placement, slack (39 of
 39), corners, bench and the remaining groups up to the point of reading had
 passed in that run.
+
+Sixth series: the held nets' patches
+------------------------------------
+
+The first whole ECO built by ``make eco`` (commit f7ac2e0's scripts, in the
+clone of make signoff run 6) routed the patch in 4 passes (16, 13, 2, 0
+violations), added 11 antenna diodes and 2 hold delay cells, routed them in
+two more rounds and met every check session (slow func +1.178 ns setup, fast
+shift +0.073 ns hold). Its sign-off run was stopped while DRC was still
+running, once the cause below was clear. By then 26 groups had passed
+(antenna, electrical, equivalence, frozen and slack among them) and two had
+failed:
+
+    FAIL  routing      4 of 7 items passed
+            fail rules/Metal_Spacing/Metal2: 68 ...: _00026_ and _29015_ at 908.640 1128.753 um, ...
+            fail rules/Short/Metal3: 4 ...: _09829_ and eco_patch_net_206 at 943.205 664.860 um, ...
+    FAIL  lvs          11 of 12 items passed
+            fail shorts: 3 shorts: _30604_ [place23224/A] with net23496 [place23497/X], ...
+
+Each fault lay between a net that the ECO routed and a held net. The routing
+session turns every held net's wiring into special wiring shape by shape, and
+the path iterator that it walks gives a wire's segments and vias but not its
+minimum-area patches (``RECT`` in the DEF; net ``_00131_`` has one on Metal2
+that the iterator leaves out). The router therefore took those patches for
+free space. The session now reads each held net's patches from the DEF's
+NETS section and holds them too, and stops if a net's count differs from the
+number of patch codes in its wire. On the patched database of that run the
+reader found 81,664 patches on 33,618 nets, with no net's count differing
+(commit d0d1f33).
