@@ -101,24 +101,24 @@ E1      high      One frame copy of T loaded at the frame     The specification 
                   written in frame k and abs(eI) = 40 at      frame with that window.
                   f-5, a model with one T per symbol's frame
                   and the RTL differ from y(f+12) on.
-E2      high      Incremental detailed routing on the base    Every unchanged net's wiring is held as      one-buffer trial passes; ECO
-                  database failed twice during closure, and   special wiring in a scratch session, new     routing record, third series
-                  the router moves neighbours and clock       cells are moved clear of held wiring over
-                  trunks, so an incremental route cannot      their pins, only the changed nets and those
-                  keep the clock tree frozen with +9 ps of    still over new pins are routed, in passes
+E2      high      Incremental detailed routing on the base    Every unchanged net's wiring is held as      ECO sign-off, make signoff
+                  database failed twice during closure, and   special wiring in a scratch session, new     run 6: routing, DRC, LVS,
+                  the router moves neighbours and clock       cells are moved clear of held wiring over    antenna and frozen pass, hold
+                  trunks, so an incremental route cannot      their pins, only the changed nets and those  +0.010 ns fast; ECO routing
+                  keep the clock tree frozen with +9 ps of    still over new pins are routed, in passes    record, third to sixth series
                   hold.                                       of their own sessions that release the held
                                                               nets round any violation, and the wires are
                                                               copied into the patched database.
-E3      medium    With the added logic in a module of its     The core copy stays in u_apb_regs as         crossings 11 of 11 on the
-                  own, the core copy of MARGIN matches        cfg_margin; its qualified crossing is in     placed ECO patch (--only); ECO
-                  neither the SDC's ``u_apb_regs.cfg_*/D``    the ECO revision's own sign-off part.        sign-off run to come
+E3      medium    With the added logic in a module of its     The core copy stays in u_apb_regs as         crossings 11 of 11 in the ECO
+                  own, the core copy of MARGIN matches        cfg_margin; its qualified crossing is in     sign-off, make signoff run 6
+                  neither the SDC's ``u_apb_regs.cfg_*/D``    the ECO revision's own sign-off part.
                   nor the sign-off crossing list, so its 8
                   paths from pclk are timed as synchronous.
-E4      medium    The ECO section named no clock leaf, scan   The specification's ECO section gains a      open until the ECO run
-                  chain or crossing entry for the 24 new      physical subsection: leaves and chains per
-                  flops, so the scan-shift run had no         register group, the crossing entry in the
-                  expected chain lengths and the leaf         ECO's own sign-off part, and the routing
-                  latency shift went unchecked.               rule.
+E4      medium    The ECO section named no clock leaf, scan   The specification's ECO section gains a      run 6: scan shift of the ECO
+                  chain or crossing entry for the 24 new      physical subsection: leaves and chains per   passes (clk chains +16 flops,
+                  flops, so the scan-shift run had no         register group, the crossing entry in the    pclk +8); frozen clock tree;
+                  expected chain lengths and the leaf         ECO's own sign-off part, and the routing     latency shift in the
+                  latency shift went unchecked.               rule.                                        integration notes
 E5      medium    CTRL in flight, a MARGIN write waiting,     The interface states both outcomes: after    test=backpressure +seed=3
                   then ``rst_n`` alone for 80 ns: neither     ``rst_n`` the write completes and the        +eco=margin_resets on the ECO
                   document said whether the access ends,      reload carries it; after ``presetn`` the     revision, each reset alone in
@@ -128,9 +128,10 @@ E6      medium    The base interface said ``pready`` is       The wait is stated
                   high in the access phase of every           configuration register, with the resets      (MARGIN write behind CTRL)
                   register access, while a configuration      that end it.
                   write during a transfer waits.
-E7      low       No cell or timing budget was written for    The physical subsection gives the patch's    open until the ECO run
-                  a change on the loop's tightest path.       200 gates and 24 flops and the compare's
-                                                              1.3 to 2.1 ns against 5.49 ns of slack.
+E7      low       No cell or timing budget was written for    The physical subsection gives the patch's    run 6: 274 cells added (limit
+                  a change on the loop's tightest path.       200 gates and 24 flops and the compare's     300); C11 keeps 1.11 ns, the
+                                                              1.3 to 2.1 ns against 5.49 ns of slack.      compare took 4.24 ns (loop
+                                                                                                           note), over the estimate
 E8      low       ID reads the same in both revisions, so     No change: the ECO revision with T = 0 must  interface, ECO revision
                   software can only probe MARGIN, which       behave as the base at every port. The
                   starts a configuration transfer.            interface tells software to use the chip's

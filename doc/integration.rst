@@ -99,18 +99,18 @@ index, both on the south edge, and the scan pins have 10 ns of input and output
 delay in shift. The stitch orders each domain's flops by place after placement,
 so a chain's members change with the layout, but not its length.
 
-=====  ===============================  =====  ===========  ===========================
+=====  ===============================  =====  ===========  ==========
 Chain  Ports                            Clock  Flops, base  Flops, ECO
-=====  ===============================  =====  ===========  ===========================
-0      ``scan_in[0]``, ``scan_out[0]``  clk    681          to be read from the ECO run
-1      ``scan_in[1]``, ``scan_out[1]``  clk    682          to be read from the ECO run
-2      ``scan_in[2]``, ``scan_out[2]``  clk    682          to be read from the ECO run
-3      ``scan_in[3]``, ``scan_out[3]``  clk    681          to be read from the ECO run
-4      ``scan_in[4]``, ``scan_out[4]``  clk    682          to be read from the ECO run
-5      ``scan_in[5]``, ``scan_out[5]``  clk    682          to be read from the ECO run
-6      ``scan_in[6]``, ``scan_out[6]``  clk    682          to be read from the ECO run
-7      ``scan_in[7]``, ``scan_out[7]``  pclk   225          to be read from the ECO run
-=====  ===============================  =====  ===========  ===========================
+=====  ===============================  =====  ===========  ==========
+0      ``scan_in[0]``, ``scan_out[0]``  clk    681          681
+1      ``scan_in[1]``, ``scan_out[1]``  clk    682          682
+2      ``scan_in[2]``, ``scan_out[2]``  clk    682          686
+3      ``scan_in[3]``, ``scan_out[3]``  clk    681          690
+4      ``scan_in[4]``, ``scan_out[4]``  clk    682          683
+5      ``scan_in[5]``, ``scan_out[5]``  clk    682          684
+6      ``scan_in[6]``, ``scan_out[6]``  clk    682          682
+7      ``scan_in[7]``, ``scan_out[7]``  pclk   225          233
+=====  ===============================  =====  ===========  ==========
 
 The base lengths are those of make signoff run 5, and the dev rebuild of commit
 7ccfc36 gave the same. The ECO adds 24 flops to existing chains, each right
@@ -118,7 +118,8 @@ after a flop on the clock leaf that it joins. The 8 bits of ``margin`` go into
 the ``pclk`` chain, and the 8 of ``cfg_margin`` and the 8 of ``margin_frame``
 into ``clk`` chains, so the ``clk`` chains grow by 16 flops in all and the
 ``pclk`` chain by 8. Which ``clk`` chain takes each flop follows from the
-ECO's placement, so the ECO lengths will be read from its final database.
+ECO's placement. The ECO lengths are those that ``scripts/scan_shift.py``
+traced and shifted through on the ECO's final database in make signoff run 6.
 
 Physical
 --------

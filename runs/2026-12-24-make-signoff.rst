@@ -172,3 +172,82 @@ run 4, and the survivors (0, 11, 17, 91, 99 and 105) are among those analysed
 in the verification plan. The own checks (four-state, scan shift, idle power, flow
 and floorplan checks and the floorplan check's negative test) passed, with
 the same figures as in run 4. The whole run took 69 minutes.
+
+Run 6: both revisions, and the release runs
+-------------------------------------------
+
+Run 6 was ``make signoff`` with no arguments in a fresh clone of commit
+2c7437b beside the locked limits, with an empty build folder. Its base part
+ran to the end: the flow to GDS, ``signoff run signoff/gakyid_cmb.toml -D
+variant=base -j 8 --record`` (SIGNOFF PASS, 30 checks, the lock judged), the
+base's hand-off views, the pin-order and pin-antenna negative tests, the
+four-state run, scan shift (8 chains, 4,997 flops), idle power (6.19%), the
+flow and floorplan checks and the floorplan check's negative test. The figures
+that ``--record`` wrote left ``runs/signoff.csv`` unchanged, so the base
+layout and its sign-off figures are those of runs 4 and 5 to the last digit.
+
+The ECO part, which ``make signoff`` runs beside the base's steps, was
+stopped and rerun while its stage was being fixed (ECO routing record, fourth
+to sixth series): the repair sessions' dropped wire patches, the fanout
+limit, antenna repair in rounds, and the held nets' patches. Each fix changed
+only ``flow/eco/`` and the Makefile's ECO recipe, and the clone was
+fast-forwarded to it; no base input changed. The final ECO was built by
+``make eco`` in the clone at commit d0d1f33 (44 minutes at 6 threads),
+and the steps of ``ECO_STEPS`` were then run one by one with ``make
+step-NAME``, all of which passed::
+
+    route_changed: pass 1, 16 violations / pass 2, 14 / pass 3, 2 / pass 4, 0
+    route_changed: 621 nets routed and copied into .../routed.odb (150 released over new cells)
+    repair_changed: 0 delay cells for hold and 11 antenna diodes to add
+    repair_changed: 2 delay cells for hold and 0 antenna diodes to add        (shift)
+    repair_changed: 0 delay cells for hold and 2 antenna diodes to add        (second round)
+    repair_changed: slow gakyid_cmb_func.sdc: 627 endpoints, worst setup 1.114 ns, worst hold 0.318 ns
+    repair_changed: fast gakyid_cmb_shift.sdc: 422 endpoints, worst setup 5.180 ns, worst hold 0.073 ns
+    fill_gaps: 0 runs, 0 sites covered in the base and empty in the ECO
+
+    signoff run signoff/gakyid_cmb.toml -D variant=eco -j 8 --record
+    PASS  antenna      1 of 1 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 1410 s
+    PASS  goals        4 of 4 items passed
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gakyid_cmb-eco: 31 passed; not applicable: rebuilt, levels, record
+
+    SCAN SHIFT PASS: 8 chains, 5021 flops
+    IDLE POWER PASS: 6.17% against 14%
+    ok   1640 clock nets keep their wiring, 19 leaves gained flops   (check_eco_frozen.py; its negative test fails as it must)
+    ! fill_gaps.py on the patched database: 2279 runs, 29083 sites empty  (the fill check's negative test)
+
+The ECO's hand-off views were written from that sign-off run. The ECO's
+sign-off figures: 274 cells added (plus 13 antenna diodes, which the command
+does not count), none removed, resized or moved, 608 nets rerouted; setup
++0.041 ns at slow, hold +0.010 ns at fast, shift setup +1.976 ns; 108.6 mW;
+IR 0.379%; utilization 60.1%. So run 6 is not one uninterrupted ``make
+signoff`` of one commit: the base came from that target at 2c7437b and the ECO
+from the same targets, run by hand, at d0d1f33.
+
+The release runs (``signoff run signoff/gakyid_cmb.toml -D variant=NAME
+--release``) were made in the same clone at commit 7d607b2, whose pending list
+is empty, each with its own output folder:
+
+::
+
+    signoff run signoff/gakyid_cmb.toml -D variant=base --release -j 6
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 544 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gakyid_cmb-base: 31 passed; not applicable: frozen, rebuilt, levels
+
+    signoff run signoff/gakyid_cmb.toml -D variant=eco --release -j 6
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 628 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gakyid_cmb-eco: 32 passed; not applicable: rebuilt, levels
+
+An earlier base release run in the clone, at a commit whose pending list still
+held the ECO's own row, also passed (31 checks).

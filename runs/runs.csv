@@ -19,3 +19,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-eco-routing,1d9045b,eco-trial,0.049,0.00,0.009,0,0,797792,one buffer placed and routed with every other net held; frozen DRC LVS antenna slack pass
 2026-12-24-eco-routing,3df5a40,eco-route,,,,,58,,ECO patch of 224 cells placed; detailed router stalled at 58 Metal2 violations at new pins; not routed
 2026-12-24-eco-routing,7e668ce,eco-route,,,,,20,,ECO patch with clock wire sites blocked and blocking nets released; router left 20 Metal2 violations; not routed
+2026-12-24-make-signoff,2c7437b,signoff,0.049,0.00,0.009,0,0,797783,make signoff run 6 base part: recorded SIGNOFF PASS with the lock judged; figures equal to run 5; own checks pass; release run SIGNOFF PASS (31 checks) at 7d607b2
+2026-12-24-eco-routing,f7ac2e0,eco,,,,,72,,make eco in run 6 clone: routed; sign-off stopped during DRC after routing and LVS failed on 68 Metal2 spacing faults and 4 Metal3 shorts at held nets' patches
+2026-12-24-eco-routing,d0d1f33,eco-signoff,0.041,0.00,0.010,0,0,801909,make eco and ECO steps in run 6 clone: recorded SIGNOFF PASS 31 checks; 274 cells added 608 nets rerouted; scan shift idle power frozen and fill checks pass
+2026-12-24-make-signoff,7d607b2,release,0.041,0.00,0.010,0,0,801909,release runs in the run 6 clone: base SIGNOFF PASS 31 checks and ECO SIGNOFF PASS 32 checks with --release

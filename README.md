@@ -13,25 +13,53 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 *Routed and filled layout of the base revision. make signoff run 5 (commit
 6a121ff) rebuilt it from a clean checkout, and its final DEF is identical to
-that of run 4 (commit 3846c1c), from which the picture was drawn; see
+that of run 4 (commit 3846c1c), from which the picture was drawn; run 6
+recorded the same figures to the last digit; see
 [runs/2026-12-24-make-signoff.rst](runs/2026-12-24-make-signoff.rst). The
 FIFOs stand in the west corners with the coefficient banks facing them, two
 traceback banks in the east corners and a back-to-back pair across the middle,
 100 um off the east edge.*
 
+![ECO cells](runs/2026-12-25-eco-cells.png)
+
+*The ECO revision's 287 new cells (red, drawn at least 6 um across) on the
+same die with its eight SRAMs (grey), from make signoff run 6
+(`scripts/eco_image.py`). North: `margin` and `cfg_margin` on the APB and
+configuration leaves; centre: the compare's cone at `u_error.c11_update` with
+five flops of the frame copy; south-east: its other three flops on C10 leaves,
+one of which starts the ECO's worst path.*
+
 ## Status
 
-**SIGNOFF PASS** for the base revision: make signoff run 5, from an unmodified
-clean checkout of commit 6a121ff beside the locked limits, ran `signoff run
-signoff/gakyid_cmb.toml -D variant=base --record`, which passed 30 checks with
-the lock check judged, and wrote [runs/signoff.csv](runs/signoff.csv). The
-project's own checks passed in the same run. [signoff/pending](signoff/pending)
-holds no row for the base revision; its one row is the ECO's routing (below). The RTL and the outline are frozen (see the specification, section
-RTL freeze), and `make signoff` with no arguments rebuilds the recorded layout
-exactly, at the pinned count of 8 threads. The setup margin at the slow corner
-(49 ps) and the hold margin at the fast corner (9 ps) are thin. The run table
-is [runs/runs.csv](runs/runs.csv), and the floorplan is argued in
-[runs/2026-12-24-floorplan-strips.rst](runs/2026-12-24-floorplan-strips.rst).
+**Release 1.0: both revisions signed off.** `signoff run
+signoff/gakyid_cmb.toml --release` gave SIGNOFF PASS for the base revision
+(31 checks) and for the ECO revision (32 checks), with the lock judged and
+the recorded figures compared, on the layouts of make signoff run 6, in its
+clone at commit 7d607b2 with an empty pending list
+([runs/2026-12-24-make-signoff.rst](runs/2026-12-24-make-signoff.rst), run 6).
+
+Make signoff run 6 was started with `make signoff` in a clean clone of commit
+2c7437b beside the locked limits. Its base part passed: `signoff run
+signoff/gakyid_cmb.toml -D variant=base --record` gave SIGNOFF PASS (30
+checks, the lock judged) and wrote the same figures as runs 4 and 5 to the
+last digit, and the project's own checks and the base's hand-off views
+passed. Its ECO part did not run as one piece: the first sign-off runs of the
+routed ECO found faults in the ECO stage (dropped wire patches, fanout,
+antennas, then held patches missing in the routing session; see
+[runs/2026-12-24-eco-routing.rst](runs/2026-12-24-eco-routing.rst), fourth to
+sixth series). The clone was fast-forwarded to each fix, which touched only
+the ECO's scripts and the Makefile's ECO recipe, and `make eco` and the ECO's
+steps (`make step-eco-signoff-command` and the rest of `ECO_STEPS`) were then
+run in it at commit d0d1f33. The ECO's sign-off run gave SIGNOFF PASS (31
+checks, the lock judged) and wrote its figures to
+[runs/signoff.csv](runs/signoff.csv). One uninterrupted `make signoff` of the
+final commit, both revisions from an empty build folder, has not been run.
+[signoff/pending](signoff/pending) is empty. The RTL and outline are frozen
+(specification, section RTL freeze), and `make signoff` rebuilds at the pinned
+counts of 8 threads (base) and 6 (ECO). The setup margin at the slow corner
+(41 to 49 ps) and the hold margin at the fast corner (9 to 10 ps) are thin.
+The run table is [runs/runs.csv](runs/runs.csv), and the floorplan is argued
+in [runs/2026-12-24-floorplan-strips.rst](runs/2026-12-24-floorplan-strips.rst).
 
 The block carries no metal fill. Its metal density is left to the chip, which
 checks it after its own fill over the whole die, because fill shapes placed
@@ -40,49 +68,48 @@ the chip's TopMetal2 grid above. The sign-off DRC therefore notes that density
 was not checked.
 
 The functional ECO (marginal-decision freeze, specification section "ECO
-revision") is in progress and **not signed off**. Its RTL and testbench are
-patches in `eco/`, and CI runs the lock, design and bench checks on it; its
-coverage and mutants pass as well (see the verification plan). The ECO stage
-(`make eco`) inserts the hand-derived patch into the base's final database
-with every base cell locked. On a rebuild of the base from a clean clone (whose
-sign-off run gave SIGNOFF PASS with the figures below), the sign-off command's
-equivalence check proved the placed patch against the resynthesised ECO RTL,
-and the frozen check passed with the 24 new flops as the only clock-tree
-changes. The patch then takes 251 cells, the compare's cone sits at
-`u_error.c11_update`, and setup repair of the ECO's own nets gave +1.93 ns on
-that path in the flow's placement estimate. The committed stage (commit 8d5da79) then routed the patch with 0 router
-violations in 6 passes (released nets 19, 17, 3, 1, 1, 0 violations), and its
-hold check at the fast corner found +0.059 ns in func mode with the flow's
-extraction, so no delay cell was added. The slow-corner checks, the report and
-GDS steps and the ECO's sign-off were not reached before the session's end
-([runs/2026-12-24-eco-routing.rst](runs/2026-12-24-eco-routing.rst), third
-series). So there is no ECO sign-off, no ECO views, no make signoff of both revisions
-from one clean checkout and no release yet.
+revision") is a patch on the base's final database. Its RTL and testbench are
+patches in `eco/`; `make eco` maps the hand-derived patch
+(`eco/margin_patch.v`), inserts it with every base cell locked, routes only
+the changed nets with every other net held, repairs antennas and hold of its
+own nets, puts the displaced fillers back and writes the GDS
+(specification, subsection Physical change). The sign-off command proved the
+final netlist equal to the resynthesised ECO RTL and found the base's pins,
+outline, clock tree and placement unchanged apart from the 24 new flops on
+existing leaves.
 
-Figures from make signoff run 5 (commit 6a121ff), equal to those of run 4, unless noted:
+Figures of make signoff run 6: base at commit 2c7437b (equal to run 5), ECO
+built at d0d1f33:
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Throughput | 1000 symbols per 1000 cycles | 1000 | bench run test=workload |
-| Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 of 12, 99.4% lines and 98.2% branches, 90% and 85% | sign-off command |
-| Cells | about 33,000 (the command allows 1.5 times) | 44,256 synthesized cells as the command counts them (35,930 logic cells without buffers), 49,083 placed with scan, tree and repair | sign-off command |
-| Standard-cell area, outline | 52% at aspect 1.6 | 628,766 um2 of cells and 493,467 um2 of SRAM; core 1858.08 x 1160.46 um | floorplan log |
-| Die | 2,233,000 to 2,256,000 um2 | 1884.96 x 1190.70 um (2,244,422 um2) | sign-off command |
-| Utilization routed | | 59.9% | sign-off command |
-| Setup, func (1.08 V, 125 C, 5% OCV) | >= 0 | +0.049 ns slow, +1.552 typical, +2.205 fast; TNS 0 | sign-off command |
-| Hold, func | >= 0 | +0.052 slow, +0.038 typical, +0.009 fast ns | sign-off command |
-| Setup and hold, shift | >= 0 | setup +2.019 ns slow, hold +0.009 ns fast | sign-off command |
-| C11 setup slack for the ECO | >= 2 ns | 5.49 ns | flow extraction, make final-report |
-| Port skew | port registers within 0.5 ns of the mean | 0.255 ns | sign-off command |
-| Clock latency, skew (slow) | | 3.25 ns mean, 0.62 ns | sign-off command |
-| Clock-pin slew, typical | <= 150 ps | 103.4 ps worst | sign-off command |
-| Slew, load, fanout | Liberty and SDC limits | all within | sign-off command |
-| Static IR drop per rail | <= 3% | VSS 0.378%, VDD 0.258% (assumed chip TopMetal2 grid of 200 um) | sign-off command |
-| Power, workload, typical | | 108.3 mW (clock 31.0 mW, SRAMs 25.9 mW) | sign-off command |
-| Idle standard-cell power | <= 14% of full load | 6.19% | scripts/idle_power.py |
-| DRC, LVS, antennas | clean | 0, clean, 0; density not checked (no fill in the block) | sign-off command |
-| Global-route overflow | 0 | 0 | flow log |
-| Scan chains | full scan, within one domain | 7 clk chains of 681-682 flops, 1 pclk chain of 225; all shift | scripts/scan_shift.py |
+| Target | Specification | Base | ECO | Source |
+|---|---|---|---|---|
+| Throughput | 1000 symbols per 1000 cycles | 1000 | 1000 | bench run test=workload |
+| Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | bench 16 of 16 items, 99.4% lines, 98.2% branches, mutants 90% and 85% | bench 16 of 16 items, 99.4% and 98.2%, mutants 90% and 90% | sign-off command |
+| Cells | about 33,000 (the command allows 1.5 times) | 44,256 synthesized (35,930 logic cells without buffers), 49,083 placed | 44,871 synthesized, 49,370 placed | sign-off command |
+| ECO change | at most 300 cells added, removed, resized or moved | | 274 added (and 13 antenna diodes), 0 removed, resized or moved; 608 nets rerouted | sign-off command (frozen, goals) |
+| Standard-cell area, outline | 52% at aspect 1.6 | 628,766 um2 of cells and 493,467 um2 of SRAM; core 1858.08 x 1160.46 um | same outline | floorplan log |
+| Die | 2,233,000 to 2,256,000 um2 | 1884.96 x 1190.70 um (2,244,422 um2) | same | sign-off command |
+| Utilization routed | | 59.9% | 60.1% | sign-off command |
+| Setup, func (1.08 V, 125 C, 5% OCV) | >= 0 | +0.049 ns slow, +1.552 typical, +2.205 fast; TNS 0 | +0.041 slow, +1.555 typical, +2.207 fast; TNS 0 | sign-off command |
+| Hold, func | >= 0 | +0.052 slow, +0.038 typical, +0.009 fast ns | +0.054 slow, +0.039 typical, +0.010 fast ns | sign-off command |
+| Setup and hold, shift | >= 0 | setup +2.019 ns slow, hold +0.009 ns fast | setup +1.976 ns slow, hold +0.010 ns fast | sign-off command |
+| C11 setup slack | >= 2 ns reserved for the ECO's compare | 5.35 ns (loop report) | 1.11 ns after the compare | flow extraction, `make loop-report` ([doc/loop.rst](doc/loop.rst)) |
+| Port skew | port registers within 0.5 ns of the mean | 0.255 ns | 0.252 ns | sign-off command |
+| Clock latency, skew (slow) | | 3.25 ns mean, 0.62 ns | 3.26 ns mean, 0.63 ns | sign-off command |
+| Clock-pin slew, typical | <= 150 ps | 103.4 ps worst | 104.5 ps worst | sign-off command |
+| Slew, load, fanout | Liberty and SDC limits | all within | all within | sign-off command |
+| Static IR drop per rail | <= 3% | VSS 0.378%, VDD 0.258% (assumed chip TopMetal2 grid of 200 um) | worst rail 0.379% | sign-off command |
+| Power, workload, typical | | 108.3 mW (clock 31.0 mW, SRAMs 25.9 mW) | 108.6 mW (clock 31.1 mW, SRAMs 25.9 mW) | sign-off command |
+| Idle standard-cell power | <= 14% of full load | 6.19% | 6.17% | scripts/idle_power.py |
+| DRC, LVS, antennas | clean | 0, clean, 0; density not checked (no fill in the block) | 0, clean, 0; density not checked | sign-off command |
+| Global-route overflow | 0 | 0 | (ECO routed by its own sessions, 0 router violations) | flow log, sign-off command |
+| Scan chains | full scan, within one domain | 7 clk chains of 681-682 flops, 1 pclk chain of 225; all shift | clk chains of 681, 682, 686, 690, 683, 684, 682 and pclk 233; all shift | scripts/scan_shift.py |
+
+The hand-off views of each revision (`make views VARIANT=base|eco`, in
+`build/views/`) were written in run 6 from that run's sign-off output: GDS,
+abstract LEF with pin antenna areas, netlist, SDC per mode, pin order, flow
+timing reports, sign-off SPEF and a Liberty model per corner (each corner in
+a session of its own), IR files and the sign-off report.
 
 ## Use
 
@@ -105,8 +132,7 @@ each mode, the pin order (`gakyid_cmb_pins.csv`: edge, order, layer and
 position of every pin), the flow's final timing reports, and, from the
 sign-off command's last run, the SPEF of each corner, a Liberty model of each
 corner written in a session of its own, the IR node voltages and segment
-currents of each rail and the run's report. On the base revision it was run
-once on the rebuild's own sign-off run; on the ECO revision it has not run.
+currents of each rail and the run's report.
 
 `runs/signoff.csv` is written by `signoff run signoff/gakyid_cmb.toml --record`.
 
