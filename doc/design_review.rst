@@ -48,8 +48,9 @@ R13     medium    Clock and reset pins fell over the          Pins east of the b
                                                               traceback bank (R19).
 R14     medium    Root gates enabled straight from ports      Enables registered at the pins; gates        sign-off clocks and port
                   could not meet the port budgets.            placed beside their groups.                  paths after the tree, run 5
-R15     medium    The ECO's new flops had no free clock       Leaves of the APB, configuration and C11     leaf count on run 5's layout
-                  leaf.                                       branches carry at most six sinks.            (clock record); ECO run to come
+R15     medium    The ECO's new flops had no free clock       Leaves of the APB, configuration and C11     run 6: 24 flops on 19 leaves,
+                  leaf.                                       branches carry at most six sinks.            frozen check and sign-off's
+                                                                                                           clock tree item pass
 R16     medium    Stacked traceback pairs crowded the loop    A density budget per region; the pairs are   floorplan check in CI and run 5
                   region to 60 to 70%.                        now arranged as R19 gives.
 R17     medium    SRAM inputs need up to 1.05 ns of hold at   Hold repair at both corners inserts delay    sign-off slack, both corners, run 5
