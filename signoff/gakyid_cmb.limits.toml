@@ -73,3 +73,7 @@ min = 1000
 figure = "die_area_um2"
 min = 2233000
 max = 2256000
+
+[[goal]]
+figure = "power_mw"
+max = 95.0
