@@ -134,26 +134,57 @@ $(REPORTS)/4_clock_tree.txt: $(RESULTS)/4_cts.odb scripts/clock_report.tcl flow/
 	        openroad -no_init -exit scripts/clock_report.tcl; \
 	done > $@
 
-$(REPORTS)/6_clock_tree.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl flow/gakyid_cmb_func.sdc
+# Sign-off times each corner on this extraction with that corner's capacitance factor, so the final reports read
+# copies scaled alike. A variant other than the base takes its extraction as it stands, like the loop report below.
+FINAL_SPEF_INPUT := $(if $(filter base,$(VARIANT)),$(RESULTS)/6_final.gds,$(RESULTS)/6_final.spef)
+$(RESULTS)/6_final_%.spef: $(FINAL_SPEF_INPUT) scripts/corner_spef.py
+	$(PYTHON_EXE) scripts/corner_spef.py --spef $(RESULTS)/6_final.spef --corner $* --out $@
+
+$(REPORTS)/6_clock_tree.txt: $(RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(RESULTS)/6_final_$(corner).spef) \
+                             scripts/clock_report.tcl flow/gakyid_cmb_func.sdc
 	for corner in slow typ fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
-	        CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl; \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final_$$corner.spef \
+	        CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done > $@
 
-$(REPORTS)/6_timing_%.txt: $(RESULTS)/6_final.gds scripts/timing_report.tcl flow/gakyid_cmb_func.sdc flow/gakyid_cmb_shift.sdc
-	TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_TREE=1 \
+$(REPORTS)/6_timing_%.txt: $(RESULTS)/6_final.gds $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
+                           scripts/timing_report.tcl flow/gakyid_cmb_func.sdc flow/gakyid_cmb_shift.sdc
+	TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SPEF=$(RESULTS)/6_final_$(word 2,$(subst _, ,$*)).spef TIMING_TREE=1 \
 	    TIMING_SDC=flow/gakyid_cmb_$(word 1,$(subst _, ,$*)).sdc TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	    openroad -no_init -exit scripts/timing_report.tcl > $@
 
 # The ECO's final GDS is also the target of a stage rule, which would rebuild that variant from synthesis,
 # so the loop report of any other variant reads its final database as it stands (make eco comes first)
 LOOP_INPUT := $(if $(filter base,$(VARIANT)),$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb)
-$(REPORTS)/6_loop.txt: $(LOOP_INPUT) scripts/loop_report.tcl flow/gakyid_cmb_func.sdc
-	LOOP_ODB=$(RESULTS)/6_final.odb LOOP_SPEF=$(RESULTS)/6_final.spef LOOP_SDC=flow/gakyid_cmb_func.sdc \
+$(REPORTS)/6_loop.txt: $(LOOP_INPUT) $(RESULTS)/6_final_slow.spef scripts/loop_report.tcl flow/gakyid_cmb_func.sdc
+	LOOP_ODB=$(RESULTS)/6_final.odb LOOP_SPEF=$(RESULTS)/6_final_slow.spef LOOP_SDC=flow/gakyid_cmb_func.sdc \
 	    LOOP_CORNER=slow LOOP_VARIANT=$(VARIANT) openroad -no_init -exit scripts/loop_report.tcl > $@ || (tail -1 $@; false)
 
 $(REPORTS)/6_final.png: $(RESULTS)/6_final.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/6_final.odb --png $@ --width 800
+
+# CLOCK-PIN SLEW
+# The specification's 150 ps at the clock pins of registers, SRAMs and gates holds at every corner, on the final
+# extraction with each corner's capacitance factor. The check must reject the layout against a limit of 50 ps.
+CLOCK_SLEW_WORK := build/checks/clock_slew/$(VARIANT)
+.PHONY: clock-slew clock-slew-fails
+clock-slew: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	@mkdir -p $(CLOCK_SLEW_WORK)
+	for corner in slow typ fast; do \
+	    $(PYTHON_EXE) scripts/corner_spef.py --spef $(RESULTS)/6_final.spef --corner $$corner \
+	        --out $(CLOCK_SLEW_WORK)/$$corner.spef || exit 1; \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(CLOCK_SLEW_WORK)/$$corner.spef CLOCK_SLEW_LIMIT=0.150 \
+	        CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl \
+	        > $(CLOCK_SLEW_WORK)/$$corner.txt 2>&1 || { tail -12 $(CLOCK_SLEW_WORK)/$$corner.txt; exit 1; }; \
+	    grep "^CLOCK SLEW PASS" $(CLOCK_SLEW_WORK)/$$corner.txt || exit 1; \
+	done
+
+clock-slew-fails: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	@mkdir -p $(CLOCK_SLEW_WORK)
+	$(PYTHON_EXE) scripts/corner_spef.py --spef $(RESULTS)/6_final.spef --corner slow --out $(CLOCK_SLEW_WORK)/slow.spef
+	! CLOCK_CORNER=slow CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(CLOCK_SLEW_WORK)/slow.spef CLOCK_SLEW_LIMIT=0.050 \
+	    CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl > $(CLOCK_SLEW_WORK)/fails.txt 2>&1
+	grep "^CLOCK SLEW FAIL at slow against 50 ps" $(CLOCK_SLEW_WORK)/fails.txt
 
 # FLOW CHECKS
 .PHONY: ci-flow check-flow check-floorplan check-floorplan-fails
@@ -181,6 +212,8 @@ check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
 ECO_WORK := $(CURDIR)/build/eco/work
 ECO_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/eco
 BASE_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/base
+ECO_REPORTS := build/orfs/reports/ihp-sg13g2/gakyid_cmb/eco
+BASE_REPORTS := build/orfs/reports/ihp-sg13g2/gakyid_cmb/base
 # The ECO has a thread count of its own, since the router's result depends on it and the ECO runs beside the
 # base's sign-off in make signoff
 ECO_THREADS ?= 6
@@ -202,8 +235,8 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	mkdir -p $(ECO_WORK)
 	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(STDCELL_LIB); \
 	    opt_clean -purge; stat; write_json $(ECO_WORK)/margin_patch.json" > $(ECO_WORK)/map_patch.log
-	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_WORK=$(ECO_WORK) \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.py
+	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_BASE_CHAINS=$(CURDIR)/$(BASE_REPORTS)/scan_chains.txt \
+	    ECO_WORK=$(ECO_WORK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.py
 	openroad -python -exit flow/eco/clock_nets.py --odb $(ECO_WORK)/patched.odb --out $(ECO_WORK)/clock_nets.txt
 	$(call route_passes,patch,routed)
 	for mode in func shift; do \
@@ -345,12 +378,18 @@ pin-antenna-fails: $(VIEW_WORK)/gakyid_cmb_abstract.lef
 	grep "FAIL psel (INPUT) reaches no cell pin" build/checks/cut_pin.log
 
 # TIMING
-# The final report's setup and hold at slow and fast in each mode, on the flow's extraction. They are written here
-# rather than copied from make final-report, which with VARIANT=eco would start the flow's stages.
-$(VIEWS)/timing_%.txt: $(VIEW_ODB) $(RESULTS)/6_final.spef scripts/timing_report.tcl flow/gakyid_cmb_func.sdc \
-                       flow/gakyid_cmb_shift.sdc
+# The final report's setup and hold at slow and fast in each mode, on the flow's extraction with each corner's
+# capacitance factor. They are written here rather than copied from make final-report, which with VARIANT=eco would
+# start the flow's stages, and they read copies of the extraction of their own, because the final report's copies
+# of the base depend on its final GDS.
+$(VIEW_WORK)/6_final_%.spef: $(RESULTS)/6_final.spef scripts/corner_spef.py
 	@mkdir -p $(@D)
-	TIMING_ODB=$(VIEW_ODB) TIMING_SPEF=$(RESULTS)/6_final.spef TIMING_TREE=1 \
+	$(PYTHON_EXE) scripts/corner_spef.py --spef $< --corner $* --out $@
+
+$(VIEWS)/timing_%.txt: $(VIEW_ODB) $(VIEW_WORK)/6_final_slow.spef $(VIEW_WORK)/6_final_fast.spef scripts/timing_report.tcl \
+                       flow/gakyid_cmb_func.sdc flow/gakyid_cmb_shift.sdc
+	@mkdir -p $(@D)
+	TIMING_ODB=$(VIEW_ODB) TIMING_SPEF=$(VIEW_WORK)/6_final_$(word 2,$(subst _, ,$*)).spef TIMING_TREE=1 \
 	    TIMING_SDC=flow/gakyid_cmb_$(word 1,$(subst _, ,$*)).sdc TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	    openroad -no_init -exit scripts/timing_report.tcl > $@
 
@@ -396,9 +435,10 @@ calibrate-rc:
 # Rebuilds every stage to GDS with its reports, runs the sign-off command, then writes the hand-off views, which take
 # the command's parasitics and IR results, and runs the project's own checks. Every step runs even after a failure,
 # and the target fails if any of them failed.
-BASE_STEPS := signoff-command views pin-order-fails pin-antenna-fails fourstate scan-shift idle-power check-flow \
-              check-floorplan check-floorplan-fails
-ECO_STEPS := eco-signoff-command eco-views eco-scan-shift eco-idle-power check-eco-frozen check-eco-frozen-fails check-eco-fill-fails
+BASE_STEPS := signoff-command views pin-order-fails pin-antenna-fails fourstate scan-shift idle-power clock-slew \
+              clock-slew-fails check-flow check-floorplan check-floorplan-fails
+ECO_STEPS := eco-signoff-command eco-views eco-scan-shift eco-scan-shift-fails eco-idle-power eco-clock-slew \
+             check-eco-frozen check-eco-frozen-fails check-eco-fill-fails
 .PHONY: signoff step-eco-build $(addprefix step-,$(BASE_STEPS) $(ECO_STEPS))
 # The ECO is built beside the base's steps, from the base's final database, and its own steps follow
 signoff: gds final-report
@@ -427,6 +467,9 @@ step-scan-shift:
 step-idle-power:
 	$(PYTHON_EXE) scripts/idle_power.py --variant $(VARIANT)
 
+step-clock-slew: clock-slew
+step-clock-slew-fails: clock-slew-fails
+
 step-views: views
 step-pin-order-fails: pin-order-fails
 step-pin-antenna-fails: pin-antenna-fails
@@ -443,8 +486,19 @@ step-eco-views:
 step-eco-scan-shift:
 	$(PYTHON_EXE) scripts/scan_shift.py --variant eco
 
+# The scan shift must reject the ECO's chain report with one length off by one
+step-eco-scan-shift-fails:
+	@mkdir -p build/checks
+	awk '$$1 == 3 { $$3 += 1 } { print }' $(ECO_REPORTS)/scan_chains.txt > build/checks/wrong_length_chains.txt
+	! $(PYTHON_EXE) scripts/scan_shift.py --variant eco --report build/checks/wrong_length_chains.txt \
+	    --work build/checks/scan_shift > build/checks/wrong_length.log 2>&1
+	grep -E "^3 .* FAIL  the chain report gives [0-9]+ flops" build/checks/wrong_length.log
+
 step-eco-idle-power:
 	$(PYTHON_EXE) scripts/idle_power.py --variant eco
+
+step-eco-clock-slew:
+	$(MAKE) --no-print-directory clock-slew VARIANT=eco
 
 # The ECO's own frozen check must reject a moved SRAM
 step-check-eco-frozen:

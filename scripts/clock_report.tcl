@@ -14,7 +14,32 @@ read_sdc $::env(CLOCK_SDC)
 if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
 } else {
-    source $platform/setRC.tcl
+    # The flow's fitted wire values of this corner, typical at the mean of slow and fast capacitance
+    set rc_file [file join [file dirname [info script]] .. flow layer_rc.tcl]
+    set values [dict create]
+    foreach line [split [read [set channel [open $rc_file]]] "\n"] {
+        if {[regexp {^set_(layer|wire)_rc -corner (slow|fast) (.*)$} $line -> kind rc_corner options]} {
+            dict set values "$kind [lrange $options 0 [expr {[llength $options] - 3}]]" $rc_corner $options
+        }
+    }
+    close $channel
+    dict for {key corners} $values {
+        lassign $key kind
+        set options [dict get $corners slow]
+        if {$corner ne "slow"} {
+            set cap_index [expr {[lsearch $options -capacitance] + 1}]
+            if {$cap_index > 0} {
+                set fast_cap [lindex [dict get $corners fast] [expr {[lsearch [dict get $corners fast] -capacitance] + 1}]]
+                set slow_cap [lindex $options $cap_index]
+                set cap [expr {$corner eq "fast" ? $fast_cap : ($slow_cap + $fast_cap) / 2.0}]
+                set options [lreplace $options $cap_index $cap_index $cap]
+            }
+        }
+        set_${kind}_rc {*}$options
+    }
+    if {![dict size $values]} {
+        error "no wire values in $rc_file"
+    }
     estimate_parasitics -placement
 }
 
@@ -152,3 +177,127 @@ foreach inst [$block getInsts] {
 set sizes [dict values $c11_leaves]
 set over [llength [lmap size $sizes {expr {$size > 6 ? $size : [continue]}}]]
 puts [format "%-28s %6d %8d %8d" c11_registers [dict size $c11_leaves] [tcl::mathfunc::max 0 {*}$sizes] $over]
+
+# GATED GROUPS
+# Each register and SRAM clock pin belongs to the nearest clock gate above it, or to its clock's root; a gate's
+# index (traceback row, shadow word) is dropped so that each kind of gate is one group
+proc group_of {iterm} {
+    set levels 0
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set bterms [$net getBTerms]
+            set root [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : [$net getName]}]
+            return [list "ungated $root" $levels]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]} group
+            return [list $group $levels]
+        }
+        incr levels
+        set input ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+                set input $candidate
+                break
+            }
+        }
+        if {$input eq ""} {
+            return [list "unknown" $levels]
+        }
+        set net [$input getNet]
+    }
+}
+
+set groups [dict create]
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival >= 1e10} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [group_of $iterm] group levels
+        dict lappend groups $group [list $arrival $levels]
+    }
+}
+puts ""
+puts [format "%-44s %6s %8s %8s %8s %8s %7s" group sinks "min ns" "mean ns" "max ns" "skew ns" buffers]
+foreach group [lsort [dict keys $groups]] {
+    set entries [dict get $groups $group]
+    set arrivals [lsort -real [lmap entry $entries {lindex $entry 0}]]
+    set levels [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+    set total 0.0
+    foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+    }
+    puts [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f %3d-%-3d" $group [llength $arrivals] [lindex $arrivals 0] \
+        [expr {$total / [llength $arrivals]}] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+        [lindex $levels 0] [lindex $levels end]]
+}
+
+# CLOCK PIN SLEW
+# Worst transition at every load pin of the clock nets: registers, SRAMs, clock gates and the tree's own cells
+set worst [dict create]
+set over_limit [dict create]
+foreach cell [get_cells *] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            set kind SRAM
+        } elseif {[string match *lgcp* [$master getName]]} {
+            set kind "clock gate"
+        } elseif {[get_property $pin is_register_clock]} {
+            set kind register
+        } else {
+            set kind "tree cell"
+        }
+        set slew [get_property $pin slew_max]
+        if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $slew [get_full_name $pin]]
+        }
+        if {$slew > 0.150} {
+            dict incr over_limit $kind
+        }
+    }
+}
+puts ""
+puts [format "%-12s %-5s %9s %6s  %s" "clock pins" corner "worst ps" "over" "pin"]
+foreach kind {register SRAM "clock gate" "tree cell"} {
+    if {[dict exists $worst $kind]} {
+        lassign [dict get $worst $kind] slew pin
+        set count [expr {[dict exists $over_limit $kind] ? [dict get $over_limit $kind] : 0}]
+        puts [format "%-12s %-5s %9.1f %6d  %s" $kind $corner [expr {$slew * 1e3}] $count $pin]
+    }
+}
+
+# The specification's clock-pin limit, judged where a limit is given: registers, SRAMs and clock gates
+if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
+    set failed 0
+    foreach kind {register SRAM "clock gate"} {
+        if {[dict exists $worst $kind] && [lindex [dict get $worst $kind] 0] > $::env(CLOCK_SLEW_LIMIT)} {
+            puts [format "FAIL %s clock pin %s at %.1f ps" $kind [lindex [dict get $worst $kind] 1] \
+                [expr {[lindex [dict get $worst $kind] 0] * 1e3}]]
+            set failed 1
+        }
+    }
+    if {![dict exists $worst register]} {
+        puts "FAIL no register clock pin found"
+        set failed 1
+    }
+    if {$failed} {
+        puts [format "CLOCK SLEW FAIL at %s against %.0f ps" $corner [expr {$::env(CLOCK_SLEW_LIMIT) * 1e3}]]
+        exit 1
+    }
+    puts [format "CLOCK SLEW PASS at %s against %.0f ps" $corner [expr {$::env(CLOCK_SLEW_LIMIT) * 1e3}]]
+}

@@ -327,14 +327,22 @@ class Design:
 
 
 def read_chain_report(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no chain report {path}")
     lengths = {}
-    if not path or not os.path.isfile(path):
-        return lengths
     with open(path) as text:
         for line in text:
             fields = line.split()
-            if len(fields) >= 3 and fields[0].isdigit() and fields[2].isdigit():
-                lengths[int(fields[0])] = int(fields[2])
+            if not fields or fields[0].startswith("#") or fields[0] == "chain":
+                continue
+            if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+                raise CheckError(f"unreadable line in {path}: {line.strip()}")
+            if int(fields[0]) in lengths:
+                raise CheckError(f"chain {fields[0]} is listed twice in {path}")
+            lengths[int(fields[0])] = int(fields[2])
+    unknown = sorted(set(lengths) - set(range(CHAINS)))
+    if unknown:
+        raise CheckError(f"{path} lists chains without ports: {', '.join(map(str, unknown))}")
     return lengths
 
 
@@ -372,7 +380,7 @@ def main():
     source.add_argument("--odb", help="database to check (default: the variant's 6_final.odb)")
     source.add_argument("--netlist", help="Verilog netlist to check in place of a database")
     parser.add_argument("--variant", default="base")
-    parser.add_argument("--report", help="the flow's chain report, for comparison (default: the variant's)")
+    parser.add_argument("--report", help="the chain report to compare with (default: the variant's)")
     parser.add_argument("--liberty", default=STDCELL_LIB)
     parser.add_argument("--work", default=os.path.join("build", "scan_shift"))
     parser.add_argument("--seed", type=int, default=1)
@@ -385,6 +393,8 @@ def main():
     failures = []
     rows = []
     try:
+        reported = read_chain_report(report)
+        print(f"chain report {report}")
         if args.netlist:
             if not os.path.isfile(args.netlist):
                 raise CheckError(f"no netlist {args.netlist}")
@@ -403,7 +413,6 @@ def main():
         if unknown:
             raise CheckError(f"cells without Liberty: {', '.join(unknown)}")
         design = Design(cells, ports, instances, aliases)
-        reported = read_chain_report(report)
         print(f"{len(instances)} instances, {len(design.scan_flops)} scan flops, "
               f"{len(design.plain_flops)} flops without scan")
         if design.plain_flops:
@@ -431,8 +440,10 @@ def main():
                 row["note"] = "no flops between the ports"
             elif len(clocks) != 1 or clocks[0] not in CLOCKS:
                 row["note"] = f"flops of more than one clock or of no clock port: {', '.join(clocks)}"
-            elif chain in reported and reported[chain] != len(flops):
-                row["note"] = f"the flow's chain report gives {reported[chain]} flops"
+            elif chain not in reported:
+                row["note"] = "not in the chain report"
+            elif reported[chain] != len(flops):
+                row["note"] = f"the chain report gives {reported[chain]} flops"
             else:
                 row["result"] = "traced"
             if flops:
@@ -440,8 +451,6 @@ def main():
         missing = [flop for flop in design.scan_flops if flop not in on_chain]
         if missing:
             failures.append(f"{len(missing)} scan flops are on no chain, e.g. {missing[0]}")
-        if not reported:
-            print(f"note: no chain report at {report}, lengths are not compared")
 
         # SHIFT
         if chains:

@@ -13,6 +13,12 @@ read_db $::env(TIMING_ODB)
 if {[info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE)} {
     set ::clock_tree_built 1
 }
+
+# The SDC sets the port delays from the mean clock arrival, so the parasitics are read before it, as sign-off
+# does. They are read again after it, because a load that the SDC sets later misses nets already reduced.
+if {[info exists ::env(TIMING_SPEF)]} {
+    read_spef $::env(TIMING_SPEF)
+}
 read_sdc $::env(TIMING_SDC)
 if {[info exists ::env(TIMING_SPEF)]} {
     read_spef $::env(TIMING_SPEF)
