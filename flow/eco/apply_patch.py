@@ -93,11 +93,12 @@ CHANGED = {
     "prdata": "u_apb_regs.prdata",
 }
 
-# New registers: name in the resynthesised ECO netlist, and the registers whose leaves they join
+# New registers: name in the resynthesised ECO netlist, and the registers whose leaves they join (for the frame
+# copy, every register on the clock tree of the one named)
 NEW = {
     "margin": ("u_apb_regs.margin", "$_DFFE_PN0P_", ["u_apb_regs.good_limit", "u_apb_regs.ctrl_adapt"]),
     "cfg_margin": ("u_apb_regs.cfg_margin", "$_DFF_PN0_", ["u_apb_regs.cfg_good_limit", "u_apb_regs.cfg_adapt"]),
-    "margin_frame": ("u_error.margin_frame", "$_DFFE_PN0P_", ["u_error.c11_", "u_error.c10_"]),
+    "margin_frame": ("u_error.margin_frame", "$_DFFE_PN0P_", ["u_error.c11_update"]),
 }
 
 touched = set()
@@ -216,7 +217,12 @@ def anchor_distance(inst):
 new_flops = {}
 for port, (base, suffix, groups) in NEW.items():
     width = len(patch["ports"][f"{port}_next"]["bits"])
-    candidates = [inst for name, inst in registers.items() if any(name.startswith(group) for group in groups)]
+    if port == "margin_frame":
+        # Every register leaf of the buffer tree below C11's clock gate carries the frame copy's clock
+        tree = set(net.getName() for net, _ in tree_nets(register(groups[0]).findITerm("CLK").getNet()))
+        candidates = [inst for inst in registers.values() if inst.findITerm("CLK").getNet().getName() in tree]
+    else:
+        candidates = [inst for name, inst in registers.items() if any(name.startswith(group) for group in groups)]
     for index in range(width):
         leaves = {}
         for spare_only in (True, False):
@@ -225,7 +231,8 @@ for port, (base, suffix, groups) in NEW.items():
                 load = leaf_load.get(net.getName(), sinks(net))
                 if spare_only and any(loads(inst.findITerm(pin).getNet()) >= FANOUT_LIMIT for pin in ("RESET_B", "SCE")):
                     continue
-                if load < 8:
+                # The dummy loads that clock tree synthesis left on some leaves count against the fanout limit too
+                if load < 8 and loads(net) < FANOUT_LIMIT:
                     leaves.setdefault(net.getName(), []).append(inst)
             if leaves:
                 break
@@ -258,7 +265,60 @@ for port, (base, suffix, groups) in NEW.items():
 # SCAN CHAINS
 # Each new flop follows its reference flop: the reference's chain successor now takes the new flop's Q
 BUFFERS = ("sg13g2_buf", "sg13g2_dly")
+
+
+def chain_flops(chain):
+    """Flop names of a chain in shift order, walked back from its scan output through buffers."""
+    scan_out = block.findBTerm(f"scan_out[{chain}]")
+    if scan_out is None:
+        sys.exit(f"apply_patch: no port scan_out[{chain}]")
+    net = scan_out.getNet()
+    names = []
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        if any(bterm.getName() == f"scan_in[{chain}]" for bterm in net.getBTerms()):
+            return names[::-1]
+        seen.add(net.getName())
+        driver = driver_of(net)
+        if driver is None:
+            break
+        inst = driver.getInst()
+        if inst.findITerm("SCD") is not None:
+            names.append(inst.getName())
+            net = inst.findITerm("SCD").getNet()
+        elif inst.getMaster().getName().startswith(BUFFERS):
+            net = inst.findITerm("A").getNet()
+        else:
+            break
+    sys.exit(f"apply_patch: chain {chain} has no path back to scan_in[{chain}] from {names[-1:]}")
+
+
+# Base chains from the flow's report, each checked against the database
+base_report = os.environ["ECO_BASE_CHAINS"]
+if not os.path.isfile(base_report):
+    sys.exit(f"apply_patch: no base chain report {base_report}")
+chains = {}
+with open(base_report) as handle:
+    for line in handle:
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "chain":
+            continue
+        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+            sys.exit(f"apply_patch: unreadable line in {base_report}: {line.strip()}")
+        chain, clock, length, first, last = fields
+        names = chain_flops(chain)
+        ends = (names[0], names[-1]) if names else ("-", "-")
+        if (len(names), *ends) != (int(length), first, last):
+            sys.exit(f"apply_patch: chain {chain} holds {len(names)} flops from {ends[0]} to {ends[1]} in the "
+                     f"base database, not {length} from {first} to {last} as in {base_report}")
+        chains[chain] = (clock, int(length), names)
+if not chains:
+    sys.exit(f"apply_patch: {base_report} lists no chain")
+chain_of = {name: chain for chain, (_, _, names) in chains.items() for name in names}
+
 for (port, index), (flop, reference) in new_flops.items():
+    if reference.getName() not in chain_of:
+        sys.exit(f"apply_patch: {reference.getName()} is on no chain of {base_report}")
     pending = [reference.findITerm("Q").getNet()]
     successor = None
     while pending and successor is None:
@@ -282,6 +342,16 @@ for (port, index), (flop, reference) in new_flops.items():
         sys.exit(f"apply_patch: {reference.getName()} ends a chain, pick another reference")
     connect(flop.findITerm("SCD"), successor.getNet())
     connect(successor, q_net)
+    names = chains[chain_of[reference.getName()]][2]
+    names.insert(names.index(reference.getName()) + 1, flop.getName())
+
+# ECO chain report, in the base's format
+with open(f"{os.environ['REPORTS_DIR']}/scan_chains.txt", "w") as handle:
+    handle.write("# Generated by flow/eco/apply_patch.py\n")
+    handle.write(f"{'chain':<5} {'clock':<5} {'length':>6}  {'first flop':<48} last flop\n")
+    for chain, (clock, length, names) in chains.items():
+        handle.write(f"{chain:<5} {clock:<5} {len(names):>6}  {names[0]:<48} {names[-1]}\n")
+        print(f"apply_patch: scan chain {chain} on {clock}: {len(names)} flops, {len(names) - length} new")
 
 # PORT NETS
 bit_nets = {}
