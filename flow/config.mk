@@ -66,11 +66,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
 # CTS_ARGS replaces the stock cluster and distance settings. Leaves of six sinks stay under the kit's fanout
-# limit of 8 with an SRAM added, and leave two places on every leaf for the ECO's flops.
+# limit of 8 with an SRAM added, and leave two places on every leaf for the ECO's flops. Leaves and repeaters are
+# buf_4 and branch and delay buffers buf_8, which drive the 25 to 35 fF of a leaf and 200 um of wire within the
+# clock-pin slew limit at the slow corner (specification, section Clock tree).
 export CTS_CLUSTER_SIZE = 6
-export CTS_BUF_DISTANCE = 150
+export CTS_BUF_DISTANCE = 200
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE)
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "sg13g2_buf_4 sg13g2_buf_8" \
+                  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
+
+# The datapath gate gets a copy for the taps and one for the traceback (pattern of their register names)
+export GAKYID_STEP_REGIONS = taps u_ffe* traceback u_traceback.*
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

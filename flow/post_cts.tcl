@@ -1,5 +1,26 @@
 set block [ord::get_db_block]
 
+# ROOT BUFFER
+# The tree builder puts its first buffer at the middle of the core, about 800 um from the clock pin, so the
+# port's own driver would charge that whole wire. A buf_16 in the free strip under the pin drives it instead.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root_clk]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm X] connect $root_net
+set pin_box [$clock_port getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+$root_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 3 * $row_height}]
+$root_buffer setPlacementStatus PLACED
+
 # FANOUT
 # On a small gated net the tree's first buffer drives every cluster, up to 16 of them. Loads beyond the kit's
 # limit of 8 are shared out, in order across the core, to copies of that buffer placed among them.
@@ -186,6 +207,173 @@ foreach root $roots {
     }
 }
 puts "Far clock sinks moved to nearer leaves: $moved"
+
+# LEAF SIZES
+# Leaves and repeaters are buf_4. One whose loads see more than 130 ps of transition at the slow corner, a
+# long or heavy leaf, takes the next size up, so that every clock pin stays within the 150 ps limit with the
+# routed wire.
+estimate_parasitics -placement
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set resized 0
+    foreach cell [get_cells clkbuf_*] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $sizes $master]} {
+            continue
+        }
+        set worst 0.0
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+            if {[get_property $pin direction] eq "input"} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > 0.130} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+            incr resized
+        }
+    }
+    puts "Clock buffers sized up in pass $pass: $resized"
+    if {!$resized} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# BRANCH BALANCE
+# The tree builder pads the smaller branches to the datapath branch with chains of delay buffers, by its own
+# estimate of that branch, and trial trees came out with those branches 0.3 to 0.5 ns late at the slow corner.
+# A chain gives back as many buffers as its registers' mean arrival lies beyond the mean of the registers that
+# no chain reaches, counted in the chain's own delay per buffer. Only outermost chains change in a pass, since
+# a chain inside another moves with it.
+proc is_delay_buffer {inst} {
+    return [string match delaybuf_* [$inst getName]]
+}
+
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc chain_from {first} {
+    set chain [list $first]
+    while {1} {
+        set loads [loads_of [[[lindex $chain end] findITerm X] getNet]]
+        if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} {
+            return $chain
+        }
+        lappend chain [[lindex $loads 0] getInst]
+    }
+}
+
+# Register clock pins below a net, and the delay chains met on the way
+proc below {net arrivals} {
+    set sinks {}
+    set chains {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set here [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [loads_of $here] {
+            set inst [$iterm getInst]
+            set key "[$inst getName] [[$iterm getMTerm] getName]"
+            if {[dict exists $arrivals $key]} {
+                lappend sinks $key
+                continue
+            }
+            if {[is_delay_buffer $inst]} {
+                lappend chains [$inst getName]
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $sinks $chains]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e10} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set arrivals "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" $arrival
+        }
+    }
+    set chains [dict create]
+    set outer [dict create]
+    set padded [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_delay_buffer $inst]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [is_delay_buffer [$driver getInst]]} {
+            continue
+        }
+        set chain [chain_from $inst]
+        lassign [below [[[lindex $chain end] findITerm X] getNet] $arrivals] sinks nested
+        dict set chains [$inst getName] [list $chain $sinks]
+        foreach name $nested {
+            dict lappend outer $name [$inst getName]
+        }
+        foreach key $sinks {
+            dict set padded $key 1
+        }
+    }
+    set target [mean_of [lmap key [dict keys $arrivals] {
+        expr {[dict exists $padded $key] ? [continue] : [dict get $arrivals $key]}
+    }]]
+    set removed 0
+    set changed {}
+    foreach name [lsort -command {apply {{a b} {
+        upvar outer outer
+        expr {[llength [expr {[dict exists $outer $a] ? [dict get $outer $a] : {}}]] - \
+              [llength [expr {[dict exists $outer $b] ? [dict get $outer $b] : {}}]]}
+    }}} [dict keys $chains]] {
+        lassign [dict get $chains $name] chain sinks
+        set containing [expr {[dict exists $outer $name] ? [dict get $outer $name] : {}}]
+        if {![llength $sinks] || [llength [lmap other $containing {expr {$other in $changed ? 1 : [continue]}}]]} {
+            continue
+        }
+        set late [expr {[mean_of [lmap key $sinks {dict get $arrivals $key}]] - $target}]
+        set start [get_property [get_pins $name/A] arrival_max_rise]
+        set end [get_property [get_pins [[lindex $chain end] getName]/X] arrival_max_rise]
+        set step [expr {max(0.01, ($end - $start) / [llength $chain])}]
+        set count [expr {min([llength $chain], int(floor($late / $step + 0.5)))}]
+        if {$count > 0} {
+            lappend changed $name
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [lindex $chain end-$index]
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm X] getNet]
+            foreach iterm [loads_of $output] {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        if {$count > 0} {
+            puts [format "Delay chain at %s: %.3f ns late, %d of %d buffers of %.3f ns removed" $name $late $count \
+                [llength $chain] $step]
+        }
+    }
+    puts [format "Branch balance pass %d: target %.3f ns, %d delay buffers removed" $pass $target $removed]
+    if {!$removed} {
+        break
+    }
+}
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again before timing repair
