@@ -458,6 +458,87 @@ status, pin registers and synchronizers run on the ungated clock. Every flop is
 a scan flop, chains stay within one clock domain, and no chain ends on a
 synchronizer's first stage.
 
+Clock tree
+----------
+
+The tree is built by the flow's tree builder between two hooks
+(``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``). ``clk`` has 4,782 sinks,
+of which 8 are SRAM clock pins and 65 are clock gates, and ``pclk`` has 225.
+The plan below replaces the tree of release 1.0, whose cells drew 31.0 mW of
+its 108.3 mW in the workload at the typical corner. Nearly all of that tree was
+sg13g2_buf_16, because the tree builder was given no buffer list and
+characterized the largest buffer alone. Each of its 550 or so leaves drove 25 to
+35 fF, and each presented 17 fF to its parent.
+
+Structure
+~~~~~~~~~
+
+* The root is a buf_16 (``clkbuf_root_clk``) in the free strip under the
+  ``clk`` pin. The port's driver then charges about 20 fF instead of the
+  800 um of wire to the builder's first buffer at the middle of the core
+  (0.42 ns and a 0.50 ns slew at the slow corner in a trial tree).
+* Each root gate stands at the middle of the group that it feeds, as before.
+* The datapath gate is built three times, with one enable, clock and test
+  enable: the taps (``u_ffe0``, ``u_ffe1``, 1,266 sinks with the two tap
+  gates), the traceback (457 sinks, the 48 row gates and four banks among
+  them) and the loop (971 sinks). In release 1.0 its 2,643 sinks spread over
+  the whole core, so its tree had 13 to 14 levels and set the insertion delay
+  that every other branch was padded to. The copies are a netlist change of
+  the flow, and the equivalence check proves gates as enables.
+* A gate that feeds other gates (the three datapath copies and the core
+  access gate) gets a buf_16 beside its output. The tree builder makes two
+  trees below such a gate, one for its registers and one for the gates, and
+  the second one's root stood up to 750 um away. On that wire the kit's only
+  gate size (sg13g2_slgcp_1) took 0.93 ns with a 1.04 ns slew.
+
+Buffers and distance
+~~~~~~~~~~~~~~~~~~~~
+
+A leaf of six sinks carries about 18 fF of clock pins and 10 to 15 fF of
+wire. It is a buf_4, which presents 3.7 fF to its parent and draws about a
+quarter of a buf_16's internal power. At the slow corner a buf_4 leaf gives 60
+to 70 ps of transition at its clock pins in trial trees, which leaves room
+under the 150 ps limit for the routed wire. Repeaters are buf_4 too, every
+200 um. That distance of wire carries about 31 fF at 0.156 fF/um, so a
+repeater is loaded like a leaf, and its wire resistance (about 270 ohm) adds
+about 5 ps. Branch points and the builder's delay buffers are buf_8.
+
+After the tree is built, two steps correct what the builder's own estimate
+missed:
+
+* A clock buffer whose loads see more than 130 ps at the slow corner (a long
+  or heavy leaf, or an SRAM clock pin hung on a leaf) takes the next size up,
+  in two passes.
+* Delay buffers stay only where a measured skew needs them. A chain of delay
+  buffers gives back as many buffers as its registers' mean arrival at the
+  slow corner lies beyond the mean of the registers that no chain reaches. In
+  the trial trees the builder had padded the smaller branches 0.3 to 0.5 ns
+  beyond the datapath branches.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The figures below come from the tree stage on the placement of release 1.0,
+with the placement estimate of wires at nominal capacitance and the
+workload's activity from a run of each tree's own netlist
+(``scripts/tree_power.py``). Release 1.0's tree gives 36.1 mW there against
+31.0 mW at sign-off, so we expect about 14.7 mW at sign-off for this tree and
+about 92 mW in all, under the specification's 95.0 mW.
+
+================================  ============  ============
+Figure (tree stage, estimate)     Release 1.0   This plan
+================================  ============  ============
+Tree cells, workload, typical     36.1 mW       17.1 mW
+Mean insertion, slow              3.66 ns       2.71 ns
+Skew, slow                        0.46 ns       0.76 ns
+Hold buffers after the tree       998           843
+================================  ============  ============
+
+The skew is larger, mostly inside the three datapath trees (0.30 to 0.46 ns
+at the slow corner), and hold repair after the tree inserted fewer buffers
+than in release 1.0. The trees that were compared before this one are in
+``runs/2026-12-25-clock-tree-power.rst``.
+
 RTL freeze
 ----------
 

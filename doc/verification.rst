@@ -264,7 +264,12 @@ by default the variant's ``6_final.odb``) or of a Verilog netlist
 (``--netlist``). It writes the netlist with OpenROAD and traces each chain
 from ``scan_out[k]`` back to ``scan_in[k]`` through scan data pins, buffers
 and inverters. A chain's length, clock and inversion come from that trace
-alone, and the flow's chain report is only compared with it.
+alone, and the chain report is only compared with it. The base's report is
+written by the flow's scan stitching (``scan_chains.txt``), and the ECO
+revision's by ``flow/eco/apply_patch.py``, from the base's report and the
+flops that it inserts into each chain. The ECO's steps in make signoff also
+give the check a copy of that report with chain 3 one flop longer, and the
+check must fail on it.
 
 The shift runs in ``tb/scan_shift_tb.sv`` under Verilator, with cell models
 that Yosys makes from the typical Liberty and the clock gate model in
@@ -282,7 +287,9 @@ The script prints a row for each chain and ends with ``SCAN SHIFT PASS`` or
 
 * a chain cannot be traced (a tie, a gate or a loop on its path),
 * a chain holds flops of more than one clock,
-* a traced length differs from the flow's chain report,
+* the chain report is missing or has a line that cannot be read, or lists a
+  chain twice or not at all,
+* a traced length differs from the chain report,
 * a scan flop is on no chain, or a flop has no scan input,
 * a ``scan_out`` bit differs from its delayed ``scan_in``,
 * the database or netlist is missing or a tool fails.
@@ -292,6 +299,20 @@ broken. With ``--kind swap`` the flops a third and two thirds along the chain
 exchange their scan inputs, which cuts 227 flops out into a loop. With
 ``--kind enable`` the first of them has ``SCE`` tied low, which the trace
 cannot see, so only the shift finds it.
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+The specification's limit of 150 ps at a clock pin holds at every corner,
+and the tree is built to meet it at the slow one. Sign-off judges it at the
+typical corner only, so ``make clock-slew`` reads the worst transition at the
+clock pins of every register, SRAM and clock gate with
+``scripts/clock_report.tcl``, on the final extraction with each corner's
+capacitance factor (1.12 at slow, 0.88 at fast, as sign-off's extraction),
+and fails at any corner over 150 ps. The pins inside the tree (buffer inputs)
+are reported but not judged, since the gates drive them with up to 0.65 ns and
+Liberty's limits cover them. ``make clock-slew-fails`` runs the same check at
+the slow corner against 50 ps, and it must fail.
 
 Idle power
 ~~~~~~~~~~

@@ -23,3 +23,21 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-eco-routing,f7ac2e0,eco,,,,,72,,make eco in run 6 clone: routed; sign-off stopped during DRC after routing and LVS failed on 68 Metal2 spacing faults and 4 Metal3 shorts at held nets' patches
 2026-12-24-eco-routing,d0d1f33,eco-signoff,0.041,0.00,0.010,0,0,801909,make eco and ECO steps in run 6 clone: recorded SIGNOFF PASS 31 checks; 274 cells added 608 nets rerouted; scan shift idle power frozen and fill checks pass
 2026-12-24-make-signoff,7d607b2,release,0.041,0.00,0.010,0,0,801909,release runs in the run 6 clone: base SIGNOFF PASS 31 checks and ECO SIGNOFF PASS 32 checks with --release
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cA on the 1.0 placement, hooks of 94bae28: tree 25.870 mW (tree stage estimate); slow insertion 3.731 ns mean 0.569 ns skew; 957 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cB on the 1.0 placement, hooks of 94bae28: tree 17.069 mW (tree stage estimate); slow insertion 3.804 ns mean 0.783 ns skew; 970 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cC on the 1.0 placement, hooks of 94bae28: tree 23.693 mW (tree stage estimate); slow insertion 3.296 ns mean 0.645 ns skew; 985 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cD on the 1.0 placement, hooks of 94bae28: tree 25.195 mW (tree stage estimate); slow insertion 3.728 ns mean 0.598 ns skew; 1006 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cE on the 1.0 placement, hooks of 94bae28: tree 23.582 mW (tree stage estimate); slow insertion 4.018 ns mean 0.652 ns skew; 1012 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cF on the 1.0 placement, hooks of 94bae28: tree 23.007 mW (tree stage estimate); slow insertion 4.830 ns mean 0.923 ns skew; 1219 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cG on the 1.0 placement, hooks of 94bae28: tree 22.139 mW (tree stage estimate); slow insertion 4.032 ns mean 0.878 ns skew; 1063 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cH on the 1.0 placement, hooks of 94bae28: tree 16.699 mW (tree stage estimate); slow insertion 4.259 ns mean 1.023 ns skew; 1080 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial cI on the 1.0 placement, hooks of d91a8c2 without the delay-chain trim: tree 17.714 mW (tree stage estimate); slow insertion 4.078 ns mean 1.331 ns skew; 1087 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial sE on the 1.0 placement, hooks of 94bae28 with the gate split: tree 23.097 mW (tree stage estimate); slow insertion 3.543 ns mean 0.730 ns skew; 1009 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial sF on the 1.0 placement, hooks of 94bae28 with the gate split: tree 22.271 mW (tree stage estimate); slow insertion 3.915 ns mean 0.914 ns skew; 1174 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial sH on the 1.0 placement, hooks of d91a8c2 without the delay-chain trim: tree 17.445 mW (tree stage estimate); slow insertion 3.087 ns mean 1.124 ns skew; 1081 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial tE on the 1.0 placement, hooks of d91a8c2 without the delay-chain trim: tree 23.070 mW (tree stage estimate); slow insertion 2.798 ns mean 0.733 ns skew; 838 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial tH on the 1.0 placement, hooks of d91a8c2 without the delay-chain trim: tree 17.375 mW (tree stage estimate); slow insertion 2.835 ns mean 1.008 ns skew; 898 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial tI on the 1.0 placement, hooks of d91a8c2 without the delay-chain trim: tree 17.825 mW (tree stage estimate); slow insertion 3.031 ns mean 1.086 ns skew; 949 hold cells
+2026-12-25-clock-tree-power,94bae28,4_cts,,,,,,,trial tJ on the 1.0 placement, hooks of d91a8c2 without the delay-chain trim: tree 15.481 mW (tree stage estimate); slow insertion 3.252 ns mean 1.021 ns skew; 962 hold cells
+2026-12-25-clock-tree-power,d91a8c2,4_cts,,,,,,,trial tK on the 1.0 placement, hooks of d91a8c2: tree 17.117 mW (tree stage estimate); slow insertion 2.711 ns mean 0.759 ns skew; 843 hold cells
+2026-12-25-clock-tree-power,d91a8c2,4_cts,,,,,,,trial tL on the 1.0 placement, hooks of d91a8c2: tree 15.428 mW (tree stage estimate); slow insertion 3.171 ns mean 0.799 ns skew; 946 hold cells

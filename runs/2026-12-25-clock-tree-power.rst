@@ -1,0 +1,126 @@
+Clock tree power: trees compared at the tree stage
+==================================================
+
+Release 1.0 drew 108.3 mW in the 256-QAM workload at the typical corner, and
+its clock tree cells drew 31.0 mW of it. The specification's goal is now
+95.0 mW. We built the tree again on the placement of release 1.0
+(``3_place.odb`` of make signoff run 6, which later runs reproduce exactly) and
+compared trees after the clock tree stage, before any routing. Each trial ran
+the stage with the project's hooks at 3 threads. Its figures are:
+
+- tree power by cell kind from ``scripts/tree_power.py``, with the workload
+  run on the trial's own netlist and wires estimated from placement at
+  nominal capacitance
+- insertion, skew and clock-pin slew from ``scripts/clock_report.tcl``, with
+  the placement estimate at the slow corner
+- the hold buffers in the database after the stage's repair
+
+On release 1.0's own tree the same method gives 36.1 mW for the tree, against
+31.0 mW at sign-off on the routed layout. We therefore read the trial figures
+as relative ones.
+
+What the tree builder did
+-------------------------
+
+The log of release 1.0 shows the cause of the buf_16 tree::
+
+    [INFO CTS-0050] Root buffer is sg13g2_buf_16.
+    [INFO CTS-0051] Sink buffer is sg13g2_buf_16.
+    [INFO CTS-0049] Characterization buffer is sg13g2_buf_16.
+    [INFO CTS-0097] Characterization used 1 buffer(s) types.
+
+With ``-buf_list`` alone the builder kept buf_16 for every branch point and
+used the listed buffers only for the leaves (trial cA). ``-root_buf`` sets the
+type of the branch points and of the delay buffers, and ``-tree_buf`` that of
+the repeaters. The buf_16 cells of release 1.0 drew 33.0 mW at the tree stage,
+22.4 mW of it internal power.
+
+A clock path of trial sE (buf_16 branch points, buf_8 repeaters) at the slow
+corner showed two delays that had nothing to do with buffer sizes::
+
+     2    0.157    0.502    0.417    0.417 ^ clk (in)
+     2    0.034    0.059    0.279    0.695 ^ clkbuf_0_clk/X (sg13g2_buf_16)
+     ...
+     2    0.165    1.038    0.927    2.080 ^ u_gate_step.u_cell/GCLK (sg13g2_slgcp_1)
+     1    0.020    0.074    0.370    2.450 ^ clkbuf_regs_3_clk/X (sg13g2_buf_16)
+
+The port's driver charged the 800 um of wire to the builder's first buffer,
+and the datapath gate drove 165 fF. That gate feeds other gates (the frame
+gate, the tap gates and the 48 traceback row gates), so the builder made a
+tree for its registers beside it and a second one for the gates, whose root
+stood 745 um away. The core access gate had the same fault (201 and 301 um).
+These led to the root buffer under the pin and the buffers after gates that
+feed other gates.
+
+With those in place, the trial trees came out with the smaller branches 0.3 to
+0.5 ns later than the datapath branches (trial tH: ungated registers at
+3.27 ns, output buffer at 3.24 ns, datapath loop at 2.65 ns). The builder pads
+by its own estimate of the longest branch, so we shorten the delay chains
+after the tree to the mean arrival of the registers that no chain reaches. In
+trial tK this took 20 of 85 delay buffers out in three passes::
+
+    Delay chain at delaybuf_63_clk: 0.539 ns late, 5 of 18 buffers of 0.105 ns removed
+    Branch balance pass 1: target 2.733 ns, 10 delay buffers removed
+    Branch balance pass 2: target 2.707 ns, 9 delay buffers removed
+    Branch balance pass 3: target 2.707 ns, 1 delay buffers removed
+
+Trials
+------
+
+"Split" is the datapath gate in three regional copies. "Hooks" is the root
+buffer, the buffers after gates that feed gates, the sizing of clock buffers
+whose loads see over 130 ps at slow, and, for tK and tL only, the delay-chain
+trimming. Slew is the worst register clock pin at slow and the count over
+150 ps. The register at about 212 ps in every trial, release 1.0 included, is
+``u_out.symbol_event``, an ungated register 900 um from the rest of its
+group; on release 1.0's routed layout it has 141 ps at slow.
+
+=====  ========================  =====  =====  ======  ======  ======  =========  ======
+Trial  Branch, repeater, leaf    Dist.  Split  Tree    Mean    Skew    Slew       Hold
+       buffers                   (um)   Hooks  (mW)    (ns)    (ns)    (ps, over) cells
+=====  ========================  =====  =====  ======  ======  ======  =========  ======
+1.0    buf_16 (builder's)        150    no     36.08   3.66    0.46    214, 1     998
+cA     buf_16, buf_16, buf_4     150    no     25.87   3.73    0.57    214, 7     957
+cB     buf_8, buf_8, buf_2       150    no     17.07   3.80    0.78    381, 26    970
+cC     buf_16, buf_16, buf_4     250    no     23.69   3.30    0.65               985
+cE     buf_16, buf_8, buf_4      150    no     23.58   4.02    0.65    212, 7     1012
+cF     buf_16, buf_4, buf_4      150    no     23.01   4.83    0.92    214, 7     1219
+cH     buf_8, buf_4, buf_4       200    no     16.70   4.26    1.02    275, 10    1080
+sE     buf_16, buf_8, buf_4      150    split  23.10   3.54    0.73    212, 7     1009
+sH     buf_8, buf_4, buf_4       200    split  17.45   3.09    1.12    213, 1     1081
+tE     buf_16, buf_8, buf_4      150    both   23.07   2.80    0.73    212, 1     838
+tH     buf_8, buf_4, buf_4       200    both   17.38   2.84    1.01    213, 1     898
+tJ     buf_4, buf_4, buf_4       150    both   15.48   3.25    1.02    212, 1     962
+tK     buf_8, buf_4, buf_4       200    both   17.12   2.71    0.76    213, 1     843
+tL     buf_4, buf_4, buf_4       150    both   15.43   3.17    0.80    212, 1     946
+=====  ========================  =====  =====  ======  ======  ======  =========  ======
+
+cD (cA without dummy loads) saved 0.68 mW and was not kept, because the dummy
+loads balance the leaves. cG and cI (250 and 150 um with buf_4 repeaters) gave
+more register clock pins over 150 ps (24) or more skew (1.33 ns) than cH.
+
+We chose tK. The buf_2 leaves of cB broke the slew limit on 26 register clock
+pins. tJ and tL, with buf_4 for every branch point and delay buffer as well,
+save another 1.7 mW of tree, but their insertion is 0.46 ns longer, they need
+about 100 more hold buffers, and the configuration capture gate's clock pin
+sees 233 ps at slow in tL. The split and the hooks cut the mean insertion by
+1.4 ns (cH to tH) and the hold cells by 180, for 0.7 mW more of tree.
+
+In tK the tree cells draw 17.1 mW at the tree stage against 36.1 mW for
+release 1.0: 7.6 mW in 719 buf_4, 6.8 mW in 683 buf_8, 0.9 mW in 65 delay
+buffers, 0.9 mW in 22 buf_16, 0.8 mW in 458 dummy loads and 0.2 mW in 67 gates.
+Scaled by release 1.0's ratio of sign-off to tree-stage power (0.86), that is
+14.7 mW, and about 92 mW in all.
+
+Not checked here
+----------------
+
+- These trees were not routed. Slew, skew and power after routing come from the
+  make signoff run of the chosen tree, below.
+- The tree-stage estimate put release 1.0's worst register clock pin at
+  214 ps, 73 ps above its routed figure, so the slew column ranks trees and
+  does not judge them.
+- Timing after the tree stage was not compared between trials. The flow's
+  worst setup figures at the tree stage come from scan output paths that the
+  flow's SDC leaves unconstrained in mode (-1.85 to -2.96 ns in every trial,
+  -2.39 ns in release 1.0).
