@@ -21,21 +21,7 @@ MIN_ANNOTATED_PCT = 95.0
 
 # The tree's cells: every instance whose output drives a clock net (buffers, inverters, gates), and every
 # instance whose only signal pin is on a clock net (the tree builder's dummy loads)
-SESSION = """
-foreach lib {{{libraries}}} {{
-    read_liberty $lib
-}}
-read_db {odb}
-set ::clock_tree_built 1
-read_sdc {sdc}
-{parasitics}
-read_vcd -scope {scope} {vcd}
-puts "POWER annotation begin"
-report_activity_annotation
-puts "POWER annotation end"
-puts "POWER report begin"
-report_power -digits 6
-puts "POWER report end"
+TREE_LIST = """
 set tree {{}}
 foreach cell [get_cells *] {{
     set inst [sta::sta_to_db_inst $cell]
@@ -67,10 +53,35 @@ foreach cell [get_cells *] {{
         puts "TREE [get_full_name $cell] [[$inst getMaster] getName]"
     }}
 }}
+"""
+
+SESSION = """
+foreach lib {{{libraries}}} {{
+    read_liberty $lib
+}}
+read_db {odb}
+set ::clock_tree_built 1
+read_sdc {sdc}
+{parasitics}
+read_vcd -scope {scope} {vcd}
+puts "POWER annotation begin"
+report_activity_annotation
+puts "POWER annotation end"
+puts "POWER report begin"
+report_power -digits 6
+puts "POWER report end"
+""" + TREE_LIST + """
 puts "POWER tree begin"
 report_power -instances $tree -digits 6
 puts "POWER tree end"
 """
+
+LIST_SESSION = """
+foreach lib {{{libraries}}} {{
+    read_liberty $lib
+}}
+read_db {odb}
+""" + TREE_LIST
 
 
 def nominal_rc(layer_rc):
@@ -154,18 +165,80 @@ def kind_of(name, master):
     return master
 
 
+def print_kinds(tree, masters):
+    kinds = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for name, values in tree.items():
+        entry = kinds[kind_of(name, masters[name])]
+        entry[0] += 1
+        entry[1] += values[0]
+        entry[2] += values[1]
+        entry[3] += values[3]
+    print(f"{'kind':<22}{'cells':>7}{'internal':>10}{'switching':>11}{'total mW':>10}")
+    for kind in sorted(kinds, key=lambda k: -kinds[k][3]):
+        count, internal, switching, total = kinds[kind]
+        print(f"{kind:<22}{count:>7}{internal * 1e3:>10.3f}{switching * 1e3:>11.3f}{total * 1e3:>10.3f}")
+    tree_total = sum(entry[3] for entry in kinds.values())
+    print(f"{'tree':<22}{sum(e[0] for e in kinds.values()):>7}{sum(e[1] for e in kinds.values()) * 1e3:>10.3f}"
+          f"{sum(e[2] for e in kinds.values()) * 1e3:>11.3f}{tree_total * 1e3:>10.3f}")
+    return tree_total
+
+
+def from_instances(odb, table, work):
+    libraries = [STDCELL_LIB] + [os.path.join(SRAM_LIBS, f"{sram}_typ_1p20V_25C.lib") for sram in SRAMS]
+    script = os.path.join(work, "tree_list.tcl")
+    with open(script, "w") as out:
+        out.write(LIST_SESSION.format(libraries=" ".join(libraries), odb=odb))
+    log = os.path.join(work, "tree_list.log")
+    run(["openroad", "-no_init", "-exit", script], log)
+    with open(log) as text:
+        masters = {name.replace("\\", ""): master
+                   for name, master in re.findall(r"^TREE (\S+) (\S+)$", text.read(), re.M)}
+    if not masters:
+        raise CheckError(f"no tree cells listed in {log}")
+    if not os.path.isfile(table):
+        raise CheckError(f"no instance power table {table}")
+    tree = {}
+    total = 0.0
+    with open(table) as text:
+        header = [field.strip() for field in text.readline().split("\t")]
+        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            raise CheckError(f"unexpected header in {table}: {' '.join(header)}")
+        for line in text:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise CheckError(f"unreadable line in {table}: {line.strip()}")
+            values = [float(value) for value in fields[2:]]
+            total += values[3]
+            name = fields[0].replace("\\", "")
+            if name in masters:
+                tree[name] = values
+    if len(tree) != len(masters):
+        missing = sorted(set(masters) - set(tree))[:3]
+        raise CheckError(f"sign-off's table has {len(tree)} of {len(masters)} tree cells (missing {missing})")
+    print(f"database {odb}")
+    print(f"power of each instance from {table}")
+    tree_total = print_kinds(tree, masters)
+    print(f"FIGURE total_mw {total * 1e3:.3f}")
+    print(f"FIGURE tree_mw {tree_total * 1e3:.3f}")
+    print("TREE POWER DONE")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--spef", help="extraction of the database (default: placement estimate)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--vcd", help="workload VCD of this database's netlist from an earlier run")
+    parser.add_argument("--instances", help="sign-off's power of each instance (power/instances.tsv of its run)")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
     odb = os.path.abspath(args.odb)
     try:
+        if args.instances:
+            return from_instances(odb, os.path.abspath(args.instances), work)
         if args.vcd:
             vcd = os.path.abspath(args.vcd)
         else:
@@ -198,23 +271,10 @@ def main():
         print("TREE POWER FAIL: the report could not be made")
         return 1
 
-    kinds = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
-    for name, values in tree.items():
-        entry = kinds[kind_of(name, masters[name])]
-        entry[0] += 1
-        entry[1] += values[0]
-        entry[2] += values[1]
-        entry[3] += values[3]
     print(f"database {odb}")
     print(f"parasitics {args.spef or 'placement estimate, flow/layer_rc.tcl at nominal capacitance'}")
     print(f"activity: workload on this netlist, {annotated:.1f}% of pins from the VCD")
-    print(f"{'kind':<22}{'cells':>7}{'internal':>10}{'switching':>11}{'total mW':>10}")
-    for kind in sorted(kinds, key=lambda k: -kinds[k][3]):
-        count, internal, switching, total = kinds[kind]
-        print(f"{kind:<22}{count:>7}{internal * 1e3:>10.3f}{switching * 1e3:>11.3f}{total * 1e3:>10.3f}")
-    tree_total = sum(entry[3] for entry in kinds.values())
-    print(f"{'tree':<22}{sum(e[0] for e in kinds.values()):>7}{sum(e[1] for e in kinds.values()) * 1e3:>10.3f}"
-          f"{sum(e[2] for e in kinds.values()) * 1e3:>11.3f}{tree_total * 1e3:>10.3f}")
+    tree_total = print_kinds(tree, masters)
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Total"):
         print(f"FIGURE {group.lower()}_mw {groups.get(group, 0.0) * 1e3:.3f}")
     print(f"FIGURE tree_mw {tree_total * 1e3:.3f}")
