@@ -473,18 +473,23 @@ characterized the largest buffer alone. Each of its 550 or so leaves drove 25 to
 Structure
 ~~~~~~~~~
 
-* The root is a buf_16 (``clkbuf_root_clk``) in the free strip under the
-  ``clk`` pin. The port's driver then charges about 20 fF instead of the
-  800 um of wire to the builder's first buffer at the middle of the core
-  (0.42 ns and a 0.50 ns slew at the slow corner in a trial tree).
-* Each root gate stands at the middle of the group that it feeds, as before.
+* Each clock's root is a buf_16 (``clkbuf_root_clk``, ``clkbuf_root_pclk``)
+  in the free strip under its pin. The port's driver then charges about
+  20 fF instead of the 800 um of wire (400 um for ``pclk``) to the builder's
+  first buffer at the middle of the core (0.42 ns and a 0.50 ns slew at the
+  slow corner in a trial tree).
+* Every clock gate stands at the middle of the group that it feeds. Release
+  1.0 moved only the root gates, and in trial trees the tap, frame and shadow
+  word gates stood up to 372 um from their first buffer.
 * The datapath gate is built three times, with one enable, clock and test
   enable: the taps (``u_ffe0``, ``u_ffe1``, 1,266 sinks with the two tap
   gates), the traceback (457 sinks, the 48 row gates and four banks among
   them) and the loop (971 sinks). In release 1.0 its 2,643 sinks spread over
   the whole core, so its tree had 13 to 14 levels and set the insertion delay
   that every other branch was padded to. The copies are a netlist change of
-  the flow, and the equivalence check proves gates as enables.
+  the flow, and the equivalence check proves gates as enables. The three
+  gates take the enable and the test enable through a buf_4 each, because the
+  scan-enable net already carries the fanout limit of 8.
 * A gate that feeds other gates (the three datapath copies and the core
   access gate) gets a buf_16 beside its output. The tree builder makes two
   trees below such a gate, one for its registers and one for the gates, and
@@ -508,12 +513,29 @@ missed:
 
 * A clock buffer whose loads see more than 130 ps at the slow corner (a long
   or heavy leaf, or an SRAM clock pin hung on a leaf) takes the next size up,
-  in two passes.
+  until no buffer changes (``flow/clock_sizes.tcl``). The placement estimate
+  misses clock nets that route round an SRAM (release 1.0's last-good bank
+  clock read 113 ps there and 210 ps routed), so the same sizing runs again
+  on the global routes, before the last timing repair at global route.
 * Delay buffers stay only where a measured skew needs them. A chain of delay
   buffers gives back as many buffers as its registers' mean arrival at the
   slow corner lies beyond the mean of the registers that no chain reaches. In
   the trial trees the builder had padded the smaller branches 0.3 to 0.5 ns
   beyond the datapath branches.
+
+Scan chains
+~~~~~~~~~~~
+
+Each domain's scan flops are stitched one gated group after another, the
+groups taken from west to east and each walked in its own 20 um columns, and
+the walk is cut into chains of equal length. A group is the nearest clock gate
+above a flop, and the datapath gate's flops are parted by the same regions as
+its copies. In release 1.0 the chains were walked across groups, and most of
+the thinnest hold paths at the fast corner were hops between two gated groups,
+where the repair at global route saw the skew of two branches 0.1 to 0.6 ns
+off the extraction. In a trial on release 1.0's floorplan the stitch by group
+left 695 hold buffers after the tree, against 929 for the same tree with
+release 1.0's chains.
 
 Expected figures
 ~~~~~~~~~~~~~~~~

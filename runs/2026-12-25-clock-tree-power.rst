@@ -77,7 +77,7 @@ group; on release 1.0's routed layout it has 141 ps at slow.
 
 =====  ========================  =====  =====  ======  ======  ======  =========  ======
 Trial  Branch, repeater, leaf    Dist.  Split  Tree    Mean    Skew    Slew       Hold
-       buffers                   (um)   Hooks  (mW)    (ns)    (ns)    (ps, over) cells
+       buffers                   (um)   Hooks  (mW)    (ns)    (ns)    ps, over   cells
 =====  ========================  =====  =====  ======  ======  ======  =========  ======
 1.0    buf_16 (builder's)        150    no     36.08   3.66    0.46    214, 1     998
 cA     buf_16, buf_16, buf_4     150    no     25.87   3.73    0.57    214, 7     957

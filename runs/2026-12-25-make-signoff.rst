@@ -1,0 +1,44 @@
+Make signoff runs of release 1.1
+================================
+
+Each run is ``make signoff`` in a fresh clone of the commit named, beside the
+locked limits, with an empty build folder and no arguments (8 threads for the
+base, 6 for the ECO). Runs 1 to 6 are in the record of release 1.0.
+
+Run 7: the first tree of the plan
+---------------------------------
+
+Commit d91a8c2, started at 06:22. The base's clock tree stage reproduced trial
+tK of the tree record to the last cell (843 hold buffers, the same delay
+chains removed), so the tree stage's results do not depend on the thread
+count. Detailed routing ended with 0 violations. The flow's final reports,
+now at sign-off's corner capacitance, gave +0.19 ns of setup at slow and
++0.01 ns of hold at fast in func.
+
+The base's sign-off passed every check but one::
+
+    FAIL  clocks       14 of 16 items passed, 176 s
+            fail slew/func/typ_1p20V_25C: 174.6 ps (at most 150), u_fifo0.u_sram.read_data[21]$_DFF_P_/CLK; 6 of 4997 pins over
+
+Its power was 91.9 mW, under the goal of 95.0 mW, with 14.8 mW in the tree
+cells (6.3 mW in 719 buf_4, 6.0 mW in 683 buf_8, 0.9 mW in 65 delay buffers,
+0.8 mW in 22 buf_16, 0.7 mW in 458 dummy loads, 0.2 mW in 67 gates), against
+31.0 mW in release 1.0. Equivalence passed with the three datapath gates.
+
+The flow's clock report on the routed layout (``6_clock_tree.txt``) showed
+where the slew came from. At the slow corner 26 register clock pins were over
+150 ps (225.5 ps worst), the last-good bank's clock pin had 207 ps and the
+datapath gate's clock pin 260 ps. Every net over 150 ps at slow was one of
+these:
+
+- leaves and branch buffers whose loads lie on both sides of an SRAM, so that
+  the routed wire goes round it (the FIFO 0 read leaves, legalized north of
+  the bank from flops south of it; datapath branch buffers across the middle
+  traceback pair, up to 341 ps)
+- clock gates that stayed where placement put them, 100 to 250 um from their
+  first buffer (the tap, frame, shadow word and four traceback row gates, up
+  to 365 ps at the buffer's input)
+
+The review of the plan found both from the trial databases (review rows C1 to
+C5). The sizing at the tree stage judged on the placement estimate, which does
+not see the detour round an SRAM.
