@@ -64,10 +64,6 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
-# The datapath gate gets a copy for the taps and one for the traceback at the tree stage (pattern of their
-# register names), and scan chains are stitched by those regions too
-export GAKYID_STEP_REGIONS = taps u_ffe* traceback u_traceback.*
-
 # CLOCK TREE
 # CTS_ARGS replaces the stock cluster and distance settings. Leaves of six sinks stay under the kit's fanout
 # limit of 8 with an SRAM added, and leave two places on every leaf for the ECO's flops. Leaves and repeaters are
@@ -78,6 +74,9 @@ export CTS_BUF_DISTANCE = 200
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "sg13g2_buf_4 sg13g2_buf_8" \
                   -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
+
+# The datapath gate gets a copy for the taps and one for the traceback (pattern of their register names)
+export GAKYID_STEP_REGIONS = taps u_ffe* traceback u_traceback.*
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl

@@ -1,6 +1,6 @@
-# Scan flops are stitched by placement after global placement: each clock domain is walked one gated group after
-# another, each group in 20 um columns, up one column and down the next, and the walk is cut into chains of equal
-# length. The core clock takes scan_in[0] to scan_in[6], the APB clock scan_in[7].
+# Scan flops are stitched by placement after global placement: each clock domain is walked in 20 um columns,
+# up one column and down the next, and the walk is cut into chains of equal length. The core clock takes
+# scan_in[0] to scan_in[6], the APB clock scan_in[7].
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column_width [expr {20 * $dbu}]
@@ -27,41 +27,6 @@ proc clock_source {net} {
         }
     }
     return ""
-}
-
-# GATED GROUPS
-# A hop between two gated groups sees the skew of two branches, which the repair at global route judged 0.1 to
-# 0.6 ns off the extraction, and most of the thinnest hold paths of release 1.0 were such hops. A flop's group is
-# the nearest clock gate above it, and the datapath gate's flops are parted by the regions that the tree stage
-# gives gates of their own (GAKYID_STEP_REGIONS).
-proc clock_group {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ungated
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*lgcp_* $master]} {
-            return [$inst getName]
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ungated
-        }
-    }
-    return ungated
-}
-
-proc region_of {flop group} {
-    if {$group eq "u_gate_step.u_cell" && [info exists ::env(GAKYID_STEP_REGIONS)]} {
-        foreach {region pattern} $::env(GAKYID_STEP_REGIONS) {
-            if {[string match $pattern [$flop getName]]} {
-                return "$group $region"
-            }
-        }
-    }
-    return $group
 }
 
 # A chain may pass through a synchronizer but must not end on its first stage, nor on a reset synchronizer
@@ -112,35 +77,17 @@ if {[llength $unknown]} {
 # STITCHING
 set ::scan_chains {}
 dict for {clock ports} $chain_ports {
-    set groups [dict create]
+    set walk {}
     foreach inst [dict get $domains $clock] {
-        dict lappend groups [region_of $inst [clock_group [[$inst findITerm CLK] getNet]]] $inst
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $column_width}]
+        set along [expr {$column % 2 ? -$y : $y}]
+        lappend walk [list $column $along $x $inst]
     }
-
-    # Groups follow one another from west to east by their middle, each walked in its own columns
-    set order {}
-    dict for {group members} $groups {
-        set x 0
-        foreach inst $members {
-            incr x [lindex [$inst getLocation] 0]
-        }
-        lappend order [list [expr {$x / [llength $members]}] $group]
-    }
-    set flops {}
-    foreach entry [lsort -integer -index 0 [lsort -index 1 $order]] {
-        set walk {}
-        foreach inst [dict get $groups [lindex $entry 1]] {
-            lassign [$inst getLocation] x y
-            set column [expr {$x / $column_width}]
-            set along [expr {$column % 2 ? -$y : $y}]
-            lappend walk [list $column $along $x $inst]
-        }
-        set walk [lsort -integer -index 2 $walk]
-        set walk [lsort -integer -index 1 $walk]
-        set walk [lsort -integer -index 0 $walk]
-        lappend flops {*}[lmap step $walk {lindex $step 3}]
-    }
-    puts "Scan walk on $clock: [dict size $groups] gated groups"
+    set walk [lsort -integer -index 2 $walk]
+    set walk [lsort -integer -index 1 $walk]
+    set walk [lsort -integer -index 0 $walk]
+    set flops [lmap step $walk {lindex $step 3}]
 
     set count [llength $ports]
     set total [llength $flops]
