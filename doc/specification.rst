@@ -508,34 +508,34 @@ under the 150 ps limit for the routed wire. Repeaters are buf_4 too, every
 repeater is loaded like a leaf, and its wire resistance (about 270 ohm) adds
 about 5 ps. Branch points and the builder's delay buffers are buf_8.
 
-After the tree is built, two steps correct what the builder's own estimate
+After the tree is built, three steps correct what the builder's own estimate
 missed:
 
+* A clock buffer with loads on both sides of an SRAM is split by side, a
+  copy on the same input net taking the loads past the SRAM. The tree
+  builder clusters sinks without regard to the SRAMs, and the placement
+  estimate does not see the wire round a bank (release 1.0's last-good bank
+  clock read 113 ps there and 210 ps routed at slow, and in make signoff
+  run 7 six FIFO 0 read registers routed at 174.6 ps at the typical corner).
 * A clock buffer whose loads see more than 130 ps at the slow corner (a long
   or heavy leaf, or an SRAM clock pin hung on a leaf) takes the next size up,
-  until no buffer changes (``flow/clock_sizes.tcl``). The placement estimate
-  misses clock nets that route round an SRAM (release 1.0's last-good bank
-  clock read 113 ps there and 210 ps routed), so the same sizing runs again
-  on the global routes, before the last timing repair at global route.
+  until no buffer changes, and a buf_16 still over is split in two halves of
+  its loads (``flow/clock_sizes.tcl``).
 * Delay buffers stay only where a measured skew needs them. A chain of delay
   buffers gives back as many buffers as its registers' mean arrival at the
-  slow corner lies beyond the mean of the registers that no chain reaches. In
+  slow corner lies beyond the mean of the datapath registers, those below the
+  three datapath gates. In
   the trial trees the builder had padded the smaller branches 0.3 to 0.5 ns
   beyond the datapath branches.
 
 Scan chains
 ~~~~~~~~~~~
 
-Each domain's scan flops are stitched one gated group after another, the
-groups taken from west to east and each walked in its own 20 um columns, and
-the walk is cut into chains of equal length. A group is the nearest clock gate
-above a flop, and the datapath gate's flops are parted by the same regions as
-its copies. In release 1.0 the chains were walked across groups, and most of
-the thinnest hold paths at the fast corner were hops between two gated groups,
-where the repair at global route saw the skew of two branches 0.1 to 0.6 ns
-off the extraction. In a trial on release 1.0's floorplan the stitch by group
-left 695 hold buffers after the tree, against 929 for the same tree with
-release 1.0's chains.
+The chains are stitched as in release 1.0, by place across the gated groups.
+Stitching one gated group after another took a trial tree from 929 to 696 hold
+buffers, but it changed global placement, and in make signoff run 8 the
+traceback symbol select then missed setup by 0.48 ns at the slow corner on
+nets round the middle traceback pair, so it was withdrawn.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
