@@ -158,6 +158,8 @@ def parse_power(report):
 def kind_of(name, master):
     if "slgcp" in master or "lgcp" in master:
         return "clock gates"
+    if "antenna" in master:
+        return "antenna diodes"
     if name.startswith("clkload"):
         return "dummy loads"
     if name.startswith("delaybuf"):
