@@ -42,3 +42,32 @@ these:
 The review of the plan found both from the trial databases (review rows C1 to
 C5). The sizing at the tree stage judged on the placement estimate, which does
 not see the detour round an SRAM.
+
+Run 8: the plan after review
+----------------------------
+
+Commit a53328b, started at 07:28, with the fixes of review rows C1 to C5:
+clock buffers split by side at an SRAM, sizing until no buffer changes, every
+clock gate at the middle of its sinks, a root buffer for ``pclk``, buffered
+enables for the datapath gate copies, and scan chains stitched one gated group
+after another. The stitch by group gave 67 groups on ``clk``, and the tree
+stage split 29 clock buffers at SRAMs.
+
+At global route the last repair ended at +0.01 ns of setup and +0.10 ns of
+hold (run 7: -0.12 and -0.03). Detailed routing ended with 0 violations. The
+clock slew came down: the worst register clock pin was 107.2 ps at typical and
+157.6 ps at slow (10 pins over 150 ps at slow), against 174.6 and 225.5 ps in
+run 7. The power was 92.4 mW, with 15.3 mW of tree.
+
+Sign-off failed setup at slow::
+
+    FAIL  slack        38 of 39 items passed, 77 s
+            fail setup/func/slow_1p08V_125C: -0.47972 ns (at least 0), u_traceback.decode_pick[1]$_DFF_PN0_/Q to u_traceback.symbol_word[5]$_DFF_PN0_/D; 2 of 10538 endpoints miss, by 0.5248 ns in all
+
+This is release 1.0's worst path (+0.049 ns there, +0.19 ns in run 7). The
+scan nets take part in global placement, so the new chains moved the
+traceback control, and the select now drives nets round the middle traceback
+pair from a nand2_1 into 177 fF (1.52 ns) and a chain of buf_1, which the
+global-route estimate had valued lower. We stopped the run there (its ECO was
+routing) and returned to release 1.0's chains in commit 13322af, which keeps
+release 1.0's placement, for run 9.
