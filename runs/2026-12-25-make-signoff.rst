@@ -71,3 +71,20 @@ pair from a nand2_1 into 177 fF (1.52 ns) and a chain of buf_1, which the
 global-route estimate had valued lower. We stopped the run there (its ECO was
 routing) and returned to release 1.0's chains in commit 13322af, which keeps
 release 1.0's placement, for run 9.
+
+Run 9: release 1.0's chains
+---------------------------
+
+Commit 13322af, started at 08:17. Placement was release 1.0's again, and the
+tree stage split 28 clock buffers at SRAMs and left 533 hold buffers. Global
+routing itself ended with no overflow, but the routing stage stopped at the
+end of the second repair's incremental routing::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: global_route.tcl, 121 GRT-0116
+
+Runs 7 and 8 had passed the same step. Before it, antenna repair had added 245
+jumpers and 31 diodes, and the second repair 1 buffer. The incremental router
+keeps every unchanged route, so in commit 7e365ff the routing stage now routes
+the design again from the start after the second repair, with the stage's own
+settings, and fails as before if overflow remains.
