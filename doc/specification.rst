@@ -719,7 +719,7 @@ Register          Instance        Clock             Bits  Reset  Cleared by
 ================  ==============  ================  ====  =====  ==============
 
 ``margin_frame`` is the frame copy of T. It sits on the datapath clock with
-its load enable on ``head_frame_start``, next to the C10 and C11 registers.
+its load enable on ``head_frame_start``, near ``c11_update``.
 
 Existing registers change their next state only in these places:
 
@@ -752,11 +752,13 @@ SRAMs, power grid, pins and outline stay as they are.
   ``send_pending`` resets to 1, so the base netlist keeps it inverted in a
   flop that resets to 0, and the patch works on that stored value.
 * ``margin`` joins a leaf of ``pclk_apb`` and the pclk scan chain,
-  ``cfg_margin`` a leaf of ``clk_cfg`` and ``margin_frame`` a leaf of the C10
-  or C11 registers' step clock, both on clk chains, each next to a flop of its
-  own leaf and never at a synchronizer's first stage. A leaf takes at most 8
-  sinks. The frame copy takes the leaves with room nearest to
-  ``c11_update``.
+  ``cfg_margin`` a leaf of ``clk_cfg`` and ``margin_frame`` a leaf of the
+  tree below ``c11_update``'s clock gate, both on clk chains, each next to a
+  flop of its own leaf and never at a synchronizer's first stage. A leaf takes
+  at most 8 loads, the tree builder's dummy loads counted. The frame copy
+  takes the leaves with room nearest to ``c11_update``. In release 1.0 it took
+  only leaves of the C10 and C11 registers, which spread its flops over 483 by
+  567 um.
 * Every net keeps to the Liberty's fanout limit of 8. A new flop takes the
   reset and scan-enable nets of its neighbour where they have room, else
   another leaf of the same buffer tree within 100 um, else a new buffer one
