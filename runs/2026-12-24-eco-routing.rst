@@ -299,3 +299,30 @@ NETS section and holds them too, and stops if a net's count differs from the
 number of patch codes in its wire. On the patched database of that run the
 reader found 81,664 patches on 33,618 nets, with no net's count differing
 (commit d0d1f33).
+
+Seventh series: the ECO on the release 1.1 tree
+-----------------------------------------------
+
+Three changes to ``flow/eco/apply_patch.py`` came with release 1.1. None
+changes the routing steps.
+
+- The stage writes the ECO revision's scan chain report, from the base's
+  report and the flops that it inserts into each chain, after tracing each
+  base chain in the database and checking it against the base's report.
+  ``scripts/scan_shift.py`` compares the ECO's chains with it, and a copy
+  with chain 3 one flop longer must fail.
+- The frame copy of the threshold (``margin_frame``) takes the free leaves
+  nearest ``c11_update`` on the whole tree below C11's clock gate, where it
+  took only leaves of C10 and C11 registers before. On release 1.0's base
+  this gave 347 by 147 um for its eight flops instead of 483 by 567 um, and
+  C11's setup estimate after placement 2.01 ns instead of 1.04 ns. The
+  worst C11 path then starts at a C10 error register, not at the frame copy.
+  ``margin`` and ``cfg_margin`` took the same leaves as before, and two
+  scan-enable tap buffers were no longer needed (270 cells instead of 272).
+- A leaf counts every load against the fanout limit, so a dummy load that
+  clock tree synthesis left on a leaf takes a place too.
+
+In make signoff run 7 the stage ran on the new tree unchanged in its routing:
+271 cells added, C11's setup estimate 2.37 ns after placement, the patch
+routed in five passes, and the ECO's sign-off passed every check except the
+base's clock-pin slew at typical, which the ECO inherits.
