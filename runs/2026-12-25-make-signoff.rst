@@ -88,3 +88,31 @@ jumpers and 31 diodes, and the second repair 1 buffer. The incremental router
 keeps every unchanged route, so in commit 7e365ff the routing stage now routes
 the design again from the start after the second repair, with the stage's own
 settings, and fails as before if overflow remains.
+
+Run 10: global routes made again after the second repair
+--------------------------------------------------------
+
+Commit 7e365ff, started at 08:37. The routing stage passed, with -0.32 ns of
+setup and +0.07 ns of hold in the flow's global-route figures, which include
+the scan paths that the flow's SDC leaves free (+0.04 ns with the func SDC
+alone). Detailed routing ended with 0 violations. Sign-off passed 28 checks
+and failed two::
+
+    FAIL  slack        38 of 39 items passed, 138 s
+            fail setup/func/slow_1p08V_125C: -0.29042 ns (at least 0), u_traceback.decode_pick[1]$_DFF_PN0_/Q to u_traceback.symbol_word[4]$_DFF_PN0_/D; 2 of 10538 endpoints miss, by 0.3195 ns in all
+    FAIL  clocks       15 of 16 items passed, 255 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.51645 ns (at most 0.5), u_out.g_entry[1].above[2]$_DFFE_PN0P_/CLK at 3.142, mean 2.626; 35 of 142 port registers over
+
+The setup path is release 1.0's worst one again, now with its launch leaf
+clocked at 2.918 ns and its capture leaf at 2.670 ns (flow report), so the
+tree's skew adds 0.25 ns to the select's 1.52 ns nand2_1 into 205 fF. The
+output buffer's registers were already the latest group after the tree stage
+(3.19 ns against a mean of 2.77 ns, placement estimate), and they have no
+delay chain that the trimming could shorten. The tree of run 7 had neither
+fault: port registers within -0.16 and +0.19 ns after the tree stage, and the
+select at +0.193 ns. Compared with run 7, the fixes of the review moved every
+clock gate and added splits and a ``pclk`` root, and the skew at slow grew
+from 0.596 to 0.949 ns.
+
+Power was 92.8 mW, with 15.4 mW of tree, and the register clock pins had
+141.0 ps at typical (200.1 ps at slow). Hold at the fast corner was +0.021 ns.

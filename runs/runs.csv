@@ -43,3 +43,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-clock-tree-power,d91a8c2,4_cts,,,,,,,trial tL on the 1.0 placement, hooks of d91a8c2: tree 15.428 mW (tree stage estimate); slow insertion 3.171 ns mean 0.799 ns skew; 946 hold cells
 2026-12-25-make-signoff,d91a8c2,signoff,0.193,0.00,0.013,0,0,757600,make signoff run 7 base: SIGNOFF FAIL on clocks (6 register clock pins 174.6 ps at typical) and the stale power_mw row; power 91.9 mW (tree 14.8 mW); ECO built and its sign-off failed the same slew
 2026-12-25-make-signoff,a53328b,signoff,-0.480,-0.52,,0,,,make signoff run 8 base: setup -0.480 ns at slow on the traceback select after the stitch by gated group moved placement; clock pins 107.2 ps typical; power 92.4 mW; stopped during the ECO
+2026-12-25-make-signoff,7e365ff,signoff,-0.290,-0.32,0.021,0,0,761369,make signoff run 10 base: SIGNOFF FAIL on setup (traceback select -0.290 ns at slow) and port skew (0.516 ns); clock pins 141.0 ps typical 200.1 ps slow; power 92.8 mW (tree 15.4 mW)

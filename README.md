@@ -29,7 +29,94 @@ configuration leaves; centre: the compare's cone at `u_error.c11_update` with
 five flops of the frame copy; south-east: its other three flops on C10 leaves,
 one of which starts the ECO's worst path.*
 
+
 ## Status
+
+**Release 1.0 (commit 94bae28) remains the release. Release 1.1, the clock
+tree for power, is not signed off.** Its tree meets the specification's power
+goal of 95.0 mW (91.9 to 92.4 mW in the sign-off runs below, against 108.3 mW
+in release 1.0), but no run of it has yet passed every check. The trees that
+were compared are in
+[runs/2026-12-25-clock-tree-power.rst](runs/2026-12-25-clock-tree-power.rst),
+the sign-off runs in
+[runs/2026-12-25-make-signoff.rst](runs/2026-12-25-make-signoff.rst), and the
+plan in the specification's section Clock tree.
+
+The tree has buf_4 leaves and repeaters every 200 um, buf_8 branch points and
+delay buffers, a buf_16 root under each clock pin, the datapath gate in three
+copies by region (taps, loop, traceback), a buf_16 after each gate that feeds
+other gates, and steps after the tree that split clock buffers whose loads lie
+on both sides of an SRAM, size clock buffers against 130 ps at the slow corner
+and shorten the builder's delay chains to the datapath registers' mean
+arrival. Each run below is `make signoff` in a fresh clone beside the locked
+limits, from an empty build folder:
+
+| Run | Commit | Result |
+|---|---|---|
+| 7 | d91a8c2 | Base: every check but one passed; 6 register clock pins at 174.6 ps at typical (limit 150), on FIFO 0 read leaves routed round the last-good bank. Power 91.9 mW, setup +0.193 ns at slow, hold +0.013 ns at fast. ECO: 271 cells added, every check but the same slew passed |
+| 8 | a53328b | Fixes from the plan's review, and scan chains stitched by gated group: setup -0.480 ns at slow on the traceback symbol select, which the new chains moved in placement; clock pins 107.2 ps at typical. Stopped during the ECO |
+| 9 | 13322af | Release 1.0's chains again: stopped at global route (GRT-0116 after the second repair's incremental routing) |
+| 10 | 7e365ff | Global routes made again after the second repair: routing passed; sign-off failed setup (-0.290 ns at slow on the same traceback select, whose launch leaf is now 0.25 ns later than its capture leaf) and port skew (0.516 ns against 0.5, the output buffer's registers late); clock pins 141.0 ps at typical; power 92.8 mW, hold +0.021 ns at fast |
+
+[signoff/pending](signoff/pending) lists what the flow on main (that of run
+10) misses, with its figures. @R12@
+
+
+## Release 1.1 candidates against release 1.0
+
+The figures are the sign-off command's, at the typical corner for power and
+with sign-off's extraction for timing, unless the source says otherwise.
+Release 1.0 is make signoff run 6; runs 7 and 10 are those of the Status
+table. Tree power by cell kind comes from sign-off's power of each instance
+(`scripts/tree_power.py --instances`), clock-pin slew per corner from the
+flow's clock report at sign-off's corner capacitance (`make clock-slew`,
+registers only), idle power from `scripts/idle_power.py`.
+
+| Figure | 1.0 base | Run 7 base | Run 10 base | 1.0 ECO | Run 7 ECO |
+|---|---|---|---|---|---|
+| power_mw (goal <= 95.0) | 108.28 | **91.93** | **92.84** | 108.61 | **92.24** |
+| Tree cells | 31.04 mW | 14.79 mW | 15.45 mW | 31.08 mW | 14.82 mW |
+| buf_16 | 1,501 cells, 28.22 mW | 22, 0.80 mW | 36, 1.29 mW | | 22, 0.80 mW |
+| buf_8 | | 683, 5.99 mW | 688, 5.89 mW | | 683, 6.01 mW |
+| buf_4 | | 719, 6.27 mW | 735, 6.36 mW | | 719, 6.29 mW |
+| Delay buffers | 85, 2.15 mW | 65, 0.88 mW | 76, 1.07 mW | | 65, 0.88 mW |
+| Dummy loads, gates | 312, 0.46 mW; 65, 0.21 mW | 458, 0.66 mW; 67, 0.19 mW | 458, 0.66 mW; 67, 0.18 mW | | 458, 0.66 mW; 67, 0.19 mW |
+| Sequential, combinational | 28.93, 22.43 mW | 28.84, 22.43 mW | 28.88, 22.64 mW | 29.02, 22.63 mW | 28.91, 22.63 mW |
+| clk insertion mean, skew (slow) | 3.251, 0.618 ns | 2.538, 0.596 ns | 2.626, 0.949 ns | 3.260, 0.626 ns | 2.542, 0.598 ns |
+| pclk insertion mean (slow) | 1.158 ns | 1.136 ns | 1.099 ns | 1.186 ns | 1.165 ns |
+| Register clock-pin slew, slow / typ / fast | 141.2 / 103.4 / 80.6 ps | 225.5 / **174.6** / 138.8 ps | **200.1** / 141.0 / 107.5 ps | | same as base (sign-off: 174.6 ps typ) |
+| Port skew (<= 0.5 ns) | 0.255 ns | 0.201 ns | **0.516 ns** | 0.252 ns | 0.204 ns |
+| Setup func, slow / typ / fast | +0.049 / +1.552 / +2.205 ns | +0.193 / +1.561 / +2.300 ns | **-0.290** / +1.608 / +2.294 ns | +0.041 / +1.555 / +2.207 ns | +0.176 / +1.561 / +2.300 ns |
+| Hold func, slow / typ / fast | +0.052 / +0.038 / +0.009 ns | +0.190 / +0.116 / +0.013 ns | +0.021 / +0.120 / +0.026 ns | +0.054 / +0.039 / +0.010 ns | +0.198 / +0.116 / +0.016 ns |
+| Shift, setup slow / hold fast | +2.019 / +0.009 ns | +2.040 / +0.013 ns | +1.995 / +0.026 ns | +1.976 / +0.010 ns | +1.833 / +0.016 ns |
+| Idle standard-cell power (<= 14%) | 6.19% | 4.92% | not run | 6.17% | 4.90% |
+| IR drop, worst rail (<= 3%) | 0.378% | 0.217% | 0.235% | 0.379% | 0.218% |
+| Cells synthesized, placed | 44,256; 49,083 | 44,256; 49,233 | 44,256; 49,615 | 44,871; 49,370 | 44,871; 49,511 |
+| Standard-cell area | 797,783 um2 | 757,605 um2 | 761,369 um2 | 801,909 um2 | 761,658 um2 |
+| Signal wire length | 2,667,045 um | 2,662,595 um | 2,690,317 um | 2,730,309 um | 2,719,932 um |
+| ECO cells added, nets rerouted (<= 300) | | | | 274, 608 | 271, 571 |
+| Sign-off verdict | PASS | FAIL: clock-pin slew | FAIL: setup, port skew | PASS | FAIL: clock-pin slew |
+
+Bold marks the goal met and the figures that miss their limit. In every
+candidate, equivalence (the three datapath gates proved as enables), DRC, LVS,
+antennas, fanout, the ECO's frozen check and the scan shift passed where they
+ran.
+
+## Releases
+
+| Release | Commit | Content |
+|---|---|---|
+| 1.0 | 94bae28 | Base and ECO revisions signed off ([runs/2026-12-24-make-signoff.rst](runs/2026-12-24-make-signoff.rst), run 6 and the release runs) |
+| 1.1 | none yet | The clock tree for power; see Status |
+
+Release 1.0 rebuilds from its commit: clone the repository beside the locked
+limits, `git checkout 94bae28`, start from an empty `build/` and run `make
+signoff`. Its layout is that of runs 4 to 6. The locked limits have since
+gained the power goal of 95.0 mW, which release 1.0's 108.3 mW misses, so the
+sign-off command at that commit now also reports its limits file as differing
+from the lock and the goal as missed.
+
+## Release 1.0
 
 **Release 1.0: both revisions signed off.** `signoff run
 signoff/gakyid_cmb.toml --release` gave SIGNOFF PASS for the base revision
@@ -54,7 +141,7 @@ run in it at commit d0d1f33. The ECO's sign-off run gave SIGNOFF PASS (31
 checks, the lock judged) and wrote its figures to
 [runs/signoff.csv](runs/signoff.csv). One uninterrupted `make signoff` of the
 final commit, both revisions from an empty build folder, has not been run.
-[signoff/pending](signoff/pending) is empty. The RTL and outline are frozen
+Its pending list was empty. The RTL and outline are frozen
 (specification, section RTL freeze), and `make signoff` rebuilds at the pinned
 counts of 8 threads (base) and 6 (ECO). The setup margin at the slow corner
 (41 to 49 ps) and the hold margin at the fast corner (9 to 10 ps) are thin.
@@ -77,6 +164,7 @@ own nets, puts the displaced fillers back and writes the GDS
 final netlist equal to the resynthesised ECO RTL and found the base's pins,
 outline, clock tree and placement unchanged apart from the 24 new flops on
 existing leaves.
+
 
 Figures of make signoff run 6: base at commit 2c7437b (equal to run 5), ECO
 built at d0d1f33:
@@ -124,6 +212,8 @@ a session of its own), IR files and the sign-off report.
     make eco-sources   # the ECO revision's RTL and testbench in build/eco
     make eco           # the ECO stage on the base's final database (variant eco)
     make eco-trial     # one buffer placed and routed by the ECO's steps (variant trial)
+    make clock-slew    # clock-pin slew of VARIANT at every corner against 150 ps, on the final extraction
+    make final-report  # timing, clock tree and loop reports of the final layout at sign-off's corner capacitance
 
 `make views` writes, for each revision, the GDS, the abstract LEF with each
 signal pin's antenna gate and diffusion areas (also as
@@ -134,11 +224,18 @@ sign-off command's last run, the SPEF of each corner, a Liberty model of each
 corner written in a session of its own, the IR node voltages and segment
 currents of each rail and the run's report.
 
-`runs/signoff.csv` is written by `signoff run signoff/gakyid_cmb.toml --record`.
+`runs/signoff.csv` is written by `signoff run signoff/gakyid_cmb.toml --record`,
+and holds release 1.0's figures. `scripts/tree_power.py` gives the clock
+tree's power by cell kind, from a workload run on a database's own netlist or
+from sign-off's power of each instance.
 
 `make signoff` runs every step even after a failure and fails if any step
-failed. After the base it builds the ECO revision and runs the command with
-`-D variant=eco`, the scan shift, idle power and the ECO's frozen check
+failed. Besides the command it runs the four-state run, the scan shift, idle
+power, the clock-pin slew at every corner with its negative test, and the
+flow, floorplan, pin-order and antenna checks with their negative tests.
+After the base it builds the ECO revision and runs the command with `-D
+variant=eco`, the scan shift (with the ECO's chain report and a wrong copy of
+it that must fail), idle power, the clock-pin slew and the ECO's frozen check
 (`scripts/check_eco_frozen.py`, with its negative test) on it.
 
 `make test` runs the model's unit tests, checks that the committed
