@@ -124,3 +124,43 @@ Not checked here
   worst setup figures at the tree stage come from scan output paths that the
   flow's SDC leaves unconstrained in mode (-1.85 to -2.96 ns in every trial,
   -2.39 ns in release 1.0).
+
+Routed trees per gated group
+----------------------------
+
+Mean insertion and skew of each gated group at the slow corner on the routed
+layouts, from the flow's clock report (``6_clock_tree.txt``) with the
+extraction at sign-off's slow capacitance and the SDC's 5% late derate on
+every arrival (sign-off's figures, without the derate, are about 5% lower).
+Release 1.0 is make signoff run 6's layout; runs 7 and 10 are those of the
+make signoff record. The datapath group was one gate in release 1.0.
+
+=====================================  ======  ==============  ==============  ==============
+Group (gate)                           Sinks   1.0 mean, skew  Run 7           Run 10
+=====================================  ======  ==============  ==============  ==============
+datapath, loop (``u_gate_step``)       970     3.427, 0.623    2.719, 0.542    2.865, 0.601
+datapath, taps (copy)                  1,264   (one group)     2.590, 0.366    2.580, 0.391
+datapath, traceback (copy)             409     (one group)     2.732, 0.358    2.898, 0.406
+traceback rows (48 row gates)          720     3.354, 0.180    2.781, 0.137    2.960, 0.151
+coefficient frame                      141     3.180, 0.064    2.866, 0.128    2.883, 0.123
+taps, branch 0 and 1                   64, 64  3.182, 3.181    2.446, 2.423    2.545, 2.560
+core access (``u_gate_acc``)           302     3.372, 0.306    2.627, 0.445    2.571, 0.461
+shadow words                           128     3.375, 0.043    2.508, 0.054    2.551, 0.081
+FIFO 0 read, FIFO 1 read               176,    3.335, 3.582    2.559, 2.514    2.516, 2.587
+                                       156
+config capture (``u_gate_cfg``)        131     3.551, 0.038    2.650, 0.054    3.084, 0.047
+output buffer (``u_gate_out``)         69      3.674, 0.013    2.850, 0.024    3.287, 0.024
+symbol counter                         32      3.683, 0.014    2.762, 0.006    2.931, 0.004
+FIFO 0 write, FIFO 1 write             10, 10  3.652, 3.795    2.802, 2.922    2.862, 2.988
+ungated ``clk``                        136     3.585, 0.117    2.558, 0.188    2.658, 0.246
+APB registers, ungated ``pclk``        167,    1.217, 1.212    1.197, 1.181    1.159, 1.138
+                                       58
+``clk`` in all                         4,782   3.414, 0.650    2.665, 0.625    2.757, 0.996
+=====================================  ======  ==============  ==============  ==============
+
+The datapath groups of release 1.0 had 13 to 14 buffers below their gate;
+the three copies have 6 to 9. The delay chains in front of the smaller groups
+were 85 buffers in release 1.0, and 65 in run 7 after the trimming. In run 10
+the output buffer and the configuration capture came out 0.4 to 0.5 ns after
+the datapath loop, which broke the port skew limit; in run 7 they were within
+0.15 ns of it (port registers -0.212 to +0.198 ns from the mean, against -0.256 to +0.542 ns in run 10).
