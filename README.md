@@ -89,7 +89,7 @@ registers only), idle power from `scripts/idle_power.py`.
 | Setup func, slow / typ / fast | +0.049 / +1.552 / +2.205 ns | +0.193 / +1.561 / +2.300 ns | **-0.290** / +1.608 / +2.294 ns | +0.041 / +1.555 / +2.207 ns | +0.176 / +1.561 / +2.300 ns |
 | Hold func, slow / typ / fast | +0.052 / +0.038 / +0.009 ns | +0.190 / +0.116 / +0.013 ns | +0.021 / +0.120 / +0.026 ns | +0.054 / +0.039 / +0.010 ns | +0.198 / +0.116 / +0.016 ns |
 | Shift, setup slow / hold fast | +2.019 / +0.009 ns | +2.040 / +0.013 ns | +1.995 / +0.026 ns | +1.976 / +0.010 ns | +1.833 / +0.016 ns |
-| Idle standard-cell power (<= 14%) | 6.19% | 4.92% | not run | 6.17% | 4.90% |
+| Idle standard-cell power (<= 14%) | 6.19% | 4.92% | 5.18% | 6.17% | 4.90% |
 | IR drop, worst rail (<= 3%) | 0.378% | 0.217% | 0.235% | 0.379% | 0.218% |
 | Cells synthesized, placed | 44,256; 49,083 | 44,256; 49,233 | 44,256; 49,615 | 44,871; 49,370 | 44,871; 49,511 |
 | Standard-cell area | 797,783 um2 | 757,605 um2 | 761,369 um2 | 801,909 um2 | 761,658 um2 |
