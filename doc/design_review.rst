@@ -10,8 +10,9 @@ whole sign-off run. E1 to E3 come from the review of the ECO's plan, and the
 rows after them from the review of the ECO revision's specification. Bench
 runs are the ``+test=`` runs of ``verification.rst``. C1 to C5 come from the
 review of the clock tree plan of release 1.1, made on the tree-stage trials
-while make signoff run 7 built the plan's first version; runs 8 and 9 built
-the fixed plan, run 9 with release 1.0's scan chains. Every bench run named
+while make signoff run 7 built the plan's first version; runs 8 to 10 built
+the plan with every fix, and trial B run 7's tree with only the split at
+SRAMs (make signoff record). Every bench run named
 below passed on the current main in CI and in make signoff run 5 (commit
 6a121ff), and "run 5" names that whole run, whose sign-off passed every check.
 
@@ -140,29 +141,29 @@ E8      low       ID reads the same in both revisions, so     No change: the ECO
                   software can only probe MARGIN, which       behave as the base at every port. The
                   starts a configuration transfer.            interface tells software to use the chip's
                                                               revision register.
-C1      high      The 130 ps sizing rule judged on the        A clock buffer with loads on both sides of   make signoff run 9:
-                  placement estimate passed nets that route   an SRAM is split by side before sizing       ``make clock-slew`` at slow,
-                  round an SRAM. On release 1.0 the           (``flow/clock_sizes.tcl``). Sizing again on  typical and fast; sign-off
-                  last-good bank's clock pin read 113 ps      the global routes was tried and stopped the  clock-pin slew at typical
-                  there and 210 ps routed at slow; in the     flow's design repair (EST-0104), so it is
-                  trial tree the datapath gates' clock pins   not made.
+C1      high      The 130 ps sizing rule judged on the        A clock buffer with loads on both sides of   trial B (run 7's tree with the
+                  placement estimate passed nets that route   an SRAM is split by side after the tree      split): sign-off clock checks
+                  round an SRAM. On release 1.0 the           (``flow/clock_sizes.tcl``). Sizing again on  pass, registers 110.3 ps at
+                  last-good bank's clock pin read 113 ps      the global routes was tried and stopped the  typical; 156.9 ps at slow
+                  there and 210 ps routed at slow; in the     flow's design repair (EST-0104).             (pending ``clock_slew``)
+                  trial tree the datapath gates' clock pins
                   read 94 ps and 382 ps at global route.
-C2      high      Gates left where placement put them drove   Every clock gate moves to the middle of its  run 9: tree-cell pins over
-                  their first buffer over up to 372 um (470   sinks before the tree, and ``pclk`` gets a   150 ps in the clock report;
-                  ps at the buffer's input), and ``pclk``'s   root buffer under its pin like ``clk``.      sign-off electrical
-                  port drove 409 um to its first buffer (315  Tree-cell pins are reported per corner and
-                  ps). The slew check judged no tree-cell     left to Liberty's limits, which sign-off
-                  pin.                                        judges.
-C3      medium    Two sizing passes did not converge (a       Sizing repeats until no buffer changes, and  run 9: the tree stage's
-                  buf_4 left at 169.5 ps after its load       buffers at their largest size that stay      log
-                  became a buf_16), and a buf_16 still over   over are listed in the log.
-                  130 ps was passed over silently.
-C4      low       The datapath gate's copies put the scan-    The copies take the enable and the test      sign-off electrical, run 9
-                  enable net at 10 loads, over the kit's      enable through a buf_4 of their own.
-                  limit of 8; no repair targets it.
-C5      low       250 scan hops crossed the three datapath    Stitching one gated group after another was  make signoff run 8: 696 hold
-                  gates' branches, where the global-route     tried and withdrawn: it changed global       cells after the tree against
-                  estimate erred by up to 0.178 ns of skew    placement, and the traceback symbol select   929, but setup -0.480 ns at
-                  (release 1.0), more than the 0.1 ns hold    missed setup at slow. The chains stay as in  slow; run 9: hold at fast in
-                  margin.                                     release 1.0.                                 both modes
+C2      medium    Gates left where placement put them drove   Every gate at the middle of its sinks and a  run 7: sign-off electrical
+                  their first buffer over up to 372 um (470   ``pclk`` root buffer were tried in runs 8    passes (Liberty slews); runs
+                  ps at the buffer's input), and ``pclk``'s   to 10 and withdrawn, since the smaller       8 to 10: tree-cell pins in the
+                  port drove 409 um to its first buffer (315  groups then came out late (port skew 0.516   clock report
+                  ps). The slew check judged no tree-cell     ns in run 10). Tree-cell pins are reported
+                  pin.                                        and left to Liberty's limits.
+C3      medium    Two sizing passes did not converge (a       Sizing until no buffer changes was tried in  run 10's tree stage log;
+                  buf_4 left at 169.5 ps after its load       runs 8 to 10 and withdrawn with the other    trial B: clock checks pass
+                  became a buf_16), and a buf_16 still over   changes of those runs; the two passes of
+                  130 ps was passed over silently.            run 7 stay.
+C4      low       The datapath gate's copies put the scan-    No change: the repair at global route        run 7 and trial B: sign-off
+                  enable net at 10 loads, over the kit's      brings the net within the limit (buffers     electrical, fanout within 8
+                  limit of 8; no repair targets it.           tried in runs 8 to 10 were withdrawn).
+C5      low       250 scan hops crossed the three datapath    Stitching one gated group after another was  run 8: 696 hold cells after
+                  gates' branches, where the global-route     tried and withdrawn: it changed global       the tree against 929, but
+                  estimate erred by up to 0.178 ns of skew    placement, and the traceback symbol select   setup -0.480 ns at slow; run
+                  (release 1.0), more than the 0.1 ns hold    missed setup at slow. The chains stay as in  10 and trial B: hold at fast
+                  margin.                                     release 1.0.                                 +0.021 and +0.023 ns
 ======  ========  ==========================================  ===========================================  ==============================

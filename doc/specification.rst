@@ -473,23 +473,19 @@ characterized the largest buffer alone. Each of its 550 or so leaves drove 25 to
 Structure
 ~~~~~~~~~
 
-* Each clock's root is a buf_16 (``clkbuf_root_clk``, ``clkbuf_root_pclk``)
-  in the free strip under its pin. The port's driver then charges about
-  20 fF instead of the 800 um of wire (400 um for ``pclk``) to the builder's
-  first buffer at the middle of the core (0.42 ns and a 0.50 ns slew at the
-  slow corner in a trial tree).
-* Every clock gate stands at the middle of the group that it feeds. Release
-  1.0 moved only the root gates, and in trial trees the tap, frame and shadow
-  word gates stood up to 372 um from their first buffer.
+* The root of ``clk`` is a buf_16 (``clkbuf_root_clk``) in the free strip
+  under its pin. The port's driver then charges about 20 fF instead of the
+  800 um of wire to the builder's first buffer at the middle of the core
+  (0.42 ns and a 0.50 ns slew at the slow corner in a trial tree).
+* Each root gate stands at the middle of the group that it feeds, as in
+  release 1.0.
 * The datapath gate is built three times, with one enable, clock and test
   enable: the taps (``u_ffe0``, ``u_ffe1``, 1,266 sinks with the two tap
   gates), the traceback (457 sinks, the 48 row gates and four banks among
   them) and the loop (971 sinks). In release 1.0 its 2,643 sinks spread over
   the whole core, so its tree had 13 to 14 levels and set the insertion delay
   that every other branch was padded to. The copies are a netlist change of
-  the flow, and the equivalence check proves gates as enables. The three
-  gates take the enable and the test enable through a buf_4 each, because the
-  scan-enable net already carries the fanout limit of 8.
+  the flow, and the equivalence check proves gates as enables.
 * A gate that feeds other gates (the three datapath copies and the core
   access gate) gets a buf_16 beside its output. The tree builder makes two
   trees below such a gate, one for its registers and one for the gates, and
@@ -512,21 +508,29 @@ After the tree is built, three steps correct what the builder's own estimate
 missed:
 
 * A clock buffer with loads on both sides of an SRAM is split by side, a
-  copy on the same input net taking the loads past the SRAM. The tree
-  builder clusters sinks without regard to the SRAMs, and the placement
-  estimate does not see the wire round a bank (release 1.0's last-good bank
-  clock read 113 ps there and 210 ps routed at slow, and in make signoff
-  run 7 six FIFO 0 read registers routed at 174.6 ps at the typical corner).
+  copy on the same input net taking the loads past the SRAM
+  (``flow/clock_sizes.tcl``). The tree builder clusters sinks without regard
+  to the SRAMs, and the placement estimate does not see the wire round a bank
+  (release 1.0's last-good bank clock read 113 ps there and 210 ps routed at
+  slow, and in make signoff run 7 six FIFO 0 read registers routed at
+  174.6 ps at the typical corner).
 * A clock buffer whose loads see more than 130 ps at the slow corner (a long
   or heavy leaf, or an SRAM clock pin hung on a leaf) takes the next size up,
-  until no buffer changes, and a buf_16 still over is split in two halves of
-  its loads (``flow/clock_sizes.tcl``).
+  in two passes.
 * Delay buffers stay only where a measured skew needs them. A chain of delay
   buffers gives back as many buffers as its registers' mean arrival at the
-  slow corner lies beyond the mean of the datapath registers, those below the
-  three datapath gates. In
+  slow corner lies beyond the mean of the registers that no chain reaches. In
   the trial trees the builder had padded the smaller branches 0.3 to 0.5 ns
   beyond the datapath branches.
+
+Runs 8 to 10 also moved every clock gate to the middle of its sinks, gave
+``pclk`` a root buffer, fed the datapath gate copies' enables through buffers
+of their own, repeated the sizing until no buffer changed with buf_16 split in
+halves, and trimmed the delay chains to the datapath registers' mean. With
+those the output buffer's and configuration capture's registers came out 0.4
+to 0.5 ns after the datapath loop, and port skew missed its limit (0.516 ns in
+run 10), so they were withdrawn. The tree of run 7 with the split at SRAMs
+added passed the clock checks (see the make signoff record).
 
 Scan chains
 ~~~~~~~~~~~

@@ -1,18 +1,7 @@
-# CLOCK BUFFER SIZES
-# A clock buffer whose loads see more than 130 ps of transition at the slow corner takes the next size up, and
-# the tree is timed again after each pass, since a larger buffer loads its own driver more. A buf_16 that is
-# still over is split in two halves of its loads, where another buffer drives it.
-proc clock_load_slew {cell} {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
-        if {[get_property $pin direction] eq "input"} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    return $worst
-}
-
+# SRAM CROSSINGS
+# The tree builder clusters sinks without regard to the SRAMs, and a cluster with sinks on both sides of a bank
+# routes round it (a FIFO 0 read leaf reached 226 ps at slow that way). Such a buffer is split by side after the
+# tree is built: a copy on the same input net takes the loads past the SRAM.
 proc middle_of {iterms} {
     set x 0
     set y 0
@@ -72,26 +61,6 @@ proc clock_loads {inst} {
     return $loads
 }
 
-# The half of the loads on the far side of their wider spread
-proc split_clock_buffer {inst} {
-    set loads [clock_loads $inst]
-    if {[llength $loads] < 2} {
-        return 0
-    }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set loads [lsort -integer -index $axis $loads]
-    set half [expr {[llength $loads] / 2}]
-    return [split_loads $inst [lmap load [lrange $loads 0 [expr {$half - 1}]] {lindex $load 2}] \
-        [lmap load [lrange $loads $half end] {lindex $load 2}]]
-}
-
-# SRAM CROSSINGS
-# The tree builder clusters sinks without regard to the SRAMs, and a cluster with sinks on both sides of a bank
-# routes round it (a FIFO 0 read leaf reached 226 ps at slow that way). Such a buffer is split by side before
-# any sizing: the loads past the SRAM's far edge go to the copy.
 proc split_across_srams {} {
     set block [ord::get_db_block]
     set boxes {}
@@ -142,38 +111,5 @@ proc split_across_srams {} {
     puts "Clock buffers split at an SRAM: $split"
     foreach name $left {
         puts "Clock buffer with loads on both sides of an SRAM, not split: $name"
-    }
-}
-
-proc size_clock_buffers {parasitics} {
-    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-    for {set pass 1} {$pass <= 8} {incr pass} {
-        set resized 0
-        set split 0
-        set over {}
-        foreach cell [get_cells clkbuf_*] {
-            set inst [sta::sta_to_db_inst $cell]
-            set master [[$inst getMaster] getName]
-            set worst [clock_load_slew $cell]
-            if {$worst <= 0.130} {
-                continue
-            }
-            if {[dict exists $sizes $master]} {
-                $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
-                incr resized
-            } elseif {[split_clock_buffer $inst]} {
-                incr split
-            } else {
-                lappend over [format "%s %.0f ps" [$inst getName] [expr {$worst * 1e3}]]
-            }
-        }
-        puts "Clock buffers in pass $pass on $parasitics parasitics: $resized sized up, $split split"
-        if {!$resized && !$split} {
-            break
-        }
-        estimate_parasitics -$parasitics
-    }
-    foreach entry $over {
-        puts "Clock buffer left over 130 ps: $entry"
     }
 }

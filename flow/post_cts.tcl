@@ -1,28 +1,25 @@
 set block [ord::get_db_block]
 
-# ROOT BUFFERS
-# The tree builder puts its first buffer at the middle of the core, about 800 um from the clock pins (400 um
-# for pclk), so the port's own driver would charge that whole wire. A buf_16 in the free strip under each pin
-# drives it instead.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach port {clk pclk} {
-    set clock_port [$block findBTerm $port]
-    set port_net [$clock_port getNet]
-    set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root_$port]
-    set root_net [odb::dbNet_create $block ${port}_root]
-    $root_net setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $root_net
-        }
+# ROOT BUFFER
+# The tree builder puts its first buffer at the middle of the core, about 800 um from the clock pin, so the
+# port's own driver would charge that whole wire. A buf_16 in the free strip under the pin drives it instead.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root_clk]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $root_net
     }
-    [$root_buffer findITerm A] connect $port_net
-    [$root_buffer findITerm X] connect $root_net
-    set pin_box [$clock_port getBBox]
-    $root_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 3 * $row_height}]
-    $root_buffer setPlacementStatus PLACED
 }
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm X] connect $root_net
+set pin_box [$clock_port getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+$root_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 3 * $row_height}]
+$root_buffer setPlacementStatus PLACED
 
 # FANOUT
 # On a small gated net the tree's first buffer drives every cluster, up to 16 of them. Loads beyond the kit's
@@ -211,21 +208,50 @@ foreach root $roots {
 }
 puts "Far clock sinks moved to nearer leaves: $moved"
 
-# LEAF SIZES
-# A clock buffer with loads on both sides of an SRAM is split by side first. Leaves and repeaters are buf_4, and
-# one whose loads see more than 130 ps of transition at the slow corner, a long or heavy leaf, takes the next
-# size up, or is split at buf_16, until no buffer changes.
+# SRAM CROSSINGS
+# A clock buffer with loads on both sides of an SRAM is split by side (flow/clock_sizes.tcl)
 source [file join [file dirname [info script]] clock_sizes.tcl]
 split_across_srams
+
+# LEAF SIZES
+# Leaves and repeaters are buf_4. One whose loads see more than 130 ps of transition at the slow corner, a
+# long or heavy leaf, takes the next size up, so that every clock pin stays within the 150 ps limit with the
+# routed wire.
 estimate_parasitics -placement
-size_clock_buffers placement
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set resized 0
+    foreach cell [get_cells clkbuf_*] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $sizes $master]} {
+            continue
+        }
+        set worst 0.0
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+            if {[get_property $pin direction] eq "input"} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > 0.130} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+            incr resized
+        }
+    }
+    puts "Clock buffers sized up in pass $pass: $resized"
+    if {!$resized} {
+        break
+    }
+    estimate_parasitics -placement
+}
 
 # BRANCH BALANCE
-# The tree builder pads the smaller branches to the datapath branches with chains of delay buffers, by its own
-# estimate of those branches, and trial trees came out with the smaller branches 0.3 to 0.5 ns late at the slow
-# corner. A chain gives back as many buffers as its registers' mean arrival lies beyond the mean of the datapath
-# registers (those below the three step gates), counted in the chain's own delay per buffer. Only outermost
-# chains change in a pass, since a chain inside another moves with it.
+# The tree builder pads the smaller branches to the datapath branch with chains of delay buffers, by its own
+# estimate of that branch, and trial trees came out with those branches 0.3 to 0.5 ns late at the slow corner.
+# A chain gives back as many buffers as its registers' mean arrival lies beyond the mean of the registers that
+# no chain reaches, counted in the chain's own delay per buffer. Only outermost chains change in a pass, since
+# a chain inside another moves with it.
 proc is_delay_buffer {inst} {
     return [string match delaybuf_* [$inst getName]]
 }
@@ -289,6 +315,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set chains [dict create]
     set outer [dict create]
+    set padded [dict create]
     foreach inst [$block getInsts] {
         if {![is_delay_buffer $inst]} {
             continue
@@ -303,14 +330,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         foreach name $nested {
             dict lappend outer $name [$inst getName]
         }
-    }
-    set datapath {}
-    foreach gate [$block getInsts] {
-        if {[string match u_gate_step*.u_cell [$gate getName]]} {
-            lappend datapath {*}[lindex [below [[$gate findITerm GCLK] getNet] $arrivals] 0]
+        foreach key $sinks {
+            dict set padded $key 1
         }
     }
-    set target [mean_of [lmap key $datapath {dict get $arrivals $key}]]
+    set target [mean_of [lmap key [dict keys $arrivals] {
+        expr {[dict exists $padded $key] ? [continue] : [dict get $arrivals $key]}
+    }]]
     set removed 0
     set changed {}
     foreach name [lsort -command {apply {{a b} {

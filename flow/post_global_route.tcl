@@ -14,12 +14,7 @@ repair_design_helper
 repair_timing_helper
 repair_design_helper
 detailed_placement
-
-# The incremental router keeps every unchanged route and can leave overflow where the repair added cells (make
-# signoff run 9 stopped there with GRT-0116, where the first routes had none), so the design is routed again from
-# the start after it, with the stage's own settings, and that fails as the stage's routing does if overflow remains
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_second_route.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt
 
 estimate_parasitics -global_routing
 puts "After the second repair:"

@@ -7,19 +7,6 @@ set block [ord::get_db_block]
 if {[env_var_exists_and_non_empty GAKYID_STEP_REGIONS]} {
     set step_gate [$block findInst u_gate_step.u_cell]
     set step_net [[$step_gate findITerm GCLK] getNet]
-
-    # The enable and test enable reach the three gates through a buffer of their own, because the scan-enable
-    # net already has the fanout limit of 8 loads
-    foreach pin {GATE SCE} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] u_gate_step_[string tolower $pin]_buffer]
-        set branch [odb::dbNet_create $block u_gate_step_[string tolower $pin]]
-        [$buffer findITerm A] connect [[$step_gate findITerm $pin] getNet]
-        [$buffer findITerm X] connect $branch
-        [$step_gate findITerm $pin] disconnect
-        [$step_gate findITerm $pin] connect $branch
-        $buffer setLocation {*}[$step_gate getLocation]
-        $buffer setPlacementStatus PLACED
-    }
     foreach {region pattern} $::env(GAKYID_STEP_REGIONS) {
         set gate [odb::dbInst_create $block [$step_gate getMaster] u_gate_step_${region}.u_cell]
         foreach pin {CLK GATE SCE} {
@@ -43,13 +30,11 @@ if {[env_var_exists_and_non_empty GAKYID_STEP_REGIONS]} {
     global_connect
 }
 
-# CLOCK GATES
-# Each clock gate moves to the middle of the group that it feeds, so that the tree below it is short, its
-# weak output (sg13g2_slgcp_1 is the only size) meets the first buffer close by, and a port register's clock
-# arrives near the mean. Left where placement put them, the tap, frame and shadow word gates stood up to 372 um
-# from their first buffer, with 470 ps at its input at the slow corner.
+# ROOT GATES
+# Each root gate moves to the middle of the group that it feeds, so that the tree below it is short and a
+# port register's clock arrives near the mean
 foreach inst [$block getInsts] {
-    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    if {![string match u_gate_*.u_cell [$inst getName]]} {
         continue
     }
     set x 0
@@ -65,7 +50,7 @@ foreach inst [$block getInsts] {
     }
     if {$sinks} {
         $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
-        puts [format "Clock gate %s beside its %d sinks" [$inst getName] $sinks]
+        puts [format "Root gate %s beside its %d sinks" [$inst getName] $sinks]
     }
 }
 
