@@ -116,3 +116,43 @@ from 0.596 to 0.949 ns.
 
 Power was 92.8 mW, with 15.4 mW of tree, and the register clock pins had
 141.0 ps at typical (200.1 ps at slow). Hold at the fast corner was +0.021 ns.
+
+Trials A and B
+--------------
+
+Neither is a whole make signoff. Each ran ``make gds final-report`` in a
+clone whose build folder was a copy of an earlier run's, so that only the
+changed stages ran again, at the same 8 threads.
+
+Trial A (branch commit dd79397, on run 10's build) repaired at global route
+with 0.3 ns of setup margin. It was stopped during global routing, once run
+10's sign-off had also failed port skew, which a data-path margin cannot mend.
+
+Trial B (branch commit 991ee12, on run 7's build) is run 7's tree with only
+the split of clock buffers at SRAMs added. The tree stage split 29 buffers and
+put the port registers within -0.25 and +0.22 ns of the mean (placement
+estimate). Detailed routing ended with 0 violations. ``signoff run -D
+variant=base --only slack,clocks,power,electrical`` gave::
+
+    FAIL  electrical   17 of 19 items passed, 47 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place22716/X 310 fF (at most 300)
+    FAIL  slack        38 of 39 items passed, 47 s
+            fail setup/func/slow_1p08V_125C: -0.097698 ns (at least 0), u_traceback.decode_pick[1]$_DFF_PN0_/Q to u_traceback.symbol_word[3]$_DFF_PN0_/D; 2 of 10538 endpoints miss, by 0.1496 ns in all
+    PASS  power        4 of 4 items passed, 78 s
+    PASS  clocks       16 of 16 items passed, 98 s
+    figures: power_mw=92.084 period_ns=7.042 setup_slack_ns=-0.097698 hold_slack_ns=0.023081
+
+The register clock pins had 110.3 ps at typical, 156.9 ps at slow and
+83.9 ps at fast (flow clock report). The flow on main is trial B's
+(commit e2ab95b).
+
+What is left
+------------
+
+Every candidate meets the power goal. The traceback symbol select is the
+path that decides each run: its launch and capture leaves lie on different
+branches of the traceback tree, and its nets go round the middle traceback
+pair, which the global routes value 22 to 30% low. Run 7 had +0.193 ns on it,
+runs 8, 10 and trial B -0.480, -0.290 and -0.098 ns. A fix at that path (the
+select's drivers repaired against the detour, or its registers on one leaf
+branch) is the next step, then one whole make signoff of both revisions.

@@ -44,3 +44,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-make-signoff,d91a8c2,signoff,0.193,0.00,0.013,0,0,757600,make signoff run 7 base: SIGNOFF FAIL on clocks (6 register clock pins 174.6 ps at typical) and the stale power_mw row; power 91.9 mW (tree 14.8 mW); ECO built and its sign-off failed the same slew
 2026-12-25-make-signoff,a53328b,signoff,-0.480,-0.52,,0,,,make signoff run 8 base: setup -0.480 ns at slow on the traceback select after the stitch by gated group moved placement; clock pins 107.2 ps typical; power 92.4 mW; stopped during the ECO
 2026-12-25-make-signoff,7e365ff,signoff,-0.290,-0.32,0.021,0,0,761369,make signoff run 10 base: SIGNOFF FAIL on setup (traceback select -0.290 ns at slow) and port skew (0.516 ns); clock pins 141.0 ps typical 200.1 ps slow; power 92.8 mW (tree 15.4 mW)
+2026-12-25-make-signoff,dd79397,5_1_grt,,,,,,,trial A on run 10's build: repair at global route with 0.3 ns setup margin; stopped during global routing
+2026-12-25-make-signoff,991ee12,signoff,-0.098,-0.15,0.023,0,,,trial B on run 7's build: run 7's tree with clock buffers split at SRAMs; sign-off slack clocks power electrical only: clocks pass (110.3 ps typical); setup -0.098 ns traceback select; one pin 310 fF; power 92.1 mW
