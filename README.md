@@ -34,7 +34,7 @@ one of which starts the ECO's worst path.*
 
 **Release 1.0 (commit 94bae28) remains the release. Release 1.1, the clock
 tree for power, is not signed off.** Its tree meets the specification's power
-goal of 95.0 mW (91.9 to 92.4 mW in the sign-off runs below, against 108.3 mW
+goal of 95.0 mW (91.9 to 92.8 mW in the sign-off runs below, against 108.3 mW
 in release 1.0), but no run of it has yet passed every check. The trees that
 were compared are in
 [runs/2026-12-25-clock-tree-power.rst](runs/2026-12-25-clock-tree-power.rst),
@@ -43,13 +43,14 @@ the sign-off runs in
 plan in the specification's section Clock tree.
 
 The tree has buf_4 leaves and repeaters every 200 um, buf_8 branch points and
-delay buffers, a buf_16 root under each clock pin, the datapath gate in three
+delay buffers, a buf_16 root under the `clk` pin, the datapath gate in three
 copies by region (taps, loop, traceback), a buf_16 after each gate that feeds
 other gates, and steps after the tree that split clock buffers whose loads lie
 on both sides of an SRAM, size clock buffers against 130 ps at the slow corner
-and shorten the builder's delay chains to the datapath registers' mean
-arrival. Each run below is `make signoff` in a fresh clone beside the locked
-limits, from an empty build folder:
+and shorten the builder's delay chains where their registers are late. Runs 7
+to 10 are `make signoff` in a fresh clone beside the locked limits, from an
+empty build folder; the trial reran only the changed stages on a copy of run
+7's build:
 
 | Run | Commit | Result |
 |---|---|---|
@@ -57,10 +58,14 @@ limits, from an empty build folder:
 | 8 | a53328b | Fixes from the plan's review, and scan chains stitched by gated group: setup -0.480 ns at slow on the traceback symbol select, which the new chains moved in placement; clock pins 107.2 ps at typical. Stopped during the ECO |
 | 9 | 13322af | Release 1.0's chains again: stopped at global route (GRT-0116 after the second repair's incremental routing) |
 | 10 | 7e365ff | Global routes made again after the second repair: routing passed; sign-off failed setup (-0.290 ns at slow on the same traceback select, whose launch leaf is now 0.25 ns later than its capture leaf) and port skew (0.516 ns against 0.5, the output buffer's registers late); clock pins 141.0 ps at typical; power 92.8 mW, hold +0.021 ns at fast |
+| trial B | 991ee12 (branch) | Run 7's tree with only the split at SRAMs, routed on run 7's build; sign-off groups slack, clocks, power and electrical only: clock checks passed (110.3 ps at typical, port skew within limit), power 92.1 mW, hold +0.023 ns; setup -0.098 ns on the same select and one pin at 310 fF (limit 300) remain |
 
-[signoff/pending](signoff/pending) lists what the flow on main (that of run
-10) misses, with its figures. @R12@
-
+The flow on main is trial B's (commit e2ab95b). [signoff/pending](signoff/pending)
+lists what it misses, with its figures, and that its whole make signoff, the
+ECO revision included, has not run. The traceback symbol select decides every
+run (+0.193 ns in run 7, -0.480, -0.290 and -0.098 ns in runs 8, 10 and trial
+B), and fixing it is the next step before one whole make signoff of both
+revisions.
 
 ## Release 1.1 candidates against release 1.0
 
