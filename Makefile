@@ -39,7 +39,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/floorplan_settings.mk flow/floorplan.tcl flow/scan
                     flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl flow/gakyid_cmb_func.sdc
 PLACE_INPUTS := $(STAMPS)/place_settings.mk flow/global_place.tcl flow/scan_stitch.tcl flow/gakyid_cmb_shift.sdc
 CTS_INPUTS := $(STAMPS)/cts_settings.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_sizes.tcl flow/gakyid_cmb_func.sdc
-ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl flow/post_global_route.tcl
+ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl flow/post_global_route.tcl flow/routed_repair.tcl \
+                flow/extract_corners.tcl scripts/corner_spef.py
 FINAL_INPUTS := $(STAMPS)/final_settings.mk
 
 # The stamp is rewritten only when a hash differs, so its time marks the last change of content
@@ -101,8 +102,19 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS) do-cts
 
+# After detailed routing, up to three rounds of repair on the extracted routes (flow/routed_repair.tcl); a round
+# that finds nothing to change ends them
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route
+	rm -f $(RESULTS)/routed_repair_done
+	for round in 1 2 3; do \
+	    GAKYID_EXTRACT_ODB=$(CURDIR)/$(RESULTS)/5_2_route.odb GAKYID_EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_2_route_extracted.spef \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=5_2_extract_$$round || exit 1; \
+	    GAKYID_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl \
+	        RUN_LOG_NAME_STEM=5_2_routed_repair_$$round || exit 1; \
+	    [ ! -f $(RESULTS)/routed_repair_done ] || break; \
+	done
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	$(ORFS) do-finish

@@ -212,6 +212,10 @@ puts "Far clock sinks moved to nearer leaves: $moved"
 # A clock buffer with loads on both sides of an SRAM is split by side (flow/clock_sizes.tcl)
 source [file join [file dirname [info script]] clock_sizes.tcl]
 split_across_srams
+# A copy whose own loads still lie on both sides of an SRAM is split again. In trial B the copy that took the
+# traceback gate and a delay buffer across the middle traceback pair drove 179 fF of wire round the pair, and the
+# gate's clock pin saw 195 to 405 ps at the slow corner after routing.
+split_across_srams
 
 # LEAF SIZES
 # Leaves and repeaters are buf_4. One whose loads see more than 130 ps of transition at the slow corner, a
