@@ -289,7 +289,7 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 # Each routing pass is a session of its own. A pass that leaves violations names the held nets round them,
 # which the next pass routes too; the seventh is the last.
 define route_passes
-	rm -f $(ECO_WORK)/$(2)_release.txt $(ECO_WORK)/$(2)_retry
+	rm -f $(ECO_WORK)/$(2)_release.txt $(ECO_WORK)/$(2)_clock_release.txt $(ECO_WORK)/$(2)_retry
 	for pass in 1 2 3 4 5 6 7; do \
 	    ECO_WORK=$(ECO_WORK) ECO_ROUTE=$(1) ECO_PASS=$$pass $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py \
 	        RUN_LOG_NAME_STEM=eco_route_$(1)_$$pass && break; \
@@ -514,7 +514,8 @@ step-eco-clock-slew:
 
 # The ECO's own frozen check must reject a moved SRAM
 step-check-eco-frozen:
-	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb
+	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb \
+	    --released $(ECO_WORK)/routed_clock_release.txt $(ECO_WORK)/routed_repair_clock_release.txt
 
 # The fill check must fail on the patched database, from which the patch's room was cleared of fillers
 step-check-eco-fill-fails:

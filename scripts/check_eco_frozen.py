@@ -1,6 +1,8 @@
 """Holds the ECO's final database to the base's: supply wiring, SRAM places and clock wiring unchanged.
 
-A clock net may differ only where it is a leaf that gained one of the ECO's flops.
+A clock net may differ only where it is a leaf that gained one of the ECO's flops, or where the ECO's router
+released it because a routing violation named it after two passes (the lists that flow/eco/route_changed.py
+writes, given with --released); the sign-off command then times the new wiring.
 """
 
 import argparse
@@ -15,7 +17,14 @@ from clock_nets import clock_nets  # noqa: E402
 parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True, help="the base's final database")
 parser.add_argument("--eco", required=True, help="the ECO's final database")
+parser.add_argument("--released", nargs="*", default=[],
+                    help="lists of clock nets that the ECO's router released, one a line; a missing file is empty")
 args = parser.parse_args()
+released = set()
+for path in args.released:
+    if os.path.exists(path):
+        with open(path) as handle:
+            released.update(line.strip() for line in handle if line.strip())
 
 
 def load(path):
@@ -87,6 +96,7 @@ for inst in macros:
 base_clocks = clock_nets(base)
 check(len(base_clocks) > 0, f"{len(base_clocks)} clock nets in the base")
 changed = []
+rerouted = []
 for name in sorted(base_clocks):
     net = base.findNet(name)
     other = eco.findNet(name)
@@ -103,8 +113,13 @@ for name in sorted(base_clocks):
         check(new_flops and len(after) <= 8 + 1, f"leaf {name} gained {len(added)} new flops, {len(after) - 1} sinks")
         changed.append(name)
     elif wire_shapes(net) != wire_shapes(other):
-        check(False, f"wiring of clock net {name} changed")
-check(True, f"{len(base_clocks) - len(changed)} clock nets keep their wiring, {len(changed)} leaves gained flops")
+        check(name in released, f"wiring of clock net {name} changed"
+              + (", released by the ECO's router" if name in released else ""))
+        if name in released:
+            rerouted.append(name)
+check(not released - base_clocks, f"released nets are clock nets of the base: {sorted(released - base_clocks)}")
+check(True, f"{len(base_clocks) - len(changed) - len(rerouted)} clock nets keep their wiring, {len(changed)} leaves "
+      f"gained flops, {len(rerouted)} rerouted by the ECO's router")
 
 if failures:
     print(f"ECO FROZEN FAIL: {len(failures)} differences")

@@ -633,6 +633,7 @@ tcl("detailed_placement")
 PIN_CLEARANCE = int(0.3 * dbu)
 bucket = 10 * dbu
 held_shapes = {}
+held_clock_shapes = {}
 for net in block.getNets():
     wire = net.getWire()
     if wire is None or net.isSpecial() or net.getName() in touched:
@@ -652,9 +653,11 @@ for net in block.getNets():
             for column in range(rectangle[0] // bucket, rectangle[2] // bucket + 1):
                 for row in range(rectangle[1] // bucket, rectangle[3] // bucket + 1):
                     held_shapes.setdefault((column, row), []).append(rectangle)
+                    if net.getName() in clock_set:
+                        held_clock_shapes.setdefault((column, row), []).append(rectangle)
 
 
-def pins_covered(inst):
+def pins_covered(inst, shapes=held_shapes):
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND") or iterm.getNet() is None:
             continue
@@ -663,7 +666,7 @@ def pins_covered(inst):
         x2, y2 = box.xMax() + PIN_CLEARANCE, box.yMax() + PIN_CLEARANCE
         for column in range(x1 // bucket, x2 // bucket + 1):
             for row in range(y1 // bucket, y2 // bucket + 1):
-                for a1, b1, a2, b2 in held_shapes.get((column, row), ()):
+                for a1, b1, a2, b2 in shapes.get((column, row), ()):
                     if a2 > x1 and a1 < x2 and b2 > y1 and b1 < y2:
                         return True
     return False
@@ -690,6 +693,11 @@ def free(y, x1, x2, name):
     return all(right <= x1 or left >= x2 or owner == name for left, right, owner in occupied.get(y, ()))
 
 
+# A cell left under held clock wiring is searched for again, further off and clear of clock wires alone: the
+# router releases a held signal net over a new pin, but never a clock net (make signoff run 11: a new a21oi's pin
+# under an APB register leaf shorted to it after all seven routing passes)
+NEAR = ((0, 1, -1, 2, -2, 3, -3), 60, held_shapes)
+FAR = (tuple(step for row in range(1, 13) for step in (row, -row)), 250, held_clock_shapes)
 nudged = 0
 stuck = []
 for inst in new_cells:
@@ -698,39 +706,48 @@ for inst in new_cells:
     start_x, start_y = inst.getLocation()
     start_orient = inst.getOrient()
     width = inst.getMaster().getWidth()
-    candidates = []
-    for row_step in (0, 1, -1, 2, -2, 3, -3):
-        y = start_y + row_step * row_height
-        if y not in rows or inst.getMaster().getHeight() != row_height:
-            continue
-        for site_step in range(-60, 61):
-            x = start_x + site_step * site_width
-            for row_start, row_end, orient in rows[y]:
-                if x >= row_start + site_width and x + width <= row_end - site_width:
-                    candidates.append((abs(site_step) * site_width + abs(row_step) * row_height, x, y, orient))
-    candidates.sort()
+    search = [NEAR] if not pins_covered(inst, held_clock_shapes) else [NEAR, ((0,) + FAR[0], FAR[1], FAR[2])]
     placed = False
-    for _, x, y, orient in candidates:
-        if not free(y, x - site_width, x + width + site_width, inst.getName()):
-            continue
-        inst.setLocation(x, y)
-        inst.setOrient(orient)
-        if pins_covered(inst):
-            continue
-        for entry in occupied.get(start_y, []):
-            if entry[2] == inst.getName():
-                entry[0], entry[1] = x, x + width
-                occupied[start_y].remove(entry)
-                occupied.setdefault(y, []).append(entry)
-                break
-        placed = True
-        nudged += 1
-        break
+    for row_steps, site_steps, shapes in search:
+        if placed:
+            break
+        candidates = []
+        for row_step in row_steps:
+            y = start_y + row_step * row_height
+            if y not in rows or inst.getMaster().getHeight() != row_height:
+                continue
+            for site_step in range(-site_steps, site_steps + 1):
+                x = start_x + site_step * site_width
+                for row_start, row_end, orient in rows[y]:
+                    if x >= row_start + site_width and x + width <= row_end - site_width:
+                        candidates.append((abs(site_step) * site_width + abs(row_step) * row_height, x, y, orient))
+        candidates.sort()
+        for _, x, y, orient in candidates:
+            if not free(y, x - site_width, x + width + site_width, inst.getName()):
+                continue
+            inst.setLocation(x, y)
+            inst.setOrient(orient)
+            if pins_covered(inst, shapes):
+                continue
+            for entry in occupied.get(start_y, []):
+                if entry[2] == inst.getName():
+                    entry[0], entry[1] = x, x + width
+                    occupied[start_y].remove(entry)
+                    occupied.setdefault(y, []).append(entry)
+                    break
+            placed = True
+            nudged += 1
+            if shapes is held_clock_shapes:
+                print(f"apply_patch: {inst.getName()} moved clear of held clock wiring, "
+                      f"{(abs(x - start_x) + abs(y - start_y)) / dbu:.1f} um")
+            break
     if not placed:
         inst.setLocation(start_x, start_y)
         inst.setOrient(start_orient)
         stuck.append(inst.getName())
 print(f"apply_patch: {nudged} new cells moved clear of held wiring, {len(stuck)} left under it")
+under_clock = [name for name in stuck if pins_covered(block.findInst(name), held_clock_shapes)]
+print(f"apply_patch: {len(under_clock)} new cells left under held clock wiring {under_clock}")
 
 tcl(f"""
 set block [ord::get_db_block]

@@ -24,7 +24,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", default=f"{work}/{files[0]}", help="design to route, without placement blockages")
 parser.add_argument("--changed", default=f"{work}/{files[1]}", help="nets whose pins changed, one a line")
 parser.add_argument("--new-cells", default=f"{work}/{files[2]}", help="instances that the ECO added or moved, one a line")
-parser.add_argument("--clock-nets", default=f"{work}/clock_nets.txt", help="clock nets, which are never released")
+parser.add_argument("--clock-nets", default=f"{work}/clock_nets.txt", help="clock nets, released only as a last resort (see below)")
 parser.add_argument("--odb", default=f"{work}/{files[3]}", help="database into which the routes are copied")
 parser.add_argument("--out", default=f"{work}/{files[4]}", help="routed database")
 parser.add_argument("--passes", type=int, nargs=2, default=[int(os.environ.get("ECO_PASS", "1")), 7],
@@ -126,7 +126,15 @@ earlier = set(lines(release_file)) if os.path.exists(release_file) else set()
 if any(block.findNet(name) is None for name in earlier):
     sys.exit("route_changed: a net released by an earlier pass is missing from the DEF")
 released |= earlier - clock_nets
-print(f"route_changed: pass {args.passes[0]} of {args.passes[1]}, {len(earlier)} nets released by earlier passes")
+# A clock net is released only from the third pass on, when a violation that names it has outlasted two passes
+# of released signal nets; check_eco_frozen.py accepts new wiring on the clock nets listed here, and on no other
+clock_release_file = os.path.splitext(args.out)[0] + "_clock_release.txt"
+earlier_clocks = set(lines(clock_release_file)) if os.path.exists(clock_release_file) else set()
+if any(name not in clock_nets or block.findNet(name) is None for name in earlier_clocks):
+    sys.exit("route_changed: a clock net released by an earlier pass is missing from the DEF or is no clock net")
+released |= earlier_clocks
+print(f"route_changed: pass {args.passes[0]} of {args.passes[1]}, {len(earlier)} nets released by earlier passes, "
+      f"{len(earlier_clocks)} clock nets")
 routed = changed | released
 
 # PATCHES
@@ -257,9 +265,16 @@ if violations:
                                 for swire in net.getSWires() for box in swire.getWires() for x1, y1, x2, y2 in boxes):
             blocking.add(name)
     print(f"route_changed: {len(blocking)} held nets in or near violations")
-    if blocking and not final:
+    held_clock_named = sorted(name for name in named if name in clock_nets and name not in routed)
+    clock_blocking = set(held_clock_named) if args.passes[0] >= 2 else set()
+    if held_clock_named:
+        print(f"route_changed: held clock nets in violations: {held_clock_named}"
+              + (", released for the next pass" if clock_blocking and not final else ""))
+    if (blocking or clock_blocking) and not final:
         with open(release_file, "w") as handle:
             handle.write("".join(f"{name}\n" for name in sorted(earlier | blocking)))
+        with open(clock_release_file, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in sorted(earlier_clocks | clock_blocking)))
         open(retry_file, "w").close()
         sys.exit(f"route_changed: {violations} routing violations left, see {report}")
     # The last pass keeps its routes with the violations left, so that the revision is built to the end and
