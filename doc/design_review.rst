@@ -141,23 +141,28 @@ E8      low       ID reads the same in both revisions, so     No change: the ECO
                   software can only probe MARGIN, which       behave as the base at every port. The
                   starts a configuration transfer.            interface tells software to use the chip's
                                                               revision register.
-C1      high      The 130 ps sizing rule judged on the        A clock buffer with loads on both sides of   trial B (run 7's tree with the
-                  placement estimate passed nets that route   an SRAM is split by side after the tree      split): sign-off clock checks
-                  round an SRAM. On release 1.0 the           (``flow/clock_sizes.tcl``). Sizing again on  pass, registers 110.3 ps at
-                  last-good bank's clock pin read 113 ps      the global routes was tried and stopped the  typical; 156.9 ps at slow
-                  there and 210 ps routed at slow; in the     flow's design repair (EST-0104).             (pending ``clock_slew``)
-                  trial tree the datapath gates' clock pins
-                  read 94 ps and 382 ps at global route.
+C1      high      The 130 ps sizing rule judged on the        A clock buffer with loads on both sides of   run 11: own clock slew passes
+                  placement estimate passed nets that route   an SRAM is split by side after the tree,     at every corner (registers
+                  round an SRAM. On release 1.0 the last-     twice (``flow/clock_sizes.tcl``). Sizing     134.0 ps at slow, 97.6 ps at
+                  good bank's clock pin read 113 ps there     again on the global routes stopped the       typical; the traceback gate
+                  and 210 ps routed at slow; in the trial     flow's design repair (EST-0104); the repair  128.4 ps at slow); sign-off
+                  tree the datapath gates' clock pins read    on the routes now sizes clock buffers whose  clocks pass
+                  94 ps and 382 ps at global route.           loads see more than 140 ps at slow on the
+                                                              extraction (``flow/routed_repair.tcl``).
 C2      medium    Gates left where placement put them drove   Every gate at the middle of its sinks and a  run 7: sign-off electrical
                   their first buffer over up to 372 um (470   ``pclk`` root buffer were tried in runs 8    passes (Liberty slews); runs
                   ps at the buffer's input), and ``pclk``'s   to 10 and withdrawn, since the smaller       8 to 10: tree-cell pins in the
                   port drove 409 um to its first buffer (315  groups then came out late (port skew 0.516   clock report
                   ps). The slew check judged no tree-cell     ns in run 10). Tree-cell pins are reported
                   pin.                                        and left to Liberty's limits.
-C3      medium    Two sizing passes did not converge (a       Sizing until no buffer changes was tried in  run 10's tree stage log;
-                  buf_4 left at 169.5 ps after its load       runs 8 to 10 and withdrawn with the other    trial B: clock checks pass
-                  became a buf_16), and a buf_16 still over   changes of those runs; the two passes of
-                  130 ps was passed over silently.            run 7 stay.
+C3      medium    Two sizing passes did not converge (a       Sizing until no buffer changes was tried in  run 11: rounds 1 to 3 sized
+                  buf_4 left at 169.5 ps after its load       runs 8 to 10 and withdrawn with the other    15, 1 and 0 clock buffers; own
+                  became a buf_16), and a buf_16 still over   changes of those runs; the two passes of     clock slew passes
+                  130 ps was passed over silently.            run 7 stay. The repair on the routes judges
+                                                              every clock buffer again on the extraction,
+                                                              in rounds until none changes (three at
+                                                              most), and the own clock-slew check fails
+                                                              any clock pin over 150 ps at any corner.
 C4      low       The datapath gate's copies put the scan-    No change: the repair at global route        run 7 and trial B: sign-off
                   enable net at 10 loads, over the kit's      brings the net within the limit (buffers     electrical, fanout within 8
                   limit of 8; no repair targets it.           tried in runs 8 to 10 were withdrawn).

@@ -48,48 +48,58 @@ Clock latency
 ~~~~~~~~~~~~~
 
 Insertion delay is measured from the clock pin to every register and SRAM
-clock pin of its domain (4,782 sinks of ``clk`` and 225 of ``pclk``). The table gives the flow's final clock report
-(``make final-report``) on a dev rebuild of commit 7ccfc36, with the flow's
-extraction at nominal RC and the SDC's 5% late derate on every arrival. At the
-slow corner, sign-off's extraction without the derate gives 3.251 ns mean and
-0.618 ns skew for ``clk``, and 1.158 ns and 0.025 ns for ``pclk`` (make signoff
-run 4, whose layout run 5 repeated).
+clock pin of its domain (4,782 sinks of ``clk`` and 225 of ``pclk``). The table
+gives the flow's final clock report (``make final-report``) on the base of
+release 1.1 (make signoff run 12, commit 00dac64), with the flow's extraction
+scaled to each corner's capacitance as sign-off scales it, and the SDC's 5%
+late derate on every arrival. Sign-off's own figures, without the derate,
+are 2.473 ns mean for ``clk`` and 1.139 ns for ``pclk`` at the slow corner,
+with 0.885 ns of ``clk`` skew. Release 1.0's ``clk`` mean was 3.313 ns in this
+report (3.251 ns at sign-off).
 
 =====  ======  ========  =========  ========  =========
 Clock  Corner  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =====  ======  ========  =========  ========  =========
-clk    slow    3.055     3.313      3.719     0.664
-clk    typ     2.002     2.155      2.495     0.493
-clk    fast    1.373     1.492      1.806     0.433
-pclk   slow    1.175     1.191      1.201     0.025
-pclk   typ     0.755     0.770      0.782     0.027
-pclk   fast    0.506     0.522      0.533     0.027
+clk    slow    2.072     2.596      3.002     0.930
+clk    typ     1.304     1.639      1.881     0.577
+clk    fast    0.875     1.097      1.266     0.391
+pclk   slow    1.176     1.195      1.213     0.037
+pclk   typ     0.728     0.741      0.753     0.025
+pclk   fast    0.478     0.483      0.490     0.012
 =====  ======  ========  =========  ========  =========
 
+The port registers of ``clk`` lie within -0.276 and +0.406 ns of its mean at
+the slow corner in this report, and sign-off's port skew is 0.386 ns against
+the limit of 0.5 ns.
+
 The scan chains are clocked from the same pins through the same tree, with
-every clock gate open, so the shift mode has the same latencies. The report
-was run once with the shift SDC at the slow and fast corners and gave the
-table's figures to the last digit.
+every clock gate open, so the shift mode has the same latencies: sign-off's
+mean arrivals of both clocks in shift equal those in func at every corner
+(run 12).
 
 The ECO revision's 24 new flops join existing leaves (4,798 sinks of ``clk``
 and 233 of ``pclk``). The same report on its final database from make signoff
-run 6 (``scripts/clock_report.tcl``, func SDC, the ECO's own flow extraction)
+run 12 (``scripts/clock_report.tcl`` as ``make clock-slew VARIANT=eco`` runs
+it, func SDC, the ECO's own flow extraction at each corner's capacitance)
 gives:
 
 =====  ======  ========  =========  ========  =========
 Clock  Corner  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =====  ======  ========  =========  ========  =========
-clk    slow    3.062     3.322      3.725     0.662
-clk    typ     2.007     2.161      2.505     0.498
-clk    fast    1.376     1.495      1.813     0.437
-pclk   slow    1.205     1.218      1.231     0.026
-pclk   typ     0.770     0.786      0.802     0.032
-pclk   fast    0.518     0.532      0.546     0.028
+clk    slow    2.096     2.622      3.022     0.926
+clk    typ     1.319     1.656      1.894     0.574
+clk    fast    0.886     1.109      1.276     0.390
+pclk   slow    1.201     1.236      1.266     0.064
+pclk   typ     0.742     0.765      0.785     0.043
+pclk   fast    0.488     0.497      0.508     0.020
 =====  ======  ========  =========  ========  =========
 
-The ``clk`` mean moved by 6 to 9 ps and the ``pclk`` mean by 10 to 27 ps, the
-latter because the 8 ``margin`` flops load the APB register leaves, which are
-now full (8 sinks each).
+The ``clk`` mean moved by 12 to 26 ps and the ``pclk`` mean by 14 to 41 ps,
+the latter because the 8 ``margin`` flops load the APB register leaves.
+Sign-off gives 2.498 ns mean ``clk`` insertion at slow and 0.380 ns of port
+skew. The ECO's router also rerouted one datapath leaf
+(``clknet_leaf_133_clk_gate_step_regs``; specification, ECO revision,
+Physical change), which sign-off times with the rest.
 
 Scan chains
 ~~~~~~~~~~~
@@ -104,22 +114,24 @@ Chain  Ports                            Clock  Flops, base  Flops, ECO
 =====  ===============================  =====  ===========  ==========
 0      ``scan_in[0]``, ``scan_out[0]``  clk    681          681
 1      ``scan_in[1]``, ``scan_out[1]``  clk    682          682
-2      ``scan_in[2]``, ``scan_out[2]``  clk    682          686
-3      ``scan_in[3]``, ``scan_out[3]``  clk    681          690
-4      ``scan_in[4]``, ``scan_out[4]``  clk    682          683
-5      ``scan_in[5]``, ``scan_out[5]``  clk    682          684
+2      ``scan_in[2]``, ``scan_out[2]``  clk    682          687
+3      ``scan_in[3]``, ``scan_out[3]``  clk    681          687
+4      ``scan_in[4]``, ``scan_out[4]``  clk    682          687
+5      ``scan_in[5]``, ``scan_out[5]``  clk    682          682
 6      ``scan_in[6]``, ``scan_out[6]``  clk    682          682
 7      ``scan_in[7]``, ``scan_out[7]``  pclk   225          233
 =====  ===============================  =====  ===========  ==========
 
-The base lengths are those of make signoff run 5, and the dev rebuild of commit
-7ccfc36 gave the same. The ECO adds 24 flops to existing chains, each right
-after a flop on the clock leaf that it joins. The 8 bits of ``margin`` go into
-the ``pclk`` chain, and the 8 of ``cfg_margin`` and the 8 of ``margin_frame``
+The lengths are those of make signoff run 12 (release 1.1), which the flow's
+chain report and the ECO's own report give and ``scripts/scan_shift.py``
+traced and shifted through on each final database; the base lengths are
+release 1.0's. The ECO adds 24 flops to existing chains, each right after a
+flop on the clock leaf that it joins. The 8 bits of ``margin`` go into the
+``pclk`` chain, and the 8 of ``cfg_margin`` and the 8 of ``margin_frame``
 into ``clk`` chains, so the ``clk`` chains grow by 16 flops in all and the
 ``pclk`` chain by 8. Which ``clk`` chain takes each flop follows from the
-ECO's placement. The ECO lengths are those that ``scripts/scan_shift.py``
-traced and shifted through on the ECO's final database in make signoff run 6.
+ECO's placement, so the ECO's lengths differ from release 1.0's (686, 690,
+683 and 684 in chains 2 to 5).
 
 Physical
 --------
@@ -143,14 +155,15 @@ The static drops of the chip grid and of the block add, so the 3% of each
 rail is shared between them. We give the block 0.5% of each rail, which is
 above its measured drop with some margin, and leave 2.5% to the chip from its
 supply to the feed points. The block's drop
-was measured by sign-off's static analysis in make signoff run 5, with ideal
-supplies at the feed points.
+was measured by sign-off's static analysis in make signoff run 12 (release
+1.1), with ideal supplies at the feed points; release 1.0 had 0.258% (VDD)
+and 0.378% (VSS).
 
 ====  ==========================  ===========  ================  ===========  ================
 Rail  Assumed TopMetal2 straps    Feed points  Block drop        Block share  Left to the chip
 ====  ==========================  ===========  ================  ===========  ================
-VDD   y = 65.12 um + k * 200 um   108          0.258% (3.10 mV)  0.5%         2.5%
-VSS   y = 165.12 um + k * 200 um  114          0.378% (4.53 mV)  0.5%         2.5%
+VDD   y = 65.12 um + k * 200 um   108          0.168% (2.02 mV)  0.5%         2.5%
+VSS   y = 165.12 um + k * 200 um  114          0.168% (2.02 mV)  0.5%         2.5%
 ====  ==========================  ===========  ================  ===========  ================
 
 A coarser chip grid moves the feed points apart and raises the block's drop,

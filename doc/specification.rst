@@ -513,7 +513,12 @@ missed:
   to the SRAMs, and the placement estimate does not see the wire round a bank
   (release 1.0's last-good bank clock read 113 ps there and 210 ps routed at
   slow, and in make signoff run 7 six FIFO 0 read registers routed at
-  174.6 ps at the typical corner).
+  174.6 ps at the typical corner). The split runs twice, so that a copy whose
+  own loads still lie on both sides of an SRAM is split again: in trial B one
+  copy took the traceback gate and a delay buffer on the two sides of the
+  middle traceback pair and drove 179 fF of wire round it, and the gate's
+  clock pin routed at 195 to 405 ps at slow. On the release placement the
+  first pass splits 29 buffers and the second 17.
 * A clock buffer whose loads see more than 130 ps at the slow corner (a long
   or heavy leaf, or an SRAM clock pin hung on a leaf) takes the next size up,
   in two passes.
@@ -540,6 +545,34 @@ Stitching one gated group after another took a trial tree from 929 to 696 hold
 buffers, but it changed global placement, and in make signoff run 8 the
 traceback symbol select then missed setup by 0.48 ns at the slow corner on
 nets round the middle traceback pair, so it was withdrawn.
+
+Repair on the routes
+~~~~~~~~~~~~~~~~~~~~
+
+Global routing values some nets below their detailed routes (the traceback
+symbol select, round the middle traceback pair, by 22 to 30%), and a clock
+buffer sized on the placement estimate can still leave a clock pin over the
+limit once routed. After detailed routing, make runs up to three rounds of
+``flow/routed_repair.tcl`` on the routed database. Each round reads the
+extraction of the routes as they stand (``flow/extract_corners.tcl``) with
+sign-off's corner capacitance (``scripts/corner_spef.py``), both corners
+loaded, and
+
+* sizes up each clock buffer whose loads see more than 140 ps at the slow
+  corner, and the driver of each net over a load or transition limit (design
+  repair judges a net by its own estimate, and in trial B left a buf_1 at
+  310 fF against 300);
+* repairs load and transition with a margin of 5%, setup to 0.08 ns at the
+  slow corner and hold to 0.02 ns at the fast corner;
+* legalizes the new and resized cells with every other cell locked, and
+  routes again only the nets of new, resized, moved or reconnected cells, by
+  incremental global routing and the detailed router.
+
+A round with nothing to change ends them. A resized clock buffer's net is
+routed again, which moves the arrivals that its round repaired against, and
+the next round judges the new routes: on trial B's routes the first round
+took the select from -0.10 ns to +0.125 ns by its estimate, the new routes
+gave +0.004 ns, and the second round +0.07 ns.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -779,11 +812,18 @@ SRAMs, power grid, pins and outline stay as they are.
   the configuration bus. Its entry stands in the ECO revision's own sign-off
   part, and the func SDC's bound on ``u_apb_regs.cfg_*`` pins covers it.
 * New cells are moved along their rows until no other net's Metal1 or Metal2
-  wiring lies over their pins. Only the nets whose pins change, and those
-  whose wiring still covers a new pin, are routed again. Every other net,
-  clock nets included, keeps its wiring. A routing pass that leaves
-  violations releases the held signal nets in or within 1 um of them for the
-  next pass.
+  wiring lies over their pins; a cell whose pins lie under held clock wiring
+  is searched for further off (12 rows, 250 sites), clear of clock wires.
+  Only the nets whose pins change, and those whose wiring still covers a new
+  pin, are routed again. Every other net, clock nets included, keeps its
+  wiring. A routing pass that leaves violations releases the held signal nets
+  in or within 1 um of them for the next pass, and from the third pass on a
+  held clock net that a violation names. The ECO's frozen check accepts new
+  wiring on the clock nets so released, and on no other, and sign-off times
+  them. On release 1.1's base, a new pin under an APB register leaf and the
+  rerouted C10 error bit beside a datapath leaf at a base gate's pin left
+  three violations that no release of signal nets could clear (make signoff
+  run 11).
 * After routing, a gate pin on an ECO net that breaks the antenna rules gets
   a diode beside it, and a data pin that misses hold at the fast corner gets
   delay cells; those nets are routed again. The fillers that the new cells

@@ -314,6 +314,24 @@ are reported but not judged, since the gates drive them with up to 0.65 ns and
 Liberty's limits cover them. ``make clock-slew-fails`` runs the same check at
 the slow corner against 50 ps, and it must fail.
 
+ECO frozen check
+~~~~~~~~~~~~~~~~
+
+``scripts/check_eco_frozen.py`` holds the ECO revision's final database to
+the base's: every supply net's special wiring, the eight SRAMs' places,
+and the wiring of every clock net, except a leaf that gained the ECO's flops
+(at most 8 sinks) and a clock net that the ECO's router released and listed
+(``routed_clock_release.txt`` and ``routed_repair_clock_release.txt`` in the
+ECO's work folder; a missing list means that no clock net was released).
+``make step-check-eco-frozen-fails`` moves an SRAM in a copy of the ECO's
+database and the check must fail. The clock branch has no planted fault in
+``make signoff``. It was seen to fail once by hand: on the ECO built from
+make signoff run 11's base at commit 00dac64, whose router released
+``clknet_leaf_133_clk_gate_step_regs``, the check without the lists gave
+``FAIL wiring of clock net clknet_leaf_133_clk_gate_step_regs changed`` and
+``ECO FROZEN FAIL: 1 differences``, and with them ``ECO FROZEN PASS`` (1,587
+clock nets keep their wiring, 18 leaves gained flops, 1 rerouted).
+
 Idle power
 ~~~~~~~~~~
 

@@ -326,3 +326,53 @@ In make signoff run 7 the stage ran on the new tree unchanged in its routing:
 271 cells added, C11's setup estimate 2.37 ns after placement, the patch
 routed in five passes, and the ECO's sign-off passed every check except the
 base's clock-pin slew at typical, which the ECO inherits.
+
+Eighth series: held clock wiring on the release base
+----------------------------------------------------
+
+In make signoff run 11 (commit 7a4c5a0) the stage placed 266 cells; 125 new
+cells were moved clear of held wiring and 26 were left under it. The patch's
+routing passes left 14, 17, 6, 4, 4 and 3 violations. After the sixth no
+held signal net lay in or near a violation, so the passes ended there, with::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_leaf_133_clk_gate_step_regs net:u_error.c10_error_q\[5\]
+        bbox = (1369.3400, 315.6200) - (1369.5350, 315.8000) on Layer Metal2
+    violation type: Short
+        srcs: net:clknet_3_3__leaf_u_apb_regs.clk_symbols net:eco_patch_net_342
+        bbox = (1007.4200, 867.7850) - (1007.6200, 868.6600) on Layer Metal2
+
+The short is a held clock leaf's Metal2 over pin B1 of the new a21oi
+``eco_patch_183``; the spacing fault is the rerouted C10 error bit at pin B
+of the base nand2 ``_54728_``, beside a held datapath leaf. The routing
+passes release held signal nets only, so neither could clear, and we stopped
+the run during the ECO's repair routing (its base had passed sign-off).
+
+Two changes (commit 00dac64):
+
+- ``flow/eco/apply_patch.py`` searches again, further off (12 rows and 250
+  sites each way) and clear of clock wires alone, for a new cell whose pins
+  lie under held clock wiring. On run 11's base ``eco_patch_183`` moved
+  9.5 um; ``eco_patch_104`` (a nor4) found no place, since the base's
+  fillers still hold every site but those cleared for the patch, and stays
+  where it is, reported.
+- ``flow/eco/route_changed.py`` releases a held clock net that a violation
+  names from the third pass on, and lists it (``routed_clock_release.txt``,
+  ``routed_repair_clock_release.txt``). ``scripts/check_eco_frozen.py``
+  accepts new wiring on the listed clock nets and fails on any other changed
+  clock wiring; sign-off times the new wiring, and its frozen check holds the
+  tree's cells, places and sinks.
+
+The stage at commit 00dac64 was first run alone (``make eco`` in a clone whose
+build folder held a copy of run 11's base; 6 threads, as in make signoff).
+``eco_patch_183`` moved 9.5 um clear of the APB leaf and ``eco_patch_104``
+stayed under held clock wiring. The patch's passes left 12, 14, 3, 1, 1 and
+0 violations; after the second the datapath leaf
+``clknet_leaf_133_clk_gate_step_regs`` was released, and 638 nets were
+routed in all. The repair added 6 antenna diodes and then 1 and 1, no hold
+delay cells (worst hold at fast +0.089 ns on the ECO's nets), and each repair
+routing pass ended with 0 violations. Make signoff run 12 then built the ECO
+with the same passes and counts, and its sign-off passed (make signoff
+record, run 12). ``scripts/check_eco_frozen.py`` passed
+with the release lists (1,587 clock nets keep their wiring, 18 leaves gained
+flops, 1 rerouted) and failed without them.

@@ -164,3 +164,37 @@ were 85 buffers in release 1.0, and 65 in run 7 after the trimming. In run 10
 the output buffer and the configuration capture came out 0.4 to 0.5 ns after
 the datapath loop, which broke the port skew limit; in run 7 they were within
 0.15 ns of it (port registers -0.212 to +0.198 ns from the mean, against -0.256 to +0.542 ns in run 10).
+
+The released tree (make signoff run 12, commit 00dac64, whose base layout is
+run 11's) adds the second split at SRAMs and the repair on the routes, which
+sized 16 clock buffers up after routing. Same report and corner:
+
+=====================================  ======  ==============  ==============
+Group (gate)                           Sinks   1.0 mean, skew  Release 1.1
+=====================================  ======  ==============  ==============
+datapath, loop (``u_gate_step``)       970     3.427, 0.623    2.410, 0.560
+datapath, taps (copy)                  1,264   (one group)     2.680, 0.393
+datapath, traceback (copy)             409     (one group)     2.461, 0.302
+traceback rows (48 row gates)          720     3.354, 0.180    2.740, 0.136
+coefficient frame                      141     3.180, 0.064    2.572, 0.130
+taps, branch 0 and 1                   64, 64  3.182, 3.181    2.523, 2.508
+core access (``u_gate_acc``)           302     3.372, 0.306    2.555, 0.330
+shadow words                           128     3.375, 0.043    2.543, 0.078
+FIFO 0 read, FIFO 1 read               176,    3.335, 3.582    2.514, 2.579
+                                       156
+config capture (``u_gate_cfg``)        131     3.551, 0.038    2.795, 0.053
+output buffer (``u_gate_out``)         69      3.674, 0.013    2.992, 0.021
+symbol counter                         32      3.683, 0.014    2.820, 0.006
+FIFO 0 write, FIFO 1 write             10, 10  3.652, 3.795    2.854, 2.985
+ungated ``clk``                        136     3.585, 0.117    2.671, 0.200
+APB registers, ungated ``pclk``        167,    1.217, 1.212    1.201, 1.180
+                                       58
+``clk`` in all                         4,782   3.414, 0.650    2.596, 0.930
+=====================================  ======  ==============  ==============
+
+Sign-off, without the derate, gives 2.473 ns mean ``clk`` insertion at slow
+(the aim was 2.5 ns; 3.251 ns in release 1.0) and 0.885 ns of skew (0.618 ns).
+The skew grew mostly inside the datapath loop group, whose registers spread
+over the whole core, and between it and the output buffer; the port
+registers lie within -0.276 and +0.406 ns of the mean, and hold repair
+covers the rest (hold +0.046 ns at fast).

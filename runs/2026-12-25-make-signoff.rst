@@ -146,13 +146,200 @@ The register clock pins had 110.3 ps at typical, 156.9 ps at slow and
 83.9 ps at fast (flow clock report). The flow on main is trial B's
 (commit e2ab95b).
 
+Trial C: repair on trial B's routes
+-----------------------------------
+
+In a new session the build folder of earlier runs was gone. ``make gds`` of
+commit a0aac83 (the flow of trial B) rebuilt the layout from an empty build
+folder at 8 threads. Its routes, extracted and scaled to sign-off's slow
+capacitance, read -0.10 ns of setup and place22716/X at 310 fF, trial B's
+sign-off figures. On a copy of its ``5_2_route.odb`` we tried a repair after
+detailed routing (``flow/routed_repair.tcl``, at first as the flow's
+detailed-route hook):
+
+- Clock buffers sized on the extraction before the repair commands made them
+  stop: ``[ERROR EST-0104] inconsistent parasitics state``. The estimator
+  refuses a database edited outside its commands once it has estimated. The
+  sizes now come first, then the estimate on the global routes, then the
+  extraction again over it.
+- Design repair found the 310 fF pin and left it: it judges the net by its
+  own estimate, under the extraction. The driver of each net over a load or
+  transition limit on the extraction now takes the next size of its kind
+  (place22716 buf_1 to buf_2).
+- One round sized 15 clock buffers (loads at 140 to 405 ps at slow) and one
+  nand2 on the select, and reported +0.13 ns of setup with its estimates.
+  The extraction of the new routes, timed by ``scripts/timing_report.tcl``,
+  gave +0.004 ns on ``decode_pick[1]`` to ``symbol_word[3]``: the resized
+  clock buffers' nets were routed again, and the launch leaf now came 0.087 ns
+  after the capture leaf. The flow's clock report failed at slow::
+
+      clock gate   slow      194.6      1  u_gate_step_traceback.u_cell/CLK
+      CLOCK SLEW FAIL at slow against 150 ps
+
+  That gate hangs on a split copy (``clkbuf_leaf_1_clk_split0``) whose two
+  loads lie on the two sides of the middle traceback pair; the copy stood at
+  the middle of its loads, inside the pair, and was legalized north of it,
+  with 179 fF of wire to the gate.
+- A second round in the same session stops with EST-0104 again, since
+  legalization and routing edit the database. Each round is now a session of
+  its own, started by make, with its own extraction; on trial B's routes the
+  second round took the select from +0.004 to +0.07 ns.
+
+Commit 7a4c5a0 makes these the flow: up to three rounds after detailed
+routing, and the SRAM split run twice, so that a copy whose loads still
+straddle an SRAM is split again (29 splits, then 17).
+
+Rebuild of commit 7a4c5a0
+-------------------------
+
+``make gds`` in the main work folder, from the tree stage of the rebuild
+above (placement unchanged), 8 threads. The second repair at global route
+ended at +0.04 ns of setup and +0.10 ns of hold. The routed repair, in the
+flow's figures at sign-off's corner capacitance:
+
+=======  ==================  =========================  ===============================
+Round    Before, setup/hold  Changes                    After, estimate on new nets
+=======  ==================  =========================  ===============================
+1        +0.01 / -0.00 ns    15 clock buffers up, 1     +0.16 / +0.05 ns; 20 cells,
+                             cell up for setup, 2 hold  43 nets routed again, 2
+                             buffers                    antenna diodes
+2        +0.18 / +0.04 ns    1 clock buffer up          +0.18 / +0.04 ns; 1 cell
+3        +0.18 / +0.05 ns    none                       ends the rounds
+=======  ==================  =========================  ===============================
+
+``make clock-slew`` passed at every corner, and ``signoff run -D variant=base
+--only slack,clocks,power,electrical`` gave::
+
+    PASS  power        4 of 4 items passed, 125 s
+    PASS  slack        39 of 39 items passed, 138 s
+    PASS  electrical   19 of 19 items passed, 138 s
+    PASS  clocks       16 of 16 items passed, 211 s
+    figures: power_mw=91.997 period_ns=7.042 setup_slack_ns=0.17678 hold_slack_ns=0.045531
+
+Tree cells drew 15.04 mW (``scripts/tree_power.py --instances``): 6.51 mW in
+754 buf_4, 5.57 mW in 685 buf_8, 1.16 mW in 31 buf_16, 0.96 mW in 67 delay
+buffers, 0.66 mW in 458 dummy loads, 0.19 mW in 67 gates. The release run
+(run 11) started from the same commit in a fresh clone while this rebuild ran;
+its routed repair logs match this one's line for line.
+
+Run 11: repair on the routes
+----------------------------
+
+Commit 7a4c5a0, started at 12:01 in a fresh clone. The tree stage split 29
+and then 17 clock buffers at SRAMs. The routed repair ran three rounds, with
+the same figures as the rebuild above line for line: detailed routing and
+the routing of the first two rounds ended with 0 violations, and the third
+round found nothing to change. The base's sign-off passed::
+
+    PASS  slack        39 of 39 items passed, 116 s
+    PASS  clocks       16 of 16 items passed, 186 s
+    PASS  power        4 of 4 items passed, 220 s
+    PASS  drc          3 of 3 items passed, 1296 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS gakyid_cmb-base: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with power 92.0 mW (goal 95.0), setup +0.177 ns at slow and hold +0.046 ns
+at fast in func (+0.046 in shift), port skew 0.386 ns, mean ``clk``
+insertion 2.473 ns at slow, register clock pins at 97.6 ps at typical, and
+IR drop 0.168% on each rail. Every own step of the base passed: the clock
+slew at every corner (registers 134.0, 97.6 and 75.5 ps at slow, typical and
+fast; the traceback gate's clock pin 128.4 ps at slow), idle power 5.02%,
+scan shift, four-state, the views and the negative tests.
+
+The ECO's routing passes left 14, 17, 6, 4, 4 and 3 violations, two of them
+against held clock leaves that the passes never release (ECO routing record,
+eighth series). We stopped the run during the ECO's repair routing, and
+commit 00dac64 changed the ECO's placement and routing steps.
+
+Run 12: the release run
+-----------------------
+
+Commit 00dac64, started at 13:44 in a fresh clone beside the locked limits,
+with an empty build folder and no arguments. Its base is run 11's to the
+byte: the final DEF, the flow's clock, loop and timing reports, the chain
+report and the layout picture are identical, and the sign-off figures are
+the same::
+
+    SIGNOFF PASS gakyid_cmb-base: 30 passed; not applicable: frozen, rebuilt, levels, record
+    figures: ... power_mw=91.997 period_ns=7.042 setup_slack_ns=0.17678 hold_slack_ns=0.045531 ...
+
+The ECO stage placed 266 cells (24 flops); ``eco_patch_183`` moved 9.5 um
+clear of held clock wiring and ``eco_patch_104`` stayed under it. The patch's
+routing passes left 12, 14, 3, 1, 1 and 0 violations, with the datapath leaf
+``clknet_leaf_133_clk_gate_step_regs`` released after the second; the
+repair added 8 antenna diodes in three rounds and no hold cells, and its
+routing passes ended with 0 violations. The ECO's sign-off passed::
+
+    SIGNOFF PASS gakyid_cmb-eco: 31 passed; not applicable: rebuilt, levels, record
+    figures: ... power_mw=92.304 ... setup_slack_ns=0.13603 hold_slack_ns=0.046793 ...
+
+with 266 cells added and 622 nets rerouted (limit 300 cells), the frozen
+ports, pins, outline, clock tree and placement unchanged, and equivalence with
+the resynthesised ECO RTL. The own steps passed: scan shift of 8 chains and
+5,021 flops (and the wrong chain report failed), idle power 5.02%, clock
+slew at every corner (registers 135.0, 98.4 and 76.1 ps), the frozen check
+with the router's list (and the moved SRAM failed it). The run ended at
+15:50 with ``make signoff: every step passed``, 2 h 06 min after its start.
+The ECO is the one built alone before from run 11's base (ECO routing record,
+eighth series): the same passes and counts, and the same sign-off figures.
+
+Candidates against release 1.0
+------------------------------
+
+This table stood in the README until the release run (run 11 below).
+
+The figures are the sign-off command's, at the typical corner for power and
+with sign-off's extraction for timing, unless the source says otherwise.
+Release 1.0 is make signoff run 6; runs 7 and 10 are those
+above. Tree power by cell kind comes from sign-off's power of each instance
+(``scripts/tree_power.py --instances``), clock-pin slew per corner from the
+flow's clock report at sign-off's corner capacitance (``make clock-slew``,
+registers only), idle power from ``scripts/idle_power.py``.
+
+::
+
+    | Figure | 1.0 base | Run 7 base | Run 10 base | 1.0 ECO | Run 7 ECO |
+    |---|---|---|---|---|---|
+    | power_mw (goal <= 95.0) | 108.28 | **91.93** | **92.84** | 108.61 | **92.24** |
+    | Tree cells | 31.04 mW | 14.79 mW | 15.45 mW | 31.08 mW | 14.82 mW |
+    | buf_16 | 1,501 cells, 28.22 mW | 22, 0.80 mW | 36, 1.29 mW | | 22, 0.80 mW |
+    | buf_8 | | 683, 5.99 mW | 688, 5.89 mW | | 683, 6.01 mW |
+    | buf_4 | | 719, 6.27 mW | 735, 6.36 mW | | 719, 6.29 mW |
+    | Delay buffers | 85, 2.15 mW | 65, 0.88 mW | 76, 1.07 mW | | 65, 0.88 mW |
+    | Dummy loads, gates | 312, 0.46 mW; 65, 0.21 mW | 458, 0.66 mW; 67, 0.19 mW | 458, 0.66 mW; 67, 0.18 mW | | 458, 0.66 mW; 67, 0.19 mW |
+    | Sequential, combinational | 28.93, 22.43 mW | 28.84, 22.43 mW | 28.88, 22.64 mW | 29.02, 22.63 mW | 28.91, 22.63 mW |
+    | clk insertion mean, skew (slow) | 3.251, 0.618 ns | 2.538, 0.596 ns | 2.626, 0.949 ns | 3.260, 0.626 ns | 2.542, 0.598 ns |
+    | pclk insertion mean (slow) | 1.158 ns | 1.136 ns | 1.099 ns | 1.186 ns | 1.165 ns |
+    | Register clock-pin slew, slow / typ / fast | 141.2 / 103.4 / 80.6 ps | 225.5 / **174.6** / 138.8 ps | **200.1** / 141.0 / 107.5 ps | | same as base (sign-off: 174.6 ps typ) |
+    | Port skew (<= 0.5 ns) | 0.255 ns | 0.201 ns | **0.516 ns** | 0.252 ns | 0.204 ns |
+    | Setup func, slow / typ / fast | +0.049 / +1.552 / +2.205 ns | +0.193 / +1.561 / +2.300 ns | **-0.290** / +1.608 / +2.294 ns | +0.041 / +1.555 / +2.207 ns | +0.176 / +1.561 / +2.300 ns |
+    | Hold func, slow / typ / fast | +0.052 / +0.038 / +0.009 ns | +0.190 / +0.116 / +0.013 ns | +0.021 / +0.120 / +0.026 ns | +0.054 / +0.039 / +0.010 ns | +0.198 / +0.116 / +0.016 ns |
+    | Shift, setup slow / hold fast | +2.019 / +0.009 ns | +2.040 / +0.013 ns | +1.995 / +0.026 ns | +1.976 / +0.010 ns | +1.833 / +0.016 ns |
+    | Idle standard-cell power (<= 14%) | 6.19% | 4.92% | 5.18% | 6.17% | 4.90% |
+    | IR drop, worst rail (<= 3%) | 0.378% | 0.217% | 0.235% | 0.379% | 0.218% |
+    | Cells synthesized, placed | 44,256; 49,083 | 44,256; 49,233 | 44,256; 49,615 | 44,871; 49,370 | 44,871; 49,511 |
+    | Standard-cell area | 797,783 um2 | 757,605 um2 | 761,369 um2 | 801,909 um2 | 761,658 um2 |
+    | Signal wire length | 2,667,045 um | 2,662,595 um | 2,690,317 um | 2,730,309 um | 2,719,932 um |
+    | ECO cells added, nets rerouted (<= 300) | | | | 274, 608 | 271, 571 |
+    | Sign-off verdict | PASS | FAIL: clock-pin slew | FAIL: setup, port skew | PASS | FAIL: clock-pin slew |
+
+Double asterisks mark the goal met and the figures that miss their limit. In every
+candidate, equivalence (the three datapath gates proved as enables), DRC, LVS,
+antennas, fanout, the ECO's frozen check and the scan shift passed where they
+ran.
+
 What is left
 ------------
 
-Every candidate meets the power goal. The traceback symbol select is the
-path that decides each run: its launch and capture leaves lie on different
-branches of the traceback tree, and its nets go round the middle traceback
-pair, which the global routes value 22 to 30% low. Run 7 had +0.193 ns on it,
-runs 8, 10 and trial B -0.480, -0.290 and -0.098 ns. A fix at that path (the
-select's drivers repaired against the detour, or its registers on one leaf
-branch) is the next step, then one whole make signoff of both revisions.
+Both revisions of commit 00dac64 passed in make signoff run 12, with the
+power goal met (92.0 and 92.3 mW against 95.0 mW) and setup and hold above
+release 1.0's figures at every corner. Open or noticed:
+
+- The ECO's router now releases a held clock net that a violation names after
+  two passes; in run 12 it rerouted one datapath leaf. The frozen check's
+  branch that accepts it has no planted fault in ``make signoff``.
+- ``eco_patch_104`` stays with a pin under held clock wiring: the fillers
+  leave no clear site within reach, and it routed without violation.
+- ``clk`` skew at slow rose to 0.885 ns (0.618 ns in release 1.0), mostly
+  inside the datapath loop group; hold at fast is +0.046 ns.
+- ``make final-report VARIANT=eco`` starts the ECO again from synthesis.

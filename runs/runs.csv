@@ -46,3 +46,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-make-signoff,7e365ff,signoff,-0.290,-0.32,0.021,0,0,761369,make signoff run 10 base: SIGNOFF FAIL on setup (traceback select -0.290 ns at slow) and port skew (0.516 ns); clock pins 141.0 ps typical 200.1 ps slow; power 92.8 mW (tree 15.4 mW)
 2026-12-25-make-signoff,dd79397,5_1_grt,,,,,,,trial A on run 10's build: repair at global route with 0.3 ns setup margin; stopped during global routing
 2026-12-25-make-signoff,991ee12,signoff,-0.098,-0.15,0.023,0,,,trial B on run 7's build: run 7's tree with clock buffers split at SRAMs; sign-off slack clocks power electrical only: clocks pass (110.3 ps typical); setup -0.098 ns traceback select; one pin 310 fF; power 92.1 mW
+2026-12-25-make-signoff,a0aac83,5_2_route,-0.10,-0.15,0.02,,0,,trial C: rebuild of the trial B flow from an empty build folder; its extraction at sign-off's slow capacitance gave trial B's -0.10 ns and 310 fF; routed repair tried on a copy of its routes: one round +0.004 ns once routed again, two rounds +0.07 ns
+2026-12-25-make-signoff,7a4c5a0,signoff,0.177,0.00,0.046,0,,754985,rebuild of 7a4c5a0 in the main work folder: routed repair rounds 15/1/0 clock buffers; signoff slack clocks power electrical only: PASS; power 92.0 mW (tree 15.04 mW); own clock slew passes
+2026-12-25-make-signoff,7a4c5a0,signoff,0.177,0.00,0.046,0,0,754985,make signoff run 11 base: SIGNOFF PASS (30 checks); power 92.0 mW; port skew 0.386 ns; clock pins 97.6 ps typ 134.0 ps slow; idle 5.02%; ECO routing left 3 violations against held clock leaves; stopped during the ECO
+2026-12-25-make-signoff,00dac64,eco,0.136,0.00,0.047,0,0,759007,ECO stage alone at 00dac64 on a copy of run 11's base: patch routing passes 12/14/3/1/1/0 violations with one datapath clock leaf released; sign-off of the ECO passed every check but the record (compared with release 1.0's row)
+2026-12-25-make-signoff,00dac64,signoff,0.177,0.00,0.046,0,0,754985,make signoff run 12 (release 1.1) base: SIGNOFF PASS (30 checks); base equal to run 11 to the byte; power 92.0 mW; every own step passed
+2026-12-25-make-signoff,00dac64,signoff,0.136,0.00,0.047,0,0,759007,make signoff run 12 (release 1.1) ECO: SIGNOFF PASS (31 checks); 266 cells added and 8 antenna diodes; power 92.3 mW; every own step passed; 2 h 06 min for the whole run

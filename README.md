@@ -9,114 +9,136 @@ flat block, `gakyid_cmb`, on IHP SG13G2 at 142 MHz with eight SRAMs. The
 specification is in [doc/specification.rst](doc/specification.rst), the ports
 and registers in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout](runs/2026-12-24-layout.png)
+![Routed layout](runs/2026-12-25-layout.png)
 
-*Routed and filled layout of the base revision. make signoff run 5 (commit
-6a121ff) rebuilt it from a clean checkout, and its final DEF is identical to
-that of run 4 (commit 3846c1c), from which the picture was drawn; run 6
-recorded the same figures to the last digit; see
-[runs/2026-12-24-make-signoff.rst](runs/2026-12-24-make-signoff.rst). The
-FIFOs stand in the west corners with the coefficient banks facing them, two
-traceback banks in the east corners and a back-to-back pair across the middle,
-100 um off the east edge.*
+*Routed and filled layout of the base revision of release 1.1, from make
+signoff run 12 (commit 00dac64; `scripts/layout_image.py`). The FIFOs stand in
+the west corners with the coefficient banks facing them, two traceback banks
+in the east corners and a back-to-back pair across the middle, 100 um off the
+east edge.*
 
 ![ECO cells](runs/2026-12-25-eco-cells.png)
 
-*The ECO revision's 287 new cells (red, drawn at least 6 um across) on the
-same die with its eight SRAMs (grey), from make signoff run 6
-(`scripts/eco_image.py`). North: `margin` and `cfg_margin` on the APB and
-configuration leaves; centre: the compare's cone at `u_error.c11_update` with
-five flops of the frame copy; south-east: its other three flops on C10 leaves,
-one of which starts the ECO's worst path.*
+*The ECO revision's 274 new cells, antenna diodes included (red, drawn at
+least 6 um across), on the same die with its eight SRAMs (grey), from make
+signoff run 12 (`scripts/eco_image.py`). North: `margin` and `cfg_margin` on
+the APB and configuration leaves (109 cells); centre: the compare's cone at
+`u_error.c11_update` with the frame copy's eight flops (143); south-east: 21
+patch gates near the C10 error registers.*
 
 
 ## Status
 
-**Release 1.0 (commit 94bae28) remains the release. Release 1.1, the clock
-tree for power, is not signed off.** Its tree meets the specification's power
-goal of 95.0 mW (91.9 to 92.8 mW in the sign-off runs below, against 108.3 mW
-in release 1.0), but no run of it has yet passed every check. The trees that
-were compared are in
-[runs/2026-12-25-clock-tree-power.rst](runs/2026-12-25-clock-tree-power.rst),
-the sign-off runs in
-[runs/2026-12-25-make-signoff.rst](runs/2026-12-25-make-signoff.rst), and the
-plan in the specification's section Clock tree.
+**Release 1.1 (commit 00dac64): both revisions signed off.** One uninterrupted `make signoff` of commit 00dac64
+(make signoff run 12), in a fresh clone beside the locked limits from an
+empty build folder with no step run by hand, gave SIGNOFF PASS with
+`--record` for the base (30 checks) and for the ECO revision (31 checks),
+and every own step passed (four-state, scan shift of both revisions, idle
+power, clock-pin slew at every corner, the ECO's frozen check, the flow,
+floorplan, pin-order and antenna checks, each with its negative test where
+it has one). RELEASE_RUNS
+The release recovers the power that release 1.0's clock tree wasted: sign-off
+gives 92.0 mW for the base and 92.30 mW for the ECO revision in the
+256-QAM workload at the typical corner, against the specification's goal of
+95.0 mW and release 1.0's 108.3 and 108.6 mW. The tree's cells draw 15.0 mW
+instead of 31.0 mW. Release 1.0 (commit 94bae28) stays buildable; see
+Releases.
 
 The tree has buf_4 leaves and repeaters every 200 um, buf_8 branch points and
 delay buffers, a buf_16 root under the `clk` pin, the datapath gate in three
 copies by region (taps, loop, traceback), a buf_16 after each gate that feeds
 other gates, and steps after the tree that split clock buffers whose loads lie
-on both sides of an SRAM, size clock buffers against 130 ps at the slow corner
-and shorten the builder's delay chains where their registers are late. Runs 7
-to 10 are `make signoff` in a fresh clone beside the locked limits, from an
-empty build folder; the trial reran only the changed stages on a copy of run
-7's build:
+on both sides of an SRAM (twice), size clock buffers against 130 ps at the
+slow corner and shorten the builder's delay chains where their registers are
+late (specification, section Clock tree). After detailed routing, up to three
+rounds of repair on the extracted routes size clock buffers against 140 ps
+and drivers over their limits, repair setup and hold, and route the changed
+nets again (section Repair on the routes). The trees that were compared are
+in [runs/2026-12-25-clock-tree-power.rst](runs/2026-12-25-clock-tree-power.rst),
+the sign-off runs in
+[runs/2026-12-25-make-signoff.rst](runs/2026-12-25-make-signoff.rst).
 
 | Run | Commit | Result |
 |---|---|---|
-| 7 | d91a8c2 | Base: every check but one passed; 6 register clock pins at 174.6 ps at typical (limit 150), on FIFO 0 read leaves routed round the last-good bank. Power 91.9 mW, setup +0.193 ns at slow, hold +0.013 ns at fast. ECO: 271 cells added, every check but the same slew passed |
-| 8 | a53328b | Fixes from the plan's review, and scan chains stitched by gated group: setup -0.480 ns at slow on the traceback symbol select, which the new chains moved in placement; clock pins 107.2 ps at typical. Stopped during the ECO |
-| 9 | 13322af | Release 1.0's chains again: stopped at global route (GRT-0116 after the second repair's incremental routing) |
-| 10 | 7e365ff | Global routes made again after the second repair: routing passed; sign-off failed setup (-0.290 ns at slow on the same traceback select, whose launch leaf is now 0.25 ns later than its capture leaf) and port skew (0.516 ns against 0.5, the output buffer's registers late); clock pins 141.0 ps at typical; power 92.8 mW, hold +0.021 ns at fast |
-| trial B | 991ee12 (branch) | Run 7's tree with only the split at SRAMs, routed on run 7's build; sign-off groups slack, clocks, power and electrical only: clock checks passed (110.3 ps at typical, port skew within limit), power 92.1 mW, hold +0.023 ns; setup -0.098 ns on the same select and one pin at 310 fF (limit 300) remain |
+| 7 | d91a8c2 | Base: every check but the clock-pin slew at typical (174.6 ps) passed; power 91.9 mW |
+| 8 to 10, trials A and B | a53328b, 13322af, 7e365ff, branches | Setup on the traceback symbol select (-0.480, -0.290, -0.098 ns), port skew (run 10), GRT-0116 (run 9) |
+| 11 | 7a4c5a0 | Repair on the routes: base SIGNOFF PASS (30 checks), power 92.0 mW, setup +0.177 ns, hold +0.046 ns; the ECO's routing left three violations against held clock leaves; stopped |
+| 12 | 00dac64 | Release run, 2 h 06 min uninterrupted from an empty build folder: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31 checks), every own step passed; base 92.0 mW, ECO 92.3 mW |
 
-The flow on main is trial B's (commit e2ab95b). [signoff/pending](signoff/pending)
-lists what it misses, with its figures, and that its whole make signoff, the
-ECO revision included, has not run. The traceback symbol select decides every
-run (+0.193 ns in run 7, -0.480, -0.290 and -0.098 ns in runs 8, 10 and trial
-B), and fixing it is the next step before one whole make signoff of both
-revisions.
+## Release 1.1 against release 1.0
 
-## Release 1.1 candidates against release 1.0
+Figures of make signoff run 12 (commit 00dac64) against release 1.0 (make
+signoff run 6). They are the sign-off command's, at the typical corner for
+power and with sign-off's extraction for timing, unless the row says
+otherwise. Tree power by cell kind and buffers by size come from sign-off's
+power of each instance (`scripts/tree_power.py --instances`), clock-pin slew
+per corner from `make clock-slew` (the flow's clock report at sign-off's
+corner capacitance, register clock pins), idle power from
+`scripts/idle_power.py`.
 
-The figures are the sign-off command's, at the typical corner for power and
-with sign-off's extraction for timing, unless the source says otherwise.
-Release 1.0 is make signoff run 6; runs 7 and 10 are those of the Status
-table. Tree power by cell kind comes from sign-off's power of each instance
-(`scripts/tree_power.py --instances`), clock-pin slew per corner from the
-flow's clock report at sign-off's corner capacitance (`make clock-slew`,
-registers only), idle power from `scripts/idle_power.py`.
+| Figure | 1.0 base | 1.1 base | 1.0 ECO | 1.1 ECO |
+|---|---|---|---|---|
+| power_mw (goal <= 95.0) | 108.28 | **92.00** | 108.61 | **92.30** |
+| Tree cells | 31.04 mW | 15.04 mW | 31.08 mW | 15.08 mW |
+| buf_16 | 1,501 cells, 28.22 mW | 31, 1.16 mW | | 31, 1.17 mW |
+| buf_8 | | 685, 5.57 mW | | 685, 5.58 mW |
+| buf_4 | | 754, 6.51 mW | | 754, 6.53 mW |
+| Delay buffers | 85, 2.15 mW | 67, 0.96 mW | | 67, 0.96 mW |
+| Dummy loads; gates | 312, 0.46 mW; 65, 0.21 mW | 458, 0.66 mW; 67, 0.19 mW | | 458, 0.66 mW; 67, 0.19 mW |
+| Sequential, combinational | 28.93, 22.43 mW | 28.88, 22.20 mW | 29.02, 22.63 mW | 28.97, 22.37 mW |
+| `clk` insertion mean, skew (slow) | 3.251, 0.618 ns | 2.473, 0.885 ns | 3.260, 0.626 ns | 2.498, 0.882 ns |
+| `pclk` insertion mean (slow) | 1.158 ns | 1.139 ns | 1.186 ns | 1.177 ns |
+| Register clock-pin slew, slow / typ / fast (<= 150 ps) | 141.2 / 103.4 / 80.6 ps | 134.0 / 97.6 / 75.5 ps | | 135.0 / 98.4 / 76.1 ps |
+| Port skew (<= 0.5 ns) | 0.255 ns | 0.386 ns | 0.252 ns | 0.380 ns |
+| Setup func, slow / typ / fast (slow >= +0.049 base, +0.041 ECO) | +0.049 / +1.552 / +2.205 ns | +0.177 / +1.779 / +2.430 ns | +0.041 / +1.555 / +2.207 ns | +0.136 / +1.775 / +2.427 ns |
+| Hold func, slow / typ / fast (fast >= +0.009) | +0.052 / +0.038 / +0.009 ns | +0.157 / +0.111 / +0.046 ns | +0.054 / +0.039 / +0.010 ns | +0.163 / +0.117 / +0.047 ns |
+| Shift, setup slow / hold fast | +2.019 / +0.009 ns | +2.051 / +0.046 ns | +1.976 / +0.010 ns | +1.902 / +0.047 ns |
+| Idle standard-cell power (<= 14%) | 6.19% | 5.02% | 6.17% | 5.02% |
+| IR drop, worst rail (<= 3%) | 0.378% | 0.168% | 0.379% | 0.168% |
+| Cells synthesized, placed | 44,256; 49,083 | 44,256; 49,059 | 44,871; 49,370 | 44,871; 49,333 |
+| Standard-cell area | 797,783 um2 | 754,985 um2 | 801,909 um2 | 759,007 um2 |
+| Signal wire length | 2,667,045 um | 2,668,703 um | 2,730,309 um | 2,728,327 um |
+| ECO cells added, nets rerouted (<= 300) | | | 274, 608 | 266 (and 8 antenna diodes), 622 |
+| Sign-off verdict | PASS | PASS | PASS | PASS |
 
-| Figure | 1.0 base | Run 7 base | Run 10 base | 1.0 ECO | Run 7 ECO |
-|---|---|---|---|---|---|
-| power_mw (goal <= 95.0) | 108.28 | **91.93** | **92.84** | 108.61 | **92.24** |
-| Tree cells | 31.04 mW | 14.79 mW | 15.45 mW | 31.08 mW | 14.82 mW |
-| buf_16 | 1,501 cells, 28.22 mW | 22, 0.80 mW | 36, 1.29 mW | | 22, 0.80 mW |
-| buf_8 | | 683, 5.99 mW | 688, 5.89 mW | | 683, 6.01 mW |
-| buf_4 | | 719, 6.27 mW | 735, 6.36 mW | | 719, 6.29 mW |
-| Delay buffers | 85, 2.15 mW | 65, 0.88 mW | 76, 1.07 mW | | 65, 0.88 mW |
-| Dummy loads, gates | 312, 0.46 mW; 65, 0.21 mW | 458, 0.66 mW; 67, 0.19 mW | 458, 0.66 mW; 67, 0.18 mW | | 458, 0.66 mW; 67, 0.19 mW |
-| Sequential, combinational | 28.93, 22.43 mW | 28.84, 22.43 mW | 28.88, 22.64 mW | 29.02, 22.63 mW | 28.91, 22.63 mW |
-| clk insertion mean, skew (slow) | 3.251, 0.618 ns | 2.538, 0.596 ns | 2.626, 0.949 ns | 3.260, 0.626 ns | 2.542, 0.598 ns |
-| pclk insertion mean (slow) | 1.158 ns | 1.136 ns | 1.099 ns | 1.186 ns | 1.165 ns |
-| Register clock-pin slew, slow / typ / fast | 141.2 / 103.4 / 80.6 ps | 225.5 / **174.6** / 138.8 ps | **200.1** / 141.0 / 107.5 ps | | same as base (sign-off: 174.6 ps typ) |
-| Port skew (<= 0.5 ns) | 0.255 ns | 0.201 ns | **0.516 ns** | 0.252 ns | 0.204 ns |
-| Setup func, slow / typ / fast | +0.049 / +1.552 / +2.205 ns | +0.193 / +1.561 / +2.300 ns | **-0.290** / +1.608 / +2.294 ns | +0.041 / +1.555 / +2.207 ns | +0.176 / +1.561 / +2.300 ns |
-| Hold func, slow / typ / fast | +0.052 / +0.038 / +0.009 ns | +0.190 / +0.116 / +0.013 ns | +0.021 / +0.120 / +0.026 ns | +0.054 / +0.039 / +0.010 ns | +0.198 / +0.116 / +0.016 ns |
-| Shift, setup slow / hold fast | +2.019 / +0.009 ns | +2.040 / +0.013 ns | +1.995 / +0.026 ns | +1.976 / +0.010 ns | +1.833 / +0.016 ns |
-| Idle standard-cell power (<= 14%) | 6.19% | 4.92% | 5.18% | 6.17% | 4.90% |
-| IR drop, worst rail (<= 3%) | 0.378% | 0.217% | 0.235% | 0.379% | 0.218% |
-| Cells synthesized, placed | 44,256; 49,083 | 44,256; 49,233 | 44,256; 49,615 | 44,871; 49,370 | 44,871; 49,511 |
-| Standard-cell area | 797,783 um2 | 757,605 um2 | 761,369 um2 | 801,909 um2 | 761,658 um2 |
-| Signal wire length | 2,667,045 um | 2,662,595 um | 2,690,317 um | 2,730,309 um | 2,719,932 um |
-| ECO cells added, nets rerouted (<= 300) | | | | 274, 608 | 271, 571 |
-| Sign-off verdict | PASS | FAIL: clock-pin slew | FAIL: setup, port skew | PASS | FAIL: clock-pin slew |
+Bold marks the goal. Mean `clk` insertion came to 2.473 ns at slow against the
+aim of 2.5 ns. The skew grew, mostly inside the datapath loop group, and
+hold repair covers it; insertion and skew of each gated group, before and
+after, are in the clock tree record
+([runs/2026-12-25-clock-tree-power.rst](runs/2026-12-25-clock-tree-power.rst),
+Routed trees per gated group). The layout pictures are at the top.
 
-Bold marks the goal met and the figures that miss their limit. In every
-candidate, equivalence (the three datapath gates proved as enables), DRC, LVS,
-antennas, fanout, the ECO's frozen check and the scan shift passed where they
-ran.
+What is open:
+
+- The ECO's router released and rerouted one datapath clock leaf
+  (`clknet_leaf_133_clk_gate_step_regs`), which the project's frozen check
+  accepts from the router's list; sign-off timed it with the rest. That branch
+  of the frozen check has no planted fault in `make signoff` (it was seen to
+  fail once by hand).
+- One new gate (`eco_patch_104`) stays with a pin under held clock wiring; it
+  routed without violation, since the fillers leave it no clear site within
+  reach.
+- `clk` skew at slow is 0.885 ns against 0.618 ns in release 1.0, most of it
+  inside the datapath loop group; hold at fast is +0.046 ns. Clock-tree
+  cells' own input pins reach 360.7 ps at slow (a gate output to its first
+  buffer); the specification's 150 ps binds clock pins of registers, SRAMs and
+  gates, and Liberty's limits bind the rest.
+- `make final-report VARIANT=eco` starts the ECO again from synthesis, since
+  the ECO variant's stage stamps are new; `make loop-report VARIANT=eco` and
+  `make clock-slew VARIANT=eco` read its final database as it stands.
 
 ## Releases
 
 | Release | Commit | Content |
 |---|---|---|
 | 1.0 | 94bae28 | Base and ECO revisions signed off ([runs/2026-12-24-make-signoff.rst](runs/2026-12-24-make-signoff.rst), run 6 and the release runs) |
-| 1.1 | none yet | The clock tree for power; see Status |
+| 1.1 | 00dac64 | Clock tree for power; base and ECO revisions signed off ([runs/2026-12-25-make-signoff.rst](runs/2026-12-25-make-signoff.rst), run 12 and the release runs) |
 
-Release 1.0 rebuilds from its commit: clone the repository beside the locked
-limits, `git checkout 94bae28`, start from an empty `build/` and run `make
-signoff`. Its layout is that of runs 4 to 6. The locked limits have since
+Each release rebuilds from its commit: clone the repository beside the
+locked limits, `git checkout` the release's commit, start from an empty
+`build/` and run `make signoff`. Release 1.1's layouts are those of make
+signoff run 12; later commits add only documents and run records. For
+release 1.0 (commit 94bae28) the same steps apply. Release 1.0's layout is that of runs 4 to 6. The locked limits have since
 gained the power goal of 95.0 mW, which release 1.0's 108.3 mW misses, so the
 sign-off command at that commit now also reports its limits file as differing
 from the lock and the goal as missed.
@@ -220,6 +242,10 @@ a session of its own), IR files and the sign-off report.
     make clock-slew    # clock-pin slew of VARIANT at every corner against 150 ps, on the final extraction
     make final-report  # timing, clock tree and loop reports of the final layout at sign-off's corner capacitance
 
+`make route` runs global and detailed routing and then up to three rounds of
+repair on the extracted routes (`flow/routed_repair.tcl`, each round a
+session of its own, with the extraction of `flow/extract_corners.tcl`).
+
 `make views` writes, for each revision, the GDS, the abstract LEF with each
 signal pin's antenna gate and diffusion areas (also as
 `gakyid_cmb_antenna.csv`), the scan-inserted netlist, the resolved SDC of
@@ -230,7 +256,7 @@ corner written in a session of its own, the IR node voltages and segment
 currents of each rail and the run's report.
 
 `runs/signoff.csv` is written by `signoff run signoff/gakyid_cmb.toml --record`,
-and holds release 1.0's figures. `scripts/tree_power.py` gives the clock
+and holds release 1.1's figures (make signoff run 12). `scripts/tree_power.py` gives the clock
 tree's power by cell kind, from a workload run on a database's own netlist or
 from sign-off's power of each instance.
 
@@ -241,7 +267,11 @@ flow, floorplan, pin-order and antenna checks with their negative tests.
 After the base it builds the ECO revision and runs the command with `-D
 variant=eco`, the scan shift (with the ECO's chain report and a wrong copy of
 it that must fail), idle power, the clock-pin slew and the ECO's frozen check
-(`scripts/check_eco_frozen.py`, with its negative test) on it.
+(`scripts/check_eco_frozen.py`, with its negative test, a moved SRAM) on it.
+The frozen check accepts new wiring on a clock net that the ECO's router
+released and listed; that branch has no planted fault in `make signoff`, and
+was seen to fail once by hand
+([doc/verification.rst](doc/verification.rst), ECO frozen check).
 
 `make test` runs the model's unit tests, checks that the committed
 cases are what the generator writes, runs `signoff run signoff/gakyid_cmb.toml
