@@ -283,6 +283,21 @@ with the router's list (and the moved SRAM failed it). The run ended at
 The ECO is the one built alone before from run 11's base (ECO routing record,
 eighth series): the same passes and counts, and the same sign-off figures.
 
+Release runs
+------------
+
+In run 12's clone, fast-forwarded to commit a8514b4 (run 12's
+``runs/signoff.csv`` committed, pending list empty), with run 12's build
+folder::
+
+    signoff run signoff/gakyid_cmb.toml -j 7 --release
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gakyid_cmb-base: 31 passed; not applicable: frozen, rebuilt, levels
+
+    signoff run signoff/gakyid_cmb.toml -D variant=eco -j 7 --release
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gakyid_cmb-eco: 32 passed; not applicable: rebuilt, levels
+
 Candidates against release 1.0
 ------------------------------
 

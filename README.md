@@ -29,14 +29,19 @@ patch gates near the C10 error registers.*
 
 ## Status
 
-**Release 1.1 (commit 00dac64): both revisions signed off.** One uninterrupted `make signoff` of commit 00dac64
-(make signoff run 12), in a fresh clone beside the locked limits from an
-empty build folder with no step run by hand, gave SIGNOFF PASS with
+**Release 1.1 (commit 00dac64): both revisions signed off.** One
+uninterrupted `make signoff` of commit 00dac64 (make signoff run 12), in a
+fresh clone beside the locked limits from an empty build folder with no step run by hand, gave SIGNOFF PASS with
 `--record` for the base (30 checks) and for the ECO revision (31 checks),
 and every own step passed (four-state, scan shift of both revisions, idle
 power, clock-pin slew at every corner, the ECO's frozen check, the flow,
 floorplan, pin-order and antenna checks, each with its negative test where
-it has one). RELEASE_RUNS
+it has one). In the same clone, at commit a8514b4 (run 12's record
+committed, pending list empty), `signoff run signoff/gakyid_cmb.toml
+--release` gave SIGNOFF PASS for the base (31 checks) and with `-D
+variant=eco` for the ECO revision (32 checks), with the lock judged and the
+recorded figures compared.
+
 The release recovers the power that release 1.0's clock tree wasted: sign-off
 gives 92.0 mW for the base and 92.30 mW for the ECO revision in the
 256-QAM workload at the typical corner, against the specification's goal of
@@ -115,9 +120,9 @@ What is open:
   accepts from the router's list; sign-off timed it with the rest. That branch
   of the frozen check has no planted fault in `make signoff` (it was seen to
   fail once by hand).
-- One new gate (`eco_patch_104`) stays with a pin under held clock wiring; it
-  routed without violation, since the fillers leave it no clear site within
-  reach.
+- One new gate (`eco_patch_104`) stays with a pin under held clock wiring,
+  because the base's fillers leave it no clear site within reach; it routed
+  without violation.
 - `clk` skew at slow is 0.885 ns against 0.618 ns in release 1.0, most of it
   inside the datapath loop group; hold at fast is +0.046 ns. Clock-tree
   cells' own input pins reach 360.7 ps at slow (a gate output to its first
