@@ -464,87 +464,81 @@ Clock tree
 The tree is built by the flow's tree builder between two hooks
 (``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``). ``clk`` has 4,782 sinks,
 of which 8 are SRAM clock pins and 65 are clock gates, and ``pclk`` has 225.
-The plan below replaces the tree of release 1.0, whose cells drew 31.0 mW of
-its 108.3 mW in the workload at the typical corner. Nearly all of that tree was
-sg13g2_buf_16, because the tree builder was given no buffer list and
-characterized the largest buffer alone. Each of its 550 or so leaves drove 25 to
-35 fF, and each presented 17 fF to its parent.
+The builder is given the buffer type of the root, the branch points and the
+leaves. Without that list it characterizes only the largest buffer and builds
+nearly the whole tree of sg13g2_buf_16, whose internal power then makes up
+most of the tree's power.
 
 Structure
 ~~~~~~~~~
 
 * The root of ``clk`` is a buf_16 (``clkbuf_root_clk``) in the free strip
-  under its pin. The port's driver then charges about 20 fF instead of the
-  800 um of wire to the builder's first buffer at the middle of the core
-  (0.42 ns and a 0.50 ns slew at the slow corner in a trial tree).
-* Each root gate stands at the middle of the group that it feeds, as in
-  release 1.0.
+  under its pin. The port's driver then charges about 20 fF instead of some
+  800 um of wire to the middle of the core (about 125 fF at 0.156 fF/um).
+* Each root gate stands at the middle of the group that it feeds. The other
+  clock gates stay where placement puts them.
 * The datapath gate is built three times, with one enable, clock and test
   enable: the taps (``u_ffe0``, ``u_ffe1``, 1,266 sinks with the two tap
   gates), the traceback (457 sinks, the 48 row gates and four banks among
-  them) and the loop (971 sinks). In release 1.0 its 2,643 sinks spread over
-  the whole core, so its tree had 13 to 14 levels and set the insertion delay
-  that every other branch was padded to. The copies are a netlist change of
-  the flow, and the equivalence check proves gates as enables.
+  them) and the loop (971 sinks). As one gate, its 2,643 sinks would spread
+  over the whole core, 13 to 14 buffers deep, and set the insertion delay
+  that every other branch is padded to. Each copy is 6 to 9 buffers deep. The
+  copies are a netlist change of the flow, and the equivalence check proves
+  gates as enables.
 * A gate that feeds other gates (the three datapath copies and the core
   access gate) gets a buf_16 beside its output. The tree builder makes two
   trees below such a gate, one for its registers and one for the gates, and
-  the second one's root stood up to 750 um away. On that wire the kit's only
-  gate size (sg13g2_slgcp_1) took 0.93 ns with a 1.04 ns slew.
+  can put the second one's root up to 750 um away. On that wire the kit's
+  only gate size (sg13g2_slgcp_1) gives about 1 ns of slew.
 
 Buffers and distance
 ~~~~~~~~~~~~~~~~~~~~
 
 A leaf of six sinks carries about 18 fF of clock pins and 10 to 15 fF of
 wire. It is a buf_4, which presents 3.7 fF to its parent and draws about a
-quarter of a buf_16's internal power. At the slow corner a buf_4 leaf gives 60
-to 70 ps of transition at its clock pins in trial trees, which leaves room
-under the 150 ps limit for the routed wire. Repeaters are buf_4 too, every
-200 um. That distance of wire carries about 31 fF at 0.156 fF/um, so a
-repeater is loaded like a leaf, and its wire resistance (about 270 ohm) adds
-about 5 ps. Branch points and the builder's delay buffers are buf_8.
+quarter of a buf_16's internal power. At the slow corner the placement
+estimate gives 60 to 70 ps of transition at the clock pins of a buf_4 leaf,
+which leaves room under the 150 ps limit for the routed wire. Repeaters are
+buf_4 too, every 200 um. That distance of wire carries about 31 fF at
+0.156 fF/um, so a repeater is loaded like a leaf, and its wire resistance
+(about 270 ohm) adds about 5 ps. Branch points and the builder's delay
+buffers are buf_8. On the base layout of release 1.1 the tree has 754
+buf_4, 685 buf_8, 67 delay buffers, 31 buf_16, 458 dummy loads and 67 gates.
 
 After the tree is built, three steps correct what the builder's own estimate
-missed:
+misses:
 
 * A clock buffer with loads on both sides of an SRAM is split by side, a
   copy on the same input net taking the loads past the SRAM
   (``flow/clock_sizes.tcl``). The tree builder clusters sinks without regard
-  to the SRAMs, and the placement estimate does not see the wire round a bank
-  (release 1.0's last-good bank clock read 113 ps there and 210 ps routed at
-  slow, and in make signoff run 7 six FIFO 0 read registers routed at
-  174.6 ps at the typical corner). The split runs twice, so that a copy whose
-  own loads still lie on both sides of an SRAM is split again: in trial B one
-  copy took the traceback gate and a delay buffer on the two sides of the
-  middle traceback pair and drove 179 fF of wire round it, and the gate's
-  clock pin routed at 195 to 405 ps at slow. On the release placement the
-  first pass splits 29 buffers and the second 17.
+  to the SRAMs, and the placement estimate does not see the wire round a
+  bank. The split runs twice, so that a copy whose own loads still lie on
+  both sides of an SRAM is split again. On the base placement the first pass
+  splits 29 buffers and the second 17.
 * A clock buffer whose loads see more than 130 ps at the slow corner (a long
   or heavy leaf, or an SRAM clock pin hung on a leaf) takes the next size up,
   in two passes.
-* Delay buffers stay only where a measured skew needs them. A chain of delay
+* Delay buffers stay only where a measured skew needs them. The builder pads
+  every branch to its own estimate of the longest one, which leaves the
+  smaller branches late against the datapath branches. A chain of delay
   buffers gives back as many buffers as its registers' mean arrival at the
-  slow corner lies beyond the mean of the registers that no chain reaches. In
-  the trial trees the builder had padded the smaller branches 0.3 to 0.5 ns
-  beyond the datapath branches.
+  slow corner lies beyond the mean of the registers that no chain reaches.
 
-Runs 8 to 10 also moved every clock gate to the middle of its sinks, gave
-``pclk`` a root buffer, fed the datapath gate copies' enables through buffers
-of their own, repeated the sizing until no buffer changed with buf_16 split in
-halves, and trimmed the delay chains to the datapath registers' mean. With
-those the output buffer's and configuration capture's registers came out 0.4
-to 0.5 ns after the datapath loop, and port skew missed its limit (0.516 ns in
-run 10), so they were withdrawn. The tree of run 7 with the split at SRAMs
-added passed the clock checks (see the make signoff record).
+Only the root gates are moved, ``pclk`` has no root buffer, and the chains
+are not trimmed to the datapath registers' mean. A tree with those changes
+(every gate at the middle of its sinks, a ``pclk`` root and that trimming,
+among others) brings the output buffer's and configuration capture's
+registers out late against the datapath loop, past the port skew limit.
 
 Scan chains
 ~~~~~~~~~~~
 
-The chains are stitched as in release 1.0, by place across the gated groups.
-Stitching one gated group after another took a trial tree from 929 to 696 hold
-buffers, but it changed global placement, and in make signoff run 8 the
-traceback symbol select then missed setup by 0.48 ns at the slow corner on
-nets round the middle traceback pair, so it was withdrawn.
+The chains are stitched by place within each clock domain, across the gated
+groups. A stitch of one gated group after another needs fewer hold buffers
+after the tree, but the scan nets take part in global placement. Such a
+stitch moves the traceback control, and the traceback symbol select then
+drives long nets round the middle traceback pair and misses setup at the
+slow corner.
 
 Repair on the routes
 ~~~~~~~~~~~~~~~~~~~~
@@ -553,15 +547,15 @@ Global routing values some nets below their detailed routes (the traceback
 symbol select, round the middle traceback pair, by 22 to 30%), and a clock
 buffer sized on the placement estimate can still leave a clock pin over the
 limit once routed. After detailed routing, make runs up to three rounds of
-``flow/routed_repair.tcl`` on the routed database. Each round reads the
-extraction of the routes as they stand (``flow/extract_corners.tcl``) with
-sign-off's corner capacitance (``scripts/corner_spef.py``), both corners
-loaded, and
+``flow/routed_repair.tcl`` on the routed database, each in a session of its
+own. Each round reads the extraction of the routes as they stand
+(``flow/extract_corners.tcl``) with sign-off's corner capacitance
+(``scripts/corner_spef.py``), both corners loaded, and
 
 * sizes up each clock buffer whose loads see more than 140 ps at the slow
   corner, and the driver of each net over a load or transition limit (design
-  repair judges a net by its own estimate, and in trial B left a buf_1 at
-  310 fF against 300);
+  repair judges a net by its own estimate, not by the extraction, and can
+  leave such a net over its limit);
 * repairs load and transition with a margin of 5%, setup to 0.08 ns at the
   slow corner and hold to 0.02 ns at the fast corner;
 * legalizes the new and resized cells with every other cell locked, and
@@ -569,34 +563,33 @@ loaded, and
   incremental global routing and the detailed router.
 
 A round with nothing to change ends them. A resized clock buffer's net is
-routed again, which moves the arrivals that its round repaired against, and
-the next round judges the new routes: on trial B's routes the first round
-took the select from -0.10 ns to +0.125 ns by its estimate, the new routes
-gave +0.004 ns, and the second round +0.07 ns.
+routed again, which moves the arrivals that its round repaired against, so
+the next round judges the new routes.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-The figures below come from the tree stage on the placement of release 1.0,
-with the placement estimate of wires at nominal capacitance and the
-workload's activity from a run of each tree's own netlist
-(``scripts/tree_power.py``). Release 1.0's tree gives 36.1 mW there against
-31.0 mW at sign-off, so we expect about 14.7 mW at sign-off for this tree and
-about 92 mW in all, under the specification's 95.0 mW.
+The tree stage gives the figures below on the base placement, with the
+placement estimate of wires at nominal capacitance and the workload's
+activity from a run of the tree's own netlist (``scripts/tree_power.py``).
 
-================================  ============  ============
-Figure (tree stage, estimate)     Release 1.0   This plan
-================================  ============  ============
-Tree cells, workload, typical     36.1 mW       17.1 mW
-Mean insertion, slow              3.66 ns       2.71 ns
-Skew, slow                        0.46 ns       0.76 ns
-Hold buffers after the tree       998           843
-================================  ============  ============
+================================  ========
+Figure (tree stage, estimate)     Value
+================================  ========
+Tree cells, workload, typical     17.1 mW
+Mean insertion, slow              2.71 ns
+Skew, slow                        0.76 ns
+Hold buffers after the tree       843
+================================  ========
 
-The skew is larger, mostly inside the three datapath trees (0.30 to 0.46 ns
-at the slow corner), and hold repair after the tree inserted fewer buffers
-than in release 1.0. The trees that were compared before this one are in
-``runs/2026-12-25-clock-tree-power.rst``.
+The tree-stage estimate of power reads high. On the same placement, a tree
+of buf_16 gives 36.1 mW at the tree stage and 31.0 mW at sign-off on its
+routed layout, a ratio of 0.86. This tree is therefore expected to draw
+about 14.7 mW at sign-off. The rest of the block draws about 77.3 mW
+(108.3 mW in all with that buf_16 tree), so the block comes to about 92 mW,
+under the power goal of 95.0 mW. The skew lies mostly inside the three datapath
+trees (0.30 to 0.46 ns at the slow corner), and hold repair covers it. The
+measured figures and the trees compared are in the run records.
 
 RTL freeze
 ----------

@@ -198,3 +198,65 @@ The skew grew mostly inside the datapath loop group, whose registers spread
 over the whole core, and between it and the output buffer; the port
 registers lie within -0.276 and +0.406 ns of the mean, and hold repair
 covers the rest (hold +0.046 ns at fast).
+
+Runs behind the specification's tree
+------------------------------------
+
+The specification states the tree as built. The runs that shaped it, with
+their figures, are these.
+
+- Release 1.0's tree, with no buffer list, had some 550 leaves of buf_16,
+  each driving 25 to 35 fF and presenting 17 fF to its parent. Its root gates
+  already stood at the middle of their groups. Its one datapath gate fed
+  2,643 sinks over the whole core, 13 to 14 buffers deep, and set the
+  insertion delay that every other branch was padded to.
+- Without the root buffer, the port's driver charged the 800 um of wire to
+  the builder's first buffer, 0.42 ns with a 0.50 ns slew at the slow corner
+  in a trial tree (trial sE's path above). Below a gate that feeds other gates, the second tree's
+  root stood up to 750 um away, and the gate took 0.93 ns with a 1.04 ns
+  slew.
+- A buf_4 leaf gave 60 to 70 ps of transition at its clock pins at the slow
+  corner in the trial trees.
+- The split at SRAMs came from two cases. Release 1.0's last-good bank clock
+  read 113 ps on the placement estimate and 210 ps routed at slow, and in make
+  signoff run 7 six FIFO 0 read registers routed at 174.6 ps at the typical
+  corner. The second pass came from trial B, where one split copy took the
+  traceback gate and a delay buffer on the two sides of the middle traceback
+  pair and drove 179 fF of wire round it. The gate's clock pin then routed
+  at 195 to 405 ps at slow.
+- The builder padded the smaller branches 0.3 to 0.5 ns beyond the datapath
+  branches in the trial trees, hence the trimming of the delay chains.
+- Runs 8 to 10 also moved every clock gate to the middle of its sinks, gave
+  ``pclk`` a root buffer, fed the datapath gate copies' enables through
+  buffers of their own, repeated the sizing until no buffer changed with
+  buf_16 split in halves, and trimmed the delay chains to the datapath
+  registers' mean. With those, the output buffer's and configuration
+  capture's registers came out 0.4 to 0.5 ns after the datapath loop, and
+  port skew missed its limit (0.516 ns in run 10), so they were withdrawn.
+  Run 7's tree with the split at SRAMs added passed the clock checks (make
+  signoff record, trial B).
+- The chains were stitched by place as in release 1.0. Stitching one gated
+  group after another took a trial tree from 929 to 696 hold buffers, but it
+  changed global placement, and in make signoff run 8 the traceback symbol
+  select then missed setup by 0.48 ns at the slow corner on nets round the
+  middle traceback pair. That stitch was withdrawn.
+- The repair on the routes sizes drivers on the extraction because design
+  repair, judging by its own estimate, left a buf_1 at 310 fF against 300 in
+  trial B. On trial B's routes the first round took the traceback select
+  from -0.10 ns to +0.125 ns by its estimate, the new routes gave +0.004 ns,
+  and the second round +0.07 ns (make signoff record, trial C).
+
+The specification's expected figures are those of trial tK. Against release
+1.0's tree at the same stage:
+
+================================  ============  ============
+Figure (tree stage, estimate)     Release 1.0   Trial tK
+================================  ============  ============
+Tree cells, workload, typical     36.1 mW       17.1 mW
+Mean insertion, slow              3.66 ns       2.71 ns
+Skew, slow                        0.46 ns       0.76 ns
+Hold buffers after the tree       998           843
+================================  ============  ============
+
+The skew was larger, mostly inside the three datapath trees, and hold repair
+after the tree inserted fewer buffers than in release 1.0.
