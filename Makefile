@@ -37,7 +37,7 @@ STAMPS := build/orfs/stamps/$(VARIANT)
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/gakyid_cmb_func.sdc $(STAMPS)/synth_settings.mk
 FLOORPLAN_INPUTS := $(STAMPS)/floorplan_settings.mk flow/floorplan.tcl flow/scan_swap.tcl flow/density.tcl flow/layer_rc.tcl \
                     flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl flow/gakyid_cmb_func.sdc
-PLACE_INPUTS := $(STAMPS)/place_settings.mk flow/global_place.tcl flow/scan_stitch.tcl flow/gakyid_cmb_shift.sdc
+PLACE_INPUTS := $(STAMPS)/place_settings.mk flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gakyid_cmb_shift.sdc
 CTS_INPUTS := $(STAMPS)/cts_settings.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_sizes.tcl flow/gakyid_cmb_func.sdc
 ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl flow/post_global_route.tcl flow/routed_repair.tcl \
                 flow/extract_corners.tcl scripts/corner_spef.py

@@ -822,3 +822,157 @@ SRAMs, power grid, pins and outline stay as they are.
   delay cells; those nets are routed again. The fillers that the new cells
   displaced return where their sites are still free, and new fillers close
   the rest, so that every site the base covered is covered again.
+
+Spare cells and metal-only change
+---------------------------------
+
+The base carries a pool of spare cells, so that a change after its base
+masks can be made in the metal and via masks alone. The ECO revision is such
+a change: it uses spares that the base already holds, and adds, removes,
+resizes or moves no cell, fillers included. Sign-off's ``[frozen]`` keeps
+``base_layers`` with the ports, pins, pin order, outline and clock tree.
+
+Known change on the spare types
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch of the ECO revision (``eco/margin_patch.v``) was mapped with a
+Liberty that holds only the spare types below. Its cones fall into three
+regions.
+
+=========================================  ======  =====  =================================
+Cone                                       Gates   Flops  Region
+=========================================  ======  =====  =================================
+C11 compare (``c11_update`` next state)    124     8      C10 error registers
+Frame copy (``margin_frame`` next state)   22             (frame copy flops in this group)
+APB decode, read data, handshake           91      8      APB registers
+Configuration copy (``cfg_margin``)        0       8      configuration registers
+=========================================  ======  =====  =================================
+
+The change uses about 237 gates and 24 flops, plus buffers for its long
+nets, against the specification's 300 spares used. The C11 compare reads 26
+C10 error bits and the 8 threshold bits, and gives one result. In the base
+the C10 error registers lie within about 140 by 50 um, some 330 by 550 um
+from ``c11_update``. The C11 group therefore stands at the C10 error
+registers, so that the cone's inner nets stay within the group and only its
+result travels to ``c11_update``, driven by a spare buf_4 (137 fF over
+880 um gives 0.34 ns at slow). A cone spread between distant registers missed
+setup by 3.9 ns in release 1.0's first routed ECO trial. The compare is mapped
+onto the C11 group alone, and the group is sized for the whole cone.
+
+Pool
+~~~~
+
+Groups are made after global placement (``flow/spares.tcl``), before the
+scan chains are stitched and before the clock tree. Each group is a block of
+rows at the nearest free place to its anchor, placed firm, with its flops at
+the row ends, so that their clock leaves need not cross the gates, and two
+free sites beside every cell to give each pin a second access track.
+
+==========================  ============================  =====  =====  ==========================
+Group                       Anchor                        Gates  Flops  Clock of the flops
+==========================  ============================  =====  =====  ==========================
+``u_error.c11_spare``       C10 error registers           236    12     loop datapath gate
+``u_apb_regs.apb_spare``    APB read data and handshake   171    12     APB register gate (pclk)
+``u_apb_regs.cfg_spare``    configuration registers       0      12     configuration capture gate
+``spare_<column>_<row>``    6 by 4 grid over the core     14     0 or 1 ungated ``clk``
+==========================  ============================  =====  =====  ==========================
+
+The C11 and APB groups hold the mapped counts of each type with about 40%
+more, and every type at least twice. A general group holds two inverters,
+two NAND2, two NOR2, one each of AOI21, OAI21, XOR2, XNOR2 and MUX2, a
+buf_2, a buf_4, two delay cells (dlygate4sd3_1) and an antenna diode, and
+every other one a scan flop on the ungated clock.
+
+The grid's pitch is 310 by 290 um, so that no point of the core is more than
+300 um from a group's centre (half a pitch each way). A fix at the farthest
+register then adds at most 600 um of wire to its path, out and back. A unit
+spare gate drives one such leg (47 fF) in 0.28 ns at slow, and a buf_4 in
+0.22 ns, so a fix there costs about 0.5 ns of the path's slack. Groups that
+would land on an SRAM move to the nearest free place.
+
+The pool takes 12,920 um2, 2.05% of the standard-cell area at synthesis
+(628,766 um2), of which 1,910 um2 are tie cells.
+
+===================  =====  ===================  =====
+Type                 Count  Type                 Count
+===================  =====  ===================  =====
+sg13g2_inv_1         110    sg13g2_xnor2_1       37
+sg13g2_nand2_1       112    sg13g2_mux2_1        80
+sg13g2_nor2_1        95     sg13g2_buf_2         34
+sg13g2_a21oi_1       51     sg13g2_buf_4         30
+sg13g2_a22oi_1       26     sg13g2_dlygate4sd3_1 62
+sg13g2_o21ai_1       78     sg13g2_antennanp     34
+sg13g2_xor2_1        33     sg13g2_sdfrbpq_1     48
+sg13g2_tielo         263
+===================  =====  ===================  =====
+
+Every gate input, diode and flop data input is tied low by a tie cell of its
+group, at most 8 loads a tie (the Liberty's fanout limit), and gate outputs
+are left open. Spare gates and tie cells are do-not-touch, so that repair
+neither sizes nor removes them. Spare flops are scan flops with reset. Each
+takes the clock, reset and scan enable of a reference register (``c11_update``,
+``ctrl_adapt``, ``cfg_adapt``, or the nearest register on the ungated clock),
+becomes a sink of that clock's tree, and is stitched by place into its
+domain's chain like any other flop.
+
+Names
+~~~~~
+
+Sign-off pairs the cells of the two revisions by name for its cell figures,
+and by master and place for ``base_layers``. In a trial on release 1.1's
+final database, two spares rewired in place counted as no change, and one
+spare renamed counted as a cell removed and a cell added while
+``base_layers`` still passed. A spare with no signal pin connected is not
+counted in the base, and counted as added once connected, which is why the
+diodes are tied as well.
+
+A spare therefore keeps its name when it takes a function, and each group's
+spares are named under the hierarchy of the registers that they serve. The
+func SDC's bound on ``u_apb_regs.cfg_*/D`` then covers the configuration
+spares, so the path from a ``margin`` spare (pclk) to a ``cfg_margin`` spare
+(``clk_cfg``) keeps its crossing bound. Timed as synchronous, 7 pclk periods
+against 20 clk periods would leave about 14 ps before the 0.21 ns
+uncertainty. The ECO revision's sign-off part names the spare flops in its
+qualified crossing entry. No new sink joins the clock tree, so ``[frozen]``
+needs no exception.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+``make eco`` derives the ECO revision from the base's final database.
+
+#. The ECO RTL is synthesised again as the equivalence reference
+   (``files.synth``).
+#. The patch is mapped onto the spare types that the pool holds.
+#. Each patch cell is assigned a free spare of its type: the compare and the
+   frame copy in the C11 group, the APB logic in the APB group, ``margin``,
+   ``cfg_margin`` and ``margin_frame`` to the flops of the APB,
+   configuration and C11 groups. Within a group the assignment goes by wire
+   length to the cell's placed neighbours. A spare whose pins lie under held
+   wiring is skipped.
+#. A new branch of an existing net that runs further than 200 um from the
+   net's driver (the C10 error bits do not, ``head_frame_start`` does) is
+   isolated by a spare buffer of the general group nearest to that driver.
+#. The used spares are disconnected from their ties and connected as the
+   patch says, and the changed registers' data pins move to the patch.
+#. Only the touched nets are routed (new nets, the ties that lose loads, the
+   nets of changed data pins and of flop outputs that gain loads). Every other
+   net keeps its wiring, clock nets included. A clock leaf's wiring is redone
+   only as a last resort, listed by the stage with its reason and timed by
+   sign-off. The tree's cells, places and sinks stay as ``clock_tree``
+   holds them.
+#. The result is timed at slow and fast in both modes. Hold is mended with
+   spare delay cells, a late path with spare buffers, and an antenna with a
+   spare diode of the nearest group, each on a net routed again. Fillers stay
+   as they are.
+
+The project's frozen check covers what sign-off's ``[frozen]`` does not
+judge: the wiring of every net that the change does not touch, clock nets
+among them, and the power grid's wires. ``make signoff`` plants two faults
+for it, a clock net rerouted without being listed and a held signal net
+rerouted. Moved and added cells are left to sign-off's ``base_layers`` and
+cell figures.
+
+The all-layer ECO of release 1.1 stays the ECO revision's build until the
+metal-only one signs off, and the frozen check keeps the branch that its
+router's released nets need for as long as that build stays.

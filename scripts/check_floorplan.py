@@ -17,6 +17,8 @@ SRAM_ROLES = {
     "last_good": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "*good*"),
 }
 TRACEBACK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+SPARE = re.compile(r"^(u_error\.c11_spare|u_apb_regs\.(apb|cfg)_spare|spare_\d+_\d+)_")
+SPARE_GROUPS = 27
 PIN_HALO_UM = 40.0
 SIDE_HALO_UM = 20.0
 SCAN_TWINS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2", "sg13g2_dfrbp_1", "sg13g2_dfrbp_2"}
@@ -267,9 +269,24 @@ def main():
         density = used / free if free else 0.0
         words = f"region {name}: cell density {density:.3f}, budget {budget:.2f}"
         if name in ("c11", "apb_decode"):
+            # The ECO areas' room is what the spare cells stand in, so the budget holds the other cells
+            spare = sum(overlap(box(inst), region) for inst in cells if SPARE.match(inst.getName()))
+            density = (used - spare) / free if free else 0.0
+            words = f"region {name}: cell density {density:.3f} without the spares' {spare / free:.3f}, budget {budget:.2f}"
             check(density <= budget and density < average, words + f", below the core average {average:.3f}")
         else:
             check(density <= budget, words)
+
+    # SPARE CELLS
+    spares = [inst for inst in cells if SPARE.match(inst.getName())]
+    groups = set(SPARE.match(inst.getName()).group(1) for inst in spares)
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares)
+    logic_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) - spare_area
+    check(len(groups) == SPARE_GROUPS, f"{len(groups)} spare groups with {len(spares)} cells (planned {SPARE_GROUPS})")
+    loose = sorted(inst.getName() for inst in spares if inst.getPlacementStatus() != "FIRM")
+    check(spares and not loose, "every spare placed firm" + (f", not: {', '.join(loose[:6])}" if loose else ""))
+    share = spare_area / logic_area if logic_area else 1.0
+    check(share <= 0.022, f"spares take {share:.2%} of the other cells' area (about 2% planned)")
 
     # SCAN
     scan_enable = block.findBTerm("scan_en")
