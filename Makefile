@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/floorplan_settings.mk flow/floorplan.tcl flow/scan
                     flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl flow/gakyid_cmb_func.sdc
 PLACE_INPUTS := $(STAMPS)/place_settings.mk flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gakyid_cmb_shift.sdc
 CTS_INPUTS := $(STAMPS)/cts_settings.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_sizes.tcl flow/gakyid_cmb_func.sdc
-ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl flow/post_global_route.tcl flow/routed_repair.tcl \
+ROUTE_INPUTS := $(STAMPS)/route_settings.mk flow/global_route.tcl flow/post_global_route.tcl flow/routed_repair.tcl flow/fill.tcl \
                 flow/extract_corners.tcl scripts/corner_spef.py
 FINAL_INPUTS := $(STAMPS)/final_settings.mk
 

@@ -12,7 +12,10 @@ runs are the ``+test=`` runs of ``verification.rst``. C1 to C5 come from the
 review of the clock tree plan of release 1.1, made on the tree-stage trials
 while make signoff run 7 built the plan's first version; runs 8 to 10 built
 the plan with every fix, and trial B run 7's tree with only the split at
-SRAMs (make signoff record). Every bench run named
+SRAMs (make signoff record). F1 to F5 come from the review of the spare cells
+and metal-only change of release 1.2, and F6 to F14 from a second reading of
+that plan and of ``flow/spares.tcl`` on the first base run with spares, which
+was stopped in detailed routing. Every bench run named
 below passed on the current main in CI and in make signoff run 5 (commit
 6a121ff), and "run 5" names that whole run, whose sign-off passed every check.
 
@@ -171,4 +174,53 @@ C5      low       250 scan hops crossed the three datapath    Stitching one gate
                   estimate erred by up to 0.178 ns of skew    placement, and the traceback symbol select   setup -0.480 ns at slow; run
                   (release 1.0), more than the 0.1 ns hold    missed setup at slow. The chains stay as in  10 and trial B: hold at fast
                   margin.                                     release 1.0.                                 +0.021 and +0.023 ns
+F1      high      Spare flops that take ``margin`` and        Each group's spares are named under the      trial on release 1.1's ECO:
+                  ``cfg_margin`` keep spare names, so the     hierarchy of the registers that they serve   equiv passed (20 s) with the
+                  func SDC's crossing bound on                (``u_apb_regs.cfg_spare_*``), and the ECO's  24 flops and their nets
+                  ``u_apb_regs.cfg_*/D`` and the crossing     sign-off part names the spare flops in its   renamed in shuffled order;
+                  entries match nothing; timed as             crossing entry. A spare never takes a new    trial of two rewired spares
+                  synchronous the path leaves 14 ps before    name: renamed, it counts as a cell removed   and one renamed (frozen)
+                  the 0.21 ns uncertainty.                    and added.
+F2      high      In release 1.1's ECO the last routing       Flops at the row ends, two free sites        make eco-metal: routing
+                  violations stood at new pins under held     beside every spare kept by blockages until   passes, frozen checks
+                  clock leaves; a metal-only change can move  the fillers, and the assigner skips spares
+                  nothing.                                    with pins under clock wiring.
+F3      high      Removing the frozen check's branch for      The branch stays while the all-layer ECO is  make signoff with both
+                  router-released clock nets would fail       the ECO revision's build; a rerouted clock   planted faults
+                  ``make signoff`` while the all-layer ECO    net must be listed.
+                  is the ECO revision's build.
+F4      medium    A compare spread between distant registers  The compare and frame copy are mapped onto   C11 slack in the loop note
+                  missed setup by 3.9 ns in release 1.0's     the C11 group alone, which stands at the     and sign-off slack of the
+                  first routed ECO trial.                     C10 error registers.                         metal-only revision
+F5      medium    Planting a moved or added cell for the own  The own check's faults are a clock net       make signoff: both faults
+                  frozen check contradicts its scope (wiring  rerouted unlisted and a held signal net      fail the own check
+                  that sign-off does not judge).              rerouted; cells are left to sign-off.
+F6      high      General groups' flops on the ungated clock  Only a general group with an ungated         tree stage of the next base
+                  were up to 745 um from its nearest          register within 100 um takes a flop (4 of    run: clock slew at slow
+                  register, and the tree hung them on buf_16  24).
+                  leaves up to 1.5 mm long (0.475 ns at the
+                  clock pin).
+F7      high      With no buffer among the spare types, ABC   Buffers are among the mapping types.         make eco-metal: mapping
+                  stopped mapping the patch.
+F8      high      Isolating eight ``cfg_margin`` bits took    The configuration group holds ten buffers    make eco-metal: assignment
+                  every buffer near the configuration group,  and the APB group six more; fanout splits    ends with no group short
+                  and the fanout split of ``margin_wait``     come before isolation, and a spare driver
+                  then found none.                            takes buffers of its own group.
+F9      high      The running base's spares had no supplies:  Spares are joined to VDD and VSS when made.  CI: flow check on the
+                  ``global_connect`` passes over                                                           placement (0 problems)
+                  do-not-touch cells.
+F10     medium    Groups dropped onto placed logic moved the  Groups keep 60 um from every SRAM; a         next base run: placement and
+                  C10 error registers by up to 59 um and      blockage over each row's free end and two    the FIFO read paths' slack
+                  FIFO read registers by up to 15 um, and     sites beside each group keeps other cells
+                  22 foreign cells abutted spares.            off until the fillers.
+F11     medium    Equivalence pairs registers by name, so     No change: in the trial above, equivalence   trial on release 1.1's ECO
+                  spare-named flops might fall to a slow      passed in 20 s with every new register
+                  search and stay undecided.                  under a spare name.
+F12     medium    Nothing mends antennas, hold or a late      Spare delay cells, buffers and diodes are    make eco-metal: timing and
+                  path with spares yet; the ECO's nets run    in every group; their use is added when a    antenna checks of each mode
+                  up to 1.15 mm.                              check of the routed change needs it.         and corner
+F13     low       The compare at C10 costs about 3.1 ns of    The cost is measured and stated in the       loop note of the metal-only
+                  C11's slack against the 2 ns reserve.       loop note; C11 keeps positive slack.         revision
+F14     low       ``head_frame_start`` was tapped at its      A new branch taps the net of the existing    make eco-metal: assignment
+                  unit flop, 748 um from its loads.           buffer tree nearest to its loads.            report
 ======  ========  ==========================================  ===========================================  ==============================

@@ -90,6 +90,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # After detailed routing, make runs up to three rounds of repair on the extracted routes (flow/routed_repair.tcl)
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/fill.tcl
 
 # FINISHING
 # Plain fillers only: decap cells placed after detailed routing can break the Metal1 spacing rule M1.b

@@ -21,8 +21,9 @@ set c11_cells {
 }
 set apb_cells {
     inv_1 14 nand2_1 24 nor2_1 19 a21oi_1 15 a22oi_1 4 o21ai_1 14 xor2_1 3 xnor2_1 3 mux2_1 44
-    buf_2 4 buf_4 2 dlygate4sd3_1 6 antennanp 4
+    buf_2 10 buf_4 2 dlygate4sd3_1 6 antennanp 4
 }
+set cfg_cells {buf_2 8 buf_4 2 dlygate4sd3_1 2 antennanp 2}
 set general_cells {
     inv_1 2 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_1 1 xor2_1 1 xnor2_1 1 mux2_1 1 buf_2 1 buf_4 1
     dlygate4sd3_1 2 antennanp 1
@@ -62,10 +63,15 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
+# SRAMs keep a band of 60 um clear of spares, where their read and write registers stand
 set ::taken {}
+set sram_band [spare_microns 60]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        lappend ::taken [list [expr {[$box xMin] - $sram_band}] [expr {[$box yMin] - $sram_band}] \
+            [expr {[$box xMax] + $sram_band}] [expr {[$box yMax] + $sram_band}]]
+    } elseif {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
         lappend ::taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
@@ -325,9 +331,22 @@ proc spare_group {prefix anchor width cells flops reference} {
             foreach load $loads {
                 $load connect $tie_net
             }
+            set x [expr {$x + $tie_sites * $site_width}]
         }
+
+        # Other cells keep out of the row's free end and of two sites beside the group, so that every spare
+        # keeps its free sites; the blockages go before the fillers (flow/fill.tcl)
+        set row_end [expr {$origin_x + $width - ($row_flops == 2 ? [$flop_master getWidth] + $gap * $site_width : 0)}]
+        if {$row_end > $x} {
+            odb::dbBlockage_create $block $x $y $row_end [expr {$y + $row_height}]
+        }
+        odb::dbBlockage_create $block [expr {$origin_x - $gap * $site_width}] $y $origin_x [expr {$y + $row_height}]
+        odb::dbBlockage_create $block [expr {$origin_x + $width}] $y [expr {$origin_x + $width + $gap * $site_width}] \
+            [expr {$y + $row_height}]
         set y [expr {$y + $row_height}]
     }
+    lappend ::taken [list [expr {$origin_x - $gap * $site_width}] $origin_y [expr {$origin_x + $width + $gap * $site_width}] \
+        [expr {$origin_y + $height}]]
     puts [format "Spare group %s: %d rows at %.1f %.1f um, %d flops, %d ties" $prefix [llength $layout] \
         [expr {$origin_x / double($dbu)}] [expr {$origin_y / double($dbu)}] $flop_number $tie_number]
     lappend ::spare_groups [list $prefix [expr {$origin_x / double($dbu)}] [expr {$origin_y / double($dbu)}] \
@@ -350,12 +369,12 @@ set apb_registers [concat [registers_matching u_apb_regs.prdata*] [registers_mat
 spare_group u_apb_regs.apb_spare [centre_of $apb_registers] [spare_microns 80] $apb_cells 12 $apb_reference
 
 set cfg_reference [lindex [registers_matching u_apb_regs.cfg_adapt*] 0]
-spare_group u_apb_regs.cfg_spare [centre_of [registers_matching u_apb_regs.cfg_*]] [spare_microns 45] {} 12 \
+spare_group u_apb_regs.cfg_spare [centre_of [registers_matching u_apb_regs.cfg_*]] [spare_microns 45] $cfg_cells 12 \
     $cfg_reference
 
 # GENERAL GROUPS
-# A grid of 6 by 4 over the core, every other group with a flop on the ungated clock. The reference for a flop is
-# the nearest register that the clock port drives directly.
+# A grid of 6 by 4 over the core. A group with a register of the ungated clock within 100 um takes a flop on
+# that register's leaf, so that the tree builder need not reach it from far away.
 set clock_net [[$block findBTerm clk] getNet]
 set ungated {}
 foreach iterm [$clock_net getITerms] {
@@ -369,11 +388,11 @@ if {![llength $ungated]} {
 set core [$block getCoreArea]
 set columns 6
 set grid_rows 4
+set flop_reach [spare_microns 100]
 for {set column 0} {$column < $columns} {incr column} {
     for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
-        set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
-        set y [expr {[$core yMin] + ($grid_row + 0.5) * [$core dy] / $grid_rows}]
-        set flops [expr {($column + $grid_row) % 2}]
+        set x [expr {round([$core xMin] + ($column + 0.5) * [$core dx] / $columns)}]
+        set y [expr {round([$core yMin] + ($grid_row + 0.5) * [$core dy] / $grid_rows)}]
         set nearest [lindex $ungated 0]
         set best inf
         foreach inst $ungated {
@@ -384,8 +403,8 @@ for {set column 0} {$column < $columns} {incr column} {
                 set nearest $inst
             }
         }
-        spare_group spare_${column}_$grid_row [list [expr {round($x)}] [expr {round($y)}]] [spare_microns 30] \
-            $general_cells $flops $nearest
+        spare_group spare_${column}_$grid_row [list $x $y] [spare_microns 30] $general_cells \
+            [expr {$best <= $flop_reach}] $nearest
     }
 }
 
