@@ -211,12 +211,15 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
 	    --placed $(RESULTS)/3_3_place_gp.odb --config flow/config.mk
 
-# The floorplan check must reject a turned SRAM, a pin on the wrong edge and signals on TopMetal2
+# The floorplan check must reject a turned SRAM, a pin on the wrong edge, signals on TopMetal2, a missing spare
+# group and a spare free to move
 check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
 	CHECK_IN=$(RESULTS)/3_3_place_gp.odb CHECK_OUT=build/checks/bad_floorplan.odb CHECK_CONFIG=flow/config.mk \
 	    openroad -no_init -exit tests/cases/bad_floorplan/make_bad_floorplan.tcl
 	! openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
-	    --placed build/checks/bad_floorplan.odb --config build/checks/bad_floorplan.mk
+	    --placed build/checks/bad_floorplan.odb --config build/checks/bad_floorplan.mk > build/checks/bad_floorplan.log
+	grep "FAIL 26 spare groups" build/checks/bad_floorplan.log
+	grep "FAIL every spare placed firm, not: u_error.c11_spare_inv_1_0" build/checks/bad_floorplan.log
 
 # ECO REVISION
 # The patch goes onto the base's final database: mapped alone, inserted and placed with every base cell
@@ -242,7 +245,7 @@ $(ECO_RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS) eco/rtl.patch scripts/eco_sources.sh
 
 $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v \
                             flow/eco/apply_patch.py flow/eco/clock_nets.py flow/eco/route_changed.py flow/eco/repair_changed.py \
-                            flow/eco/apply_repair.py flow/eco/fill_gaps.py
+                            flow/eco/apply_repair.py flow/eco/fill_gaps.py flow/eco/patch_ports.py
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)
 	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(STDCELL_LIB); \
@@ -250,7 +253,7 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_BASE_CHAINS=$(CURDIR)/$(BASE_REPORTS)/scan_chains.txt \
 	    ECO_WORK=$(ECO_WORK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.py
 	openroad -python -exit flow/eco/clock_nets.py --odb $(ECO_WORK)/patched.odb --out $(ECO_WORK)/clock_nets.txt
-	$(call route_passes,patch,routed)
+	$(call route_passes,patch,routed,$(ECO_WORK),$(ECO_ORFS))
 	for mode in func shift; do \
 	    input=$$([ $$mode = func ] && echo routed.odb || echo repaired.odb); \
 	    ECO_WORK=$(ECO_WORK) ECO_IN=$$input ECO_CORNER=fast ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc ECO_REPAIR=1 \
@@ -289,18 +292,54 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 # Each routing pass is a session of its own. A pass that leaves violations names the held nets round them,
 # which the next pass routes too; the seventh is the last.
 define route_passes
-	rm -f $(ECO_WORK)/$(2)_release.txt $(ECO_WORK)/$(2)_clock_release.txt $(ECO_WORK)/$(2)_retry
+	rm -f $(3)/$(2)_release.txt $(3)/$(2)_clock_release.txt $(3)/$(2)_retry
 	for pass in 1 2 3 4 5 6 7; do \
-	    ECO_WORK=$(ECO_WORK) ECO_ROUTE=$(1) ECO_PASS=$$pass $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py \
+	    ECO_WORK=$(3) ECO_ROUTE=$(1) ECO_PASS=$$pass $(4) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py \
 	        RUN_LOG_NAME_STEM=eco_route_$(1)_$$pass && break; \
-	    [ -f $(ECO_WORK)/$(2)_retry ] || exit 1; \
-	    rm $(ECO_WORK)/$(2)_retry; \
+	    [ -f $(3)/$(2)_retry ] || exit 1; \
+	    rm $(3)/$(2)_retry; \
 	done
 endef
 
 .PHONY: eco-route-repair
 eco-route-repair:
-	$(call route_passes,repair,routed_repair)
+	$(call route_passes,repair,routed_repair,$(ECO_WORK),$(ECO_ORFS))
+
+# METAL-ONLY ECO REVISION
+# The patch is mapped onto the spare types, assigned to free spares of the base's final database and routed with
+# every other net held; no cell is added, removed, resized or moved. Built as variant metal until it signs off.
+METAL_WORK := $(CURDIR)/build/eco/metal
+METAL_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/metal
+METAL_REPORTS := build/orfs/reports/ihp-sg13g2/gakyid_cmb/metal
+METAL_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=metal NUM_CORES=$(ECO_THREADS)
+SPARE_TYPES := inv_1 nand2_1 nor2_1 a21oi_1 a22oi_1 o21ai_1 xor2_1 xnor2_1 mux2_1 buf_2 buf_4
+.PHONY: eco-metal
+eco-metal: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v flow/eco/spare_liberty.py \
+                              flow/eco/assign_spares.py flow/eco/patch_ports.py flow/eco/clock_nets.py flow/eco/route_changed.py \
+                              flow/eco/repair_changed.py
+	rm -rf $(METAL_WORK) $(METAL_RESULTS)
+	mkdir -p $(METAL_WORK) $(METAL_RESULTS) $(METAL_REPORTS)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(METAL_RESULTS)/
+	$(PYTHON_EXE) flow/eco/spare_liberty.py --liberty $(STDCELL_LIB) --out $(METAL_WORK)/spare_types.lib $(SPARE_TYPES)
+	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(METAL_WORK)/spare_types.lib; \
+	    opt_clean -purge; stat; write_json $(METAL_WORK)/margin_patch.json" > $(METAL_WORK)/map_patch.log
+	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_WORK=$(METAL_WORK) \
+	    $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/assign_spares.py RUN_LOG_NAME_STEM=assign_spares
+	openroad -python -exit flow/eco/clock_nets.py --odb $(METAL_WORK)/patched.odb --out $(METAL_WORK)/clock_nets.txt
+	$(call route_passes,patch,routed,$(METAL_WORK),$(METAL_ORFS))
+	for mode in func shift; do for corner in slow fast; do \
+	    ECO_WORK=$(METAL_WORK) ECO_IN=routed.odb ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc \
+	        ECO_ANTENNA=$$([ $$mode$$corner = funcslow ] && echo check) \
+	        $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_check_$${mode}_$$corner \
+	        || exit 1; \
+	done; done
+	cp $(METAL_WORK)/routed.odb $(METAL_RESULTS)/6_1_fill.odb
+	for file in 6_1_fill.sdc 6_final.sdc mem.json; do cp $(BASE_RESULTS)/$$file $(METAL_RESULTS)/; done
+	cp $(BASE_REPORTS)/scan_chains.txt $(METAL_REPORTS)/
+	$(METAL_ORFS) do-6_report do-gds
 
 # ECO ROUTING TRIAL
 # One buffer placed and routed on the base's final database by the ECO's own steps, as variant trial

@@ -2,7 +2,8 @@
 
 A clock net may differ only where it is a leaf that gained one of the ECO's flops, or where the ECO's router
 released it because a routing violation named it after two passes (the lists that flow/eco/route_changed.py
-writes, given with --released); the sign-off command then times the new wiring.
+writes, given with --released); the sign-off command then times the new wiring. With --routed, every other
+net's wiring is held too: only the nets that the ECO's router lists as routed may differ.
 """
 
 import argparse
@@ -19,12 +20,24 @@ parser.add_argument("--base", required=True, help="the base's final database")
 parser.add_argument("--eco", required=True, help="the ECO's final database")
 parser.add_argument("--released", nargs="*", default=[],
                     help="lists of clock nets that the ECO's router released, one a line; a missing file is empty")
+parser.add_argument("--routed", nargs="+", help="lists of the nets that the ECO's router routed, one a line")
 args = parser.parse_args()
-released = set()
-for path in args.released:
-    if os.path.exists(path):
+
+
+def names_in(paths, missing_ok):
+    found = set()
+    for path in paths:
+        if not os.path.exists(path):
+            if missing_ok:
+                continue
+            sys.exit(f"check_eco_frozen: no list {path}")
         with open(path) as handle:
-            released.update(line.strip() for line in handle if line.strip())
+            found.update(line.strip() for line in handle if line.strip())
+    return found
+
+
+released = names_in(args.released, True)
+routed = names_in(args.routed, False) if args.routed else None
 
 
 def load(path):
@@ -120,6 +133,22 @@ for name in sorted(base_clocks):
 check(not released - base_clocks, f"released nets are clock nets of the base: {sorted(released - base_clocks)}")
 check(True, f"{len(base_clocks) - len(changed) - len(rerouted)} clock nets keep their wiring, {len(changed)} leaves "
       f"gained flops, {len(rerouted)} rerouted by the ECO's router")
+
+# SIGNAL NETS
+if routed is not None:
+    check(len(routed) > 0, f"{len(routed)} nets routed by the ECO")
+    held = 0
+    for net in base.getNets():
+        name = net.getName()
+        if net.isSpecial() or name in base_clocks or name in routed:
+            continue
+        other = eco.findNet(name)
+        if other is None or wire_shapes(net) != wire_shapes(other):
+            check(False, f"wiring of held net {name} changed")
+        held += 1
+    check(held > 0, f"{held} held signal nets compared")
+    check(not (routed & base_clocks) - released,
+          f"clock nets routed without being listed: {sorted((routed & base_clocks) - released)}")
 
 if failures:
     print(f"ECO FROZEN FAIL: {len(failures)} differences")

@@ -8,7 +8,6 @@ chain right after a flop of that leaf. Every base cell is locked while the new c
 
 import json
 import os
-import re
 import sys
 
 import odb
@@ -16,6 +15,8 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from clock_nets import clock_nets  # noqa: E402
+from patch_ports import (BIT_OFFSET, CHANGED, REGISTER_INPUTS, SINGLE_INPUTS, base_registers,  # noqa: E402
+                         bit_name, checked_register)
 
 work = os.environ["ECO_WORK"]
 tech = Tech()
@@ -38,60 +39,12 @@ with open(f"{work}/margin_patch.json") as handle:
     patch = json.load(handle)["modules"]["margin_patch"]
 
 # REGISTERS OF THE BASE NETLIST
-registers = {}
-for inst in block.getInsts():
-    name = inst.getName()
-    if "$_" in name and inst.getMaster().getName().startswith("sg13g2_sdf"):
-        registers[name.split("$_")[0].replace("\\", "")] = inst
-
-# A register that resets to 1 is kept inverted in a flop that resets to 0, and the patch must say so
-STORED_INVERTED = {"u_apb_regs.send_pending"}
+registers = base_registers(block)
 
 
 def register(name):
-    inst = registers.get(name)
-    if inst is None:
-        sys.exit(f"apply_patch: no register {name} in the base database")
-    inverted = re.search(r"\$_DFFE?_[PN][PN]1", inst.getName()) is not None
-    if inverted != (name.split("[")[0] in STORED_INVERTED):
-        sys.exit(f"apply_patch: {name} is {'' if inverted else 'not '}stored inverted, unlike the patch's port")
-    return inst
+    return checked_register(registers, name, "apply_patch")
 
-
-# Patch inputs read from existing registers' outputs
-REGISTER_INPUTS = {
-    "psel_registered": "u_apb_regs.psel_registered",
-    "penable_registered": "u_apb_regs.penable_registered",
-    "pwrite_registered": "u_apb_regs.pwrite_registered",
-    "paddr_registered": "u_apb_regs.paddr_registered",
-    "pwdata_registered": "u_apb_regs.pwdata_registered",
-    "wait_config": "u_apb_regs.wait_config",
-    "wait_core": "u_apb_regs.wait_core",
-    "finished": "u_apb_regs.finished",
-    "config_toggle": "u_apb_regs.config_toggle",
-    "config_ack_sync": "u_apb_regs.u_config_ack_sync.sync_out",
-    "rst_n_pclk": "u_reset_core_pclk.stage2",
-    "send_pending": "u_apb_regs.send_pending",
-    "reload_sync": "u_apb_regs.u_reload_sync.sync_out",
-    "reload_answered": "u_apb_regs.reload_answered",
-    "prdata": "u_apb_regs.prdata",
-    "c10_error_i": "u_error.c10_error_i",
-    "c10_error_q": "u_error.c10_error_q",
-}
-# paddr_registered is declared [11:2]
-BIT_OFFSET = {"paddr_registered": 2}
-# head_frame_start is bit 24 of the branch 0 FIFO's head word
-SINGLE_INPUTS = {"head_frame_start": "u_fifo0.head_word[24]"}
-
-# Existing registers whose next state the patch replaces
-CHANGED = {
-    "c11_update": "u_error.c11_update",
-    "send_pending": "u_apb_regs.send_pending",
-    "wait_config": "u_apb_regs.wait_config",
-    "pready": "u_apb_regs.pready",
-    "finished": "u_apb_regs.finished",
-    "prdata": "u_apb_regs.prdata",
-}
 
 # New registers: name in the resynthesised ECO netlist, and the registers whose leaves they join (for the frame
 # copy, every register on the clock tree of the one named)
@@ -112,10 +65,6 @@ def connect(iterm, net):
         iterm.disconnect()
     iterm.connect(net)
     touched.add(net.getName())
-
-
-def bit_name(base, width, index):
-    return base if width == 1 else f"{base}[{index}]"
 
 
 # NEW FLOPS AND THEIR LEAVES
