@@ -8,6 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# The specification's limit at every clock tree pin, which make clock-slew measures because OpenSTA holds
+# propagated clock pins to the data path limit alone
+set_max_transition -clock_path 0.150 [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
