@@ -176,27 +176,47 @@ $(REPORTS)/6_final.png: $(RESULTS)/6_final.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/6_final.odb --png $@ --width 800
 
 # CLOCK-PIN SLEW
-# The specification's 150 ps at the clock pins of registers, SRAMs and gates holds at every corner, on the final
-# extraction with each corner's capacitance factor. The check must reject the layout against a limit of 50 ps.
+# The specification's 150 ps holds at every pin of the clock tree (ports, buffers, inverters, gates, register and
+# SRAM clock pins) in each mode and at every corner, on the final extraction with each corner's capacitance factor.
+# Each session's log lists the pins over the limit with their nets. The check must reject the layout against
+# 50 ps, and a copy with one clock buffer weakened, whose loads are buffers alone, against 150 ps.
 CLOCK_SLEW_WORK := build/checks/clock_slew/$(VARIANT)
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_CORNERS := slow typ fast
+clock_slew = CLOCK_CORNER=$(2) CLOCK_MODE=$(1) CLOCK_ODB=$(3) CLOCK_SPEF=$(CLOCK_SLEW_WORK)/$(2).spef CLOCK_SLEW_LIMIT=$(4) \
+             CLOCK_SDC=flow/gakyid_cmb_$(1).sdc openroad -no_init -exit scripts/clock_slew.tcl
 .PHONY: clock-slew clock-slew-fails
 clock-slew: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 	@mkdir -p $(CLOCK_SLEW_WORK)
-	for corner in slow typ fast; do \
+	@failed=0; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
 	    $(PYTHON_EXE) scripts/corner_spef.py --spef $(RESULTS)/6_final.spef --corner $$corner \
 	        --out $(CLOCK_SLEW_WORK)/$$corner.spef || exit 1; \
-	    CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(CLOCK_SLEW_WORK)/$$corner.spef CLOCK_SLEW_LIMIT=0.150 \
-	        CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl \
-	        > $(CLOCK_SLEW_WORK)/$$corner.txt 2>&1 || { tail -12 $(CLOCK_SLEW_WORK)/$$corner.txt; exit 1; }; \
-	    grep "^CLOCK SLEW PASS" $(CLOCK_SLEW_WORK)/$$corner.txt || exit 1; \
-	done
+	    for mode in $(CLOCK_SLEW_MODES); do \
+	        log=$(CLOCK_SLEW_WORK)/$${mode}_$$corner.txt; \
+	        $(call clock_slew,$$mode,$$corner,$(RESULTS)/6_final.odb,0.150) > $$log 2>&1; \
+	        if [ $$? -eq 0 ] && grep "^CLOCK SLEW PASS at $$corner in $$mode:" $$log; then continue; fi; \
+	        failed=1; \
+	        grep "^FAIL" $$log; \
+	        grep "^CLOCK SLEW FAIL" $$log || tail -12 $$log; \
+	    done; \
+	done; \
+	exit $$failed
 
 clock-slew-fails: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 	@mkdir -p $(CLOCK_SLEW_WORK)
 	$(PYTHON_EXE) scripts/corner_spef.py --spef $(RESULTS)/6_final.spef --corner slow --out $(CLOCK_SLEW_WORK)/slow.spef
-	! CLOCK_CORNER=slow CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(CLOCK_SLEW_WORK)/slow.spef CLOCK_SLEW_LIMIT=0.050 \
-	    CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl > $(CLOCK_SLEW_WORK)/fails.txt 2>&1
-	grep "^CLOCK SLEW FAIL at slow against 50 ps" $(CLOCK_SLEW_WORK)/fails.txt
+	! $(call clock_slew,func,slow,$(RESULTS)/6_final.odb,0.050) > $(CLOCK_SLEW_WORK)/fails.txt 2>&1
+	grep -m1 -E "^FAIL +slow +func +[0-9.]+ +register " $(CLOCK_SLEW_WORK)/fails.txt
+	grep "^CLOCK SLEW FAIL at slow in func: .* against 50 ps" $(CLOCK_SLEW_WORK)/fails.txt
+	FAULT_IN=$(RESULTS)/6_final.odb FAULT_SPEF=$(CLOCK_SLEW_WORK)/slow.spef FAULT_SDC=flow/gakyid_cmb_func.sdc \
+	    FAULT_OUT=$(CLOCK_SLEW_WORK)/weak_buffer.odb FAULT_NET=$(CLOCK_SLEW_WORK)/weak_buffer_net.txt \
+	    openroad -no_init -exit tests/faults/weak_clock_buffer.tcl > $(CLOCK_SLEW_WORK)/weak_buffer.log 2>&1 \
+	    || (tail -5 $(CLOCK_SLEW_WORK)/weak_buffer.log; false)
+	grep "^weakened" $(CLOCK_SLEW_WORK)/weak_buffer.log
+	! $(call clock_slew,func,slow,$(CLOCK_SLEW_WORK)/weak_buffer.odb,0.150) > $(CLOCK_SLEW_WORK)/weak_fails.txt 2>&1
+	awk -v net="$$(cat $(CLOCK_SLEW_WORK)/weak_buffer_net.txt)" '$$1 == "FAIL" && $$5 == "tree_input" && $$8 == net' \
+	    $(CLOCK_SLEW_WORK)/weak_fails.txt | grep .
 
 # FLOW CHECKS
 .PHONY: ci-flow check-flow check-floorplan check-floorplan-fails

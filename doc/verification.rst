@@ -303,16 +303,29 @@ cannot see, so only the shift finds it.
 Clock-pin slew
 ~~~~~~~~~~~~~~
 
-The specification's limit of 150 ps at a clock pin holds at every corner,
-and the tree is built to meet it at the slow one. Sign-off judges it at the
-typical corner only, so ``make clock-slew`` reads the worst transition at the
-clock pins of every register, SRAM and clock gate with
-``scripts/clock_report.tcl``, on the final extraction with each corner's
-capacitance factor (1.12 at slow, 0.88 at fast, as sign-off's extraction),
-and fails at any corner over 150 ps. The pins inside the tree (buffer inputs)
-are reported but not judged, since the gates drive them with up to 0.65 ns and
-Liberty's limits cover them. ``make clock-slew-fails`` runs the same check at
-the slow corner against 50 ps, and it must fail.
+The specification's limit of 150 ps holds at every pin of the clock tree,
+at every corner, and the tree is built to meet it at the slow one. Both SDCs
+state it with ``set_max_transition -clock_path``, but OpenSTA holds
+propagated clock pins to the data path limit alone, and sign-off judges
+register and SRAM clock pins at the typical corner only. ``make clock-slew``
+therefore runs ``scripts/clock_slew.tcl`` in each mode (func and shift) at
+each corner (slow, typical and fast), on the final extraction with each
+corner's capacitance factor (1.12 at slow, 0.88 at fast, as sign-off's
+extraction). It reads every pin that the timer traces a clock through, and
+every pin on a net that the tree builder marked as a clock: the clock ports,
+the inputs and outputs of buffers, inverters and clock gates, and the
+register and SRAM clock pins (9,135 pins on release 1.1). A pin over 150 ps
+fails with its corner, mode, value, net, driver, load count and wire
+capacitance. The check also fails when a session fails or when no pin of one
+kind (port, register, SRAM, gate input or output, buffer input or output) is
+read.
+
+``make clock-slew-fails`` must see the check fail twice at the slow corner:
+on the final layout against 50 ps, with register clock pins among the
+failures, and against 150 ps on a copy written by
+``tests/faults/weak_clock_buffer.tcl``. That copy has the heaviest clock
+buffer whose loads are buffers alone, all under 100 ps as built, replaced by
+sg13g2_buf_1, and the check must name those buffer inputs.
 
 ECO frozen check
 ~~~~~~~~~~~~~~~~

@@ -280,24 +280,3 @@ foreach kind {register SRAM "clock gate" "tree cell"} {
         puts [format "%-12s %-5s %9.1f %6d  %s" $kind $corner [expr {$slew * 1e3}] $count $pin]
     }
 }
-
-# The specification's clock-pin limit, judged where a limit is given: registers, SRAMs and clock gates
-if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
-    set failed 0
-    foreach kind {register SRAM "clock gate"} {
-        if {[dict exists $worst $kind] && [lindex [dict get $worst $kind] 0] > $::env(CLOCK_SLEW_LIMIT)} {
-            puts [format "FAIL %s clock pin %s at %.1f ps" $kind [lindex [dict get $worst $kind] 1] \
-                [expr {[lindex [dict get $worst $kind] 0] * 1e3}]]
-            set failed 1
-        }
-    }
-    if {![dict exists $worst register]} {
-        puts "FAIL no register clock pin found"
-        set failed 1
-    }
-    if {$failed} {
-        puts [format "CLOCK SLEW FAIL at %s against %.0f ps" $corner [expr {$::env(CLOCK_SLEW_LIMIT) * 1e3}]]
-        exit 1
-    }
-    puts [format "CLOCK SLEW PASS at %s against %.0f ps" $corner [expr {$::env(CLOCK_SLEW_LIMIT) * 1e3}]]
-}
