@@ -133,8 +133,13 @@ $(REPORTS)/3_3_place.png: $(RESULTS)/3_3_place_gp.odb scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/3_3_place_gp.odb --png $@ --width 800
 
 # CLOCK TREE AND FINAL REPORTS
+# A variant other than the base has its final GDS as the target of a stage rule (the ECO's from synthesis), so its
+# reports read the final database and extraction as they stand (make eco comes first). Its clock report is the
+# final one, since it has no tree stage of its own.
+FINAL_LAYOUT := $(if $(filter base,$(VARIANT)),$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb)
+FINAL_SPEF_INPUT := $(if $(filter base,$(VARIANT)),$(RESULTS)/6_final.gds,$(RESULTS)/6_final.spef)
 .PHONY: clock-report loop-report final-report
-clock-report: $(REPORTS)/4_clock_tree.txt
+clock-report: $(if $(filter base,$(VARIANT)),$(REPORTS)/4_clock_tree.txt,$(REPORTS)/6_clock_tree.txt)
 loop-report: $(REPORTS)/6_loop.txt
 final-report: $(REPORTS)/6_clock_tree.txt $(REPORTS)/6_timing_func_slow.txt $(REPORTS)/6_timing_func_fast.txt \
               $(REPORTS)/6_timing_shift_slow.txt $(REPORTS)/6_timing_shift_fast.txt $(REPORTS)/6_loop.txt \
@@ -147,32 +152,28 @@ $(REPORTS)/4_clock_tree.txt: $(RESULTS)/4_cts.odb scripts/clock_report.tcl flow/
 	done > $@
 
 # Sign-off times each corner on this extraction with that corner's capacitance factor, so the final reports read
-# copies scaled alike. A variant other than the base takes its extraction as it stands, like the loop report below.
-FINAL_SPEF_INPUT := $(if $(filter base,$(VARIANT)),$(RESULTS)/6_final.gds,$(RESULTS)/6_final.spef)
+# copies scaled alike
 $(RESULTS)/6_final_%.spef: $(FINAL_SPEF_INPUT) scripts/corner_spef.py
 	$(PYTHON_EXE) scripts/corner_spef.py --spef $(RESULTS)/6_final.spef --corner $* --out $@
 
-$(REPORTS)/6_clock_tree.txt: $(RESULTS)/6_final.gds $(foreach corner,slow typ fast,$(RESULTS)/6_final_$(corner).spef) \
+$(REPORTS)/6_clock_tree.txt: $(FINAL_LAYOUT) $(foreach corner,slow typ fast,$(RESULTS)/6_final_$(corner).spef) \
                              scripts/clock_report.tcl flow/gakyid_cmb_func.sdc
 	for corner in slow typ fast; do \
 	    CLOCK_CORNER=$$corner CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final_$$corner.spef \
 	        CLOCK_SDC=flow/gakyid_cmb_func.sdc openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done > $@
 
-$(REPORTS)/6_timing_%.txt: $(RESULTS)/6_final.gds $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
+$(REPORTS)/6_timing_%.txt: $(FINAL_LAYOUT) $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
                            scripts/timing_report.tcl flow/gakyid_cmb_func.sdc flow/gakyid_cmb_shift.sdc
 	TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SPEF=$(RESULTS)/6_final_$(word 2,$(subst _, ,$*)).spef TIMING_TREE=1 \
 	    TIMING_SDC=flow/gakyid_cmb_$(word 1,$(subst _, ,$*)).sdc TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	    openroad -no_init -exit scripts/timing_report.tcl > $@
 
-# The ECO's final GDS is also the target of a stage rule, which would rebuild that variant from synthesis,
-# so the loop report of any other variant reads its final database as it stands (make eco comes first)
-LOOP_INPUT := $(if $(filter base,$(VARIANT)),$(RESULTS)/6_final.gds,$(RESULTS)/6_final.odb)
-$(REPORTS)/6_loop.txt: $(LOOP_INPUT) $(RESULTS)/6_final_slow.spef scripts/loop_report.tcl flow/gakyid_cmb_func.sdc
+$(REPORTS)/6_loop.txt: $(FINAL_LAYOUT) $(RESULTS)/6_final_slow.spef scripts/loop_report.tcl flow/gakyid_cmb_func.sdc
 	LOOP_ODB=$(RESULTS)/6_final.odb LOOP_SPEF=$(RESULTS)/6_final_slow.spef LOOP_SDC=flow/gakyid_cmb_func.sdc \
 	    LOOP_CORNER=slow LOOP_VARIANT=$(VARIANT) openroad -no_init -exit scripts/loop_report.tcl > $@ || (tail -1 $@; false)
 
-$(REPORTS)/6_final.png: $(RESULTS)/6_final.gds scripts/layout_image.py
+$(REPORTS)/6_final.png: $(FINAL_LAYOUT) scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --odb $(RESULTS)/6_final.odb --png $@ --width 800
 
 # CLOCK-PIN SLEW
