@@ -451,9 +451,8 @@ pin-antenna-fails: $(VIEW_WORK)/gakyid_cmb_abstract.lef
 
 # TIMING
 # The final report's setup and hold at slow and fast in each mode, on the flow's extraction with each corner's
-# capacitance factor. They are written here rather than copied from make final-report, which with VARIANT=eco would
-# start the flow's stages, and they read copies of the extraction of their own, because the final report's copies
-# of the base depend on its final GDS.
+# capacitance factor. They read copies of the extraction of their own, because the final report's copies of the
+# base depend on its final GDS.
 $(VIEW_WORK)/6_final_%.spef: $(RESULTS)/6_final.spef scripts/corner_spef.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/corner_spef.py --spef $< --corner $* --out $@

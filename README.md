@@ -21,7 +21,7 @@ middle, 100 um off the east edge.*
 
 **Release 1.1 (commit 00dac64): both revisions signed off.** Every figure
 below is from make signoff run 12 of commit 00dac64: the sign-off command,
-`make clock-slew` (register clock pins), `make loop-report` (C11),
+`make clock-slew` (register clock pins in release 1.1), `make loop-report` (C11),
 `scripts/idle_power.py` and `scripts/scan_shift.py`.
 
 | Target | Limit | Base | ECO |
@@ -61,9 +61,6 @@ What is open:
   input pins reach 360.7 ps at slow (a gate output to its first buffer). The
   150 ps limit binds clock pins of registers, SRAMs and gates, and Liberty's
   limits bind the rest.
-- `make final-report VARIANT=eco` starts the ECO again from synthesis, since
-  its stage stamps are new. `make loop-report` and `make clock-slew` with
-  `VARIANT=eco` read its final database as it stands.
 - Release 1.2 (spare cells in the base and a metal-only ECO revision) is in
   progress and not released.
 
@@ -96,7 +93,7 @@ and the goal as missed.
     make eco-sources   # the ECO revision's RTL and testbench in build/eco
     make eco           # the ECO stage on the base's final database
     make eco-trial     # one buffer placed and routed by the ECO's steps
-    make clock-slew    # clock-pin slew of VARIANT at every corner against 150 ps
+    make clock-slew    # slew of VARIANT at every clock tree pin, each mode and corner, against 150 ps
     make final-report  # timing, clock tree and loop reports of the final layout
 
 `make test` runs the model's unit tests, checks that the committed cases are
