@@ -510,17 +510,21 @@ BASE_STEPS := signoff-command views pin-order-fails pin-antenna-fails fourstate 
               clock-slew-fails check-flow check-floorplan check-floorplan-fails
 ECO_STEPS := eco-signoff-command eco-views eco-scan-shift eco-scan-shift-fails eco-idle-power eco-clock-slew \
              check-eco-frozen check-eco-frozen-fails check-eco-fill-fails
-.PHONY: signoff step-eco-build $(addprefix step-,$(BASE_STEPS) $(ECO_STEPS))
-# The ECO is built beside the base's steps, from the base's final database, and its own steps follow
+METAL_STEPS := metal-signoff-command metal-views metal-scan-shift metal-idle-power metal-clock-slew check-metal-frozen \
+               check-metal-frozen-fails
+.PHONY: signoff step-eco-build step-metal-build $(addprefix step-,$(BASE_STEPS) $(ECO_STEPS) $(METAL_STEPS))
+# Both ECOs are built beside the base's steps, from the base's final database, and their own steps follow
 signoff: gds final-report
 	@failed=""; \
 	mkdir -p build/eco; \
 	$(MAKE) --no-print-directory step-eco-build > build/eco/build.log 2>&1 & eco_build=$$!; \
+	$(MAKE) --no-print-directory step-metal-build > build/eco/metal_build.log 2>&1 & metal_build=$$!; \
 	for step in $(BASE_STEPS); do \
 	    $(MAKE) --no-print-directory step-$$step || failed="$$failed $$step"; \
 	done; \
 	wait $$eco_build || { tail -40 build/eco/build.log; failed="$$failed eco-build"; }; \
-	for step in $(ECO_STEPS); do \
+	wait $$metal_build || { tail -40 build/eco/metal_build.log; failed="$$failed metal-build"; }; \
+	for step in $(ECO_STEPS) $(METAL_STEPS); do \
 	    $(MAKE) --no-print-directory step-$$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -585,6 +589,44 @@ step-check-eco-frozen-fails:
 	@mkdir -p build/checks
 	openroad -python -exit tests/faults/move_sram.py $(ECO_RESULTS)/6_final.odb build/checks/moved_sram.odb
 	! openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco build/checks/moved_sram.odb
+
+# METAL-ONLY ECO STEPS
+step-metal-build: eco-metal
+
+step-metal-signoff-command:
+	signoff run signoff/gakyid_cmb.toml -D variant=metal -j $(NUM_CORES) --record
+
+step-metal-views:
+	$(MAKE) --no-print-directory views VARIANT=metal
+
+step-metal-scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift.py --variant metal
+
+step-metal-idle-power:
+	$(PYTHON_EXE) scripts/idle_power.py --variant metal
+
+step-metal-clock-slew:
+	$(MAKE) --no-print-directory clock-slew VARIANT=metal
+
+# Every net that the router did not route keeps its wiring, and a clock net only where the router listed it
+METAL_ROUTED := $(METAL_WORK)/routed_nets.txt $(wildcard $(METAL_WORK)/routed_repair_nets.txt)
+METAL_RELEASED := $(METAL_WORK)/routed_clock_release.txt $(METAL_WORK)/routed_repair_clock_release.txt
+step-check-metal-frozen:
+	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb \
+	    --eco $(METAL_RESULTS)/6_final.odb --released $(METAL_RELEASED) --routed $(METAL_ROUTED)
+
+# The check must reject a clock leaf and a held signal net that lost their wiring
+step-check-metal-frozen-fails:
+	@mkdir -p build/checks
+	for kind in clock signal; do \
+	    openroad -python -exit tests/faults/reroute_net.py $(METAL_RESULTS)/6_final.odb build/checks/rerouted_$$kind.odb \
+	        --kind $$kind --routed $(METAL_ROUTED) $(METAL_RELEASED) || exit 1; \
+	    ! openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb \
+	        --eco build/checks/rerouted_$$kind.odb --released $(METAL_RELEASED) --routed $(METAL_ROUTED) \
+	        > build/checks/rerouted_$$kind.log 2>&1 || exit 1; \
+	    grep "^FAIL wiring of $$([ $$kind = clock ] && echo clock || echo held) net" build/checks/rerouted_$$kind.log \
+	        || exit 1; \
+	done
 
 step-check-flow: check-flow
 step-check-floorplan: check-floorplan

@@ -836,7 +836,8 @@ Known change on the spare types
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch of the ECO revision (``eco/margin_patch.v``) was mapped with a
-Liberty that holds only the spare types below. Its cones fall into three
+Liberty that holds only the spare types below (230 gates with the buffers
+among the types, which ABC needs and did not use). Its cones fall into three
 regions.
 
 =========================================  ======  =====  =================================
@@ -864,24 +865,32 @@ Pool
 
 Groups are made after global placement (``flow/spares.tcl``), before the
 scan chains are stitched and before the clock tree. Each group is a block of
-rows at the nearest free place to its anchor, placed firm, with its flops at
-the row ends, so that their clock leaves need not cross the gates, and two
-free sites beside every cell to give each pin a second access track.
+rows at the nearest free place to its anchor and at least 60 um from every
+SRAM, placed firm, with its flops at the row ends, so that their clock leaves
+need not cross the gates, and two free sites beside every cell to give each
+pin a second access track. Blockages over each row's free end and over two
+sites on either side of the group keep other cells out until the fillers go
+in (``flow/fill.tcl``). Without them detailed placement put 35 cells into the
+C11 group's rows, 22 of them abutting a spare.
 
-==========================  ============================  =====  =====  ==========================
-Group                       Anchor                        Gates  Flops  Clock of the flops
-==========================  ============================  =====  =====  ==========================
-``u_error.c11_spare``       C10 error registers           236    12     loop datapath gate
-``u_apb_regs.apb_spare``    APB read data and handshake   171    12     APB register gate (pclk)
-``u_apb_regs.cfg_spare``    configuration registers       0      12     configuration capture gate
-``spare_<column>_<row>``    6 by 4 grid over the core     14     0 or 1 ungated ``clk``
-==========================  ============================  =====  =====  ==========================
+==========================  ============================  =====  ======  ==========================
+Group                       Anchor                        Gates  Flops   Clock of the flops
+==========================  ============================  =====  ======  ==========================
+``u_error.c11_spare``       C10 error registers           236    12      loop datapath gate
+``u_apb_regs.apb_spare``    APB read data and handshake   177    12      APB register gate (pclk)
+``u_apb_regs.cfg_spare``    configuration registers       14     12      configuration capture gate
+``spare_<column>_<row>``    6 by 4 grid over the core     14     0 or 1  ungated ``clk``
+==========================  ============================  =====  ======  ==========================
 
 The C11 and APB groups hold the mapped counts of each type with about 40%
-more, and every type at least twice. A general group holds two inverters,
-two NAND2, two NOR2, one each of AOI21, OAI21, XOR2, XNOR2 and MUX2, a
-buf_2, a buf_4, two delay cells (dlygate4sd3_1) and an antenna diode, and
-every other one a scan flop on the ungated clock.
+more, and every type at least twice. The configuration group holds eight
+buf_2 and two buf_4 for the long nets of ``cfg_margin``, and the APB group ten
+buf_2 for the fanout of its decode. A general group holds two inverters, two
+NAND2, two NOR2, one each of AOI21, OAI21, XOR2, XNOR2 and MUX2, a buf_2, a
+buf_4, two delay cells (dlygate4sd3_1) and an antenna diode. A general group
+with a register of the ungated clock within 100 um takes a scan flop on that
+register's clock (4 of the 24). Farther ones hung on buf_16 leaves up to
+1.5 mm long in a trial tree, with 0.475 ns at the clock pin.
 
 The grid's pitch is 310 by 290 um, so that no point of the core is more than
 300 um from a group's centre (half a pitch each way). A fix at the farthest
@@ -890,21 +899,21 @@ spare gate drives one such leg (47 fF) in 0.28 ns at slow, and a buf_4 in
 0.22 ns, so a fix there costs about 0.5 ns of the path's slack. Groups that
 would land on an SRAM move to the nearest free place.
 
-The pool takes 12,920 um2, 2.05% of the standard-cell area at synthesis
-(628,766 um2), of which 1,910 um2 are tie cells.
+The pool takes 12,503 um2, 1.99% of the standard-cell area at synthesis
+(628,766 um2), of which 1,800 um2 are tie cells.
 
-===================  =====  ===================  =====
-Type                 Count  Type                 Count
-===================  =====  ===================  =====
-sg13g2_inv_1         110    sg13g2_xnor2_1       37
-sg13g2_nand2_1       112    sg13g2_mux2_1        80
-sg13g2_nor2_1        95     sg13g2_buf_2         34
-sg13g2_a21oi_1       51     sg13g2_buf_4         30
-sg13g2_a22oi_1       26     sg13g2_dlygate4sd3_1 62
-sg13g2_o21ai_1       78     sg13g2_antennanp     34
-sg13g2_xor2_1        33     sg13g2_sdfrbpq_1     48
-sg13g2_tielo         263
-===================  =====  ===================  =====
+====================  =====  ====================  =====
+Type                  Count  Type                  Count
+====================  =====  ====================  =====
+sg13g2_inv_1          110    sg13g2_xnor2_1        37
+sg13g2_nand2_1        112    sg13g2_mux2_1         80
+sg13g2_nor2_1         95     sg13g2_buf_2          48
+sg13g2_a21oi_1        51     sg13g2_buf_4          32
+sg13g2_a22oi_1        26     sg13g2_dlygate4sd3_1  64
+sg13g2_o21ai_1        78     sg13g2_antennanp      36
+sg13g2_xor2_1         33     sg13g2_sdfrbpq_1      40
+sg13g2_tielo          248
+====================  =====  ====================  =====
 
 Every gate input, diode and flop data input is tied low by a tie cell of its
 group, at most 8 loads a tie (the Liberty's fanout limit), and gate outputs
@@ -924,7 +933,9 @@ final database, two spares rewired in place counted as no change, and one
 spare renamed counted as a cell removed and a cell added while
 ``base_layers`` still passed. A spare with no signal pin connected is not
 counted in the base, and counted as added once connected, which is why the
-diodes are tied as well.
+diodes are tied as well. Equivalence pairs registers by behaviour where names
+differ: on release 1.1's ECO revision with its 24 new flops and their nets
+given spare names in shuffled order, sign-off's equivalence passed in 20 s.
 
 A spare therefore keeps its name when it takes a function, and each group's
 spares are named under the hierarchy of the registers that they serve. The
@@ -950,11 +961,17 @@ The metal-only ECO
    configuration and C11 groups. Within a group the assignment goes by wire
    length to the cell's placed neighbours. A spare whose pins lie under held
    wiring is skipped.
-#. A new branch of an existing net that runs further than 200 um from the
-   net's driver (the C10 error bits do not, ``head_frame_start`` does) is
-   isolated by a spare buffer of the general group nearest to that driver.
+#. An input of the patch on a buffered net is taken from the net of that
+   buffer tree whose driver is nearest to the group that reads it.
 #. The used spares are disconnected from their ties and connected as the
    patch says, and the changed registers' data pins move to the patch.
+#. A touched net over the fanout limit of 8 hands its new loads, 8 at a
+   time, to spare buffers of their group beside them.
+#. A new load more than 300 um from its net's driver goes behind a spare
+   buffer at the driver: one of the driver's own group where the driver is a
+   spare (the compare's result to ``c11_update``, ``cfg_margin`` to the frame
+   copy), or one within 300 um of a base driver (``head_frame_start``,
+   ``c11_update``'s base enable).
 #. Only the touched nets are routed (new nets, the ties that lose loads, the
    nets of changed data pins and of flop outputs that gain loads). Every other
    net keeps its wiring, clock nets included. A clock leaf's wiring is redone
