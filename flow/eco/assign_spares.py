@@ -211,19 +211,32 @@ def tree(net):
     return found
 
 
+# A net with no room under the fanout limit of 8 is passed over, and one whose room takes every new load is
+# preferred, so that no buffer is needed for the fanout
+FANOUT_LIMIT = 8
 reader_groups = {}
+reader_count = Counter()
 for cell in cells.values():
     for bit, output in cell["pins"].values():
         if not output:
             reader_groups.setdefault(bit, set()).add(cell["group"])
+            reader_count[bit] += 1
+
+
+def load_count(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+
+
 points = {}
 for bit, net in sorted(existing.items(), key=lambda item: str(item[0])):
     if bit in reader_groups and len(reader_groups[bit]) == 1:
         reader = group_centres[next(iter(reader_groups[bit]))]
-        candidates = [candidate for candidate in tree(net) if driver_of(candidate) is not None]
+        candidates = [candidate for candidate in tree(net)
+                      if driver_of(candidate) is not None and load_count(candidate) < FANOUT_LIMIT]
         if candidates:
-            existing[bit] = min(candidates, key=lambda candidate: (distance(centre(driver_of(candidate).getInst()),
-                                                                            reader), candidate.getName()))
+            existing[bit] = min(candidates, key=lambda candidate: (
+                load_count(candidate) + reader_count[bit] > FANOUT_LIMIT,
+                distance(centre(driver_of(candidate).getInst()), reader), candidate.getName()))
     driver = driver_of(existing[bit])
     if driver is not None:
         points[bit] = [centre(driver.getInst())]
@@ -297,7 +310,6 @@ for bit, pins in targets.items():
 # FANOUT
 # A touched net over the Liberty's limit of 8 hands its new loads, 8 at a time and in order of place, to spare
 # buffers of the loads' group beside them. The base's loads stay on the net.
-FANOUT_LIMIT = 8
 spare_names = set(spare for spare in assigned.values())
 splits = 0
 for name in sorted(touched):
