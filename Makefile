@@ -575,7 +575,7 @@ step-eco-idle-power:
 step-eco-clock-slew:
 	$(MAKE) --no-print-directory clock-slew VARIANT=eco
 
-# The ECO's own frozen check must reject a moved SRAM
+# The ECO's own frozen check must reject a moved SRAM and an unlisted clock net whose wiring changed
 step-check-eco-frozen:
 	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb \
 	    --released $(ECO_WORK)/routed_clock_release.txt $(ECO_WORK)/routed_repair_clock_release.txt
@@ -589,6 +589,12 @@ step-check-eco-frozen-fails:
 	@mkdir -p build/checks
 	openroad -python -exit tests/faults/move_sram.py $(ECO_RESULTS)/6_final.odb build/checks/moved_sram.odb
 	! openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco build/checks/moved_sram.odb
+	openroad -python -exit tests/faults/reroute_net.py $(ECO_RESULTS)/6_final.odb build/checks/eco_rerouted_clock.odb \
+	    --kind clock --routed $(ECO_WORK)/routed_nets.txt $(ECO_WORK)/routed_repair_nets.txt
+	! openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb \
+	    --eco build/checks/eco_rerouted_clock.odb --released $(ECO_WORK)/routed_clock_release.txt \
+	    $(ECO_WORK)/routed_repair_clock_release.txt > build/checks/eco_rerouted_clock.log 2>&1
+	grep "^FAIL wiring of clock net" build/checks/eco_rerouted_clock.log
 
 # METAL-ONLY ECO STEPS
 step-metal-build: eco-metal

@@ -1,0 +1,72 @@
+Spare cells and the metal-only ECO
+==================================
+
+This record covers the runs of release 1.2 up to the make signoff run of its
+final commit: the trials that settled how sign-off pairs spare cells, the
+first base runs with the spare pool, and the first metal-only ECO runs. The
+plan is in the specification, section Spare cells and metal-only change, and
+the review rows F1 to F14 in ``doc/design_review.rst``.
+
+Pairing trials
+--------------
+
+Both trials ran the sign-off command with ``--only`` on copies of release
+1.1's final databases (make signoff run 12).
+
+*Cell pairing.* Two fillers of the base were replaced by an inverter and a
+NAND2 named as spares, with their inputs on an existing tie net, and that
+database was the ``[frozen]`` start. Rewiring both in place gave
+``cells_added=0`` and ``base_layers: 0 changes``. Renaming one of them as
+well gave ``cells_added=1 cells_removed=1`` while ``base_layers`` still
+passed, so sign-off pairs cells by name for its figures and by master and
+place for ``base_layers``. In a first version the two spares had no signal
+connection in the start database, and rewiring them counted as two cells
+added: a spare is seen by the figures only once a signal pin is connected.
+
+*Register pairing.* The ECO revision's 24 new flops were renamed to spare
+names in shuffled order (``u_apb_regs.apb_spare_flop_5`` for ``margin[0]``
+and so on), first alone and then with their output and data nets. Sign-off's
+equivalence passed both times (5,032 registers, 28 s and 20 s).
+
+::
+
+    PASS  equiv        6 of 6 items passed, 20 s
+            pass registers: 5032 of 5032 registers' next states proved equal to the synthesised netlist
+
+Base runs with the spare pool
+-----------------------------
+
+*First base run* (spares as first written, stopped in detailed routing).
+Detailed placement failed once on 18 flops off the site grid, since the
+group width of 80 um is no multiple of the 0.48 um site. With the width
+snapped the run went on, but the flow check of the placement then found 2,090
+unconnected supply pins: ``global_connect`` passes over do-not-touch cells
+(ODB-0383), so every spare gate and tie lacked VDD and VSS. The review of the
+plan ran on this run's databases and found the ungated flops' long leaves
+(F6), the unmapped patch (F7), the buffer shortage (F8) and the displaced
+registers (F10). The run was stopped.
+
+*Placement trials* (release 1.1's synthesis and floorplan, ``make place``
+and detailed placement only, 4 threads). Hard blockages over whole group
+boxes failed detailed placement (DPL-0004, 1,090 spares "not in rows"), so
+the blockages now cover only each row's free end and two sites beside each
+group. With them no other cell lies in a group's box after detailed
+placement. Average and maximum displacement stayed at release 1.1's 3.9 and
+103.6 um. The C11 group still moves the C10 error registers by up to 58 um,
+since it stands on them.
+
+==============================  ===============  ==============
+Figure (after detailed place)   First version    As built
+==============================  ===============  ==============
+Spare cells, area               1,093, 12,920    1,090, 12,503
+Foreign cells in the C11 box    35               0
+Unconnected supply pins         2,090            0
+Flops on the ungated clock      12               4
+==============================  ===============  ==============
+
+*Assignment on the tree-stage database.* ``flow/eco/assign_spares.py`` on the
+second base run's ``4_cts.odb`` (no wiring yet) first stopped on a tapped net
+that already had 8 loads. With taps chosen where the tree has room it used
+275 spares: 230 gates, 24 flops, 10 buffers for the fanout limit and 11
+isolating buffers (the eight ``cfg_margin`` bits, ``head_frame_start``,
+``c11_update``'s base enable and the compare's result).
