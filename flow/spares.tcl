@@ -187,7 +187,8 @@ proc master_area {master} {
 proc spare_tie {name x y orient} {
     set master [master_of tielo]
     set tie [spare_inst $master $name $x $y $orient]
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    # The net must not share the cell's name, which a Verilog netlist cannot hold
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_lo]
     [$tie findITerm L_LO] connect $net
     $tie setDoNotTouch 1
     dict incr ::spare_count tielo

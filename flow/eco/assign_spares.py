@@ -41,9 +41,21 @@ def centre(inst):
 
 
 # SPARES
-# Named group_type_number by flow/spares.tcl; a spare is free while every input is on one of its group's ties
+# Named group_type_number by flow/spares.tcl; a spare is free while every input is on one of the pool's ties
 SPARE = re.compile(r"^(?P<group>u_error\.c11_spare|u_apb_regs\.(?:apb|cfg)_spare|spare_\d+_\d+)_(?P<kind>.+)_(?P<number>\d+)$")
 GENERAL = re.compile(r"^spare_\d+_\d+$")
+
+
+def is_spare_tie(net):
+    if net is None:
+        return False
+    driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+    if driver is None:
+        return False
+    match = SPARE.match(driver.getInst().getName())
+    return match is not None and match["kind"] == "tie"
+
+
 spares = {}
 for inst in block.getInsts():
     match = SPARE.match(inst.getName())
@@ -55,8 +67,7 @@ for inst in block.getInsts():
         sys.exit(f"assign_spares: spare {inst.getName()} is a {inst.getMaster().getName()}, not a {kind}")
     tied = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() not in
             ("CLK", "RESET_B", "SCE", "SCD")]
-    if not all(iterm.getNet() is not None and SPARE.match(iterm.getNet().getName() or "") is not None
-               and "_tie_" in iterm.getNet().getName() for iterm in tied):
+    if not all(is_spare_tie(iterm.getNet()) for iterm in tied):
         continue
     spares[inst.getName()] = (match["group"], "flop" if match["kind"] == "flop" else kind, inst)
 pool = Counter((group, kind) for group, kind, _ in spares.values())
@@ -302,7 +313,7 @@ for name, spare in sorted(assigned.items()):
             continue
         connect(inst.findITerm(pin), net_of(bit))
     for iterm in inst.getITerms():
-        if iterm.isInputSignal() and iterm.getNet() is not None and "_tie_" in iterm.getNet().getName():
+        if iterm.isInputSignal() and is_spare_tie(iterm.getNet()):
             sys.exit(f"assign_spares: {spare} pin {iterm.getMTerm().getName()} is still tied")
 for bit, pins in targets.items():
     for iterm in pins:
