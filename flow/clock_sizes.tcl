@@ -1,7 +1,9 @@
 # SRAM CROSSINGS
 # The tree builder clusters sinks without regard to the SRAMs, and a cluster with sinks on both sides of a bank
-# routes round it (a FIFO 0 read leaf reached 226 ps at slow that way). Such a buffer is split by side after the
-# tree is built: a copy on the same input net takes the loads past the SRAM.
+# routes round it (a FIFO 0 read leaf reached 226 ps at slow that way). Such a leaf is split by side after the
+# tree is built: a copy on the same input net takes the loads past the SRAM. Branches are left alone, since a
+# copy placed among far branch buffers drives them through a long wire and arrives late (up to 0.4 ns in release
+# 1.1); groups on both sides of a bank get a tree for each side before the tree is built instead.
 proc middle_of {iterms} {
     set x 0
     set y 0
@@ -77,6 +79,24 @@ proc split_across_srams {} {
             continue
         }
         set loads [clock_loads $inst]
+        set branch 0
+        foreach load $loads {
+            set load_inst [[lindex $load 2] getInst]
+            set master [[$load_inst getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                set branch 1
+            }
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach output [$load_inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        set branch 1
+                    }
+                }
+            }
+        }
+        if {$branch} {
+            continue
+        }
         foreach box $boxes {
             lassign $box x_min y_min x_max y_max
             set sides [dict create]

@@ -71,9 +71,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 # clock-pin slew limit at the slow corner (specification, section Clock tree).
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 200
+# Clock gates are the builder's macro sinks. Its own cluster diameter spans the core, so that one buffer drove
+# the output buffer's and the configuration capture's gates 930 um apart. Gates of one cluster now lie within a
+# leaf's reach of each other.
+export CTS_GATE_CLUSTER_DIAMETER = 150
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "sg13g2_buf_4 sg13g2_buf_8" \
-                  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
+                  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4 \
+                  -macro_clustering_max_diameter $(CTS_GATE_CLUSTER_DIAMETER)
 
 # The datapath gate gets a copy for the taps and one for the traceback (pattern of their register names)
 export GAKYID_STEP_REGIONS = taps u_ffe* traceback u_traceback.*

@@ -1,25 +1,53 @@
 set block [ord::get_db_block]
 
-# ROOT BUFFER
+# ROOT BUFFERS
 # The tree builder puts its first buffer at the middle of the core, about 800 um from the clock pin, so the
-# port's own driver would charge that whole wire. A buf_16 in the free strip under the pin drives it instead.
-set clock_port [$block findBTerm clk]
-set port_net [$clock_port getNet]
-set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root_clk]
-set root_net [odb::dbNet_create $block clk_root]
-$root_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $root_net
+# port's own driver would charge that whole wire. A buf_16 in the free strip under each clock pin drives it instead.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port {clk pclk} {
+    set clock_port [$block findBTerm $port]
+    set port_net [$clock_port getNet]
+    set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root_$port]
+    set root_net [odb::dbNet_create $block ${port}_root]
+    $root_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+    }
+    [$root_buffer findITerm A] connect $port_net
+    [$root_buffer findITerm X] connect $root_net
+    set pin_box [$clock_port getBBox]
+    $root_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 3 * $row_height}]
+    $root_buffer setPlacementStatus PLACED
+
+    # A second buf_16 amid the tree's first buffers where they lie far from the pin
+    set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    lassign [$root_buffer getLocation] root_x root_y
+    if {abs($x - $root_x) + abs($y - $root_y) > 400 * [$block getDbUnitsPerMicron]} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root_${port}_1]
+        set branch [odb::dbNet_create $block ${port}_root_1]
+        $branch setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$repeater findITerm A] connect $root_net
+        [$repeater findITerm X] connect $branch
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
     }
 }
-[$root_buffer findITerm A] connect $port_net
-[$root_buffer findITerm X] connect $root_net
-set pin_box [$clock_port getBBox]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-$root_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 3 * $row_height}]
-$root_buffer setPlacementStatus PLACED
 
 # FANOUT
 # On a small gated net the tree's first buffer drives every cluster, up to 16 of them. Loads beyond the kit's
@@ -69,13 +97,16 @@ global_connect
 # SRAM CLOCKS
 # Each SRAM clock pin joins the nearest leaf of its own clock net's tree that has room, so that the SRAM is
 # clocked with the registers around it. C11's leaves are passed over, since they keep room for the ECO.
-proc tree_leaves {root} {
+# Nets below a root down to the next clock gates, as leaves (registers only) and branches (other tree cells)
+proc tree_nets {root} {
     set leaves {}
+    set branches {}
     set nets [list $root]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         set registers 0
+        set branch 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -85,17 +116,26 @@ proc tree_leaves {root} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
+                        set branch 1
                     }
                 }
+            } elseif {[string match *lgcp* $master]} {
+                set branch 1
             } elseif {[string match sg13g2_*df* $master]} {
                 incr registers
             }
         }
-        if {$registers} {
+        if {$branch} {
+            lappend branches $net
+        } elseif {$registers} {
             lappend leaves $net
         }
     }
-    return $leaves
+    return [list $leaves $branches]
+}
+
+proc tree_leaves {root} {
+    return [lindex [tree_nets $root] 0]
 }
 
 proc leaf_sinks {net} {
@@ -135,21 +175,63 @@ foreach entry $::sram_clock_pins {
             set best_distance $distance
         }
     }
+    # A pin whose gate feeds nothing else gets a leaf of its own, since the gate cannot drive the pin's load
     if {$best eq ""} {
-        set best [$block findNet $root_name]
+        set root [$block findNet $root_name]
+        set number 0
+        while {[$block findInst clkbuf_sram_$number] ne "NULL"} {
+            incr number
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_sram_$number]
+        set best [odb::dbNet_create $block clknet_sram_$number]
+        $best setSigType CLOCK
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm X] connect $best
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
     $iterm connect $best
     puts [format "SRAM clock %s/%s on %s, %.0f um from its driver" $name $pin [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# FAR SINKS
+# FAR AND DIRECT SINKS
 # A sparse group such as the ungated registers can leave one sink of a leaf hundreds of microns from its
 # buffer, whose clock edge then misses the clock-pin slew limit. Such a sink moves to the nearest leaf of the
-# same tree whose buffer is less than half as far and that has room, C11's leaves aside.
+# same tree whose buffer is less than half as far and that has room, C11's leaves aside. The tree builder also
+# hangs a lone sink on a branch net, one buffer earlier than the rest of its group (0.2 to 0.3 ns in the loop
+# group in release 1.1), and such a sink moves to the nearest leaf with room.
 proc location_of {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list $x $y]
+}
+
+proc nearest_leaf {leaves x y limit exclude} {
+    set best ""
+    set best_distance $limit
+    foreach other $leaves {
+        lassign [leaf_sinks $other] count ecos
+        set other_driver [$other getFirstOutput]
+        if {$other eq $exclude || $count >= 6 || $ecos || $other_driver eq "NULL"} {
+            continue
+        }
+        lassign [location_of $other_driver] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$best_distance eq "" || $other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+proc move_sink {iterm from to from_distance to_distance} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $iterm disconnect
+    $iterm connect $to
+    puts [format "Clock sink %s/%s from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$from getName] [expr {$from_distance / double($dbu)}] \
+        [$to getName] [expr {$to_distance / double($dbu)}]]
 }
 
 set far [expr {150 * [$block getDbUnitsPerMicron]}]
@@ -158,13 +240,14 @@ foreach port {clk pclk} {
     lappend roots [[$block findBTerm $port] getNet]
 }
 foreach inst [$block getInsts] {
-    if {[string match u_gate_*.u_cell [$inst getName]]} {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
         lappend roots [[$inst findITerm GCLK] getNet]
     }
 }
 set moved 0
+set direct 0
 foreach root $roots {
-    set leaves [tree_leaves $root]
+    lassign [tree_nets $root] leaves branches
     foreach leaf $leaves {
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL"} {
@@ -180,33 +263,34 @@ foreach root $roots {
             if {$distance <= $far} {
                 continue
             }
-            set best ""
-            set best_distance [expr {$distance / 2}]
-            foreach other $leaves {
-                lassign [leaf_sinks $other] count ecos
-                set other_driver [$other getFirstOutput]
-                if {$other eq $leaf || $count >= 6 || $ecos || $other_driver eq "NULL"} {
-                    continue
-                }
-                lassign [location_of $other_driver] other_x other_y
-                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-                if {$other_distance < $best_distance} {
-                    set best $other
-                    set best_distance $other_distance
-                }
-            }
+            lassign [nearest_leaf $leaves $x $y [expr {$distance / 2}] $leaf] best best_distance
             if {$best ne ""} {
-                $iterm disconnect
-                $iterm connect $best
+                move_sink $iterm $leaf $best $distance $best_distance
                 incr moved
-                puts [format "Clock sink %s/%s from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
-                    [[$iterm getMTerm] getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
-                    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+            }
+        }
+    }
+    foreach branch $branches {
+        set driver [$branch getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [location_of $driver] driver_x driver_y
+        foreach iterm [$branch getITerms] {
+            if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [location_of $iterm] x y
+            lassign [nearest_leaf $leaves $x $y "" $branch] best best_distance
+            if {$best ne ""} {
+                move_sink $iterm $branch $best [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $best_distance
+                incr direct
             }
         }
     }
 }
 puts "Far clock sinks moved to nearer leaves: $moved"
+puts "Clock sinks on branch nets moved to leaves: $direct"
 
 # SRAM CROSSINGS
 # A clock buffer with loads on both sides of an SRAM is split by side (flow/clock_sizes.tcl)
@@ -220,42 +304,56 @@ split_across_srams
 # LEAF SIZES
 # Leaves and repeaters are buf_4. One whose loads see more than 130 ps of transition at the slow corner, a
 # long or heavy leaf, takes the next size up, so that every clock pin stays within the 150 ps limit with the
-# routed wire.
-estimate_parasitics -placement
-set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set resized 0
-    foreach cell [get_cells clkbuf_*] {
-        set inst [sta::sta_to_db_inst $cell]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $sizes $master]} {
-            continue
+# routed wire. A larger buffer loads its parent more, so the passes go on until no buffer changes. Every buffer
+# is judged before any changes in a pass, since a changed load drops its net's estimate until the next one.
+proc clock_pins_over {limit} {
+    estimate_parasitics -placement
+    set over [dict create]
+    set cells [get_cells {clkbuf_* delaybuf_*}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            lappend cells [get_cells [$inst getName]]
         }
-        set worst 0.0
+    }
+    foreach cell $cells {
         set output [get_pins -of_objects $cell -filter "direction == output"]
         foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
-            if {[get_property $pin direction] eq "input"} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $limit} {
+                dict lappend over [get_full_name $cell] [sta::sta_to_db_pin $pin]
             }
         }
-        if {$worst > 0.130} {
-            $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
-            incr resized
+    }
+    return $over
+}
+
+proc size_clock_buffers {} {
+    set block [ord::get_db_block]
+    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        set resized 0
+        foreach name [dict keys [clock_pins_over 0.130]] {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            if {[string match clkbuf_* $name] && [dict exists $sizes $master]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+                incr resized
+            }
+        }
+        puts "Clock buffers sized up in pass $pass: $resized"
+        if {!$resized} {
+            break
         }
     }
-    puts "Clock buffers sized up in pass $pass: $resized"
-    if {!$resized} {
-        break
-    }
-    estimate_parasitics -placement
 }
+
+size_clock_buffers
 
 # BRANCH BALANCE
 # The tree builder pads the smaller branches to the datapath branch with chains of delay buffers, by its own
 # estimate of that branch, and trial trees came out with those branches 0.3 to 0.5 ns late at the slow corner.
-# A chain gives back as many buffers as its registers' mean arrival lies beyond the mean of the registers that
-# no chain reaches, counted in the chain's own delay per buffer. Only outermost chains change in a pass, since
-# a chain inside another moves with it.
+# Every branch is brought to the mean arrival of clk's registers at the slow corner, from which the port budgets
+# also count. A chain gives back as many buffers as its registers' mean arrival lies beyond it, counted in the
+# chain's own delay per buffer. Only outermost chains change in a pass, since a chain inside another moves with it.
 proc is_delay_buffer {inst} {
     return [string match delaybuf_* [$inst getName]]
 }
@@ -319,13 +417,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set chains [dict create]
     set outer [dict create]
-    set padded [dict create]
     foreach inst [$block getInsts] {
         if {![is_delay_buffer $inst]} {
             continue
         }
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [is_delay_buffer [$driver getInst]]} {
+        # A chain starts below any cell but a delay buffer with this one as its only load, so that a chain that
+        # branches off another one is trimmed too (in release 1.1 the output buffer's chain hung on the
+        # traceback gate's and stayed 0.4 ns late)
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [is_delay_buffer [$driver getInst]] && [llength [loads_of $input]] == 1} {
             continue
         }
         set chain [chain_from $inst]
@@ -334,13 +435,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         foreach name $nested {
             dict lappend outer $name [$inst getName]
         }
-        foreach key $sinks {
-            dict set padded $key 1
-        }
     }
-    set target [mean_of [lmap key [dict keys $arrivals] {
-        expr {[dict exists $padded $key] ? [continue] : [dict get $arrivals $key]}
-    }]]
+    if {$pass == 1} {
+        set target [mean_of [dict values $arrivals]]
+    }
     set removed 0
     set changed {}
     foreach name [lsort -command {apply {{a b} {
@@ -361,6 +459,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$count > 0} {
             lappend changed $name
         }
+        set chain_driver [[[[lindex $chain 0] findITerm A] getNet] getFirstOutput]
         for {set index 0} {$index < $count} {incr index} {
             set buffer [lindex $chain end-$index]
             set input [[$buffer findITerm A] getNet]
@@ -373,6 +472,29 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             odb::dbNet_destroy $output
             incr removed
         }
+
+        # The builder spreads a chain along its wire, so the buffers left are spread again from the chain's
+        # driver to its loads, to keep each piece of wire short
+        set kept [lrange $chain 0 end-$count]
+        if {$count > 0 && [llength $kept] && $chain_driver ne "NULL"} {
+            lassign [location_of $chain_driver] from_x from_y
+            set loads [loads_of [[[lindex $kept end] findITerm X] getNet]]
+            set to_x 0
+            set to_y 0
+            foreach iterm $loads {
+                lassign [location_of $iterm] x y
+                incr to_x $x
+                incr to_y $y
+            }
+            set to_x [expr {$to_x / [llength $loads]}]
+            set to_y [expr {$to_y / [llength $loads]}]
+            set pieces [expr {[llength $kept] + 1}]
+            for {set index 0} {$index < [llength $kept]} {incr index} {
+                set fraction [expr {($index + 1) / double($pieces)}]
+                [lindex $kept $index] setLocation [expr {int($from_x + $fraction * ($to_x - $from_x))}] \
+                    [expr {int($from_y + $fraction * ($to_y - $from_y))}]
+            }
+        }
         if {$count > 0} {
             puts [format "Delay chain at %s: %.3f ns late, %d of %d buffers of %.3f ns removed" $name $late $count \
                 [llength $chain] $step]
@@ -383,6 +505,172 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         break
     }
 }
+
+# Clock gates above a gate, up to the clock's root
+proc gates_above {gate} {
+    set above {}
+    set net [[$gate findITerm CLK] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            lappend above [$inst getName]
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return $above
+}
+
+# A chain of delay buffers beside a pin, between it and its present net
+proc delay_before {iterm count location} {
+    set block [ord::get_db_block]
+    for {set index 0} {$index < $count} {incr index} {
+        set number 0
+        while {[$block findInst delaybuf_balance_$number] ne "NULL"} {
+            incr number
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] delaybuf_balance_$number]
+        set net [odb::dbNet_create $block delaynet_balance_$number]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# EARLY BRANCHES
+# A branch whose registers come early by more than half a delay buffer gets delay buffers, either at the end of
+# the outermost chain above them or in front of its clock gate. A gate below another one that changed waits for
+# the next pass.
+set step 0.105
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e10} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set arrivals "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" $arrival
+        }
+    }
+    set added 0
+    set moved [dict create]
+
+    # Registers behind the builder's chains
+    foreach inst [$block getInsts] {
+        if {![is_delay_buffer $inst]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [is_delay_buffer [$driver getInst]] && [llength [loads_of $input]] == 1} {
+            continue
+        }
+        set chain [chain_from $inst]
+        set output [[[lindex $chain end] findITerm X] getNet]
+        lassign [below $output $arrivals] sinks nested
+        set loads [loads_of $output]
+        if {![llength $sinks] || [llength $nested] || [llength $loads] != 1} {
+            continue
+        }
+        set early [expr {$target - [mean_of [lmap key $sinks {dict get $arrivals $key}]]}]
+        set count [expr {int(floor($early / $step + 0.5))}]
+        if {$count > 0} {
+            foreach key $sinks {
+                dict set moved $key 1
+            }
+            delay_before [lindex $loads 0] $count [[lindex $chain end] getLocation]
+            incr added $count
+            puts [format "Delay chain at %s: %.3f ns early, %d buffers added" [$inst getName] $early $count]
+        }
+    }
+
+    # Gates
+    set changed {}
+    foreach gate [$block getInsts] {
+        if {![string match *lgcp* [[$gate getMaster] getName]]} {
+            continue
+        }
+        if {[llength [lmap name [gates_above $gate] {expr {$name in $changed ? 1 : [continue]}}]]} {
+            continue
+        }
+        lassign [below [[$gate findITerm GCLK] getNet] $arrivals] sinks
+        if {![llength $sinks] || [dict exists $moved [lindex $sinks 0]]} {
+            continue
+        }
+        set early [expr {$target - [mean_of [lmap key $sinks {dict get $arrivals $key}]]}]
+        set count [expr {int(floor($early / $step + 0.5))}]
+        if {$count > 0} {
+            delay_before [$gate findITerm CLK] $count [$gate getLocation]
+            lappend changed [$gate getName]
+            incr added $count
+            puts [format "Gate %s: %.3f ns early, %d delay buffers added" [$gate getName] $early $count]
+        }
+    }
+    puts [format "Early branches pass %d: target %.3f ns, %d delay buffers added" $pass $target $added]
+    if {!$added} {
+        break
+    }
+}
+
+# LONG WIRES
+# The builder's top levels, the copies split off at SRAMs and trimmed delay chains can leave a load hundreds of
+# microns from its driver (918 um from a delay buffer to the core access gate, 210 ps at its clock pin at the slow
+# corner), where a larger driver gains little. A load that still sees more than 130 ps more than 300 um from its
+# driver gets a buf_8 halfway, shared with the other such loads within 100 um of it, and the sizes are judged again.
+set reach [expr {300 * [$block getDbUnitsPerMicron]}]
+set near [expr {100 * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+dict for {name pins} [clock_pins_over 0.130] {
+    set driver [[$block findInst $name] getFirstOutput]
+    set net [$driver getNet]
+    lassign [location_of $driver] driver_x driver_y
+    set far_loads {}
+    foreach iterm $pins {
+        lassign [location_of $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far_loads [list $x $y $iterm]
+        }
+    }
+    while {[llength $far_loads]} {
+        lassign [lindex $far_loads 0] first_x first_y
+        set group {}
+        set rest {}
+        foreach load $far_loads {
+            lassign $load x y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $near} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set far_loads $rest
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_wire_$repeaters]
+        set branch [odb::dbNet_create $block clknet_wire_$repeaters]
+        $branch setSigType CLOCK
+        set x 0
+        set y 0
+        foreach load $group {
+            lassign $load load_x load_y iterm
+            $iterm disconnect
+            $iterm connect $branch
+            incr x $load_x
+            incr y $load_y
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $branch
+        $repeater setLocation [expr {($driver_x + $x / [llength $group]) / 2}] [expr {($driver_y + $y / [llength $group]) / 2}]
+        $repeater setPlacementStatus PLACED
+        incr repeaters
+    }
+}
+global_connect
+puts "Clock repeaters on long wires: $repeaters"
+size_clock_buffers
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again before timing repair
