@@ -319,7 +319,7 @@ proc clock_pins_over {limit} {
         set output [get_pins -of_objects $cell -filter "direction == output"]
         foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
             if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $limit} {
-                dict lappend over [get_full_name $cell] [sta::sta_to_db_pin $pin]
+                dict lappend over [[sta::sta_to_db_inst $cell] getName] [sta::sta_to_db_pin $pin]
             }
         }
     }
@@ -346,6 +346,64 @@ proc size_clock_buffers {} {
     }
 }
 
+size_clock_buffers
+
+# LONG WIRES
+# The builder's top levels and the copies split off at SRAMs can leave a load hundreds of microns from its driver
+# (918 um from a delay buffer to the core access gate, 210 ps at its clock pin at the slow corner), where a larger
+# driver gains little. A load that still sees more than 130 ps more than 300 um from its driver gets a buf_8
+# halfway, shared with the other such loads within 100 um of it, and the sizes are judged again. A clock gate has
+# one small size only, so any slow load of a gate gets one.
+set reach [expr {300 * [$block getDbUnitsPerMicron]}]
+set near [expr {100 * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+dict for {name pins} [clock_pins_over 0.130] {
+    set inst [$block findInst $name]
+    set driver [$inst getFirstOutput]
+    set net [$driver getNet]
+    lassign [location_of $driver] driver_x driver_y
+    set limit [expr {[string match *lgcp* [[$inst getMaster] getName]] ? 0 : $reach}]
+    set far_loads {}
+    foreach iterm $pins {
+        lassign [location_of $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+            lappend far_loads [list $x $y $iterm]
+        }
+    }
+    while {[llength $far_loads]} {
+        lassign [lindex $far_loads 0] first_x first_y
+        set group {}
+        set rest {}
+        foreach load $far_loads {
+            lassign $load x y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $near} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set far_loads $rest
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_wire_$repeaters]
+        set branch [odb::dbNet_create $block clknet_wire_$repeaters]
+        $branch setSigType CLOCK
+        set x 0
+        set y 0
+        foreach load $group {
+            lassign $load load_x load_y iterm
+            $iterm disconnect
+            $iterm connect $branch
+            incr x $load_x
+            incr y $load_y
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $branch
+        $repeater setLocation [expr {($driver_x + $x / [llength $group]) / 2}] [expr {($driver_y + $y / [llength $group]) / 2}]
+        $repeater setPlacementStatus PLACED
+        incr repeaters
+    }
+}
+global_connect
+puts "Clock repeaters on long wires: $repeaters"
 size_clock_buffers
 
 # BRANCH BALANCE
@@ -617,59 +675,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 
-# LONG WIRES
-# The builder's top levels, the copies split off at SRAMs and trimmed delay chains can leave a load hundreds of
-# microns from its driver (918 um from a delay buffer to the core access gate, 210 ps at its clock pin at the slow
-# corner), where a larger driver gains little. A load that still sees more than 130 ps more than 300 um from its
-# driver gets a buf_8 halfway, shared with the other such loads within 100 um of it, and the sizes are judged again.
-set reach [expr {300 * [$block getDbUnitsPerMicron]}]
-set near [expr {100 * [$block getDbUnitsPerMicron]}]
-set repeaters 0
-dict for {name pins} [clock_pins_over 0.130] {
-    set driver [[$block findInst $name] getFirstOutput]
-    set net [$driver getNet]
-    lassign [location_of $driver] driver_x driver_y
-    set far_loads {}
-    foreach iterm $pins {
-        lassign [location_of $iterm] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-            lappend far_loads [list $x $y $iterm]
-        }
-    }
-    while {[llength $far_loads]} {
-        lassign [lindex $far_loads 0] first_x first_y
-        set group {}
-        set rest {}
-        foreach load $far_loads {
-            lassign $load x y
-            if {abs($x - $first_x) + abs($y - $first_y) <= $near} {
-                lappend group $load
-            } else {
-                lappend rest $load
-            }
-        }
-        set far_loads $rest
-        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_wire_$repeaters]
-        set branch [odb::dbNet_create $block clknet_wire_$repeaters]
-        $branch setSigType CLOCK
-        set x 0
-        set y 0
-        foreach load $group {
-            lassign $load load_x load_y iterm
-            $iterm disconnect
-            $iterm connect $branch
-            incr x $load_x
-            incr y $load_y
-        }
-        [$repeater findITerm A] connect $net
-        [$repeater findITerm X] connect $branch
-        $repeater setLocation [expr {($driver_x + $x / [llength $group]) / 2}] [expr {($driver_y + $y / [llength $group]) / 2}]
-        $repeater setPlacementStatus PLACED
-        incr repeaters
-    }
-}
-global_connect
-puts "Clock repeaters on long wires: $repeaters"
+# Delay buffers change the loads of the nets that they join, so the sizes are judged once more
 size_clock_buffers
 
 # TIMING REPAIR
