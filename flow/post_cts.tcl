@@ -302,10 +302,11 @@ split_across_srams
 split_across_srams
 
 # LEAF SIZES
-# Leaves and repeaters are buf_4. One whose loads see more than 130 ps of transition at the slow corner, a
+# Leaves and repeaters are buf_4. One whose loads see more than 115 ps of transition at the slow corner, a
 # long or heavy leaf, takes the next size up, so that every clock pin stays within the 150 ps limit with the
-# routed wire. A larger buffer loads its parent more, so the passes go on until no buffer changes. Every buffer
-# is judged before any changes in a pass, since a changed load drops its net's estimate until the next one.
+# routed wire. Global routes read up to 25% above this placement estimate on branch nets in release 1.1. A larger
+# buffer loads its parent more, so the passes go on until no buffer changes. Every buffer is judged before any
+# changes in a pass, since a changed load drops its net's estimate until the next one.
 proc clock_pins_over {limit} {
     estimate_parasitics -placement
     set over [dict create]
@@ -331,7 +332,7 @@ proc size_clock_buffers {} {
     set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     for {set pass 1} {$pass <= 5} {incr pass} {
         set resized 0
-        foreach name [dict keys [clock_pins_over 0.130]] {
+        foreach name [dict keys [clock_pins_over 0.115]] {
             set inst [$block findInst $name]
             set master [[$inst getMaster] getName]
             if {[string match clkbuf_* $name] && [dict exists $sizes $master]} {
@@ -351,22 +352,36 @@ size_clock_buffers
 # LONG WIRES
 # The builder's top levels and the copies split off at SRAMs can leave a load hundreds of microns from its driver
 # (918 um from a delay buffer to the core access gate, 210 ps at its clock pin at the slow corner), where a larger
-# driver gains little. A load that still sees more than 130 ps more than 300 um from its driver gets a buf_8
-# halfway, shared with the other such loads within 100 um of it, and the sizes are judged again. A clock gate has
-# one small size only, so any slow load of a gate gets one.
-set reach [expr {300 * [$block getDbUnitsPerMicron]}]
-set near [expr {100 * [$block getDbUnitsPerMicron]}]
+# driver gains little. A load more than 400 um from its driver, or more than 250 um and seeing over 115 ps, gets
+# a buf_8 halfway, shared with the other such loads within 100 um of it, and the sizes are judged again. The
+# distance alone decides beyond 400 um, since the placement estimate missed such wires by up to 50 ps. A clock gate
+# has one small size only, so any slow load of a gate gets one.
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set near [expr {100 * $dbu}]
+set slow_loads [clock_pins_over 0.115]
 set repeaters 0
-dict for {name pins} [clock_pins_over 0.130] {
-    set inst [$block findInst $name]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set gate [string match *lgcp* [[$inst getMaster] getName]]
+    if {!$gate && ![string match clkbuf_* $name] && ![string match delaybuf_* $name]} {
+        continue
+    }
     set driver [$inst getFirstOutput]
+    if {$driver eq "NULL" || [$driver getNet] eq "NULL"} {
+        continue
+    }
     set net [$driver getNet]
     lassign [location_of $driver] driver_x driver_y
-    set limit [expr {[string match *lgcp* [[$inst getMaster] getName]] ? 0 : $reach}]
+    set slow [expr {[dict exists $slow_loads $name] ? [dict get $slow_loads $name] : {}}]
     set far_loads {}
-    foreach iterm $pins {
+    foreach iterm [loads_of $net] {
         lassign [location_of $iterm] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > 400 * $dbu || ($iterm in $slow && ($gate || $distance > 250 * $dbu))} {
             lappend far_loads [list $x $y $iterm]
         }
     }
@@ -397,7 +412,9 @@ dict for {name pins} [clock_pins_over 0.130] {
         }
         [$repeater findITerm A] connect $net
         [$repeater findITerm X] connect $branch
-        $repeater setLocation [expr {($driver_x + $x / [llength $group]) / 2}] [expr {($driver_y + $y / [llength $group]) / 2}]
+        set x [expr {($driver_x + $x / [llength $group]) / 2}]
+        set y [expr {($driver_y + $y / [llength $group]) / 2}]
+        $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
         incr repeaters
     }
@@ -409,15 +426,12 @@ size_clock_buffers
 # BRANCH BALANCE
 # The tree builder pads the smaller branches to the datapath branch with chains of delay buffers, by its own
 # estimate of that branch, and trial trees came out with those branches 0.3 to 0.5 ns late at the slow corner.
-# Every branch is brought to the mean arrival of clk's registers at the slow corner, from which the port budgets
-# also count. A chain gives back as many buffers as its registers' mean arrival lies beyond it, counted in the
-# chain's own delay per buffer. Only outermost chains change in a pass, since a chain inside another moves with it.
+# Every branch is brought to the mean arrival of its clock's registers at the slow corner, from which the port
+# budgets also count. A chain gives back as many buffers as its registers' mean arrival lies beyond it, counted
+# in the chain's own delay per buffer. Only outermost chains change in a pass, since a chain inside another moves
+# with it.
 proc is_delay_buffer {inst} {
     return [string match delaybuf_* [$inst getName]]
-}
-
-proc loads_of {net} {
-    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
 proc chain_from {first} {
@@ -459,20 +473,42 @@ proc below {net arrivals} {
     return [list $sinks $chains]
 }
 
+# Register clock pins of each clock and their arrival at the slow corner, and the clock of each
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach clock {clk pclk} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "" && $arrival < 1e10} {
+                set iterm [sta::sta_to_db_pin $pin]
+                dict set arrivals "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" $arrival
+                dict set ::clock_of "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" $clock
+            }
+        }
+    }
+    return $arrivals
+}
+
+# Mean arrival of each clock's registers, and the one that a group of sinks is brought to
+proc clock_means {arrivals} {
+    set groups [dict create]
+    dict for {key arrival} $arrivals {
+        dict lappend groups [dict get $::clock_of $key] $arrival
+    }
+    return [dict map {clock values} $groups {mean_of $values}]
+}
+
+proc target_of {sinks} {
+    return [dict get $::targets [dict get $::clock_of [lindex $sinks 0]]]
+}
+
 proc mean_of {values} {
     return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
 for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
-    set arrivals [dict create]
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival < 1e10} {
-            set iterm [sta::sta_to_db_pin $pin]
-            dict set arrivals "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" $arrival
-        }
-    }
+    set arrivals [register_arrivals]
     set chains [dict create]
     set outer [dict create]
     foreach inst [$block getInsts] {
@@ -495,7 +531,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         }
     }
     if {$pass == 1} {
-        set target [mean_of [dict values $arrivals]]
+        set ::targets [clock_means $arrivals]
     }
     set removed 0
     set changed {}
@@ -509,7 +545,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {![llength $sinks] || [llength [lmap other $containing {expr {$other in $changed ? 1 : [continue]}}]]} {
             continue
         }
-        set late [expr {[mean_of [lmap key $sinks {dict get $arrivals $key}]] - $target}]
+        set late [expr {[mean_of [lmap key $sinks {dict get $arrivals $key}]] - [target_of $sinks]}]
         set start [get_property [get_pins $name/A] arrival_max_rise]
         set end [get_property [get_pins [[lindex $chain end] getName]/X] arrival_max_rise]
         set step [expr {max(0.01, ($end - $start) / [llength $chain])}]
@@ -558,7 +594,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                 [llength $chain] $step]
         }
     }
-    puts [format "Branch balance pass %d: target %.3f ns, %d delay buffers removed" $pass $target $removed]
+    puts [format "Branch balance pass %d: clk %.3f ns, pclk %.3f ns, %d delay buffers removed" $pass \
+        [dict get $::targets clk] [dict get $::targets pclk] $removed]
     if {!$removed} {
         break
     }
@@ -607,14 +644,7 @@ proc delay_before {iterm count location} {
 set step 0.105
 for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
-    set arrivals [dict create]
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival < 1e10} {
-            set iterm [sta::sta_to_db_pin $pin]
-            dict set arrivals "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" $arrival
-        }
-    }
+    set arrivals [register_arrivals]
     set added 0
     set moved [dict create]
 
@@ -635,7 +665,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {![llength $sinks] || [llength $nested] || [llength $loads] != 1} {
             continue
         }
-        set early [expr {$target - [mean_of [lmap key $sinks {dict get $arrivals $key}]]}]
+        set early [expr {[target_of $sinks] - [mean_of [lmap key $sinks {dict get $arrivals $key}]]}]
         set count [expr {int(floor($early / $step + 0.5))}]
         if {$count > 0} {
             foreach key $sinks {
@@ -660,7 +690,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {![llength $sinks] || [dict exists $moved [lindex $sinks 0]]} {
             continue
         }
-        set early [expr {$target - [mean_of [lmap key $sinks {dict get $arrivals $key}]]}]
+        set early [expr {[target_of $sinks] - [mean_of [lmap key $sinks {dict get $arrivals $key}]]}]
         set count [expr {int(floor($early / $step + 0.5))}]
         if {$count > 0} {
             delay_before [$gate findITerm CLK] $count [$gate getLocation]
@@ -669,7 +699,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             puts [format "Gate %s: %.3f ns early, %d delay buffers added" [$gate getName] $early $count]
         }
     }
-    puts [format "Early branches pass %d: target %.3f ns, %d delay buffers added" $pass $target $added]
+    puts [format "Early branches pass %d: %d delay buffers added" $pass $added]
     if {!$added} {
         break
     }
