@@ -472,24 +472,35 @@ most of the tree's power.
 Structure
 ~~~~~~~~~
 
-* The root of ``clk`` is a buf_16 (``clkbuf_root_clk``) in the free strip
-  under its pin. The port's driver then charges about 20 fF instead of some
-  800 um of wire to the middle of the core (about 125 fF at 0.156 fF/um).
-* Each root gate stands at the middle of the group that it feeds. The other
-  clock gates stay where placement puts them.
+* The root of each clock is a buf_16 (``clkbuf_root_clk``,
+  ``clkbuf_root_pclk``) in the free strip under its pin. The port's driver
+  then charges about 20 fF instead of some 800 um of wire to the middle of the
+  core (about 125 fF at 0.156 fF/um). Where the builder's first buffers lie
+  more than 400 um from the pin, a second buf_16 stands amid them.
+* Every clock gate stands at the middle of the box around its sinks, which is
+  where the builder puts the first buffer below it. The kit has one gate size
+  (sg13g2_slgcp_1), which cannot drive a long wire within the 150 ps limit.
 * The datapath gate is built three times, with one enable, clock and test
   enable: the taps (``u_ffe0``, ``u_ffe1``, 1,266 sinks with the two tap
   gates), the traceback (457 sinks, the 48 row gates and four banks among
   them) and the loop (971 sinks). As one gate, its 2,643 sinks would spread
   over the whole core, 13 to 14 buffers deep, and set the insertion delay
-  that every other branch is padded to. Each copy is 6 to 9 buffers deep. The
-  copies are a netlist change of the flow, and the equivalence check proves
-  gates as enables.
-* A gate that feeds other gates (the three datapath copies and the core
+  that every other branch is padded to. The copies are a netlist change of
+  the flow, and the equivalence check proves gates as enables.
+* A root gate whose loads lie north and south of an SRAM gets a copy on the
+  same enable, clock and test enable for the smaller side, and each part is
+  checked once more. An SRAM clock pin whose side of its bank holds fewer
+  loads than the other is split off with them onto a gate of its own. The
+  builder moves a branch point that falls on a bank to the nearest free site,
+  so a branch across a bank drives its far side through 400 to 700 um of wire.
+  On the base placement this gives the loop, the taps (twice), the traceback
+  and the core access gate a copy each, and the last-good bank's clock a gate
+  of its own.
+* A gate that feeds other gates (the datapath gate and its copies, the core
   access gate) gets a buf_16 beside its output. The tree builder makes two
   trees below such a gate, one for its registers and one for the gates, and
-  can put the second one's root up to 750 um away. On that wire the kit's
-  only gate size (sg13g2_slgcp_1) gives about 1 ns of slew.
+  can put the second one's root up to 750 um away, where the gate alone gives
+  about 1 ns of slew.
 
 Buffers and distance
 ~~~~~~~~~~~~~~~~~~~~
@@ -502,33 +513,39 @@ which leaves room under the 150 ps limit for the routed wire. Repeaters are
 buf_4 too, every 200 um. That distance of wire carries about 31 fF at
 0.156 fF/um, so a repeater is loaded like a leaf, and its wire resistance
 (about 270 ohm) adds about 5 ps. Branch points and the builder's delay
-buffers are buf_8. On the base layout of release 1.1 the tree has 754
-buf_4, 685 buf_8, 67 delay buffers, 31 buf_16, 458 dummy loads and 67 gates.
+buffers are buf_8. Clock gates are the builder's macro sinks, and gates of
+one cluster lie within 150 um of each other.
 
-After the tree is built, three steps correct what the builder's own estimate
-misses:
+After the tree is built, these steps correct what the builder's own estimate
+misses, in this order:
 
-* A clock buffer with loads on both sides of an SRAM is split by side, a
-  copy on the same input net taking the loads past the SRAM
-  (``flow/clock_sizes.tcl``). The tree builder clusters sinks without regard
-  to the SRAMs, and the placement estimate does not see the wire round a
-  bank. The split runs twice, so that a copy whose own loads still lie on
-  both sides of an SRAM is split again. On the base placement the first pass
-  splits 29 buffers and the second 17.
-* A clock buffer whose loads see more than 130 ps at the slow corner (a long
-  or heavy leaf, or an SRAM clock pin hung on a leaf) takes the next size up,
-  in two passes.
-* Delay buffers stay only where a measured skew needs them. The builder pads
-  every branch to its own estimate of the longest one, which leaves the
-  smaller branches late against the datapath branches. A chain of delay
-  buffers gives back as many buffers as its registers' mean arrival at the
-  slow corner lies beyond the mean of the registers that no chain reaches.
+* A sink that the builder hung on a branch net, one buffer earlier than the
+  rest of its group, moves to the nearest leaf with room.
+* A leaf with loads on both sides of an SRAM is split by side, a copy on the
+  same input net taking the loads past the SRAM (``flow/clock_sizes.tcl``),
+  since the placement estimate does not see the wire round a bank. The split
+  runs twice, so that a copy whose own loads still straddle an SRAM is split
+  again. Branch buffers are not split, because a copy placed among far branch
+  buffers drives them through a long wire and arrives late.
+* A clock buffer whose loads see more than 115 ps at the slow corner takes the
+  next size up, until no buffer changes. Every buffer is judged before any
+  changes in a pass, because a changed load drops its net's estimate until the
+  next one. The margin under the limit covers the global routes, which read up
+  to 25% above the placement estimate on branch nets.
+* A load more than 400 um from its driver, or more than 250 um and seeing over
+  115 ps, gets a buf_8 halfway, and the sizes are judged again. So does any
+  slow load of a gate. Beyond 400 um the placement estimate misses the global
+  routes by up to 50 ps, so the distance alone decides there.
+* Every branch is brought to the mean arrival of its clock's registers at the
+  slow corner, to which the port budgets also count. A chain of delay buffers
+  gives back as many buffers as its registers lie late, and the buffers left
+  are spread again along its wire, chains that hang on other chains included.
+  A chain or a gate whose registers come early gets delay buffers.
+* The sizes are judged once more, since the delay buffers change the loads of
+  the nets that they join.
 
-Only the root gates are moved, ``pclk`` has no root buffer, and the chains
-are not trimmed to the datapath registers' mean. A tree with those changes
-(every gate at the middle of its sinks, a ``pclk`` root and that trimming,
-among others) brings the output buffer's and configuration capture's
-registers out late against the datapath loop, past the port skew limit.
+The tree of release 1.1 and this one are compared group by group in the clock
+skew record of the runs.
 
 Scan chains
 ~~~~~~~~~~~

@@ -35,8 +35,9 @@ if {[env_var_exists_and_non_empty GAKYID_STEP_REGIONS]} {
 # registers on both sides of a bank drives the far side through several hundred microns of wire. In release 1.1
 # the loop's branches across the middle traceback pair saw up to 260 ps at the slow corner and arrived 0.2 ns
 # after the near side. A root gate whose loads lie north and south of an SRAM therefore gets a copy on the same
-# enable, clock and test enable for the far side, so that each side has a tree of its own and the builder balances
-# them as root gates. Only the north-south sense is checked, since every bank is far wider than tall.
+# enable, clock and test enable for the side with fewer loads, so that each side has a tree of its own and the
+# builder balances them as root gates. Only the north-south sense is checked, since every bank is far wider than
+# tall.
 set sram_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

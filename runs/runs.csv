@@ -52,3 +52,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-make-signoff,00dac64,eco,0.136,0.00,0.047,0,0,759007,ECO stage alone at 00dac64 on a copy of run 11's base: patch routing passes 12/14/3/1/1/0 violations with one datapath clock leaf released; sign-off of the ECO passed every check but the record (compared with release 1.0's row)
 2026-12-25-make-signoff,00dac64,signoff,0.177,0.00,0.046,0,0,754985,make signoff run 12 (release 1.1) base: SIGNOFF PASS (30 checks); base equal to run 11 to the byte; power 92.0 mW; every own step passed
 2026-12-25-make-signoff,00dac64,signoff,0.136,0.00,0.047,0,0,759007,make signoff run 12 (release 1.1) ECO: SIGNOFF PASS (31 checks); 266 cells added and 8 antenna diodes; power 92.3 mW; every own step passed; 2 h 06 min for the whole run
+2026-12-25-clock-skew,2524989,4_cts,,,,,,721159,tree rules after release 1.1 on its 3_place.odb: root gates copied per SRAM side; slow clk skew 0.339 ns (0.872 in 1.1) mean 2.811 ns; worst tree-cell input 147 ps placement estimate (469); 778 hold buffers (981); tree 17.80 mW (17.42)
+2026-12-25-clock-skew,2524989,5_1_grt,-0.01,-0.01,0.10,0,,749217,global route of the tree above: slow clk skew 0.606 ns (1.057 in 1.1) on the global routes; worst tree-cell input 125 ps (463); 928 hold buffers (1339); setup and hold after the second repair
