@@ -311,11 +311,13 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	$(ECO_ORFS) do-6_report do-gds
 
 # Each routing pass is a session of its own. A pass that leaves violations names the held nets round them,
-# which the next pass routes too; the seventh is the last.
+# which the next pass routes too; the seventh is the last, or the pass given as the fifth argument. The sixth
+# argument sets variables for the router's sessions.
 define route_passes
 	rm -f $(3)/$(2)_release.txt $(3)/$(2)_clock_release.txt $(3)/$(2)_retry
-	for pass in 1 2 3 4 5 6 7; do \
-	    ECO_WORK=$(3) ECO_ROUTE=$(1) ECO_PASS=$$pass $(4) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py \
+	for pass in $$(seq $(or $(5),7)); do \
+	    ECO_WORK=$(3) ECO_ROUTE=$(1) ECO_PASS=$$pass ECO_PASSES=$(or $(5),7) $(6) $(4) run \
+	        RUN_SCRIPT=$(CURDIR)/flow/eco/route_changed.py \
 	        RUN_LOG_NAME_STEM=eco_route_$(1)_$$pass && break; \
 	    [ -f $(3)/$(2)_retry ] || exit 1; \
 	    rm $(3)/$(2)_retry; \
@@ -350,7 +352,7 @@ $(METAL_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yos
 	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_WORK=$(METAL_WORK) \
 	    $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/assign_spares.py RUN_LOG_NAME_STEM=assign_spares
 	openroad -python -exit flow/eco/clock_nets.py --odb $(METAL_WORK)/patched.odb --out $(METAL_WORK)/clock_nets.txt
-	$(call route_passes,patch,routed,$(METAL_WORK),$(METAL_ORFS))
+	$(call route_passes,patch,routed,$(METAL_WORK),$(METAL_ORFS),10,ECO_JUMPERS=1)
 	for mode in func shift; do for corner in slow fast; do \
 	    ECO_WORK=$(METAL_WORK) ECO_IN=routed.odb ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc \
 	        ECO_ANTENNA=$$([ $$mode$$corner = funcslow ] && echo check) \

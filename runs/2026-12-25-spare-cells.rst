@@ -70,3 +70,34 @@ that already had 8 loads. With taps chosen where the tree has room it used
 275 spares: 230 gates, 24 flops, 10 buffers for the fanout limit and 11
 isolating buffers (the eight ``cfg_margin`` bits, ``head_frame_start``,
 ``c11_update``'s base enable and the compare's result).
+
+Metal-only ECO, first runs
+--------------------------
+
+Both ran ``make eco-metal`` (8 threads) on the second base run with spares
+(release 1.1's tree, commit 9bb0753's predecessor, whose tie nets still shared
+their cells' names), with the base held by ``make -o``.
+
+*First run.* The assigner found 842 free spares, set aside 77 whose pins lie
+under clock wiring and counted 428 under signal wiring only, and used 271
+(230 gates, 24 flops, 10 fanout and 7 isolating buffers). Four ``cfg_margin``
+bits found no free buffer near the configuration group, whose other buffers
+lie under clock wiring, and keep their unbuffered branch. Routing released 224
+held signal nets and one datapath clock leaf (``clknet_leaf_128_clk_gate_step_regs``,
+named by a violation after two passes) and ended with 2 Metal2 spacing
+violations after the seventh pass. Timing of the changed nets at slow in the
+func mode read +0.752 ns setup and +0.355 ns hold, but the antenna check found
+8 violations on 5 routed nets (cumulative ratio up to 372 against 200 on
+Metal4), among them two new branches of 700 um and more, and the run stopped
+there.
+
+::
+
+    route_changed: pass 7, 2 violations
+    repair_changed: slow gakyid_cmb_func.sdc: 462 endpoints, worst setup 0.752 ns, worst hold 0.355 ns
+    repair_changed: 0 setup and 0 hold misses within the margins, 8 antenna violations
+
+A metal-only change can add no diode, so the router's sessions of the metal
+ECO now run ``repair_antennas -jumper_only`` on the global routes, which hops
+a long net to a higher layer near its gates, and the metal ECO gets ten
+routing passes instead of seven.

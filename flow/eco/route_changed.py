@@ -27,7 +27,8 @@ parser.add_argument("--new-cells", default=f"{work}/{files[2]}", help="instances
 parser.add_argument("--clock-nets", default=f"{work}/clock_nets.txt", help="clock nets, released only as a last resort (see below)")
 parser.add_argument("--odb", default=f"{work}/{files[3]}", help="database into which the routes are copied")
 parser.add_argument("--out", default=f"{work}/{files[4]}", help="routed database")
-parser.add_argument("--passes", type=int, nargs=2, default=[int(os.environ.get("ECO_PASS", "1")), 7],
+parser.add_argument("--passes", type=int, nargs=2,
+                    default=[int(os.environ.get("ECO_PASS", "1")), int(os.environ.get("ECO_PASSES", "7"))],
                     metavar=("PASS", "LAST"), help="this pass and the last, which runs the router to the end")
 parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_CORES", "4")))
 args = parser.parse_args()
@@ -231,6 +232,10 @@ tcl("set_global_routing_layer_adjustment Metal3 0.5")
 tcl(f"set_global_routing_layer_adjustment Metal4-{os.environ['MAX_ROUTING_LAYER']} 0.15")
 report = os.path.splitext(args.out)[0] + "_drc.rpt"
 tcl("global_route -verbose")
+# A metal-only change can add no diode, so long new nets over the antenna ratio hop layers near their gates
+# instead; the global routes' jumpers guide the detailed router
+if os.environ.get("ECO_JUMPERS") == "1":
+    tcl("repair_antennas -jumper_only -iterations 3")
 final = args.passes[0] == args.passes[1]
 # Left violations stopped falling after about six iterations, so the passes are kept short
 tcl(f"detailed_route -droute_end_iter {24 if final else 10} -verbose 1 -output_drc {report}")
