@@ -342,7 +342,7 @@ eco-metal: $(METAL_RESULTS)/6_final.gds
 
 $(METAL_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v flow/eco/spare_liberty.py \
                               flow/eco/assign_spares.py flow/eco/patch_ports.py flow/eco/clock_nets.py flow/eco/route_changed.py \
-                              flow/eco/repair_changed.py
+                              flow/eco/repair_changed.py flow/eco/spare_diodes.py
 	rm -rf $(METAL_WORK) $(METAL_RESULTS)
 	mkdir -p $(METAL_WORK) $(METAL_RESULTS) $(METAL_REPORTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(METAL_RESULTS)/
@@ -353,16 +353,38 @@ $(METAL_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yos
 	    $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/assign_spares.py RUN_LOG_NAME_STEM=assign_spares
 	openroad -python -exit flow/eco/clock_nets.py --odb $(METAL_WORK)/patched.odb --out $(METAL_WORK)/clock_nets.txt
 	$(call route_passes,patch,routed,$(METAL_WORK),$(METAL_ORFS),10,ECO_JUMPERS=1)
+	$(MAKE) --no-print-directory metal-antenna-repair
 	for mode in func shift; do for corner in slow fast; do \
-	    ECO_WORK=$(METAL_WORK) ECO_IN=routed.odb ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc \
+	    ECO_WORK=$(METAL_WORK) ECO_IN=routed_repair.odb ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc \
 	        ECO_ANTENNA=$$([ $$mode$$corner = funcslow ] && echo check) \
 	        $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_check_$${mode}_$$corner \
 	        || exit 1; \
 	done; done
-	cp $(METAL_WORK)/routed.odb $(METAL_RESULTS)/6_1_fill.odb
+	cp $(METAL_WORK)/routed_repair.odb $(METAL_RESULTS)/6_1_fill.odb
 	for file in 6_1_fill.sdc 6_final.sdc mem.json; do cp $(BASE_RESULTS)/$$file $(METAL_RESULTS)/; done
 	cp $(BASE_REPORTS)/scan_chains.txt $(METAL_REPORTS)/
 	$(METAL_ORFS) do-6_report do-gds
+
+# A gate pin of the routed change over the antenna rules takes the nearest free spare diode, and its net is
+# routed again, in up to three rounds. The nets and clock nets that the rounds route are gathered for the frozen
+# check.
+.PHONY: metal-antenna-repair
+metal-antenna-repair:
+	rm -f $(METAL_WORK)/routed_repair.odb $(METAL_WORK)/metal_repair_nets.txt $(METAL_WORK)/metal_repair_clock_release.txt
+	touch $(METAL_WORK)/metal_repair_nets.txt $(METAL_WORK)/metal_repair_clock_release.txt
+	for round in 1 2 3; do \
+	    ECO_WORK=$(METAL_WORK) ECO_IN=$$([ $$round = 1 ] && echo routed.odb || echo routed_repair.odb) \
+	        $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/spare_diodes.py RUN_LOG_NAME_STEM=spare_diodes_$$round || exit 1; \
+	    [ -s $(METAL_WORK)/repair_cells.txt ] || break; \
+	    $(MAKE) --no-print-directory metal-route-repair || exit 1; \
+	    cat $(METAL_WORK)/routed_repair_nets.txt >> $(METAL_WORK)/metal_repair_nets.txt; \
+	    [ ! -f $(METAL_WORK)/routed_repair_clock_release.txt ] || \
+	        cat $(METAL_WORK)/routed_repair_clock_release.txt >> $(METAL_WORK)/metal_repair_clock_release.txt; \
+	done
+
+.PHONY: metal-route-repair
+metal-route-repair:
+	$(call route_passes,repair,routed_repair,$(METAL_WORK),$(METAL_ORFS),10,ECO_JUMPERS=1)
 
 # ECO ROUTING TRIAL
 # One buffer placed and routed on the base's final database by the ECO's own steps, as variant trial
@@ -617,8 +639,8 @@ step-metal-clock-slew:
 	$(MAKE) --no-print-directory clock-slew VARIANT=metal
 
 # Every net that the router did not route keeps its wiring, and a clock net only where the router listed it
-METAL_ROUTED := $(METAL_WORK)/routed_nets.txt $(wildcard $(METAL_WORK)/routed_repair_nets.txt)
-METAL_RELEASED := $(METAL_WORK)/routed_clock_release.txt $(METAL_WORK)/routed_repair_clock_release.txt
+METAL_ROUTED := $(METAL_WORK)/routed_nets.txt $(METAL_WORK)/metal_repair_nets.txt
+METAL_RELEASED := $(METAL_WORK)/routed_clock_release.txt $(METAL_WORK)/metal_repair_clock_release.txt
 step-check-metal-frozen:
 	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb \
 	    --eco $(METAL_RESULTS)/6_final.odb --released $(METAL_RELEASED) --routed $(METAL_ROUTED)
