@@ -9,8 +9,9 @@
 #   clock buffers whose loads see more than 140 ps at the slow corner take the next size;
 #   drivers of nets over a load or transition limit take the next size;
 #   load and transition again by design repair with a margin of 5% (the 20% of the earlier stages covered
-#   estimates), setup to a margin of 0.12 ns and hold to 0.05 ns, both corners loaded (the specification's release
-#   targets are +0.10 ns and +0.03 ns at sign-off).
+#   estimates), setup to a margin of 0.08 ns and hold to 0.05 ns, both corners loaded (sign-off of base run B2
+#   read +0.023 ns of hold at fast with 0.02 ns here, against a target of +0.03 ns). A setup margin of 0.12 ns
+#   stopped the repair with RSZ-0074 on a net whose global route it could not read.
 # Every other cell is locked while the new and resized ones are legalized, and only the nets of new, resized,
 # moved or reconnected cells are routed again, by incremental global routing and the detailed router. A round that
 # changes nothing writes routed_repair_done and no database; one that changes cells writes 5_2_route.odb again,
@@ -150,7 +151,7 @@ routed_repair_read_spef $results
 
 # DATA REPAIR
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin 0.12 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.08 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 puts "Routed repair round $round, after (extraction, and global routes on the nets that the repair changed):"
 report_worst_slack -max

@@ -101,3 +101,63 @@ A metal-only change can add no diode, so the router's sessions of the metal
 ECO now run ``repair_antennas -jumper_only`` on the global routes, which hops
 a long net to a higher layer near its gates, and the metal ECO gets ten
 routing passes instead of seven.
+
+Base run B2 and the metal-only ECO on it
+----------------------------------------
+
+Base run B2 is ``make gds`` of commit d0b8e90 (7 threads, from the spare
+base's synthesis and floorplan): the spare pool as built and the clock tree
+rules of the clock skew record. The sign-off command ran on it (6 threads).
+29 checks passed. DRC failed on one NW.b1 marker at (507.84, 917.37) um, where
+fillers stood in a row next to the converged bank's top edge: ``flow/fill.tcl``
+had removed every hard blockage before the fillers, the floorplan's keep-outs
+at the SRAMs among them, and release 1.1 left those sites empty. It now
+removes only the one-row spare blockages (e4cc4db, 336 of 344 hard blockages
+on B2's routed database, the 8 keep-outs stay). The record check failed
+because the figures are new.
+
+::
+
+    fail rule/NW.b1: 1 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (507.84, 917.37) in gakyid_cmb
+    pass setup/func/slow_1p08V_125C: 0.11706 ns (at least 0), u_ffe0.taps[33]$_DFF_PN0_/Q to u_ffe0.f1_sum_i[11]$_DFF_PN0_/D
+    pass hold/func/fast_1p32V_m40C: 0.022824 ns (at least 0), u_fifo1.pin_symbol[18]$_DFF_PN0_/Q to u_fifo1.u_sram.u_macro/A_DIN[18]
+
+Hold at fast stays above zero but under the release's +0.03 ns, on a FIFO 1
+pin register to its SRAM's data input. The routed repair held hold to
+0.02 ns; it now aims at 0.05 ns, and setup at 0.12 ns (0705720).
+
+=====================================  ==============  ==============
+Figure (sign-off command)              Release 1.1     B2
+=====================================  ==============  ==============
+Setup, func, slow                      +0.177 ns       +0.117 ns
+Hold, func, fast                       +0.046 ns       +0.023 ns
+clk skew, slow                         0.885 ns        0.347 ns
+Port skew                              0.386 ns        0.180 ns
+Register clock-pin slew, typ           97.6 ps         93.2 ps
+Power, workload, typical               92.0 mW         92.9 mW
+Clock tree cells                       15.0 mW         16.0 mW
+IR drop                                0.168%          0.182%
+Placed cells                           49,059          49,610
+Wire length                            2.64 m          2.67 m
+=====================================  ==============  ==============
+
+``make clock-slew`` on B2 passed at every corner in both modes: 8,944 tree
+pins within 150 ps, worst 136.0 ps at slow (a FIFO 0 register's clock pin),
+100.6 ps at typ and 81.8 ps at fast (a FIFO 0 read clock buffer's input).
+
+*Metal-only ECO on B2* (``make eco-metal`` of commit 0705720, 6 threads,
+base held by ``make -o``). The assigner used 273 spares (230 gates, 24 flops,
+10 fanout and 9 isolating buffers), set aside 71 under clock wiring, and the
+routes ended clean after seven passes with no clock net released. The first
+antenna check found 3 gate pins over the ratio, and one round of spare diodes
+(25 to 139 um from the pins) cleared them, so 276 spares are used in all.
+On the changed nets the flow read +0.735 ns setup at slow and +0.131 ns hold
+at fast. The project's frozen check passed (46,887 held signal nets, 1,631
+clock nets and both supplies unchanged, 677 nets routed by the ECO), and
+failed as it must on the two planted faults (the wiring of ``clk_gate_acc_south``
+and of ``_00214_`` removed). In the sign-off command ``[frozen]`` passed with
+``base_layers``, ``clock_tree``, ports, pins, pin order and outline unchanged,
+and equivalence with the resynthesised ECO RTL passed, as did crossings,
+slack, antenna and LVS. C11's setup slack at slow is 1.885 ns (from a
+``margin_frame`` spare to ``c11_update``), and C10 to C11 keeps 3.135 ns
+(``make loop-report VARIANT=metal``).

@@ -43,6 +43,28 @@ below is from make signoff run 12 of commit 00dac64: the sign-off command,
 | Scan | full scan, chains within one domain | 8 chains, 4,997 flops | 8 chains, 5,021 flops |
 | Sign-off command | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks |
 
+### Toward release 1.2
+
+Release 1.2 puts 1,090 spare cells (12,503 um2, 1.99% of the cell area) into
+the base and builds the ECO revision as a metal-only change on them
+(specification, section Spare cells and metal-only change), with a clock tree
+that meets 150 ps at every tree pin. It is not released. The figures below
+come from development runs, not from one make signoff run: base run B2 is
+`make gds` of commit d0b8e90 with the sign-off command run on it, and the
+metal-only ECO ran on that base with commit 0705720
+([spare cells record](runs/2026-12-25-spare-cells.rst)).
+
+| Target (release 1.2) | Base run B2 | Release 1.1 base |
+|---|---|---|
+| Sign-off command | 29 passed; drc (one NW.b1 marker, mended in e4cc4db) and record (new figures) failed | PASS |
+| Setup at slow >= +0.10 ns, func / shift | +0.117 / +2.123 ns | +0.177 / +2.051 ns |
+| Hold at fast >= +0.03 ns, func / shift | +0.023 / +0.023 ns (missed; repair margin raised in 0705720) | +0.046 / +0.046 ns |
+| Clock slew at every tree pin <= 150 ps | 136.0 / 100.6 / 81.8 ps at slow / typ / fast, both modes (8,944 pins) | 360.7 ps at slow |
+| clk skew at slow (aim 0.6 ns) | 0.347 ns | 0.885 ns |
+| Port skew <= 0.5 ns | 0.180 ns | 0.386 ns |
+| Power <= 95.0 mW (tree cells) | 92.9 mW (16.0 mW) | 92.0 mW (15.0 mW) |
+| IR drop <= 3% | 0.182% | 0.168% |
+
 DRC does not check density, since the block carries no fill (integration
 notes, Metal density). Release 1.0's figures, the comparison with it, the ECO
 cells picture and the runs of 1.1 are in the
