@@ -51,12 +51,17 @@ the base and builds the ECO revision as a metal-only change on them
 that meets 150 ps at every tree pin. It is not released. The figures below
 come from development runs, not from one make signoff run: base run B2 is
 `make gds` of commit d0b8e90 with the sign-off command run on it, and the
-metal-only ECO ran on that base with commit 0705720
-([spare cells record](runs/2026-12-25-spare-cells.rst)).
+metal-only ECO (`make eco-metal`, variant `metal`) ran on that base with
+commit 0705720 ([spare cells record](runs/2026-12-25-spare-cells.rst)). The
+all-layer ECO stays the ECO revision's build until the metal-only one signs
+off in a make signoff run.
 
 | Target (release 1.2) | Base run B2 | Release 1.1 base |
 |---|---|---|
 | Sign-off command | 29 passed; drc (one NW.b1 marker, mended in e4cc4db) and record (new figures) failed | PASS |
+| Metal-only ECO on B2, sign-off command | 30 passed, `[frozen]` with `base_layers` and `clock_tree` unchanged, equivalence passed; drc (the base's NW.b1 marker) and record (no row yet) failed | all-layer ECO, PASS |
+| Spares used by the ECO (at most 300) | 276 of 842 (230 gates, 24 flops, 19 buffers, 3 diodes) | none (266 cells added) |
+| C11 setup at slow, metal-only ECO | +1.885 ns (C10 to C11 +3.135 ns) | +1.519 ns |
 | Setup at slow >= +0.10 ns, func / shift | +0.117 / +2.123 ns | +0.177 / +2.051 ns |
 | Hold at fast >= +0.03 ns, func / shift | +0.023 / +0.023 ns (missed; repair margin raised in 0705720) | +0.046 / +0.046 ns |
 | Clock slew at every tree pin <= 150 ps | 136.0 / 100.6 / 81.8 ps at slow / typ / fast, both modes (8,944 pins) | 360.7 ps at slow |
