@@ -89,6 +89,10 @@ for net_name, pin in violations:
     touched.add(net.getName())
     far = abs(centre(diode)[0] - where[0]) + abs(centre(diode)[1] - where[1])
     print(f"spare_diodes: {diode.getName()} joins {net_name} for {pin}, {far / dbu:.1f} um from it")
+if used:
+    with open(f"{os.environ['REPORTS_DIR']}/spares_used.txt", "a") as handle:
+        handle.write(f"\n# antenna round on {source}: {len(used)} spare diodes more\n")
+        handle.write("".join(f"{diode.getName()} {diode.findITerm('A').getNet().getName()}\n" for diode in used))
 if touched & clock_set:
     sys.exit(f"spare_diodes: a diode would join clock nets {sorted(touched & clock_set)}")
 
