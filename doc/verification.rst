@@ -337,13 +337,35 @@ and the wiring of every clock net, except a leaf that gained the ECO's flops
 (``routed_clock_release.txt`` and ``routed_repair_clock_release.txt`` in the
 ECO's work folder; a missing list means that no clock net was released).
 ``make step-check-eco-frozen-fails`` moves an SRAM in a copy of the ECO's
-database and the check must fail. The clock branch has no planted fault in
-``make signoff``. It was seen to fail once by hand: on the ECO built from
+database, and removes the wiring of a clock net that no list names
+(``tests/faults/reroute_net.py``), and the check must fail on each. The second
+fault was seen to fail on make signoff run 12's ECO (``FAIL wiring of clock
+net clk_gate_acc changed``). The release branch was also seen to fail by hand: on the ECO built from
 make signoff run 11's base at commit 00dac64, whose router released
 ``clknet_leaf_133_clk_gate_step_regs``, the check without the lists gave
 ``FAIL wiring of clock net clknet_leaf_133_clk_gate_step_regs changed`` and
 ``ECO FROZEN FAIL: 1 differences``, and with them ``ECO FROZEN PASS`` (1,587
 clock nets keep their wiring, 18 leaves gained flops, 1 rerouted).
+
+For the metal-only ECO the check also takes the lists of the nets that the
+ECO's router routed (``--routed``: ``routed_nets.txt`` and the antenna
+rounds' ``metal_repair_nets.txt``), and then holds the wiring of every other
+net, signal and clock, to the base's. ``make step-check-metal-frozen-fails``
+removes the wiring of a held clock net and of a held signal net in copies of
+the final database, and the check must fail on each with the line that names
+it. On the metal-only ECO of base run B2 the check passed (46,887 held signal
+nets and 1,631 clock nets compared, 677 nets routed) and failed on both
+faults (``clk_gate_acc_south`` and ``_00214_``).
+
+Spare pool
+~~~~~~~~~~
+
+The floorplan check (``make check-floorplan``, in CI) counts the spare groups
+(27) and their area against the other cells (at most 2.2%), and fails on a
+spare that is not placed firm. The ECO areas' density budgets count the other
+cells only, since the spares stand in the room that they keep. Its negative
+test removes group ``spare_0_0`` and frees one spare of the C11 group, and must
+see ``FAIL 26 spare groups`` and ``FAIL every spare placed firm``.
 
 Idle power
 ~~~~~~~~~~
