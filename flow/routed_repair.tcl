@@ -151,8 +151,24 @@ routed_repair_read_spef $results
 
 # DATA REPAIR
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin 0.08 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+
+# The incremental global routes can miss a pin of a net that the repair would buffer, and the repair then stops
+# (RSZ-0074: a route to 7 of 8 pins, on base run B3). Such a net is left as it stands and the repair runs again.
+proc routed_repair_timing {args} {
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
+        if {![catch {repair_timing {*}$args} message]} {
+            return
+        }
+        if {![regexp {RSZ-0074.*net '([^']+)'} $message -> net_name]} {
+            error $message
+        }
+        puts "Routed repair: $net_name has no full global route and is left as it stands"
+        set_dont_touch [get_nets $net_name]
+    }
+    error "routed repair: repair_timing stopped five times on nets without a full global route"
+}
+routed_repair_timing -setup -setup_margin 0.08 -skip_buffer_removal -verbose
+routed_repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 puts "Routed repair round $round, after (extraction, and global routes on the nets that the repair changed):"
 report_worst_slack -max
 report_worst_slack -min
