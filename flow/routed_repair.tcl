@@ -150,25 +150,29 @@ estimate_parasitics -global_routing
 routed_repair_read_spef $results
 
 # DATA REPAIR
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-
-# The incremental global routes can miss a pin of a net that the repair would buffer, and the repair then stops
+# The incremental global routes can miss a pin of a net that a repair would buffer, and the repair then stops
 # (RSZ-0074: a route to 7 of 8 pins, on base run B3). Such a net is left as it stands and the repair runs again.
-proc routed_repair_timing {args} {
+proc routed_repair {args} {
+    set log $::env(RESULTS_DIR)/routed_repair_command.log
     for {set attempt 0} {$attempt < 5} {incr attempt} {
-        if {![catch {repair_timing {*}$args} message]} {
+        if {![catch {tee -file $log $args} message]} {
             return
         }
-        if {![regexp {RSZ-0074.*net '([^']+)'} $message -> net_name]} {
+        # The error itself carries only the message's number, so the net is read from the log
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        if {$message ne "RSZ-0074" || ![regexp {RSZ-0074\][^\n]*net '([^']+)'} $text -> net_name]} {
             error $message
         }
         puts "Routed repair: $net_name has no full global route and is left as it stands"
         set_dont_touch [get_nets $net_name]
     }
-    error "routed repair: repair_timing stopped five times on nets without a full global route"
+    error "routed repair: [lindex $args 0] stopped five times on nets without a full global route"
 }
-routed_repair_timing -setup -setup_margin 0.08 -skip_buffer_removal -verbose
-routed_repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+routed_repair repair_design -slew_margin 5 -cap_margin 5 -verbose
+routed_repair repair_timing -setup -setup_margin 0.08 -skip_buffer_removal -verbose
+routed_repair repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 puts "Routed repair round $round, after (extraction, and global routes on the nets that the repair changed):"
 report_worst_slack -max
 report_worst_slack -min
