@@ -75,21 +75,31 @@ notes, Metal density). Release 1.0's figures, the comparison with it, the ECO
 cells picture and the runs of 1.1 are in the
 [release accounts](runs/2026-12-25-release-accounts.rst).
 
-What is open:
+What is open in release 1.1:
 
 - The ECO's router released and rerouted one datapath clock leaf
   (`clknet_leaf_133_clk_gate_step_regs`), which the frozen check accepts from
-  the router's list and sign-off timed. That branch of the check has no
-  planted fault in `make signoff` (it failed once by hand).
+  the router's list and sign-off timed.
 - `eco_patch_104` keeps a pin under held clock wiring (no clear site within
   reach among the base's fillers). It routed without violation.
-- `clk` skew at slow is 0.885 ns (0.618 ns in release 1.0), mostly in the
-  datapath loop group, and hold at fast is +0.046 ns. Clock-tree cells' own
-  input pins reach 360.7 ps at slow (a gate output to its first buffer). The
-  150 ps limit binds clock pins of registers, SRAMs and gates, and Liberty's
-  limits bind the rest.
-- Release 1.2 (spare cells in the base and a metal-only ECO revision) is in
-  progress and not released.
+- `clk` skew at slow is 0.885 ns, and clock-tree cells' own input pins reach
+  360.7 ps at slow (a gate output to its first buffer), over the 150 ps that
+  the specification sets for every tree pin.
+
+What is open for release 1.2 (see the spare cells record):
+
+- No make signoff run of one commit has built and signed off the spare base
+  and the metal-only ECO yet. Both sign-off runs on B2 failed drc on one NW.b1
+  marker (mended in e4cc4db, base run B3) and record (new figures).
+- Hold at fast reads +0.023 ns at sign-off on B2 (target +0.03 ns), on a
+  FIFO 1 pin register to its SRAM input. The routed repair sees +0.07 ns there
+  and inserts nothing at its 0.05 ns margin, so its hold view is about 0.05 ns
+  more optimistic than sign-off's at fast.
+- The all-layer ECO on the spare base added 314 cells before its repairs,
+  over the 300 of its goal; it is only the fallback build.
+- Sign-off's electrical check reads the SDC's clock-path limit but does not
+  judge it (OpenSTA applies it to no propagated clock pin), so `make
+  clock-slew` is the check of the 150 ps at every tree pin.
 
 ## Releases
 
