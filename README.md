@@ -95,8 +95,10 @@ What is open for release 1.2 (see the spare cells record):
   FIFO 1 pin register to its SRAM input. The routed repair sees +0.07 ns there
   and inserts nothing at its 0.05 ns margin, so its hold view is about 0.05 ns
   more optimistic than sign-off's at fast.
-- The all-layer ECO on the spare base added 314 cells before its repairs,
-  over the 300 of its goal; it is only the fallback build.
+- The all-layer ECO, still the ECO revision's build, fails on the spare base
+  of B2: it added 323 cells (314 and 9 diodes), over the 300 of its goal, and
+  its own check of the changed nets stopped on +0.063 ns of setup at slow into
+  a frame copy flop's scan input, under its 0.5 ns margin.
 - Sign-off's electrical check reads the SDC's clock-path limit but does not
   judge it (OpenSTA applies it to no propagated clock pin), so `make
   clock-slew` is the check of the 150 ps at every tree pin.
