@@ -161,3 +161,44 @@ and equivalence with the resynthesised ECO RTL passed, as did crossings,
 slack, antenna and LVS. C11's setup slack at slow is 1.885 ns (from a
 ``margin_frame`` spare to ``c11_update``), and C10 to C11 keeps 3.135 ns
 (``make loop-report VARIANT=metal``).
+
+Base run B3
+-----------
+
+B3 takes B2's placement and tree (the same stage inputs) and routes again with
+the fillers' blockage fix (e4cc4db), 6 threads for global and detailed
+routing. Its first routed repair round stopped in design repair:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout25627/X' and net 'net25626' at grid (493200, 478800): found route to 7 pins, expected 8
+
+The repair steps now run through a wrapper that reads the net from the
+command's log, leaves that net as it stands and runs the step again (88847bb).
+With it the round read +0.12 ns setup and +0.07 ns hold at its own timing,
+found nothing to change at its margins (0.08 and 0.05 ns), and the routes
+went on to the fillers and the final database (8 threads). The first attempt
+at a setup margin of 0.12 ns had stopped on the same net, so the margin went
+back to 0.08 ns.
+
+The sign-off command (7 threads) passed 30 checks, DRC with no marker among
+them, and failed only record, since the figures are new. ``make clock-slew``
+passed at every corner in both modes with the same worst pins as B2.
+
+=====================================  ==============  ==============
+Figure (sign-off command)              B2              B3
+=====================================  ==============  ==============
+DRC markers                            1 (NW.b1)       0
+Setup, func, slow                      +0.117 ns       +0.123 ns
+Hold, func, fast                       +0.023 ns       +0.069 ns
+Setup, shift, slow                     +2.123 ns       +2.125 ns
+Hold, shift, fast                      +0.023 ns       +0.069 ns
+clk skew, slow                         0.347 ns        0.347 ns
+Port skew                              0.180 ns        0.180 ns
+Power, workload, typical               92.86 mW        92.86 mW
+IR drop                                0.182%          0.182%
+=====================================  ==============  ==============
+
+B3's hold at fast rose without a repair edit, so the rise comes from the
+detailed routes, and B2 shows that the routed repair's 0.05 ns margin does not
+by itself bring sign-off's hold over +0.03 ns.

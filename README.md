@@ -49,26 +49,28 @@ Release 1.2 puts 1,090 spare cells (12,503 um2, 1.99% of the cell area) into
 the base and builds the ECO revision as a metal-only change on them
 (specification, section Spare cells and metal-only change), with a clock tree
 that meets 150 ps at every tree pin. It is not released. The figures below
-come from development runs, not from one make signoff run: base run B2 is
-`make gds` of commit d0b8e90 with the sign-off command run on it, and the
-metal-only ECO (`make eco-metal`, variant `metal`) ran on that base with
-commit 0705720 ([spare cells record](runs/2026-12-25-spare-cells.rst)). The
+come from development runs, not from one make signoff run. Base run B2 is
+`make gds` of commit d0b8e90. Base run B3 takes B2's placement and tree and
+routes again with the blockage fix of e4cc4db and the routed repair of
+88847bb. The metal-only ECO (`make eco-metal`, variant `metal`) ran on B2 with
+commit 0705720. The sign-off command ran on each
+([spare cells record](runs/2026-12-25-spare-cells.rst)). The
 all-layer ECO stays the ECO revision's build until the metal-only one signs
 off in a make signoff run.
 
-| Target (release 1.2) | Base run B2 | Release 1.1 base |
+| Target (release 1.2) | Base run B3 | Release 1.1 base |
 |---|---|---|
-| Sign-off command | 29 passed; drc (one NW.b1 marker, mended in e4cc4db) and record (new figures) failed | PASS |
-| Metal-only ECO on B2, sign-off command | 30 passed, `[frozen]` with `base_layers` and `clock_tree` unchanged, equivalence passed; drc (the base's NW.b1 marker) and record (no row yet) failed | all-layer ECO, PASS |
-| Spares used by the ECO (at most 300) | 276 of 842 (230 gates, 24 flops, 19 buffers, 3 diodes) | none (266 cells added) |
-| C11 setup at slow, metal-only ECO | +1.885 ns (C10 to C11 +3.135 ns) | +1.519 ns |
-| Setup at slow >= +0.10 ns, func / shift | +0.117 / +2.123 ns | +0.177 / +2.051 ns |
-| Hold at fast >= +0.03 ns, func / shift | +0.023 / +0.023 ns (missed; repair margin raised in 0705720) | +0.046 / +0.046 ns |
+| Sign-off command | 30 passed; record failed (new figures, written by `--record` in the release run) | PASS |
+| Setup at slow >= +0.10 ns, func / shift | +0.123 / +2.125 ns | +0.177 / +2.051 ns |
+| Hold at fast >= +0.03 ns, func / shift | +0.069 / +0.069 ns | +0.046 / +0.046 ns |
 | Clock slew at every tree pin <= 150 ps | 136.0 / 100.6 / 81.8 ps at slow / typ / fast, both modes (8,944 pins) | 360.7 ps at slow |
 | clk skew at slow (aim 0.6 ns) | 0.347 ns | 0.885 ns |
 | Port skew <= 0.5 ns | 0.180 ns | 0.386 ns |
 | Power <= 95.0 mW (tree cells) | 92.9 mW (16.0 mW) | 92.0 mW (15.0 mW) |
 | IR drop <= 3% | 0.182% | 0.168% |
+| Metal-only ECO on B2, sign-off command | 30 passed, `[frozen]` with `base_layers` and `clock_tree` unchanged, equivalence passed; drc (B2's NW.b1 marker) and record (no row yet) failed | all-layer ECO, PASS |
+| Spares used by the ECO (at most 300) | 276 of 842 on B2 (230 gates, 24 flops, 19 buffers, 3 diodes) | none (266 cells added) |
+| C11 setup at slow, metal-only ECO | +1.885 ns on B2 (C10 to C11 +3.135 ns) | +1.519 ns |
 
 DRC does not check density, since the block carries no fill (integration
 notes, Metal density). Release 1.0's figures, the comparison with it, the ECO
@@ -89,12 +91,13 @@ What is open in release 1.1:
 What is open for release 1.2 (see the spare cells record):
 
 - No make signoff run of one commit has built and signed off the spare base
-  and the metal-only ECO yet. Both sign-off runs on B2 failed drc on one NW.b1
-  marker (mended in e4cc4db, base run B3) and record (new figures).
-- Hold at fast reads +0.023 ns at sign-off on B2 (target +0.03 ns), on a
-  FIFO 1 pin register to its SRAM input. The routed repair sees +0.07 ns there
-  and inserts nothing at its 0.05 ns margin, so its hold view is about 0.05 ns
-  more optimistic than sign-off's at fast.
+  and the metal-only ECO yet, so release 1.2 is not declared.
+- Hold at fast read +0.023 ns at sign-off on B2 (target +0.03 ns) and
+  +0.069 ns on B3, where the routed repair changed nothing at its 0.05 ns
+  margin. The routed repair's own hold view at fast is more optimistic than
+  sign-off's, so the margin is not shown to hold in general.
+- The routed repair stopped on B3 with RSZ-0074 on a net whose incremental
+  global route missed a pin; the net is now left as it stands.
 - The all-layer ECO, still the ECO revision's build, fails on the spare base
   of B2: it added 323 cells (314 and 9 diodes), over the 300 of its goal, and
   its own check of the changed nets stopped on +0.063 ns of setup at slow into
