@@ -202,3 +202,28 @@ IR drop                                0.182%          0.182%
 B3's hold at fast rose without a repair edit, so the rise comes from the
 detailed routes, and B2 shows that the routed repair's 0.05 ns margin does not
 by itself bring sign-off's hold over +0.03 ns.
+
+*Metal-only ECO on B3* (``make eco-metal`` at 88847bb, 6 threads, base held
+by ``make -o``). The assignment equals B2's (273 spares, 71 set aside under
+clock wiring), the routes ended clean after seven passes, and one round of
+three spare diodes cleared the antenna check. The sign-off command passed 31
+checks and failed only record, which has no row for the variant yet:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 256 s
+    PASS  drc          3 of 3 items passed, 1064 s
+    SIGNOFF FAIL gakyid_cmb-metal (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+Its figures: cells added, removed, resized and moved 0, 666 nets rerouted,
+setup +0.123 ns at slow and hold +0.069 ns at fast in func (+2.036 and
++0.069 ns in shift), clk skew 0.350 ns, port skew 0.181 ns, power 92.9 mW
+(tree cells 16.0 mW), IR drop 0.182%, no DRC marker. The project's frozen
+check passed (46,888 held signal nets, 1,631 clock nets) and failed on both
+planted faults, ``make clock-slew VARIANT=metal`` passed at every corner in
+both modes (136.0 ps worst at slow), and C11 keeps +1.885 ns at slow.
+
+What was not run: no make signoff of one commit covers these runs, so the
+hand-off views, scan shift and idle power of the metal-only revision, and
+the all-layer ECO's steps on B3, were not run.

@@ -57,3 +57,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-spare-cells,d0b8e90,signoff,0.117,0.00,0.023,0,1,761750,base run B2 (spare pool and new clock tree): sign-off 29 passed; drc failed on one NW.b1 marker (fillers beside the converged bank; fixed in e4cc4db); record failed (new figures); power 92.9 mW; clk skew 0.347 ns; every tree pin within 150 ps
 2026-12-25-spare-cells,0705720,signoff,0.117,0.00,0.024,0,1,,metal-only ECO on base run B2: sign-off 30 passed ([frozen] base_layers and clock_tree unchanged; equiv passed); drc failed on the base's NW.b1 marker; record failed (no row); 276 spares used; own frozen check passed and failed on both planted faults; C11 slack 1.885 ns
 2026-12-25-spare-cells,88847bb,signoff,0.123,0.00,0.069,0,0,761780,base run B3 (B2's placement and tree; fillers keep the SRAM keep-outs; routed repair left net25626 after RSZ-0074): sign-off 30 passed; record failed (new figures); power 92.9 mW; clk skew 0.347 ns; every tree pin within 150 ps
+2026-12-25-spare-cells,88847bb,signoff,0.123,0.00,0.069,0,0,,metal-only ECO on base run B3: sign-off 31 passed; record failed (no row yet); cells added removed resized moved 0; 666 nets rerouted; 276 spares used; power 92.9 mW; own frozen check passed and failed on both planted faults; C11 slack 1.885 ns

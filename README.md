@@ -53,7 +53,7 @@ come from development runs, not from one make signoff run. Base run B2 is
 `make gds` of commit d0b8e90. Base run B3 takes B2's placement and tree and
 routes again with the blockage fix of e4cc4db and the routed repair of
 88847bb. The metal-only ECO (`make eco-metal`, variant `metal`) ran on B2 with
-commit 0705720. The sign-off command ran on each
+commit 0705720 and on B3 with 88847bb. The sign-off command ran on each
 ([spare cells record](runs/2026-12-25-spare-cells.rst)). The
 all-layer ECO stays the ECO revision's build until the metal-only one signs
 off in a make signoff run.
@@ -68,9 +68,10 @@ off in a make signoff run.
 | Port skew <= 0.5 ns | 0.180 ns | 0.386 ns |
 | Power <= 95.0 mW (tree cells) | 92.9 mW (16.0 mW) | 92.0 mW (15.0 mW) |
 | IR drop <= 3% | 0.182% | 0.168% |
-| Metal-only ECO on B2, sign-off command | 30 passed, `[frozen]` with `base_layers` and `clock_tree` unchanged, equivalence passed; drc (B2's NW.b1 marker) and record (no row yet) failed | all-layer ECO, PASS |
-| Spares used by the ECO (at most 300) | 276 of 842 on B2 (230 gates, 24 flops, 19 buffers, 3 diodes) | none (266 cells added) |
-| C11 setup at slow, metal-only ECO | +1.885 ns on B2 (C10 to C11 +3.135 ns) | +1.519 ns |
+| Metal-only ECO on B3, sign-off command | 31 passed, record failed (no row yet); `[frozen]` with `base_layers` and `clock_tree` unchanged, cells added, removed, resized and moved 0, 666 nets rerouted, equivalence passed | all-layer ECO, PASS |
+| Metal-only ECO on B3, setup slow / hold fast | +0.123 / +0.069 ns, power 92.9 mW | +0.136 / +0.047 ns, 92.3 mW |
+| Spares used by the ECO (at most 300) | 276 of 842 (230 gates, 24 flops, 19 buffers, 3 diodes) | none (266 cells added) |
+| C11 setup at slow, metal-only ECO | +1.885 ns on B3 (C10 to C11 +3.135 ns) | +1.519 ns |
 
 DRC does not check density, since the block carries no fill (integration
 notes, Metal density). Release 1.0's figures, the comparison with it, the ECO
