@@ -92,7 +92,9 @@ What is open in release 1.1:
 What is open for release 1.2 (see the spare cells record):
 
 - No make signoff run of one commit has built and signed off the spare base
-  and the metal-only ECO yet, so release 1.2 is not declared.
+  and the metal-only ECO yet, so release 1.2 is not declared. The metal-only
+  revision's views, scan shift and idle power have not run, and the ECO
+  revision's build must move from the all-layer ECO to the metal-only one.
 - Hold at fast read +0.023 ns at sign-off on B2 (target +0.03 ns) and
   +0.069 ns on B3, where the routed repair changed nothing at its 0.05 ns
   margin. The routed repair's own hold view at fast is more optimistic than
