@@ -243,8 +243,9 @@ check-floorplan-fails: $(RESULTS)/3_3_place_gp.odb
 	grep "FAIL every spare placed firm, not: u_error.c11_spare_inv_1_0" build/checks/bad_floorplan.log
 
 # ECO REVISION
-# The patch goes onto the base's final database: mapped alone, inserted and placed with every base cell
-# locked, then only its nets routed. The resynthesised ECO RTL is the equivalence reference (files.synth).
+# A metal-only change of the base's final database: the patch is mapped onto the spare types, assigned to free
+# spares and routed with every other net held, clock nets included; no cell is added, removed, resized or moved,
+# and the fillers stay. The resynthesised ECO RTL is the equivalence reference (files.synth).
 ECO_WORK := $(CURDIR)/build/eco/work
 ECO_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/eco
 BASE_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/base
@@ -256,6 +257,7 @@ ECO_THREADS ?= 6
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SPARE_TYPES := inv_1 nand2_1 nor2_1 a21oi_1 a22oi_1 o21ai_1 xor2_1 xnor2_1 mux2_1 buf_2 buf_4
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -264,41 +266,19 @@ $(ECO_RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS) eco/rtl.patch scripts/eco_sources.sh
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) synth VERILOG_FILES="$(patsubst rtl/%,$(CURDIR)/build/eco/rtl/%,$(sort $(wildcard rtl/*.sv)))"
 
-$(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v \
-                            flow/eco/apply_patch.py flow/eco/clock_nets.py flow/eco/route_changed.py flow/eco/repair_changed.py \
-                            flow/eco/apply_repair.py flow/eco/fill_gaps.py flow/eco/patch_ports.py
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_WORK)
-	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(STDCELL_LIB); \
+$(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v flow/eco/spare_liberty.py \
+                            flow/eco/assign_spares.py flow/eco/patch_ports.py flow/eco/clock_nets.py flow/eco/route_changed.py \
+                            flow/eco/repair_changed.py flow/eco/spare_diodes.py
+	rm -rf $(ECO_WORK) $(ECO_RESULTS)/6_*
+	mkdir -p $(ECO_WORK) $(ECO_REPORTS)
+	$(PYTHON_EXE) flow/eco/spare_liberty.py --liberty $(STDCELL_LIB) --out $(ECO_WORK)/spare_types.lib $(SPARE_TYPES)
+	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(ECO_WORK)/spare_types.lib; \
 	    opt_clean -purge; stat; write_json $(ECO_WORK)/margin_patch.json" > $(ECO_WORK)/map_patch.log
-	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_BASE_CHAINS=$(CURDIR)/$(BASE_REPORTS)/scan_chains.txt \
-	    ECO_WORK=$(ECO_WORK) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.py
+	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_WORK=$(ECO_WORK) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/assign_spares.py RUN_LOG_NAME_STEM=assign_spares
 	openroad -python -exit flow/eco/clock_nets.py --odb $(ECO_WORK)/patched.odb --out $(ECO_WORK)/clock_nets.txt
-	$(call route_passes,patch,routed,$(ECO_WORK),$(ECO_ORFS))
-	for mode in func shift; do \
-	    input=$$([ $$mode = func ] && echo routed.odb || echo repaired.odb); \
-	    ECO_WORK=$(ECO_WORK) ECO_IN=$$input ECO_CORNER=fast ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc ECO_REPAIR=1 \
-	        ECO_ANTENNA=$$([ $$mode = func ] && echo repair) \
-	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_repair_$$mode || exit 1; \
-	    ECO_WORK=$(ECO_WORK) ECO_IN=$$input ECO_MODE=$$mode ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb \
-	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_repair.py RUN_LOG_NAME_STEM=eco_apply_repair_$$mode \
-	        || exit 1; \
-	done
-	if [ -s $(ECO_WORK)/repair_cells.txt ]; then \
-	    for round in 1 2 3; do \
-	        $(MAKE) --no-print-directory eco-route-repair || exit 1; \
-	        ECO_WORK=$(ECO_WORK) ECO_IN=routed_repair.odb ECO_CORNER=fast ECO_SDC=$(CURDIR)/flow/gakyid_cmb_func.sdc \
-	            ECO_REPAIR=1 ECO_ANTENNA=repair $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py \
-	            RUN_LOG_NAME_STEM=eco_repair_again_$$round || exit 1; \
-	        [ -s $(ECO_WORK)/repair_edits_func.txt ] || break; \
-	        [ $$round != 3 ] || { echo "make eco: repairs still wanted after 3 rounds"; exit 1; }; \
-	        ECO_WORK=$(ECO_WORK) ECO_IN=routed_repair.odb ECO_MODE=func ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb \
-	            $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_repair.py RUN_LOG_NAME_STEM=eco_apply_again_$$round \
-	            || exit 1; \
-	    done; \
-	else \
-	    cp $(ECO_WORK)/repaired.odb $(ECO_WORK)/routed_repair.odb; touch $(ECO_WORK)/routed_repair_nets.txt; \
-	fi
+	$(call route_passes,patch,routed,$(ECO_WORK),$(ECO_ORFS),10,ECO_JUMPERS=1)
+	$(MAKE) --no-print-directory eco-antenna-repair
 	for mode in func shift; do for corner in slow fast; do \
 	    ECO_WORK=$(ECO_WORK) ECO_IN=routed_repair.odb ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc \
 	        ECO_ANTENNA=$$([ $$mode$$corner = funcslow ] && echo check) \
@@ -306,8 +286,8 @@ $(ECO_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys
 	        || exit 1; \
 	done; done
 	cp $(ECO_WORK)/routed_repair.odb $(ECO_RESULTS)/6_1_fill.odb
-	openroad -python -exit flow/eco/fill_gaps.py $(ECO_RESULTS)/6_1_fill.odb $(BASE_RESULTS)/6_final.odb
 	for file in 6_1_fill.sdc 6_final.sdc mem.json; do cp $(BASE_RESULTS)/$$file $(ECO_RESULTS)/; done
+	cp $(BASE_REPORTS)/scan_chains.txt $(ECO_REPORTS)/
 	$(ECO_ORFS) do-6_report do-gds
 
 # Each routing pass is a session of its own. A pass that leaves violations names the held nets round them,
@@ -324,67 +304,26 @@ define route_passes
 	done
 endef
 
-.PHONY: eco-route-repair
-eco-route-repair:
-	$(call route_passes,repair,routed_repair,$(ECO_WORK),$(ECO_ORFS))
-
-# METAL-ONLY ECO REVISION
-# The patch is mapped onto the spare types, assigned to free spares of the base's final database and routed with
-# every other net held; no cell is added, removed, resized or moved. Built as variant metal until it signs off.
-METAL_WORK := $(CURDIR)/build/eco/metal
-METAL_RESULTS := build/orfs/results/ihp-sg13g2/gakyid_cmb/metal
-METAL_REPORTS := build/orfs/reports/ihp-sg13g2/gakyid_cmb/metal
-METAL_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-              WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=metal NUM_CORES=$(ECO_THREADS)
-SPARE_TYPES := inv_1 nand2_1 nor2_1 a21oi_1 a22oi_1 o21ai_1 xor2_1 xnor2_1 mux2_1 buf_2 buf_4
-.PHONY: eco-metal
-eco-metal: $(METAL_RESULTS)/6_final.gds
-
-$(METAL_RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v eco/margin_patch.v flow/eco/spare_liberty.py \
-                              flow/eco/assign_spares.py flow/eco/patch_ports.py flow/eco/clock_nets.py flow/eco/route_changed.py \
-                              flow/eco/repair_changed.py flow/eco/spare_diodes.py
-	rm -rf $(METAL_WORK) $(METAL_RESULTS)
-	mkdir -p $(METAL_WORK) $(METAL_RESULTS) $(METAL_REPORTS)
-	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(METAL_RESULTS)/
-	$(PYTHON_EXE) flow/eco/spare_liberty.py --liberty $(STDCELL_LIB) --out $(METAL_WORK)/spare_types.lib $(SPARE_TYPES)
-	yosys -q -p "read_verilog eco/margin_patch.v; synth -top margin_patch -flatten; abc -liberty $(METAL_WORK)/spare_types.lib; \
-	    opt_clean -purge; stat; write_json $(METAL_WORK)/margin_patch.json" > $(METAL_WORK)/map_patch.log
-	ECO_BASE_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_WORK=$(METAL_WORK) \
-	    $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/assign_spares.py RUN_LOG_NAME_STEM=assign_spares
-	openroad -python -exit flow/eco/clock_nets.py --odb $(METAL_WORK)/patched.odb --out $(METAL_WORK)/clock_nets.txt
-	$(call route_passes,patch,routed,$(METAL_WORK),$(METAL_ORFS),10,ECO_JUMPERS=1)
-	$(MAKE) --no-print-directory metal-antenna-repair
-	for mode in func shift; do for corner in slow fast; do \
-	    ECO_WORK=$(METAL_WORK) ECO_IN=routed_repair.odb ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/flow/gakyid_cmb_$$mode.sdc \
-	        ECO_ANTENNA=$$([ $$mode$$corner = funcslow ] && echo check) \
-	        $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair_changed.py RUN_LOG_NAME_STEM=eco_check_$${mode}_$$corner \
-	        || exit 1; \
-	done; done
-	cp $(METAL_WORK)/routed_repair.odb $(METAL_RESULTS)/6_1_fill.odb
-	for file in 6_1_fill.sdc 6_final.sdc mem.json; do cp $(BASE_RESULTS)/$$file $(METAL_RESULTS)/; done
-	cp $(BASE_REPORTS)/scan_chains.txt $(METAL_REPORTS)/
-	$(METAL_ORFS) do-6_report do-gds
-
 # A gate pin of the routed change over the antenna rules takes the nearest free spare diode, and its net is
 # routed again, in up to three rounds. The nets and clock nets that the rounds route are gathered for the frozen
 # check.
-.PHONY: metal-antenna-repair
-metal-antenna-repair:
-	rm -f $(METAL_WORK)/routed_repair.odb $(METAL_WORK)/metal_repair_nets.txt $(METAL_WORK)/metal_repair_clock_release.txt
-	touch $(METAL_WORK)/metal_repair_nets.txt $(METAL_WORK)/metal_repair_clock_release.txt
+.PHONY: eco-antenna-repair
+eco-antenna-repair:
+	rm -f $(ECO_WORK)/routed_repair.odb $(ECO_WORK)/antenna_repair_nets.txt $(ECO_WORK)/antenna_repair_clock_release.txt
+	touch $(ECO_WORK)/antenna_repair_nets.txt $(ECO_WORK)/antenna_repair_clock_release.txt
 	for round in 1 2 3; do \
-	    ECO_WORK=$(METAL_WORK) ECO_IN=$$([ $$round = 1 ] && echo routed.odb || echo routed_repair.odb) \
-	        $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/spare_diodes.py RUN_LOG_NAME_STEM=spare_diodes_$$round || exit 1; \
-	    [ -s $(METAL_WORK)/repair_cells.txt ] || break; \
-	    $(MAKE) --no-print-directory metal-route-repair || exit 1; \
-	    cat $(METAL_WORK)/routed_repair_nets.txt >> $(METAL_WORK)/metal_repair_nets.txt; \
-	    [ ! -f $(METAL_WORK)/routed_repair_clock_release.txt ] || \
-	        cat $(METAL_WORK)/routed_repair_clock_release.txt >> $(METAL_WORK)/metal_repair_clock_release.txt; \
+	    ECO_WORK=$(ECO_WORK) ECO_IN=$$([ $$round = 1 ] && echo routed.odb || echo routed_repair.odb) \
+	        $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/spare_diodes.py RUN_LOG_NAME_STEM=spare_diodes_$$round || exit 1; \
+	    [ -s $(ECO_WORK)/repair_cells.txt ] || break; \
+	    $(MAKE) --no-print-directory eco-route-repair || exit 1; \
+	    cat $(ECO_WORK)/routed_repair_nets.txt >> $(ECO_WORK)/antenna_repair_nets.txt; \
+	    [ ! -f $(ECO_WORK)/routed_repair_clock_release.txt ] || \
+	        cat $(ECO_WORK)/routed_repair_clock_release.txt >> $(ECO_WORK)/antenna_repair_clock_release.txt; \
 	done
 
-.PHONY: metal-route-repair
-metal-route-repair:
-	$(call route_passes,repair,routed_repair,$(METAL_WORK),$(METAL_ORFS),10,ECO_JUMPERS=1)
+.PHONY: eco-route-repair
+eco-route-repair:
+	$(call route_passes,repair,routed_repair,$(ECO_WORK),$(ECO_ORFS),10,ECO_JUMPERS=1)
 
 # ECO ROUTING TRIAL
 # One buffer placed and routed on the base's final database by the ECO's own steps, as variant trial
@@ -532,23 +471,19 @@ calibrate-rc:
 # and the target fails if any of them failed.
 BASE_STEPS := signoff-command views pin-order-fails pin-antenna-fails fourstate scan-shift idle-power clock-slew \
               clock-slew-fails check-flow check-floorplan check-floorplan-fails
-ECO_STEPS := eco-signoff-command eco-views eco-scan-shift eco-scan-shift-fails eco-idle-power eco-clock-slew \
-             check-eco-frozen check-eco-frozen-fails check-eco-fill-fails
-METAL_STEPS := metal-signoff-command metal-views metal-scan-shift metal-idle-power metal-clock-slew check-metal-frozen \
-               check-metal-frozen-fails
-.PHONY: signoff step-eco-build step-metal-build $(addprefix step-,$(BASE_STEPS) $(ECO_STEPS) $(METAL_STEPS))
-# Both ECOs are built beside the base's steps, from the base's final database, and their own steps follow
+ECO_STEPS := eco-signoff-command eco-final-report eco-views eco-scan-shift eco-scan-shift-fails eco-idle-power eco-clock-slew \
+             check-eco-frozen check-eco-frozen-fails
+.PHONY: signoff step-eco-build $(addprefix step-,$(BASE_STEPS) $(ECO_STEPS))
+# The ECO is built beside the base's steps, from the base's final database, and its own steps follow
 signoff: gds final-report
 	@failed=""; \
 	mkdir -p build/eco; \
 	$(MAKE) --no-print-directory step-eco-build > build/eco/build.log 2>&1 & eco_build=$$!; \
-	$(MAKE) --no-print-directory step-metal-build > build/eco/metal_build.log 2>&1 & metal_build=$$!; \
 	for step in $(BASE_STEPS); do \
 	    $(MAKE) --no-print-directory step-$$step || failed="$$failed $$step"; \
 	done; \
 	wait $$eco_build || { tail -40 build/eco/build.log; failed="$$failed eco-build"; }; \
-	wait $$metal_build || { tail -40 build/eco/metal_build.log; failed="$$failed metal-build"; }; \
-	for step in $(ECO_STEPS) $(METAL_STEPS); do \
+	for step in $(ECO_STEPS); do \
 	    $(MAKE) --no-print-directory step-$$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -579,6 +514,9 @@ step-eco-build: eco
 step-eco-signoff-command:
 	signoff run signoff/gakyid_cmb.toml -D variant=eco -j $(NUM_CORES) --record
 
+step-eco-final-report:
+	$(MAKE) --no-print-directory final-report VARIANT=eco
+
 step-eco-views:
 	$(MAKE) --no-print-directory views VARIANT=eco
 
@@ -599,60 +537,21 @@ step-eco-idle-power:
 step-eco-clock-slew:
 	$(MAKE) --no-print-directory clock-slew VARIANT=eco
 
-# The ECO's own frozen check must reject a moved SRAM and an unlisted clock net whose wiring changed
-step-check-eco-frozen:
-	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb \
-	    --released $(ECO_WORK)/routed_clock_release.txt $(ECO_WORK)/routed_repair_clock_release.txt
-
-# The fill check must fail on the patched database, from which the patch's room was cleared of fillers
-step-check-eco-fill-fails:
-	test -f $(ECO_WORK)/patched.odb
-	! openroad -python -exit flow/eco/fill_gaps.py $(ECO_WORK)/patched.odb $(BASE_RESULTS)/6_final.odb
-
-step-check-eco-frozen-fails:
-	@mkdir -p build/checks
-	openroad -python -exit tests/faults/move_sram.py $(ECO_RESULTS)/6_final.odb build/checks/moved_sram.odb
-	! openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb --eco build/checks/moved_sram.odb
-	openroad -python -exit tests/faults/reroute_net.py $(ECO_RESULTS)/6_final.odb build/checks/eco_rerouted_clock.odb \
-	    --kind clock --routed $(ECO_WORK)/routed_nets.txt $(ECO_WORK)/routed_repair_nets.txt
-	! openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb \
-	    --eco build/checks/eco_rerouted_clock.odb --released $(ECO_WORK)/routed_clock_release.txt \
-	    $(ECO_WORK)/routed_repair_clock_release.txt > build/checks/eco_rerouted_clock.log 2>&1
-	grep "^FAIL wiring of clock net" build/checks/eco_rerouted_clock.log
-
-# METAL-ONLY ECO STEPS
-step-metal-build: eco-metal
-
-step-metal-signoff-command:
-	signoff run signoff/gakyid_cmb.toml -D variant=metal -j $(NUM_CORES) --record
-
-step-metal-views:
-	$(MAKE) --no-print-directory views VARIANT=metal
-
-step-metal-scan-shift:
-	$(PYTHON_EXE) scripts/scan_shift.py --variant metal
-
-step-metal-idle-power:
-	$(PYTHON_EXE) scripts/idle_power.py --variant metal
-
-step-metal-clock-slew:
-	$(MAKE) --no-print-directory clock-slew VARIANT=metal
-
 # Every net that the router did not route keeps its wiring, and a clock net only where the router listed it
-METAL_ROUTED := $(METAL_WORK)/routed_nets.txt $(METAL_WORK)/metal_repair_nets.txt
-METAL_RELEASED := $(METAL_WORK)/routed_clock_release.txt $(METAL_WORK)/metal_repair_clock_release.txt
-step-check-metal-frozen:
+ECO_ROUTED := $(ECO_WORK)/routed_nets.txt $(ECO_WORK)/antenna_repair_nets.txt
+ECO_RELEASED := $(ECO_WORK)/routed_clock_release.txt $(ECO_WORK)/antenna_repair_clock_release.txt
+step-check-eco-frozen:
 	openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb \
-	    --eco $(METAL_RESULTS)/6_final.odb --released $(METAL_RELEASED) --routed $(METAL_ROUTED)
+	    --eco $(ECO_RESULTS)/6_final.odb --released $(ECO_RELEASED) --routed $(ECO_ROUTED)
 
 # The check must reject a clock leaf and a held signal net that lost their wiring
-step-check-metal-frozen-fails:
+step-check-eco-frozen-fails:
 	@mkdir -p build/checks
 	for kind in clock signal; do \
-	    openroad -python -exit tests/faults/reroute_net.py $(METAL_RESULTS)/6_final.odb build/checks/rerouted_$$kind.odb \
-	        --kind $$kind --routed $(METAL_ROUTED) $(METAL_RELEASED) || exit 1; \
+	    openroad -python -exit tests/faults/reroute_net.py $(ECO_RESULTS)/6_final.odb build/checks/rerouted_$$kind.odb \
+	        --kind $$kind --routed $(ECO_ROUTED) $(ECO_RELEASED) || exit 1; \
 	    ! openroad -python -exit scripts/check_eco_frozen.py --base $(BASE_RESULTS)/6_final.odb \
-	        --eco build/checks/rerouted_$$kind.odb --released $(METAL_RELEASED) --routed $(METAL_ROUTED) \
+	        --eco build/checks/rerouted_$$kind.odb --released $(ECO_RELEASED) --routed $(ECO_ROUTED) \
 	        > build/checks/rerouted_$$kind.log 2>&1 || exit 1; \
 	    grep "^FAIL wiring of $$([ $$kind = clock ] && echo clock || echo held) net" build/checks/rerouted_$$kind.log \
 	        || exit 1; \

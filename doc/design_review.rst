@@ -181,7 +181,7 @@ F1      high      Spare flops that take ``margin`` and        Each group's spare
                   entries match nothing; timed as             crossing entry. A spare never takes a new    trial of two rewired spares
                   synchronous the path leaves 14 ps before    name: renamed, it counts as a cell removed   and one renamed (frozen)
                   the 0.21 ns uncertainty.                    and added.
-F2      high      In release 1.1's ECO the last routing       Flops at the row ends, two free sites        make eco-metal: routing
+F2      high      In release 1.1's ECO the last routing       Flops at the row ends, two free sites        make eco:       routing
                   violations stood at new pins under held     beside every spare kept by blockages until   passes, frozen checks
                   clock leaves; a metal-only change can move  the fillers, and the assigner skips spares
                   nothing.                                    with pins under clock wiring.
@@ -200,9 +200,9 @@ F6      high      General groups' flops on the ungated clock  Only a general gro
                   register, and the tree hung them on buf_16  24).
                   leaves up to 1.5 mm long (0.475 ns at the
                   clock pin).
-F7      high      With no buffer among the spare types, ABC   Buffers are among the mapping types.         make eco-metal: mapping
+F7      high      With no buffer among the spare types, ABC   Buffers are among the mapping types.         make eco:       mapping
                   stopped mapping the patch.
-F8      high      Isolating eight ``cfg_margin`` bits took    The configuration group holds ten buffers    make eco-metal: assignment
+F8      high      Isolating eight ``cfg_margin`` bits took    The configuration group holds ten buffers    make eco:       assignment
                   every buffer near the configuration group,  and the APB group six more; fanout splits    ends with no group short
                   and the fanout split of ``margin_wait``     come before isolation, and a spare driver
                   then found none.                            takes buffers of its own group.
@@ -216,11 +216,11 @@ F10     medium    Groups dropped onto placed logic moved the  Groups keep 60 um 
 F11     medium    Equivalence pairs registers by name, so     No change: in the trial above, equivalence   trial on release 1.1's ECO
                   spare-named flops might fall to a slow      passed in 20 s with every new register
                   search and stay undecided.                  under a spare name.
-F12     medium    Nothing mends antennas, hold or a late      Spare delay cells, buffers and diodes are    make eco-metal: timing and
+F12     medium    Nothing mends antennas, hold or a late      Spare delay cells, buffers and diodes are    make eco:       timing and
                   path with spares yet; the ECO's nets run    in every group; their use is added when a    antenna checks of each mode
                   up to 1.15 mm.                              check of the routed change needs it.         and corner
 F13     low       The compare at C10 costs about 3.1 ns of    The cost is measured and stated in the       loop note of the metal-only
                   C11's slack against the 2 ns reserve.       loop note; C11 keeps positive slack.         revision
-F14     low       ``head_frame_start`` was tapped at its      A new branch taps the net of the existing    make eco-metal: assignment
+F14     low       ``head_frame_start`` was tapped at its      A new branch taps the net of the existing    make eco:       assignment
                   unit flop, 748 um from its loads.           buffer tree nearest to its loads.            report
 ======  ========  ==========================================  ===========================================  ==============================

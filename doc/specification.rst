@@ -1007,6 +1007,6 @@ for it, a clock net rerouted without being listed and a held signal net
 rerouted. Moved and added cells are left to sign-off's ``base_layers`` and
 cell figures.
 
-The all-layer ECO of release 1.1 stays the ECO revision's build until the
-metal-only one signs off, and the frozen check keeps the branch that its
-router's released nets need for as long as that build stays.
+The metal-only ECO is the ECO revision's build (``make eco``, variant
+``eco``). The all-layer ECO of release 1.1, which added cells, stays buildable
+from that release's commit only.

@@ -265,9 +265,9 @@ by default the variant's ``6_final.odb``) or of a Verilog netlist
 from ``scan_out[k]`` back to ``scan_in[k]`` through scan data pins, buffers
 and inverters. A chain's length, clock and inversion come from that trace
 alone, and the chain report is only compared with it. The base's report is
-written by the flow's scan stitching (``scan_chains.txt``), and the ECO
-revision's by ``flow/eco/apply_patch.py``, from the base's report and the
-flops that it inserts into each chain. The ECO's steps in make signoff also
+written by the flow's scan stitching (``scan_chains.txt``). The ECO revision
+keeps the base's chains, since its new flops are the base's spare flops,
+already stitched, so ``make eco`` copies the base's report. The ECO's steps in make signoff also
 give the check a copy of that report with chain 3 one flop longer, and the
 check must fail on it.
 
@@ -330,32 +330,25 @@ sg13g2_buf_1, and the check must name those buffer inputs.
 ECO frozen check
 ~~~~~~~~~~~~~~~~
 
-``scripts/check_eco_frozen.py`` holds the ECO revision's final database to
-the base's: every supply net's special wiring, the eight SRAMs' places,
-and the wiring of every clock net, except a leaf that gained the ECO's flops
-(at most 8 sinks) and a clock net that the ECO's router released and listed
-(``routed_clock_release.txt`` and ``routed_repair_clock_release.txt`` in the
-ECO's work folder; a missing list means that no clock net was released).
-``make step-check-eco-frozen-fails`` moves an SRAM in a copy of the ECO's
-database, and removes the wiring of a clock net that no list names
-(``tests/faults/reroute_net.py``), and the check must fail on each. The second
-fault was seen to fail on make signoff run 12's ECO (``FAIL wiring of clock
-net clk_gate_acc changed``). The release branch was also seen to fail by hand: on the ECO built from
-make signoff run 11's base at commit 00dac64, whose router released
-``clknet_leaf_133_clk_gate_step_regs``, the check without the lists gave
-``FAIL wiring of clock net clknet_leaf_133_clk_gate_step_regs changed`` and
-``ECO FROZEN FAIL: 1 differences``, and with them ``ECO FROZEN PASS`` (1,587
-clock nets keep their wiring, 18 leaves gained flops, 1 rerouted).
-
-For the metal-only ECO the check also takes the lists of the nets that the
-ECO's router routed (``--routed``: ``routed_nets.txt`` and the antenna
-rounds' ``metal_repair_nets.txt``), and then holds the wiring of every other
-net, signal and clock, to the base's. ``make step-check-metal-frozen-fails``
-removes the wiring of a held clock net and of a held signal net in copies of
-the final database, and the check must fail on each with the line that names
-it. On the metal-only ECO of base run B2 the check passed (46,887 held signal
-nets and 1,631 clock nets compared, 677 nets routed) and failed on both
-faults (``clk_gate_acc_south`` and ``_00214_``).
+``scripts/check_eco_frozen.py`` holds the ECO revision's final database, a
+metal-only change, to the base's where the sign-off command's ``[frozen]``
+does not judge: every supply net's special wiring, and the wiring of every
+net that the ECO's router did not route, clock nets among them. It takes the
+lists of the nets that the router routed (``--routed``: ``routed_nets.txt``
+and the antenna rounds' ``antenna_repair_nets.txt`` in the ECO's work
+folder) and of the clock nets that it released after two passes
+(``--released``: ``routed_clock_release.txt`` and
+``antenna_repair_clock_release.txt``; a missing list means that none was
+released). A clock net whose pins changed fails. Cells, their places and the
+tree's sinks are left to sign-off's ``base_layers`` and ``clock_tree``.
+``make step-check-eco-frozen-fails`` removes the wiring of a held clock net
+and of a held signal net in copies of the final database
+(``tests/faults/reroute_net.py``), and the check must fail on each with the
+line that names it. On the metal-only ECO of base run B2 the check passed
+(46,887 held signal nets and 1,631 clock nets compared, 677 nets routed) and
+failed on both faults (``clk_gate_acc_south`` and ``_00214_``). Release 1.1's
+all-layer ECO, which added cells and new sinks, had a branch for leaves that
+gained the ECO's flops and a moved-SRAM fault; both went with that build.
 
 Spare pool
 ~~~~~~~~~~

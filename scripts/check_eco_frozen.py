@@ -1,9 +1,10 @@
-"""Holds the ECO's final database to the base's: supply wiring, SRAM places and clock wiring unchanged.
+"""Holds the metal-only ECO's final database to the base's where the sign-off command's [frozen] does not judge:
+the supply wiring, and the wiring of every net that the ECO's router did not route, clock nets among them.
 
-A clock net may differ only where it is a leaf that gained one of the ECO's flops, or where the ECO's router
-released it because a routing violation named it after two passes (the lists that flow/eco/route_changed.py
-writes, given with --released); the sign-off command then times the new wiring. With --routed, every other
-net's wiring is held too: only the nets that the ECO's router lists as routed may differ.
+Only the nets that the ECO's router lists as routed (--routed) may differ. A clock net may differ only where the
+router released it because a routing violation named it after two passes (the lists that flow/eco/route_changed.py
+writes, given with --released); the sign-off command then times the new wiring. Cells, their places and the
+clock tree's sinks are left to the sign-off command's base_layers and clock_tree.
 """
 
 import argparse
@@ -20,7 +21,7 @@ parser.add_argument("--base", required=True, help="the base's final database")
 parser.add_argument("--eco", required=True, help="the ECO's final database")
 parser.add_argument("--released", nargs="*", default=[],
                     help="lists of clock nets that the ECO's router released, one a line; a missing file is empty")
-parser.add_argument("--routed", nargs="+", help="lists of the nets that the ECO's router routed, one a line")
+parser.add_argument("--routed", nargs="+", required=True, help="lists of the nets that the ECO's router routed, one a line")
 args = parser.parse_args()
 
 
@@ -37,7 +38,7 @@ def names_in(paths, missing_ok):
 
 
 released = names_in(args.released, True)
-routed = names_in(args.routed, False) if args.routed else None
+routed = names_in(args.routed, False)
 
 
 def load(path):
@@ -96,19 +97,9 @@ for net in supplies:
     check(other is not None and special_shapes(other) == shapes,
           f"special wiring of {net.getName()} unchanged ({len(shapes)} shapes)")
 
-# SRAMS
-macros = [inst for inst in base.getInsts() if inst.getMaster().isBlock()]
-check(len(macros) == 8, f"{len(macros)} SRAMs in the base")
-for inst in macros:
-    other = eco.findInst(inst.getName())
-    check(other is not None and other.getLocation() == inst.getLocation() and other.getOrient() == inst.getOrient()
-          and other.getMaster().getName() == inst.getMaster().getName(),
-          f"{inst.getName()} at {inst.getLocation()} {inst.getOrient()}")
-
 # CLOCK NETS
 base_clocks = clock_nets(base)
 check(len(base_clocks) > 0, f"{len(base_clocks)} clock nets in the base")
-changed = []
 rerouted = []
 for name in sorted(base_clocks):
     net = base.findNet(name)
@@ -118,37 +109,31 @@ for name in sorted(base_clocks):
         continue
     before = set(iterm.getInst().getName() for iterm in net.getITerms())
     after = set(iterm.getInst().getName() for iterm in other.getITerms())
-    added = after - before
-    if before - after:
-        check(False, f"clock net {name} lost sinks: {sorted(before - after)}")
-    elif added:
-        new_flops = all(base.findInst(inst) is None for inst in added)
-        check(new_flops and len(after) <= 8 + 1, f"leaf {name} gained {len(added)} new flops, {len(after) - 1} sinks")
-        changed.append(name)
+    if before != after:
+        check(False, f"clock net {name} changed its pins: lost {sorted(before - after)}, gained {sorted(after - before)}")
     elif wire_shapes(net) != wire_shapes(other):
         check(name in released, f"wiring of clock net {name} changed"
               + (", released by the ECO's router" if name in released else ""))
         if name in released:
             rerouted.append(name)
 check(not released - base_clocks, f"released nets are clock nets of the base: {sorted(released - base_clocks)}")
-check(True, f"{len(base_clocks) - len(changed) - len(rerouted)} clock nets keep their wiring, {len(changed)} leaves "
-      f"gained flops, {len(rerouted)} rerouted by the ECO's router")
+check(True, f"{len(base_clocks) - len(rerouted)} clock nets keep their wiring, {len(rerouted)} rerouted by the ECO's "
+      f"router")
 
 # SIGNAL NETS
-if routed is not None:
-    check(len(routed) > 0, f"{len(routed)} nets routed by the ECO")
-    held = 0
-    for net in base.getNets():
-        name = net.getName()
-        if net.isSpecial() or name in base_clocks or name in routed:
-            continue
-        other = eco.findNet(name)
-        if other is None or wire_shapes(net) != wire_shapes(other):
-            check(False, f"wiring of held net {name} changed")
-        held += 1
-    check(held > 0, f"{held} held signal nets compared")
-    check(not (routed & base_clocks) - released,
-          f"clock nets routed without being listed: {sorted((routed & base_clocks) - released)}")
+check(len(routed) > 0, f"{len(routed)} nets routed by the ECO")
+held = 0
+for net in base.getNets():
+    name = net.getName()
+    if net.isSpecial() or name in base_clocks or name in routed:
+        continue
+    other = eco.findNet(name)
+    if other is None or wire_shapes(net) != wire_shapes(other):
+        check(False, f"wiring of held net {name} changed")
+    held += 1
+check(held > 0, f"{held} held signal nets compared")
+check(not (routed & base_clocks) - released,
+      f"clock nets routed without being listed: {sorted((routed & base_clocks) - released)}")
 
 if failures:
     print(f"ECO FROZEN FAIL: {len(failures)} differences")

@@ -37,8 +37,9 @@ set stages {
     C14_branch1 {u_ffe1.taps*}
 }
 set eco [expr {[info exists ::env(LOOP_VARIANT)] && $::env(LOOP_VARIANT) eq "eco"}]
+# The ECO's frame copy of MARGIN, the threshold, is held in the C11 group's spare flops
 if {$eco} {
-    lappend stages C11_threshold {u_error.margin_frame*}
+    lappend stages C11_threshold {u_error.c11_spare_flop_*}
 }
 
 set block [ord::get_db_block]
@@ -145,7 +146,7 @@ set pairs {
 # The ECO's compare puts the C10 error in front of the C11 enable, which the base does not connect
 if {$eco} {
     lappend pairs "C10 error to C11 enable" {u_error.c10_error_*} {u_error.c11_update*}
-    lappend pairs "threshold to C11 enable" {u_error.margin_frame*} {u_error.c11_update*}
+    lappend pairs "threshold to C11 enable" {u_error.c11_spare_flop_*} {u_error.c11_update*}
 }
 foreach {label from to} $pairs {
     set path_end [worst_path $label -from [pins_of [registers $label $from] CLK] -to [pins_of [registers $label $to] D]]

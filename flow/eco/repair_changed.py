@@ -1,10 +1,8 @@
 """Checks the timing of the nets that the ECO routed, at one corner and one mode a session.
 
-With --repair, a data pin on those nets that misses hold by the margin gets delay cells ahead of it; they
-are written to repair_edits_MODE.txt, and apply_repair.py makes them, places them with every other cell
-locked, and route_changed.py routes them. Without it, any miss fails. With --antenna, the antenna rules are
-checked on the whole database as well; in a repair session each violating gate pin on one of the ECO's nets
-gets a diode beside it, written to the same file, and that net is routed again.
+A data pin on those nets within the setup or hold margin fails the session. With --antenna check, the antenna
+rules are checked on the whole database as well, and any violation fails. A metal-only change can add no cell,
+so nothing is repaired here: flow/eco/spare_diodes.py mends antennas with spare diodes.
 
 This session writes no database: extraction rewrites the wires of the database that it reads.
 """
@@ -13,7 +11,6 @@ import argparse
 import os
 import sys
 
-import odb
 from openroad import Design, Tech, Timing
 
 work = os.environ.get("ECO_WORK", ".")
@@ -23,10 +20,8 @@ parser.add_argument("--nets", nargs="+", default=[f"{work}/routed_nets.txt", f"{
                     help="nets that the ECO routed or repaired, one a line; missing files are read as empty")
 parser.add_argument("--corner", choices=["slow", "fast"], default=os.environ.get("ECO_CORNER"))
 parser.add_argument("--sdc", default=os.environ.get("ECO_SDC"))
-parser.add_argument("--repair", action="store_true", default=os.environ.get("ECO_REPAIR") == "1",
-                    help="insert delay cells for hold misses")
-parser.add_argument("--antenna", choices=["repair", "check"], default=os.environ.get("ECO_ANTENNA") or None,
-                    help="check the antenna rules of the whole database; repair puts a diode at each violating pin")
+parser.add_argument("--antenna", choices=["check"], default=os.environ.get("ECO_ANTENNA") or None,
+                    help="check the antenna rules of the whole database")
 args = parser.parse_args()
 if args.corner is None or args.sdc is None:
     sys.exit("repair_changed: give the corner and the SDC (ECO_CORNER, ECO_SDC)")
@@ -34,9 +29,6 @@ if args.corner is None or args.sdc is None:
 # Margins over the flow's extraction, which sign-off scales to each corner
 SETUP_MARGIN = 0.5
 HOLD_MARGIN = 0.05
-DELAY_CELL = "sg13g2_dlygate4sd3_1"
-DIODE_CELL = "sg13g2_antennanp"
-ROUNDS = 4
 
 tech = Tech()
 design = Design(tech)
@@ -50,8 +42,6 @@ for sram in ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist
     tcl(f"read_liberty {os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{sram}_{sram_corner}.lib")
 design.readDb(args.odb)
 block = design.getBlock()
-database = block.getDb()
-dbu = block.getDbUnitsPerMicron()
 
 
 # ANTENNAS
@@ -143,67 +133,6 @@ for value, iterm in sorted(hold_misses, key=lambda item: item[0])[:10]:
     print(f"repair_changed: hold {value:.3f} ns at {pin_name(iterm)}")
 
 
-
-if not args.repair:
-    if setup_misses or hold_misses or antenna_pins:
-        sys.exit(f"repair_changed: {len(setup_misses)} setup and {len(hold_misses)} hold misses within the margins, "
-                 f"{len(antenna_pins)} antenna violations")
-    sys.exit(0)
-if setup_misses:
-    sys.exit("repair_changed: setup misses are not repaired by delay cells")
-
-# HOLD REPAIR
-# Each round puts one more delay cell ahead of every pin that still misses, on a net of its own. The cells
-# are tried here for timing only: extraction rewrites every wire of this session's database (it drops the
-# routed patches), so the edits go to a file, and apply_repair.py makes them on the database as read.
-mode = os.path.splitext(os.path.basename(args.sdc))[0].split("_")[-1]
-master = database.findMaster(DELAY_CELL)
-prefix = f"eco_hold_{mode}"
-edits = []
-
-
-def free_index(stem):
-    """The first number after stem that names no instance yet: an earlier round's cells keep theirs."""
-    number = 0
-    while block.findInst(f"{stem}_{number}") is not None:
-        number += 1
-    return number
-
-
-first = free_index(prefix)
-added = 0
-for number in range(ROUNDS):
-    if not hold_misses:
-        break
-    for value, iterm in hold_misses:
-        name = f"{prefix}_{first + added}"
-        edits.append(("hold", name, f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
-        net = iterm.getNet()
-        cell = odb.dbInst_create(block, master, name)
-        new_net = odb.dbNet_create(block, f"{prefix}_net_{first + added}")
-        iterm.disconnect()
-        iterm.connect(new_net)
-        cell.findITerm("A").connect(net)
-        cell.findITerm("X").connect(new_net)
-        cell.setLocation(*iterm.getInst().getLocation())
-        cell.setPlacementStatus("PLACED")
-        added += 1
-    setup_misses, hold_misses, worst_setup, worst_hold = misses()
-    print(f"repair_changed: round {number + 1}, {added} delay cells, worst hold {worst_hold:.3f} ns, "
-          f"worst setup {worst_setup:.3f} ns")
-if hold_misses or setup_misses:
-    sys.exit(f"repair_changed: {len(hold_misses)} hold and {len(setup_misses)} setup misses left after {ROUNDS} rounds")
-
-# ANTENNA REPAIR
-# A diode beside each violating gate pin, on the ECO's own nets only: the base's nets were repaired by the flow
-routed_names = set(names)
-first = free_index(f"eco_antenna_{mode}")
-diodes = 0
-for net_name, pin in antenna_pins:
-    if block.findNet(net_name) is None or net_name not in routed_names:
-        sys.exit(f"repair_changed: antenna violation on {net_name}, which the ECO did not route")
-    edits.append(("diode", f"eco_antenna_{mode}_{first + diodes}", pin, net_name))
-    diodes += 1
-print(f"repair_changed: {added} delay cells for hold and {diodes} antenna diodes to add")
-with open(f"{work}/repair_edits_{mode}.txt", "w") as handle:
-    handle.write("".join(" ".join(edit) + "\n" for edit in edits))
+if setup_misses or hold_misses or antenna_pins:
+    sys.exit(f"repair_changed: {len(setup_misses)} setup and {len(hold_misses)} hold misses within the margins, "
+             f"{len(antenna_pins)} antenna violations")
