@@ -354,7 +354,7 @@ VIEW_WORK := build/views/work/$(VARIANT)
 VIEW_ODB := $(RESULTS)/6_final.odb
 SIGNOFF_RUN := build/signoff/gakyid_cmb-$(VARIANT)
 FLOW_VIEWS := $(addprefix $(VIEWS)/,gakyid_cmb.gds gakyid_cmb.lef gakyid_cmb_antenna.csv gakyid_cmb.v \
-              gakyid_cmb_func.sdc gakyid_cmb_shift.sdc gakyid_cmb_pins.csv \
+              gakyid_cmb_func.sdc gakyid_cmb_shift.sdc gakyid_cmb_pins.csv gakyid_cmb_spares.csv gakyid_cmb_spares.rst \
               timing_func_slow.txt timing_func_fast.txt timing_shift_slow.txt timing_shift_fast.txt)
 SIGNOFF_VIEWS := $(foreach corner,slow typ fast,$(VIEWS)/gakyid_cmb_$(corner).spef $(VIEWS)/gakyid_cmb_$(corner).lib) \
                  $(addprefix $(VIEWS)/ir/,VDD.voltage.csv VSS.voltage.csv VDD.current.csv VSS.current.csv) \
@@ -396,6 +396,13 @@ $(VIEWS)/gakyid_cmb.lef $(VIEWS)/gakyid_cmb_antenna.csv &: $(VIEW_WORK)/gakyid_c
                                                            signoff/gakyid_cmb.toml
 	openroad -python -exit scripts/pin_antenna.py --odb $(VIEW_ODB) --lef $< --config signoff/gakyid_cmb.toml \
 	    --out-lef $(VIEWS)/gakyid_cmb.lef --table $(VIEWS)/gakyid_cmb_antenna.csv
+
+# SPARE CELLS
+# Every spare with its master, place and state (free or used), and a table of the groups
+$(VIEWS)/gakyid_cmb_spares.csv $(VIEWS)/gakyid_cmb_spares.rst &: $(VIEW_ODB) scripts/spare_groups.py
+	@mkdir -p $(VIEWS)
+	openroad -python -exit scripts/spare_groups.py --odb $(VIEW_ODB) --cells $(VIEWS)/gakyid_cmb_spares.csv \
+	    --table $(VIEWS)/gakyid_cmb_spares.rst
 
 # The pin order must reject a pin moved off its edge, and the antenna areas an input cut from its buffer
 pin-order-fails: $(VIEW_ODB)

@@ -5,7 +5,6 @@ import concurrent.futures
 import json
 import os
 import re
-import shutil
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -58,7 +57,9 @@ def bench_run(binary, test, work, window=None):
 
 
 # VCD NAMES
-# Verilator writes instance scopes unescaped, the database keeps bus brackets in instance names escaped
+# Verilator writes instance scopes unescaped, the database keeps bus brackets in instance names escaped.
+# OpenSTA's VCD reader takes a real variable's value change whose identifier starts with '#' for a timestamp and
+# stops (std::stoll), so the real variables, which are testbench parameters outside the block, are left out.
 def rename_scopes(raw, vcd):
     with open(raw) as source, open(vcd, "w") as out:
         for line in source:
@@ -69,8 +70,14 @@ def rename_scopes(raw, vcd):
                 fields = line.split()
                 fields[2] = fields[2].replace("[", "\\[").replace("]", "\\]")
                 line = line[:len(line) - len(line.lstrip())] + " ".join(fields) + "\n"
+            if line.lstrip().startswith("$var real "):
+                continue
             out.write(line)
-        shutil.copyfileobj(source, out, 16 << 20)
+        else:
+            raise CheckError(f"{raw} has no $enddefinitions")
+        for line in source:
+            if not line.startswith("r"):
+                out.write(line)
     os.remove(raw)
 
 
