@@ -360,6 +360,15 @@ cells only, since the spares stand in the room that they keep. Its negative
 test removes group ``spare_0_0`` and frees one spare of the C11 group, and must
 see ``FAIL 26 spare groups`` and ``FAIL every spare placed firm``.
 
+``scripts/spare_groups.py`` writes the hand-off views of the spares (every
+spare with its master, place and state, and a table of the groups). It reads
+a spare as free as the ECO's assigner does, and fails on a database without
+spares, on a spare whose master is not its name's type and on a missing
+group. Run on release 1.1's base, which has no spares, it failed with
+``spare_groups: the database has no spare cells``. On the ECO of run B3 it
+counted 566 free spares of 842, the 276 used being those of the assigner's
+report and its 3 antenna diodes.
+
 Idle power
 ~~~~~~~~~~
 
@@ -390,6 +399,15 @@ Two details of the activity are not obvious:
 * Verilator writes instance scopes unescaped, while the database escapes the
   brackets in names such as ``u_acs.path_metric\[0\]$_DFFE_PN0P_``, so the
   script escapes them in the VCD header.
+* OpenSTA's VCD reader takes a real variable's value change whose identifier
+  starts with ``#`` for a timestamp and stops (``Error: ... stoll``). The
+  testbench's real variables (its timing parameters, outside the block) got
+  such an identifier on the base of make signoff run 13, whose idle-power
+  step failed there. A search over the VCD found the first failing line,
+  ``r0 #&+``. The script now leaves the ``$var real`` declarations and every
+  real value change out of the VCD. On the base of run B3 (the placement
+  and tree of run 13's base, routed in a separate run), the script before the
+  change failed with the same error and the script after it passed (5.99%).
 
 A naming fault shows as pins without activity, and the check fails when fewer
 than 95% of pins are annotated.

@@ -139,6 +139,64 @@ signoff run 12 (``scripts/eco_image.py``):
   eight flops (143)
 - south-east, 21 patch gates near the C10 error registers
 
+Physical change of release 1.1's ECO
+------------------------------------
+
+Release 1.1's ECO revision added its cells to a base without spares. Its
+build (``flow/eco/apply_patch.py``, ``apply_repair.py`` and ``fill_gaps.py``)
+left main at commit 16cd032, where the ECO became a metal-only change; it stays
+buildable from commit 00dac64. The specification described it so:
+
+The ECO is made on the routed base database by a script, and the clock tree,
+SRAMs, power grid, pins and outline stay as they are.
+
+* The added logic is derived by hand as new next-state functions of the
+  changed registers (``eco/margin_patch.v``). Mapped alone with the kit's
+  library at the default script it takes 200 gates besides the 24 flops.
+  ``send_pending`` resets to 1, so the base netlist keeps it inverted in a
+  flop that resets to 0, and the patch works on that stored value.
+* ``margin`` joins a leaf of ``pclk_apb`` and the pclk scan chain,
+  ``cfg_margin`` a leaf of ``clk_cfg`` and ``margin_frame`` a leaf of the
+  tree below ``c11_update``'s clock gate, both on clk chains, each next to a
+  flop of its own leaf and never at a synchronizer's first stage. A leaf takes
+  at most 8 loads, the tree builder's dummy loads counted. The frame copy
+  takes the leaves with room nearest to ``c11_update``. In release 1.0 it took
+  only leaves of the C10 and C11 registers, which spread its flops over 483 by
+  567 um.
+* Every net keeps to the Liberty's fanout limit of 8. A new flop takes the
+  reset and scan-enable nets of its neighbour where they have room, else
+  another leaf of the same buffer tree within 100 um, else a new buffer one
+  level up in that tree. An ECO net with more than 8 loads gets the fewest
+  buffers that bring it within the limit, with the base's loads left on the
+  net.
+* The cone of the new ``c11_update`` (107 gates) is placed at that register,
+  because the C10 error registers lie some 450 by 580 um apart and a cone
+  spread between them missed setup by 3.9 ns in the first routed trial. The
+  ECO's own nets are then sized and buffered for setup with every other cell
+  and net left untouched. The cells that this adds count against the limit
+  of 300 cells added, removed, resized or moved.
+* The crossing from ``margin`` to ``cfg_margin`` is qualified like the rest of
+  the configuration bus. Its entry stands in the ECO revision's own sign-off
+  part, and the func SDC's bound on ``u_apb_regs.cfg_*`` pins covers it.
+* New cells are moved along their rows until no other net's Metal1 or Metal2
+  wiring lies over their pins; a cell whose pins lie under held clock wiring
+  is searched for further off (12 rows, 250 sites), clear of clock wires.
+  Only the nets whose pins change, and those whose wiring still covers a new
+  pin, are routed again. Every other net, clock nets included, keeps its
+  wiring. A routing pass that leaves violations releases the held signal nets
+  in or within 1 um of them for the next pass, and from the third pass on a
+  held clock net that a violation names. The ECO's frozen check accepts new
+  wiring on the clock nets so released, and on no other, and sign-off times
+  them. On release 1.1's base, a new pin under an APB register leaf and the
+  rerouted C10 error bit beside a datapath leaf at a base gate's pin left
+  three violations that no release of signal nets could clear (make signoff
+  run 11).
+* After routing, a gate pin on an ECO net that breaks the antenna rules gets
+  a diode beside it, and a data pin that misses hold at the fast corner gets
+  delay cells; those nets are routed again. The fillers that the new cells
+  displaced return where their sites are still free, and new fillers close
+  the rest, so that every site the base covered is covered again.
+
 Release 1.0
 -----------
 

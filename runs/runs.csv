@@ -58,3 +58,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-spare-cells,0705720,signoff,0.117,0.00,0.024,0,1,,metal-only ECO on base run B2: sign-off 30 passed ([frozen] base_layers and clock_tree unchanged; equiv passed); drc failed on the base's NW.b1 marker; record failed (no row); 276 spares used; own frozen check passed and failed on both planted faults; C11 slack 1.885 ns
 2026-12-25-spare-cells,88847bb,signoff,0.123,0.00,0.069,0,0,761780,base run B3 (B2's placement and tree; fillers keep the SRAM keep-outs; routed repair left net25626 after RSZ-0074): sign-off 30 passed; record failed (new figures); power 92.9 mW; clk skew 0.347 ns; every tree pin within 150 ps
 2026-12-25-spare-cells,88847bb,signoff,0.123,0.00,0.069,0,0,,metal-only ECO on base run B3: sign-off 31 passed; record failed (no row yet); cells added removed resized moved 0; 666 nets rerouted; 276 spares used; power 92.9 mW; own frozen check passed and failed on both planted faults; C11 slack 1.885 ns
+2026-12-26-make-signoff,16cd032,signoff,0.123,0.00,0.069,0,0,761769,make signoff run 13: base and metal-only ECO both SIGNOFF PASS; failed on the base's idle power (OpenSTA's VCD reader stopped on a real variable whose identifier starts with '#'; fixed in 6f4a2d2)
+2026-12-26-make-signoff,6f4a2d2,signoff,0.123,0.00,0.069,0,0,761769,make signoff run 14 (release 1.2) base: SIGNOFF PASS 30 checks; power 92.86 mW; clk skew 0.351 ns; port skew 0.180 ns; every tree pin within 150 ps (135.9 ps at slow); idle 5.99%; every step passed
+2026-12-26-make-signoff,6f4a2d2,signoff,0.123,0.00,0.068,0,0,761769,make signoff run 14 (release 1.2) metal-only ECO: SIGNOFF PASS 31 checks; 276 spares used; cells added removed resized moved 0; 666 nets rerouted; power 92.92 mW; C11 slack 1.885 ns; own frozen check passed and failed on both faults
