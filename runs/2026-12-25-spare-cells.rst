@@ -227,3 +227,9 @@ both modes (136.0 ps worst at slow), and C11 keeps +1.885 ns at slow.
 What was not run: no make signoff of one commit covers these runs, so the
 hand-off views, scan shift and idle power of the metal-only revision, and
 the all-layer ECO's steps on B3, were not run.
+
+After these runs the metal-only ECO became the ECO revision's build (commit
+16cd032, variant ``eco``), and make signoff runs 13 and 14 built and signed
+off both revisions from an empty build folder; run 14 (commit 6f4a2d2) is
+release 1.2 (record of the make signoff runs of release 1.2). Its views,
+scan shift and idle power of the ECO revision passed there.

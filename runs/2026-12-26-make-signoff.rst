@@ -116,4 +116,16 @@ skew 0.351 against 0.347 ns, wire length 2,672,011 against 2,671,994 um.
 Release runs
 ------------
 
-RELEASE_RUNS
+In run 14's clone, fast-forwarded to commit 7bc72b1 (run 14's
+``runs/signoff.csv`` committed, pending list empty), with run 14's build
+folder, the two runs side by side::
+
+    signoff run signoff/gakyid_cmb.toml -j 7 --release
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gakyid_cmb-base: 31 passed; not applicable: frozen, rebuilt, levels
+
+    signoff run signoff/gakyid_cmb.toml -D variant=eco -j 7 --release
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gakyid_cmb-eco: 32 passed; not applicable: rebuilt, levels
+
+Release 1.2 is commit 6f4a2d2, with both revisions signed off.

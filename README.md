@@ -81,7 +81,7 @@ What is open in release 1.2:
 |---|---|---|---|
 | 1.0 | 94bae28 | Base and ECO signed off (make signoff run 6, release runs at 7d607b2) | [run 6](runs/2026-12-24-make-signoff.rst) |
 | 1.1 | 00dac64 | Clock tree for power; base and ECO signed off (make signoff run 12, release runs at a8514b4) | [run 12](runs/2026-12-25-make-signoff.rst) |
-| 1.2 | 6f4a2d2 | Spare cells in the base, ECO as a metal-only change, clock tree within 150 ps at every pin; base and ECO signed off (make signoff run 14, release runs at RELEASE_COMMIT) | [run 14](runs/2026-12-26-make-signoff.rst) |
+| 1.2 | 6f4a2d2 | Spare cells in the base, ECO as a metal-only change, clock tree within 150 ps at every pin; base and ECO signed off (make signoff run 14, release runs at 7bc72b1) | [run 14](runs/2026-12-26-make-signoff.rst) |
 
 To rebuild a release, clone the repository beside the locked limits, `git
 checkout` the release's commit and run `make signoff` from an empty `build/`.
