@@ -4,6 +4,7 @@
     "rtl/cmb_clock_gate.sv",
     "rtl/cmb_sync.sv",
     "rtl/cmb_reset_sync.sv",
+    "rtl/cmb_reset_retime.sv",
     "rtl/cmb_sram_2p_256x32.sv",
     "rtl/cmb_sram_1p_256x32.sv",
     "rtl/cmb_sram_1p_64x64.sv",

@@ -87,7 +87,8 @@ APB
 APB3 with one wait state at least: ``pready`` is high in the access phase of a
 register access and low until the core answers an access to a core resource.
 Unmapped addresses read 0 and ignore writes without an error. Byte address bits
-1:0 are ignored.
+1:0 are ignored. ``paddr``, ``pwrite`` and ``pwdata`` are taken only in cycles
+with ``psel`` high.
 
 Registers
 ---------
@@ -132,8 +133,10 @@ abandoned.
 Core accesses
 ~~~~~~~~~~~~~
 
-A core access holds ``pready`` low until the core has performed it and answered.
-Read data is taken at the moment the core performs the access. Bank words that
+A core access holds ``pready`` low until the core has performed it and answered,
+for at most 12 ``pclk`` cycles of the access phase with ``clk`` at 142 MHz and
+``pclk`` at 50 MHz, whatever the streams and the sideband do. Read data is
+taken at the moment the core performs the access. Bank words that
 belong to no profile's TAPS taps read and write like the others.
 
 Where requests meet
@@ -143,13 +146,17 @@ Where requests meet
 Case                                   Outcome
 =====================================  =========================================
 APB access and swap engine on a bank   The bank port serves write-back first,
-                                       then prefetch, then APB, one access a
-                                       cycle. An APB write to a word that a
-                                       pending write-back covers is overwritten
-                                       by it; a read returns the value at the
-                                       time it is served. The order between an
-                                       APB access and write-back that starts
-                                       later is free.
+                                       then APB, then prefetch, one access a
+                                       cycle. An APB access waits at the port
+                                       for at most one frame start and its
+                                       write-backs (1 + 4 x TAPS cycles), and
+                                       a prefetch that it passes goes on in
+                                       the next cycle. An APB write to a word
+                                       that a pending write-back covers is
+                                       overwritten by it, and a read returns
+                                       the value at the time it is served. The
+                                       order between an APB access and
+                                       write-back that starts later is free.
 APB write to a bank or VALID during    The shadow set is invalidated and
 a prefetch                             fetched again, so the swap sees the
                                        write.

@@ -302,8 +302,8 @@ The set for P is prefetched into shadow registers before the frame start, so
 the swap takes one step and symbol f uses the new set from its first tap
 product. The target of the prefetch is the profile of the next frame if its
 first marker has been written, else the pending profile. The bank port serves
-write-back before prefetch, and a prefetch starts only after the last frame
-start's write-backs. An APB write to a bank or to ``VALID`` invalidates the
+write-back first, then APB accesses, then the prefetch, and a prefetch starts
+only after the last frame start's write-backs. An APB write to a bank or to ``VALID`` invalidates the
 shadow set. At a frame start that needs a swap, ``step`` waits until the
 shadow set holds profile P. Frame starts also wait until the previous frame
 start's write-backs are done. When the front end sends each sideband word
@@ -408,9 +408,25 @@ are 1, and in ``func`` both are 0.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. ``test_mode`` bypasses the synchronizers.
-Each reset is also synchronized into the other domain, asserted at once and
-released after two edges there, and clears both halves of every handshake
-between the domains.
+Each reset is also synchronized into the other domain in the same way and
+then passes one more flop of that domain's clock, so it reaches the other
+domain's logic only at a clock edge there. It clears its own domain's half of
+every handshake between the domains at once and the other half synchronously
+from that flop. A reset therefore changes the inputs of a register that it
+does not clear only at an edge of that register's clock, and these registers
+are arranged for it:
+
+* The APB pin registers for address, write data and direction have no reset
+  and load only while ``psel`` is high, which it is not for a master in
+  reset. A core access that the core captures as ``presetn`` falls therefore
+  sees whole values.
+* The configuration registers (``CTRL``, ``GOOD_LIMIT`` and the profile
+  table) take their reset values from the second ``pclk`` edge after
+  ``presetn`` falls. The core's capture of them stops within two ``clk``
+  periods (14.1 ns), which is less than one ``pclk`` period, so it never takes
+  half-cleared values.
+* The core's read data register has no reset, so an answer that ``prdata``
+  takes as ``rst_n`` falls is whole.
 
 * ``rst_n`` alone clears the whole core: FIFOs, pipeline, metrics, taps
   (default set), valid bits, current profile, status and counters. The stream
@@ -433,8 +449,8 @@ between the domains.
   at all.
 
 Each reset must be held low for at least four ``pclk`` periods (80 ns). That
-covers two synchronizer stages in each domain and the release of every
-handshake.
+covers the synchronizer stages and the further flop in each domain and the
+clear of every handshake.
 
 Clock gating and test
 ---------------------

@@ -464,10 +464,10 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic. In the draws of make signoff runs 4 and 5 the benches catch 27 of the 30 and 17 of the 20. Survivor 111 came up in run 4, survivor 105 (``configured`` below) in run 5. APB
-served ahead of a needed prefetch (``~need_fetch`` stuck at 1 in the bank port
-of ``cmb_coef_store``) is caught by test=apb: its bank writes arrive during
-the write-back of a frame start, and the mutant acknowledges them without
-writing. The survivors were read and left:
+served during a write-back (``~writeback_busy`` stuck at 1 in the bank port's
+APB term of ``cmb_coef_store``, run by hand on a throw-away copy) is caught by
+test=apb: its bank writes arrive during the write-back of a frame start, and
+the mutant acknowledges them without writing. The survivors were read and left:
 
 * ``offset < 0`` stuck at 0 in the tentative point of ``cmb_error``. Below the
   lowest level the mutant takes the highest block of the residue instead of

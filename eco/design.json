@@ -4,6 +4,7 @@
     "build/eco/rtl/cmb_clock_gate.sv",
     "build/eco/rtl/cmb_sync.sv",
     "build/eco/rtl/cmb_reset_sync.sv",
+    "build/eco/rtl/cmb_reset_retime.sv",
     "build/eco/rtl/cmb_sram_2p_256x32.sv",
     "build/eco/rtl/cmb_sram_1p_256x32.sv",
     "build/eco/rtl/cmb_sram_1p_64x64.sv",

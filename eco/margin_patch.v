@@ -12,6 +12,7 @@ module margin_patch (
     input  wire        config_toggle,
     input  wire        config_ack_sync,
     input  wire        rst_n_pclk,
+    input  wire        presetn_retimed,
     input  wire        send_pending,
     input  wire        reload_sync,
     input  wire        reload_answered,
@@ -65,7 +66,7 @@ module margin_patch (
     assign pready_next       = pready_base & ~margin_wait;
     assign finished_next     = finished_base & ~margin_wait;
     assign prdata_next       = margin_wait ? prdata : (prdata_base | {24'd0, margin & {8{margin_read}}});
-    assign margin_next       = margin_write ? pwdata_registered : margin;
+    assign margin_next       = ~presetn_retimed ? 8'd0 : margin_write ? pwdata_registered : margin;
 
     // CONFIGURATION CAPTURE AND FRAME COPY
     assign cfg_margin_next   = margin;

@@ -1,8 +1,8 @@
 diff --git a/rtl/cmb_apb_regs.sv b/rtl/cmb_apb_regs.sv
-index afe4546..c740c2f 100644
+index c327e76..1e17182 100644
 --- a/rtl/cmb_apb_regs.sv
 +++ b/rtl/cmb_apb_regs.sv
-@@ -28,6 +28,7 @@ module cmb_apb_regs #(
+@@ -29,6 +29,7 @@ module cmb_apb_regs #(
      output logic [111:0]  cfg_profiles,
      output logic          cfg_adapt,
      output logic [15:0]   cfg_good_limit,
@@ -10,7 +10,7 @@ index afe4546..c740c2f 100644
  
      input  logic          skew_event,
      input  logic          slip_event,
-@@ -70,6 +71,7 @@ module cmb_apb_regs #(
+@@ -75,6 +76,7 @@ module cmb_apb_regs #(
      logic [9:0] word;
      logic       hit_id;
      logic       hit_ctrl;
@@ -18,7 +18,7 @@ index afe4546..c740c2f 100644
      logic       hit_good_limit;
      logic       hit_profile;
      logic       hit_config;
-@@ -80,9 +82,10 @@ module cmb_apb_regs #(
+@@ -85,9 +87,10 @@ module cmb_apb_regs #(
      assign word           = paddr_registered;
      assign hit_id         = word == 10'h000;
      assign hit_ctrl       = word == 10'h001;
@@ -30,7 +30,7 @@ index afe4546..c740c2f 100644
      assign hit_core       = (word[9:2] == 8'h10) | (word[9:8] == 2'b01) | (word[9:8] == 2'b10);
      assign hit_bank       = (word == 10'h043) | (word[9:8] == 2'b01) | (word[9:8] == 2'b10);
      assign profile_index  = word[3:0];
-@@ -90,6 +93,7 @@ module cmb_apb_regs #(
+@@ -95,6 +98,7 @@ module cmb_apb_regs #(
      // APB REGISTERS
  
      logic        ctrl_adapt;
@@ -38,15 +38,15 @@ index afe4546..c740c2f 100644
      logic [15:0] good_limit;
      logic [6:0]  profile [16];            // {mu, constellation}
  
-@@ -115,6 +119,7 @@ module cmb_apb_regs #(
-     always_ff @(posedge pclk_apb or negedge presetn) begin
-         if (!presetn) begin
+@@ -122,6 +126,7 @@ module cmb_apb_regs #(
+     always_ff @(posedge pclk_apb) begin
+         if (!presetn_retimed) begin
              ctrl_adapt <= 1'b1;
 +            margin <= '0;
              good_limit <= 16'h0010;
              for (int p = 0; p < 16; p++) begin
                  profile[p] <= 7'h44;
-@@ -123,6 +128,9 @@ module cmb_apb_regs #(
+@@ -130,6 +135,9 @@ module cmb_apb_regs #(
              if (hit_ctrl) begin
                  ctrl_adapt <= pwdata_registered[0];
              end
@@ -56,7 +56,7 @@ index afe4546..c740c2f 100644
              if (hit_good_limit) begin
                  good_limit <= pwdata_registered[15:0];
              end
-@@ -138,6 +146,8 @@ module cmb_apb_regs #(
+@@ -145,6 +153,8 @@ module cmb_apb_regs #(
              register_read_data = 32'h434D4210 + 32'(TAPS);
          end else if (hit_ctrl) begin
              register_read_data[0] = ctrl_adapt;
@@ -65,7 +65,7 @@ index afe4546..c740c2f 100644
          end else if (hit_good_limit) begin
              register_read_data[15:0] = good_limit;
          end else if (hit_profile) begin
-@@ -279,11 +289,13 @@ module cmb_apb_regs #(
+@@ -287,11 +297,13 @@ module cmb_apb_regs #(
          if (!rst_n) begin
              reload         <= 1'b1;
              cfg_adapt      <= 1'b1;
@@ -135,10 +135,10 @@ index 1bc3348..1fcc489 100644
              c11_sign_i <= c10_error_i[ERROR_WIDTH-1];
              c11_sign_q <= c10_error_q[ERROR_WIDTH-1];
 diff --git a/rtl/gakyid_cmb.sv b/rtl/gakyid_cmb.sv
-index 54ff820..903ec07 100644
+index 3f072b6..cf23861 100644
 --- a/rtl/gakyid_cmb.sv
 +++ b/rtl/gakyid_cmb.sv
-@@ -262,6 +262,7 @@ module gakyid_cmb #(
+@@ -291,6 +291,7 @@ module gakyid_cmb #(
      logic [111:0] cfg_profiles;
      logic         cfg_adapt;
      logic [15:0]  cfg_good_limit;
@@ -146,7 +146,7 @@ index 54ff820..903ec07 100644
      logic         symbol_event;
      logic         bank_request;
      logic [11:0]  bank_address;
-@@ -298,6 +299,7 @@ module gakyid_cmb #(
+@@ -328,6 +329,7 @@ module gakyid_cmb #(
          .cfg_profiles     (cfg_profiles),
          .cfg_adapt        (cfg_adapt),
          .cfg_good_limit   (cfg_good_limit),
@@ -154,7 +154,7 @@ index 54ff820..903ec07 100644
          .skew_event       (skew_event),
          .slip_event       (slip_event),
          .frame_event      (frame_event),
-@@ -561,6 +563,8 @@ module gakyid_cmb #(
+@@ -591,6 +593,8 @@ module gakyid_cmb #(
          .c0_constellation (c0_constellation),
          .c0_mu            (c0_mu),
          .c0_adapt         (c0_adapt),

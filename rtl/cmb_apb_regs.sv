@@ -3,9 +3,10 @@ module cmb_apb_regs #(
     parameter int TAPS = 2
 ) (
     input  logic          pclk,
-    input  logic          pclk_apb,          // pclk gated by psel_registered
+    input  logic          pclk_apb,          // pclk gated by psel_registered or the presetn clear
     input  logic          presetn,
-    input  logic          rst_n_pclk,         // core reset in the pclk domain
+    input  logic          presetn_retimed,    // presetn one pclk edge later, for the configuration registers
+    input  logic          rst_n_pclk,         // core reset, retimed to pclk
     input  logic [11:0]   paddr,
     input  logic          psel,
     input  logic          penable,
@@ -21,7 +22,7 @@ module cmb_apb_regs #(
     input  logic          clk_acc,
     input  logic          rst_n,
     input  logic          scan_en,
-    input  logic          presetn_clk,        // APB reset in the clk domain
+    input  logic          presetn_clk,        // APB reset, retimed to clk
     output logic          cfg_clock_enable,
     output logic          access_active,
     output logic          configured,
@@ -53,15 +54,19 @@ module cmb_apb_regs #(
         if (!presetn) begin
             psel_registered    <= 1'b0;
             penable_registered <= 1'b0;
-            pwrite_registered  <= 1'b0;
-            paddr_registered   <= '0;
-            pwdata_registered  <= '0;
         end else begin
             psel_registered    <= psel;
             penable_registered <= penable;
-            pwrite_registered  <= pwrite;
-            paddr_registered   <= paddr[11:2];
-            pwdata_registered  <= pwdata;
+        end
+    end
+
+    // The core may still be capturing an access from these when presetn falls, so they have no reset and
+    // hold while psel is low, as it is for a master in reset
+    always_ff @(posedge pclk) begin
+        if (psel) begin
+            pwrite_registered <= pwrite;
+            paddr_registered  <= paddr[11:2];
+            pwdata_registered <= pwdata;
         end
     end
 
@@ -112,8 +117,10 @@ module cmb_apb_regs #(
     assign config_write = pwrite_registered & hit_config & !config_hold & ((start & !hit_core) | wait_config);
     assign core_done    = wait_core & rst_n_pclk & (core_ack_sync == core_toggle);
 
-    always_ff @(posedge pclk_apb or negedge presetn) begin
-        if (!presetn) begin
+    // The core may be capturing these when presetn falls, so they take their reset values only from the
+    // second pclk edge after it
+    always_ff @(posedge pclk_apb) begin
+        if (!presetn_retimed) begin
             ctrl_adapt <= 1'b1;
             good_limit <= 16'h0010;
             for (int p = 0; p < 16; p++) begin
@@ -200,7 +207,6 @@ module cmb_apb_regs #(
     // CONFIGURATION TRANSFER, APB HALF
 
     // The bus is the APB registers themselves, so a config write waits while a transfer is in flight
-    logic pclk_handshake_rst_n;
     logic config_toggle;
     logic config_ack_sync;
     logic reload_sync;
@@ -210,27 +216,31 @@ module cmb_apb_regs #(
     logic config_seen;
     logic reload;
 
-    assign pclk_handshake_rst_n = presetn & rst_n_pclk;
-    assign config_busy          = config_toggle ^ config_ack_sync;
-    assign send                 = rst_n_pclk & !config_busy & (send_pending | (reload_sync & !reload_answered));
-    assign config_hold          = config_busy | send;
+    assign config_busy = config_toggle ^ config_ack_sync;
+    assign send        = rst_n_pclk & !config_busy & (send_pending | (reload_sync & !reload_answered));
+    assign config_hold = config_busy | send;
 
     cmb_sync u_config_ack_sync (
         .clk      (pclk),
-        .rst_n    (pclk_handshake_rst_n),
+        .rst_n    (presetn),
+        .clear    (!rst_n_pclk),
         .async_in (config_seen),
         .sync_out (config_ack_sync)
     );
 
     cmb_sync u_reload_sync (
         .clk      (pclk),
-        .rst_n    (pclk_handshake_rst_n),
+        .rst_n    (presetn),
+        .clear    (!rst_n_pclk),
         .async_in (reload),
         .sync_out (reload_sync)
     );
 
-    always_ff @(posedge pclk or negedge pclk_handshake_rst_n) begin
-        if (!pclk_handshake_rst_n) begin
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            config_toggle   <= 1'b0;
+            reload_answered <= 1'b0;
+        end else if (!rst_n_pclk) begin
             config_toggle   <= 1'b0;
             reload_answered <= 1'b0;
         end else begin
@@ -252,25 +262,23 @@ module cmb_apb_regs #(
 
     // CONFIGURATION TRANSFER, CORE HALF
 
-    logic core_handshake_rst_n;
     logic config_sync;
-
-    assign core_handshake_rst_n = rst_n & presetn_clk;
 
     cmb_sync u_config_sync (
         .clk      (clk),
-        .rst_n    (core_handshake_rst_n),
+        .rst_n    (rst_n),
+        .clear    (!presetn_clk),
         .async_in (config_toggle),
         .sync_out (config_sync)
     );
 
-    assign cfg_clock_enable = config_sync ^ config_seen;
+    assign cfg_clock_enable = presetn_clk & (config_sync ^ config_seen);
 
-    always_ff @(posedge clk_cfg or negedge core_handshake_rst_n) begin
-        if (!core_handshake_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             config_seen <= 1'b0;
         end else begin
-            config_seen <= config_sync;
+            config_seen <= presetn_clk & config_sync;
         end
     end
 
@@ -297,17 +305,20 @@ module cmb_apb_regs #(
 
     logic access_seen;
 
-    always_ff @(posedge pclk_apb or negedge pclk_handshake_rst_n) begin
-        if (!pclk_handshake_rst_n) begin
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
             core_toggle <= 1'b0;
-        end else if (start && hit_core && rst_n_pclk) begin
+        end else if (!rst_n_pclk) begin
+            core_toggle <= 1'b0;
+        end else if (start && hit_core) begin
             core_toggle <= !core_toggle;
         end
     end
 
     cmb_sync u_access_ack_sync (
         .clk      (pclk),
-        .rst_n    (pclk_handshake_rst_n),
+        .rst_n    (presetn),
+        .clear    (!rst_n_pclk),
         .async_in (access_seen),
         .sync_out (core_ack_sync)
     );
@@ -317,6 +328,7 @@ module cmb_apb_regs #(
     // A service abandoned by presetn runs to its end without answering, so the bank port sees a whole access
     logic        access_sync;
     logic        access_pending;
+    logic        access_load;
     logic        access_current;
     logic        access_busy;
     logic        access_bank;
@@ -333,20 +345,27 @@ module cmb_apb_regs #(
 
     cmb_sync u_access_sync (
         .clk      (clk),
-        .rst_n    (core_handshake_rst_n),
+        .rst_n    (rst_n),
+        .clear    (!presetn_clk),
         .async_in (core_toggle),
         .sync_out (access_sync)
     );
 
     assign access_pending = access_sync ^ access_seen;
+    assign access_load    = presetn_clk & access_pending & !access_current & !access_busy;
     assign access_active  = access_pending | access_busy;
     assign access_done    = access_busy & (!access_bank | bank_ack);
 
-    always_ff @(posedge clk_acc or negedge core_handshake_rst_n) begin
-        if (!core_handshake_rst_n) begin
+    // clk_acc runs for the clear, because access_seen alone keeps access_pending high and access_current
+    // comes with access_busy
+    always_ff @(posedge clk_acc or negedge rst_n) begin
+        if (!rst_n) begin
             access_seen    <= 1'b0;
             access_current <= 1'b0;
-        end else if (access_pending && !access_current && !access_busy) begin
+        end else if (!presetn_clk) begin
+            access_seen    <= 1'b0;
+            access_current <= 1'b0;
+        end else if (access_load) begin
             access_current <= 1'b1;
         end else if (access_done) begin
             access_current <= 1'b0;
@@ -364,7 +383,7 @@ module cmb_apb_regs #(
             access_address    <= '0;
             access_write_data <= '0;
             bank_request      <= 1'b0;
-        end else if (access_pending && !access_current && !access_busy) begin
+        end else if (access_load) begin
             access_busy       <= 1'b1;
             access_bank       <= hit_bank;
             access_write      <= pwrite_registered;
@@ -387,10 +406,9 @@ module cmb_apb_regs #(
         endcase
     end
 
-    always_ff @(posedge clk_acc or negedge rst_n) begin
-        if (!rst_n) begin
-            access_read_data <= '0;
-        end else if (access_done) begin
+    // No reset, since prdata may be loading it when rst_n falls
+    always_ff @(posedge clk_acc) begin
+        if (access_done) begin
             access_read_data <= access_bank ? bank_read_data : local_read_data;
         end
     end

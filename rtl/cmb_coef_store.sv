@@ -183,17 +183,17 @@ module cmb_coef_store #(
     end
 
     // PORT ARBITRATION
-    // Write-back goes first, then prefetch, then APB, one access a cycle.
+    // Write-back goes first, then APB, then prefetch, one access a cycle.
     assign frame_step = step & head_frame_start;
     assign writeback_busy = writeback_converged | writeback_last_good;
     assign target_profile = next_valid ? next_profile : pending_profile;
     assign need_fetch = ~fetch_live | (fetch_profile != target_profile);
-    assign start_fetch = need_fetch & ~writeback_busy & ~frame_step;
+    // APB goes ahead of the prefetch, whose target can change every cycle while no marker is written. It
+    // is never served at a frame-start edge, so each access falls clearly before or after that frame start.
+    assign issue_apb = apb_armed & bank_request & ~frame_step & ~writeback_busy;
+    assign start_fetch = need_fetch & ~writeback_busy & ~frame_step & ~issue_apb;
     assign issue_writeback = writeback_busy;
-    assign issue_read = fetch_busy & ~start_fetch;
-    // APB waits while a fetch is due, which covers a pending write-back. It is never served at a
-    // frame-start edge, so each access falls clearly before or after that frame start.
-    assign issue_apb = apb_armed & bank_request & ~frame_step & ~need_fetch & ~fetch_busy;
+    assign issue_read = fetch_busy & ~start_fetch & ~issue_apb;
     assign apb_invalidate = issue_apb & apb_hazard;
     assign kill = frame_step | start_fetch | apb_invalidate;
     assign word_last = word_branch & (word_tap == 2'(TAPS - 1));

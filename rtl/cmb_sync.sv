@@ -4,6 +4,7 @@ module cmb_sync #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             clear,      // synchronous, from this domain
     input  logic [WIDTH-1:0] async_in,
     output logic [WIDTH-1:0] sync_out
 );
@@ -12,6 +13,9 @@ module cmb_sync #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            stage1   <= '0;
+            sync_out <= '0;
+        end else if (clear) begin
             stage1   <= '0;
             sync_out <= '0;
         end else begin

@@ -77,6 +77,35 @@ module gakyid_cmb #(
         .rst_n       (apb_reset_n_clk)
     );
 
+    // The other domain's reset reaches the crossing logic only through a flop of the receiving clock, so
+    // no register that it does not clear sees it change between two of its own clock edges
+    logic core_reset_n_pclk_retimed;
+    logic apb_reset_n_clk_retimed;
+    logic apb_reset_n_retimed;
+
+    cmb_reset_retime u_reset_core_pclk_retime (
+        .clk         (pclk),
+        .rst_n       (apb_reset_n),
+        .reset_in_n  (core_reset_n_pclk),
+        .reset_out_n (core_reset_n_pclk_retimed)
+    );
+
+    cmb_reset_retime u_reset_apb_clk_retime (
+        .clk         (clk),
+        .rst_n       (core_reset_n),
+        .reset_in_n  (apb_reset_n_clk),
+        .reset_out_n (apb_reset_n_clk_retimed)
+    );
+
+    // The configuration registers clear on the second pclk edge after presetn, when the core can no
+    // longer be capturing them
+    cmb_reset_retime u_reset_apb_retime (
+        .clk         (pclk),
+        .rst_n       (1'b1),
+        .reset_in_n  (apb_reset_n),
+        .reset_out_n (apb_reset_n_retimed)
+    );
+
     // ROOT CLOCK GATES
 
     logic clk_step;
@@ -140,7 +169,7 @@ module gakyid_cmb #(
 
     cmb_clock_gate u_gate_apb (
         .clk         (pclk),
-        .enable      (psel_registered),
+        .enable      (psel_registered | ~apb_reset_n_retimed),
         .test_enable (scan_en),
         .gated_clk   (pclk_apb)
     );
@@ -276,7 +305,8 @@ module gakyid_cmb #(
         .pclk             (pclk),
         .pclk_apb        (pclk_apb),
         .presetn          (apb_reset_n),
-        .rst_n_pclk       (core_reset_n_pclk),
+        .presetn_retimed  (apb_reset_n_retimed),
+        .rst_n_pclk       (core_reset_n_pclk_retimed),
         .paddr            (paddr),
         .psel             (psel),
         .penable          (penable),
@@ -291,7 +321,7 @@ module gakyid_cmb #(
         .clk_acc          (clk_acc),
         .rst_n            (core_reset_n),
         .scan_en          (scan_en),
-        .presetn_clk      (apb_reset_n_clk),
+        .presetn_clk      (apb_reset_n_clk_retimed),
         .cfg_clock_enable (cfg_clock_enable),
         .access_active    (access_active),
         .configured       (configured),

@@ -16,7 +16,8 @@ REGISTER_INPUTS = {
     "finished": "u_apb_regs.finished",
     "config_toggle": "u_apb_regs.config_toggle",
     "config_ack_sync": "u_apb_regs.u_config_ack_sync.sync_out",
-    "rst_n_pclk": "u_reset_core_pclk.stage2",
+    "rst_n_pclk": "u_reset_core_pclk_retime.reset_out_n",
+    "presetn_retimed": "u_reset_apb_retime.reset_out_n",
     "send_pending": "u_apb_regs.send_pending",
     "reload_sync": "u_apb_regs.u_reload_sync.sync_out",
     "reload_answered": "u_apb_regs.reload_answered",
