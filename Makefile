@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 
 # TESTS
 # The README's test command; CI runs it through .ci/run
-.PHONY: test cases fourstate
+.PHONY: test cases fourstate reset-crossings
 test:
 	scripts/run_tests.sh
 
@@ -16,6 +16,9 @@ cases:
 
 fourstate:
 	scripts/fourstate.sh
+
+reset-crossings:
+	scripts/reset_crossings.sh
 
 # ECO REVISION SOURCES
 # The base RTL and testbench with the patches in eco/ applied, in build/eco
@@ -476,9 +479,9 @@ calibrate-rc:
 # Rebuilds every stage to GDS with its reports, runs the sign-off command, then writes the hand-off views, which take
 # the command's parasitics and IR results, and runs the project's own checks. Every step runs even after a failure,
 # and the target fails if any of them failed.
-BASE_STEPS := signoff-command views pin-order-fails pin-antenna-fails fourstate scan-shift idle-power clock-slew \
+BASE_STEPS := signoff-command views pin-order-fails pin-antenna-fails fourstate reset-crossings scan-shift idle-power clock-slew \
               clock-slew-fails check-flow check-floorplan check-floorplan-fails
-ECO_STEPS := eco-signoff-command eco-final-report eco-views eco-scan-shift eco-scan-shift-fails eco-idle-power eco-clock-slew \
+ECO_STEPS := eco-signoff-command eco-final-report eco-views eco-reset-crossings eco-scan-shift eco-scan-shift-fails eco-idle-power eco-clock-slew \
              check-eco-frozen check-eco-frozen-fails
 .PHONY: signoff step-eco-build $(addprefix step-,$(BASE_STEPS) $(ECO_STEPS))
 # The ECO is built beside the base's steps, from the base's final database, and its own steps follow
@@ -501,6 +504,9 @@ step-signoff-command:
 
 step-fourstate:
 	scripts/fourstate.sh
+
+step-reset-crossings:
+	scripts/reset_crossings.sh
 
 step-scan-shift:
 	$(PYTHON_EXE) scripts/scan_shift.py --variant $(VARIANT)
@@ -526,6 +532,9 @@ step-eco-final-report:
 
 step-eco-views:
 	$(MAKE) --no-print-directory views VARIANT=eco
+
+step-eco-reset-crossings:
+	RESET_CROSSINGS_DESIGN=eco/design.json RESET_CROSSINGS_OUT=build/eco/reset_crossings scripts/reset_crossings.sh
 
 step-eco-scan-shift:
 	$(PYTHON_EXE) scripts/scan_shift.py --variant eco

@@ -66,8 +66,8 @@
       "+test=phase",
       "+test=profiles",
       "+test=sideband",
-      "+test=resets +seed=2",
-      "+test=apb",
+      "+test=resets +seed=2 +also=reset_crossings",
+      "+test=apb +also=starvation",
       "+test=backpressure +seed=3",
       "+test=slip",
       "+test=fade",

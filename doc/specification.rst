@@ -412,9 +412,32 @@ Each reset is also synchronized into the other domain in the same way and
 then passes one more flop of that domain's clock, so it reaches the other
 domain's logic only at a clock edge there. It clears its own domain's half of
 every handshake between the domains at once and the other half synchronously
-from that flop. A reset therefore changes the inputs of a register that it
-does not clear only at an edge of that register's clock, and these registers
-are arranged for it:
+from that flop.
+
+* ``rst_n`` alone clears the whole core: FIFOs, pipeline, metrics, taps
+  (default set), valid bits, current profile, status and counters. The stream
+  ``tready`` outputs and ``m_axis_tvalid`` are low in reset. After release the
+  core is *not configured*: it raises a reload request, a level that only
+  ``rst_n`` sets and only a completed configuration transfer clears, and keeps
+  ``step`` and both ``tready`` low until the transfer arrives. An APB access to
+  a core resource while the core is in reset completes with ``pslverr`` and has
+  no effect. An access in flight when ``rst_n`` is asserted also completes with
+  ``pslverr``, unless the core's answer already stands at the APB side when
+  ``rst_n`` falls (from the ``pclk`` cycle before the access's last one). A
+  bank write that the core had already performed stays in the SRAM, because
+  no handshake across asynchronous clocks can take it back. The
+  reset clears every valid bit, so the decoder never uses such a word.
+* ``presetn`` alone clears the APB registers to their reset values and both
+  halves of every handshake. ``pready`` is low while ``presetn`` is low. After
+  release the APB side sends a full configuration transfer, so the core runs on
+  the reset values from its next frame start, and it answers a reload request
+  that is still open. The core keeps running, and a core access in flight is
+  abandoned: it either took effect in the core before the reset arrived or not
+  at all.
+
+Because of the further flop, a reset changes the inputs of a register that it
+does not clear only at an edge of that register's clock. Three kinds of
+register are arranged for this:
 
 * The APB pin registers for address, write data and direction have no reset
   and load only while ``psel`` is high, which it is not for a master in
@@ -427,26 +450,6 @@ are arranged for it:
   half-cleared values.
 * The core's read data register has no reset, so an answer that ``prdata``
   takes as ``rst_n`` falls is whole.
-
-* ``rst_n`` alone clears the whole core: FIFOs, pipeline, metrics, taps
-  (default set), valid bits, current profile, status and counters. The stream
-  ``tready`` outputs and ``m_axis_tvalid`` are low in reset. After release the
-  core is *not configured*: it raises a reload request, a level that only
-  ``rst_n`` sets and only a completed configuration transfer clears, and keeps
-  ``step`` and both ``tready`` low until the transfer arrives. An APB access to
-  a core resource while the core is in reset completes with ``pslverr`` and has
-  no effect. An access in flight when ``rst_n`` is asserted also completes with
-  ``pslverr``, unless the core's answer already stands at the APB side (the
-  access's last ``pclk`` cycle); a bank write that the core had already performed stays in the
-  SRAM, because no handshake across asynchronous clocks can take it back. The
-  reset clears every valid bit, so the decoder never uses such a word.
-* ``presetn`` alone clears the APB registers to their reset values and the APB
-  half of every handshake. ``pready`` is low while ``presetn`` is low. After
-  release the APB side sends a full configuration transfer, so the core runs on
-  the reset values from its next frame start, and it answers a reload request
-  that is still open. The core keeps running, and a core access in flight is
-  abandoned: it either took effect in the core before the reset arrived or not
-  at all.
 
 Each reset must be held low for at least four ``pclk`` periods (80 ns). That
 covers the synchronizer stages and the further flop in each domain and the
@@ -466,7 +469,7 @@ FIFO write, each   the registered ``tvalid`` of its branch
 output buffer      buffer not empty or a push pending
 core access        ``step``, a pending APB request, or swap work pending
 config capture     the synchronized configuration toggle
-APB registers      the registered ``psel``
+APB registers      the registered ``psel``, or the clear after ``presetn``
 =================  ====================================================
 
 Register groups below them have gates of their own. The ``step`` logic, FIFO

@@ -66,8 +66,8 @@
       "+test=phase",
       "+test=profiles +eco=margin",
       "+test=sideband +eco=margin_swap",
-      "+test=resets +seed=2",
-      "+test=apb",
+      "+test=resets +seed=2 +also=reset_crossings",
+      "+test=apb +also=starvation",
       "+test=backpressure +seed=3 +eco=margin_resets",
       "+test=slip",
       "+test=fade",

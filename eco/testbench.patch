@@ -1,6 +1,6 @@
 --- a/tb/gakyid_cmb_tb.sv
 +++ b/tb/gakyid_cmb_tb.sv
-@@ -17,6 +17,7 @@
+@@ -20,6 +20,7 @@
  
    localparam logic [11:0] A_ID = 12'h000;
    localparam logic [11:0] A_CTRL = 12'h004;
@@ -8,15 +8,15 @@
    localparam logic [11:0] A_GOOD_LIMIT = 12'h00C;
    localparam logic [11:0] A_PROFILE = 12'h040;
    localparam logic [11:0] A_STATUS = 12'h100;
-@@ -100,6 +101,7 @@
- 
+@@ -104,6 +105,7 @@
    // RUN SETTINGS
    string       test_name;
+   string       also_name;                   // test run after the first
 +  string       eco_name;                  // ECO test run after the base test
    int unsigned seed;
    real         period_ns;
    longint      watchdog_cycles;
-@@ -112,12 +114,14 @@
+@@ -116,12 +118,14 @@
    logic [15:0] sideband_mem [MAX_LINES];
    logic [43:0] config_mem [MAX_LINES];
    logic [43:0] banks_mem [MAX_LINES];
@@ -31,7 +31,7 @@
    int          case_flags;
    int          skew_clear_index;
    int          expect_frames;
-@@ -125,6 +129,7 @@
+@@ -129,6 +133,7 @@
    // APB SIDE MODEL
    logic [31:0] model_ctrl;
    logic [31:0] model_good_limit;
@@ -39,7 +39,7 @@
    logic [31:0] model_profile [16];
    int          apb_writes_since_reset;
    bit          apb_busy;
-@@ -780,6 +785,7 @@
+@@ -822,6 +827,7 @@
    function automatic void model_reset();
      model_ctrl = 32'h1;
      model_good_limit = 32'h10;
@@ -47,7 +47,7 @@
      for (int p = 0; p < 16; p++)
        model_profile[p] = 32'h804;
      apb_writes_since_reset = 0;
-@@ -789,6 +795,8 @@
+@@ -831,6 +837,8 @@
      logic [11:0] a = {address[11:2], 2'b00};
      if (a == A_CTRL)
        model_ctrl = data & 32'h1;
@@ -56,7 +56,7 @@
      else if (a == A_GOOD_LIMIT)
        model_good_limit = data & 32'hFFFF;
      else if (a >= A_PROFILE && a < A_PROFILE + 64)
-@@ -801,6 +809,8 @@
+@@ -843,6 +851,8 @@
      logic [11:0] a = {address[11:2], 2'b00};
      if (a == A_CTRL)
        return 32'h1;
@@ -65,7 +65,7 @@
      if (a == A_GOOD_LIMIT)
        return 32'hFFFF;
      if (a >= A_PROFILE && a < A_PROFILE + 64)
-@@ -812,6 +822,8 @@
+@@ -854,6 +864,8 @@
      logic [11:0] a = {address[11:2], 2'b00};
      if (a == A_CTRL)
        return model_ctrl;
@@ -74,7 +74,7 @@
      if (a == A_GOOD_LIMIT)
        return model_good_limit;
      if (a >= A_PROFILE && a < A_PROFILE + 64)
-@@ -850,6 +862,7 @@
+@@ -892,6 +904,7 @@
          sideband_mem[i] = '1;
          config_mem[i] = '1;
          banks_mem[i] = '1;
@@ -82,7 +82,7 @@
        end
        for (int i = 0; i < 8; i++)
          info_mem[i] = '0;
-@@ -886,6 +899,8 @@
+@@ -928,6 +941,8 @@
          $readmemh(case_path(name, "config.hex"), config_mem);
        if (file_exists(case_path(name, "banks.hex")))
          $readmemh(case_path(name, "banks.hex"), banks_mem);
@@ -91,7 +91,7 @@
  
        // counts and end lines
        sideband_count = 0;
-@@ -897,6 +912,9 @@
+@@ -939,6 +954,9 @@
        banks_count = 0;
        while (banks_count < MAX_LINES && banks_mem[banks_count] != '1)
          banks_count++;
@@ -101,7 +101,7 @@
        check(word_count[0] == 0 || branch0_mem[word_count[0]] == '1, "case", "branch0.hex does not end where info.hex says");
        check(word_count[1] == 0 || branch1_mem[word_count[1]] == '1, "case", "branch1.hex does not end where info.hex says");
        check(expect_count == 0 || expect_mem[expect_count] == '1, "case", "expect.hex does not end where info.hex says");
-@@ -999,6 +1017,8 @@
+@@ -1046,6 +1064,8 @@
        logic [31:0] data;
        apb_read(A_CTRL, data);
        check((data & 32'h1) == model_ctrl, "registers", $sformatf("CTRL reads %08h, expected %08h %s", data, model_ctrl, when));
@@ -110,7 +110,7 @@
        apb_read(A_GOOD_LIMIT, data);
        check((data & 32'hFFFF) == model_good_limit, "registers",
              $sformatf("GOOD_LIMIT reads %08h, expected %08h %s", data, model_good_limit, when));
-@@ -1345,7 +1365,7 @@
+@@ -1515,7 +1535,7 @@
      endtask
  
      // random words, markers and sideband, and random APB writes to every configuration and core resource
@@ -119,7 +119,7 @@
        string saved = case_name;
        word_count[0] = 4000;
        word_count[1] = 4000;
-@@ -1367,8 +1387,10 @@
+@@ -1537,8 +1557,10 @@
        lockstep = 0;
        restart_streams(0);
        for (int i = 0; i < cycles / 40; i++) begin
@@ -132,7 +132,7 @@
            apb_write(A_PROFILE + 12'(4 * rand_range(0, 15)), rand32());
          else if (pick == 1)
            apb_write(A_CTRL, rand32());
-@@ -1767,7 +1789,7 @@
+@@ -2112,7 +2134,7 @@
        string name = pick_case('{"apb", "gaps", "workload"});
        logic [31:0] data;
        logic [31:0] pattern;
@@ -141,7 +141,7 @@
        if (name == "") begin
          note_error("case", "no case for the APB run");
          return;
-@@ -1811,16 +1833,19 @@
+@@ -2156,16 +2178,19 @@
        apb_write(A_ID, 32'h0);
        check_id();
        apb_write(A_CTRL, 32'hFFFF_FFFF);
@@ -161,7 +161,7 @@
        check_config_registers("after restoring the reset values");
  
        // case with accesses in traffic
-@@ -1875,6 +1900,355 @@
+@@ -2220,6 +2245,355 @@
        check(data == 32'h4, "registers", $sformatf("STATUS reads %08h after writing 7", data));
      endtask
  
@@ -517,7 +517,7 @@
      task automatic run(string test_name);
        case (test_name)
          "workload": run_workload();
-@@ -1890,6 +2264,9 @@
+@@ -2237,6 +2611,9 @@
          "slip": run_standard('{"slip_a", "slip_b"}, 20, READY_RANDOM, 20);
          "fade": run_fade();
          "idle": run_idle();
@@ -527,19 +527,19 @@
          default: note_error("bench", $sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -1972,6 +2349,8 @@
-       test_name = "workload";
-     if (!$value$plusargs("seed=%d", seed))
+@@ -2326,6 +2703,8 @@
        seed = 1;
+     if (!$value$plusargs("also=%s", also_name))
+       also_name = "";
 +    if (!$value$plusargs("eco=%s", eco_name))
 +      eco_name = "";
      rng = new(seed);
      watchdog_cycles = 400000;
      $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
-@@ -1985,6 +2364,10 @@
-     rst_n = 0;
-     presetn = 0;
-     sequencer.run(test_name);
+@@ -2344,6 +2723,10 @@
+       watchdog_cycles = cycle + 400000;
+       sequencer.run(also_name);
+     end
 +    if (eco_name != "" && !tally.stopped) begin
 +      $display("run eco=%s", eco_name);
 +      sequencer.run(eco_name);

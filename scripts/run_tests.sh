@@ -39,10 +39,15 @@ step cases-current cases_current
 # FUNCTION
 step signoff-function signoff_partial signoff/gakyid_cmb.toml --only lock,design,bench,coverage,mutants
 step fourstate scripts/fourstate.sh
+step reset-crossings scripts/reset_crossings.sh
 
 # ECO REVISION
 step eco-sources scripts/eco_sources.sh
 step eco-function signoff_partial signoff/gakyid_cmb.toml -D variant=eco --only lock,design,bench
+eco_reset_crossings() {
+    RESET_CROSSINGS_DESIGN=eco/design.json RESET_CROSSINGS_OUT=build/eco/reset_crossings scripts/reset_crossings.sh
+}
+step eco-reset-crossings eco_reset_crossings
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow-place make ci-flow

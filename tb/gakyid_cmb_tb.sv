@@ -14,6 +14,9 @@ module gakyid_cmb_tb;
   localparam realtime RESET_MIN = 80.0;
   localparam realtime PCLK_HALF = 10.0;
   localparam realtime PCLK_PHASE = 3.3;
+  localparam int CORE_WAIT_MAX = 12;         // pclk cycles of a core access phase
+  localparam realtime SWEEP_STEP = 0.7;      // divides neither clock period
+  localparam realtime EDGE_GUARD = 0.05;
 
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_CTRL = 12'h004;
@@ -100,6 +103,7 @@ module gakyid_cmb_tb;
 
   // RUN SETTINGS
   string       test_name;
+  string       also_name;                   // test run after the first
   int unsigned seed;
   real         period_ns;
   longint      watchdog_cycles;
@@ -130,6 +134,7 @@ module gakyid_cmb_tb;
   bit          apb_busy;
   realtime     apb_done_time;
   bit          apb_traffic_on;
+  int          apb_access_cycles;           // pclk cycles of the last access phase, pready included
   int          ids_taps;
 
   // RESET HISTORY
@@ -175,6 +180,10 @@ module gakyid_cmb_tb;
   longint      gate_accept_edge;
   int          gate_frame;
   int          exact_leads;
+  int          burst_left;                  // cycles of the sideband burst still to send
+  int          burst_period;
+  int          burst_hold;
+  logic [3:0]  burst_profile;
 
   // DECISION MONITOR
   bit          monitor_on;
@@ -421,6 +430,10 @@ module gakyid_cmb_tb;
     gate_branch = 0;
     gate_accept_edge = 0;
     gate_frame = 0;
+    burst_left = 0;
+    burst_period = 1;
+    burst_hold = 0;
+    burst_profile = '0;
   endfunction
 
   function automatic logic [15:0] sideband_line(int k);
@@ -644,6 +657,17 @@ module gakyid_cmb_tb;
         end
       end
 
+      // sideband burst, a new profile every burst_period cycles
+      if (streams_on && burst_left > 0) begin
+        if (burst_hold == 0) begin
+          burst_profile++;
+          burst_hold = burst_period;
+        end
+        send_sideband(burst_profile);
+        burst_hold--;
+        burst_left--;
+      end
+
       // presentation
       for (int b = 0; b < 2; b++)
         try_present(b);
@@ -765,8 +789,26 @@ module gakyid_cmb_tb;
 
   always @(negedge rst_n) rst_fall_time = $realtime;
   always @(posedge rst_n) rst_rise_time = $realtime;
-  always @(negedge presetn) preset_fall_time = $realtime;
   always @(posedge presetn) preset_rise_time = $realtime;
+
+  // the APB master in reset
+  always @(negedge presetn) begin
+    preset_fall_time = $realtime;
+    psel = 0;
+    penable = 0;
+  end
+
+  // RESET CROSSING SWEEPS
+  localparam int SCENARIO_CONFIG = 0;
+  localparam int SCENARIO_READ = 1;
+  localparam int SCENARIO_WRITE = 2;
+
+  // The bench itself checks only the outcomes of a sweep. tb/reset_crossings_monitor.sv, which
+  // scripts/reset_crossings.sh binds into this module, reads these to watch the design's inside.
+  bit          sweep_on;
+  bit          sweep_core;                  // rst_n swept, else presetn
+  string       sweep_scenario;              // config, read or write
+  string       sweep_group;                 // check group of the sweep
 
   // WATCHDOG
   always @(posedge clk) begin
@@ -909,7 +951,8 @@ module gakyid_cmb_tb;
     endtask
 
     // APB MASTER
-    // Ends early when presetn falls, the way a master in reset drops its transfer.
+    // Ends early when presetn falls, the way a master in reset drops its transfer. It then keeps
+    // paddr, pwdata and pwrite, so that nothing changes at the pins but psel and penable.
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                 output logic [31:0] rdata, output bit slverr, output bit aborted,
                                 input bit at_once = 0);
@@ -923,12 +966,14 @@ module gakyid_cmb_tb;
       apb_busy = 1;
       if (!at_once)
         @(negedge pclk);
-      psel = 1;
-      penable = 0;
-      pwrite = write;
-      paddr = address;
-      pwdata = write ? wdata : rand32();
-      @(posedge pclk);
+      if (presetn) begin
+        psel = 1;
+        penable = 0;
+        pwrite = write;
+        paddr = address;
+        pwdata = write ? wdata : rand32();
+        @(posedge pclk);
+      end
       if (!presetn)
         aborted = 1;
       if (!aborted) begin
@@ -945,6 +990,7 @@ module gakyid_cmb_tb;
             rdata = prdata;
             slverr = pslverr;
             apb_done_time = $realtime;
+            apb_access_cycles = waits + 1;
             done = 1;
           end else begin
             waits++;
@@ -960,7 +1006,8 @@ module gakyid_cmb_tb;
       @(negedge pclk);
       psel = 0;
       penable = 0;
-      pwrite = 0;
+      if (!aborted)
+        pwrite = 0;
       apb_busy = 0;
       if (!aborted)
         pass_check("apb");
@@ -1335,6 +1382,129 @@ module gakyid_cmb_tb;
       play_case();
     endtask
 
+    // CORE ACCESSES UNDER SIDEBAND BURSTS
+    // One long frame of profile 1 runs while the pending profile changes every period cycles, so that
+    // the prefetch starts again and again. Its decisions are not checked against the model.
+    task automatic run_starvation();
+      logic [31:0] conv [256];
+      logic [31:0] good [256];
+      logic [31:0] data;
+      string what;
+      int word;
+      int longest = 0;
+      int frame_words;
+      reset_both(RESET_MIN);
+      repeat (2) @(negedge pclk);
+      check_id();
+      settle_config();
+
+      // both banks and every valid bit
+      for (int w = 0; w < 256; w++) begin
+        conv[w] = rand32();
+        good[w] = rand32();
+        apb_write(A_CONV + 12'(4 * w), conv[w]);
+        apb_write(A_GOOD + 12'(4 * w), good[w]);
+      end
+      apb_write(A_VALID, 32'hFFFF_FFFF);
+
+      // a sideband word of profile 1, then one frame that outlasts every burst
+      case_name = "starvation";
+      tally.case_name = case_name;
+      frame_words = 3500 * (2 * ids_taps + 1) + 1000;
+      word_count[0] = frame_words;
+      word_count[1] = frame_words;
+      for (int i = 0; i < frame_words; i++) begin
+        branch0_mem[i] = {4'b0, rand32()};
+        branch1_mem[i] = {4'b0, rand32()};
+      end
+      branch0_mem[0][32] = 1;
+      branch1_mem[0][32] = 1;
+      sideband_mem[0] = 16'h0001;
+      sideband_count = 1;
+      expect_count = 0;
+      expect_frames = 0;
+      gap_pct = 0;
+      ready_mode = READY_HIGH;
+      lockstep = 0;
+      restart_streams(0);
+      while (case_active && (next_index[0] == 0 || next_index[1] == 0) && !stalled("the first markers"))
+        @(posedge clk);
+      wait_clk(300);
+
+      for (int period = 1; period <= 2 * ids_taps + 1; period++) begin
+        int accesses = 0;
+        int period_longest = 0;
+        @(negedge clk);
+        burst_period = period;
+        burst_hold = 0;
+        burst_profile = 4'd1;
+        burst_left = 3000;
+        wait_clk(20);
+
+        // CONV read, GOOD read, VALID rewrite and bank write, started while the burst runs
+        while (burst_left > 200) begin
+          word = rand_range(0, 255);
+          case (accesses % 4)
+            0: begin
+              what = $sformatf("read of CONV word %0d", word);
+              apb_read(A_CONV + 12'(4 * word), data);
+              check(data == conv[word], "starvation", $sformatf("CONV word %0d reads %08h, expected %08h", word, data,
+                                                                 conv[word]));
+            end
+            1: begin
+              what = $sformatf("read of GOOD word %0d", word);
+              apb_read(A_GOOD + 12'(4 * word), data);
+              check(data == good[word], "starvation", $sformatf("GOOD word %0d reads %08h, expected %08h", word, data,
+                                                                 good[word]));
+            end
+            2: begin
+              what = "write of VALID";
+              apb_write(A_VALID, 32'hFFFF_FFFF);
+            end
+            default: begin
+              data = rand32();
+              if (rand_range(0, 1) == 0) begin
+                what = $sformatf("write of CONV word %0d", word);
+                apb_write(A_CONV + 12'(4 * word), data);
+                conv[word] = data;
+              end else begin
+                what = $sformatf("write of GOOD word %0d", word);
+                apb_write(A_GOOD + 12'(4 * word), data);
+                good[word] = data;
+              end
+            end
+          endcase
+          check(apb_access_cycles <= CORE_WAIT_MAX, "starvation",
+                $sformatf("%s took %0d pclk cycles of access phase with a new profile every %0d cycles", what,
+                          apb_access_cycles, period));
+          if (apb_access_cycles > period_longest)
+            period_longest = apb_access_cycles;
+          accesses++;
+        end
+        while (burst_left > 0)
+          @(posedge clk);
+        $display("profile every %0d cycles: %0d accesses, longest access phase %0d pclk cycles", period, accesses,
+                 period_longest);
+        check(accesses >= 4, "starvation", $sformatf("only %0d accesses with a new profile every %0d cycles", accesses, period));
+        if (period_longest > longest)
+          longest = period_longest;
+        wait_clk(50);
+      end
+      check(!streams_done(), "starvation", "the frame ended before the last burst");
+      $display("FIGURE core_access_cycles_max %0d", longest);
+
+      // every bank word and VALID afterwards
+      for (int w = 0; w < 256; w++) begin
+        apb_read(A_CONV + 12'(4 * w), data);
+        check(data == conv[w], "starvation", $sformatf("CONV word %0d reads %08h at the end, expected %08h", w, data, conv[w]));
+        apb_read(A_GOOD + 12'(4 * w), data);
+        check(data == good[w], "starvation", $sformatf("GOOD word %0d reads %08h at the end, expected %08h", w, data, good[w]));
+      end
+      apb_read(A_VALID, data);
+      check(data == 32'hFFFF_FFFF, "starvation", $sformatf("VALID reads %08h at the end", data));
+      case_active = 0;
+    endtask
+
 
     // CONFIGURATION TASKS
     task automatic restore_defaults();
@@ -1484,9 +1654,10 @@ module gakyid_cmb_tb;
       settle_config();
       apb_read(A_CONV + SPARE_WORD, data);
       // A write that the core performed before rst_n reached it stays in the bank, and an answer
-      // that already stood at the APB side, in the access's last pclk cycle, completes normally.
+      // that already stood at the APB side when rst_n fell, from the pclk cycle before the access's
+      // last one, completes normally.
       if (core && in_flight) begin
-        check(slverr || (fall > done - 2 * PCLK_HALF && data == new_value), "resets",
+        check(slverr || (fall > done - 4 * PCLK_HALF && data == new_value), "resets",
               $sformatf("bank write with rst_n in its cycle %0d (at %0.1f ns, access done at %0.1f ns) ended without pslverr",
                         offset, fall, done));
         check(data == old_value || data == new_value, "resets",
@@ -1662,6 +1833,180 @@ module gakyid_cmb_tb;
       ready_mode = READY_RANDOM;
       begin_case(RESET_MIN + 23.0);
       play_case();
+    endtask
+
+    // RESET CROSSING SWEEPS
+    function automatic logic [31:0] sweep_word(int w);
+      return {8'(w), 8'hC3, 8'(~w), 8'h5A};
+    endfunction
+
+    // a reset edge at least EDGE_GUARD away from every clk and pclk edge
+    function automatic realtime clear_of_edges(realtime t);
+      realtime half = period_ns / 2.0;
+      realtime since_clk;
+      realtime since_pclk;
+      for (int tries = 0; tries < 20; tries++) begin
+        since_clk = t - $floor(t / half) * half;
+        since_pclk = (t - PCLK_PHASE) - $floor((t - PCLK_PHASE) / PCLK_HALF) * PCLK_HALF;
+        if (since_clk >= EDGE_GUARD && half - since_clk >= EDGE_GUARD && since_pclk >= EDGE_GUARD
+            && PCLK_HALF - since_pclk >= EDGE_GUARD)
+          return t;
+        t += 2 * EDGE_GUARD;
+      end
+      return t;
+    endfunction
+
+    // The scenario's accesses start at a falling pclk edge and the reset falls offset ns later, or
+    // never for a negative offset. Odd and even points take the scenario's two addresses in turn.
+    task automatic sweep_point(bit core, int scenario, int point, realtime offset, output realtime length);
+      string reset_name = core ? "rst_n" : "presetn";
+      string ending;
+      string where;
+      logic [11:0] address;
+      logic [31:0] ctrl_value;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] expected;
+      logic [31:0] data;
+      logic [31:0] readback;
+      bit first_slverr = 0;
+      bit first_aborted = 0;
+      bit slverr = 0;
+      bit aborted = 0;
+      realtime start;
+      realtime fall = 0;
+      realtime done = 0;
+      case (scenario)
+        SCENARIO_CONFIG: begin
+          address = A_PROFILE + 12'(4 * 3);
+          ctrl_value = model_ctrl ^ 32'h1;
+          new_value = model_profile[3] ^ {20'h0, 4'(1 + point % 15), 5'h0, 3'(point)};
+        end
+        SCENARIO_READ: begin
+          address = point % 2 ? A_CONV + 12'(4 * (point % 16)) : A_STATUS;
+          expected = point % 2 ? sweep_word(point % 16) : 32'h4;
+          new_value = '0;
+        end
+        default: begin
+          address = point % 2 ? A_VALID : A_CONV + SPARE_WORD;
+          old_value = rand32();
+          new_value = ~old_value;
+          apb_write(address, old_value);
+        end
+      endcase
+
+      @(negedge pclk);
+      start = $realtime;
+      fork
+        begin
+          if (scenario == SCENARIO_CONFIG)
+            apb_transfer(1, A_CTRL, ctrl_value, data, first_slverr, first_aborted, 1);
+          if (!first_aborted) begin
+            apb_transfer(scenario != SCENARIO_READ, address, new_value, data, slverr, aborted, 1);
+            done = aborted ? 0 : apb_done_time;
+          end
+        end
+        if (offset >= 0) begin
+          fall = clear_of_edges(start + offset);
+          #(fall - $realtime);
+          if (core) begin
+            rst_n = 0;
+          end else begin
+            presetn = 0;
+            model_reset();
+          end
+          #(RESET_MIN);
+          if (core)
+            rst_n = 1;
+          else
+            presetn = 1;
+        end
+      join
+      length = done - start;
+      if (offset < 0)
+        return;
+
+      // Writes that ended around the presetn edge are cleared with the rest of the APB side.
+      if (!core)
+        model_reset();
+      settle_config();
+      where = $sformatf("%s at %0.1f ns, %0.1f ns into the access of %03h (done at %0.1f ns)", reset_name, fall,
+                        fall - start, address, done);
+      if (scenario == SCENARIO_WRITE)
+        apb_read(address, readback);
+      if (core) begin
+        if (scenario == SCENARIO_CONFIG) begin
+          check(!first_aborted && !first_slverr && !aborted && !slverr, sweep_group,
+                $sformatf("configuration writes ended with pslverr or not at all, %s", where));
+          check_config_registers($sformatf("after %s", where));
+        end else begin
+          check(!aborted && (done == 0 || fall < done || !slverr), sweep_group,
+                $sformatf("access done before the reset ended with pslverr or not at all, %s", where));
+        end
+        if (scenario == SCENARIO_READ)
+          check(slverr || data == expected, sweep_group, $sformatf("read without pslverr gave %08h, expected %08h, %s", data,
+                                                                   expected, where));
+        if (scenario == SCENARIO_WRITE && address == A_VALID)
+          check(readback == 0, sweep_group, $sformatf("VALID reads %08h after the reset, %s", readback, where));
+        else if (scenario == SCENARIO_WRITE)
+          check(slverr ? readback == old_value || readback == new_value : readback == new_value, sweep_group,
+                $sformatf("write with pslverr %0d left %08h (old %08h, new %08h), %s", slverr, readback, old_value, new_value,
+                          where));
+      end else begin
+        check(first_aborted || !first_slverr, sweep_group, $sformatf("CTRL write ended with pslverr, %s", where));
+        check(aborted || !slverr, sweep_group, $sformatf("access ended with pslverr, %s", where));
+        if (scenario == SCENARIO_READ)
+          check(aborted || data == expected, sweep_group, $sformatf("read gave %08h, expected %08h, %s", data, expected, where));
+        ending = aborted ? "in the reset" : "normally";
+        if (scenario == SCENARIO_WRITE)
+          check(aborted ? readback == old_value || readback == new_value : readback == new_value, sweep_group,
+                $sformatf("write that ended %s left %08h (old %08h, new %08h), %s", ending, readback, old_value, new_value,
+                          where));
+        check_config_registers($sformatf("after %s", where));
+      end
+    endtask
+
+    // One reset swept over one scenario, from the access phase to a pclk cycle past the longest
+    // undisturbed access. The clk phase differs from point to point.
+    task automatic reset_sweep(bit core, int scenario);
+      string reset_name = core ? "rst_n" : "presetn";
+      string scenario_name = scenario == SCENARIO_CONFIG ? "config" : scenario == SCENARIO_READ ? "read" : "write";
+      realtime span = 0;
+      realtime length;
+      int points;
+      for (int i = 0; i < 4; i++) begin
+        sweep_point(core, scenario, i, -1.0, length);
+        if (length > span)
+          span = length;
+      end
+      points = int'($floor(span / SWEEP_STEP)) + 1;
+      sweep_core = core;
+      sweep_scenario = scenario_name;
+      sweep_group = {reset_name, "_", scenario_name};
+
+      // A wait follows each change, since Verilator drops a store that only other processes read otherwise
+      sweep_on = 1;
+      @(negedge pclk);
+      for (int i = 0; i < points; i++)
+        sweep_point(core, scenario, i, 2 * PCLK_HALF + i * SWEEP_STEP, length);
+      sweep_on = 0;
+      @(negedge pclk);
+      $display("%s over %s accesses: %0d points", reset_name, scenario_name, points);
+      $display("FIGURE crossing_%s_%s_points %0d", reset_name, scenario_name, points);
+    endtask
+
+    task automatic run_reset_crossings();
+      watchdog_cycles = cycle + 600000;         // the sweeps take about 290,000 cycles
+      case_name = "reset_crossings";
+      tally.case_name = case_name;
+      reset_both(RESET_MIN);
+      repeat (2) @(negedge pclk);
+      settle_config();
+      for (int w = 0; w < 16; w++)
+        apb_write(A_CONV + 12'(4 * w), sweep_word(w));
+      for (int core = 1; core >= 0; core--)
+        for (int scenario = SCENARIO_CONFIG; scenario <= SCENARIO_WRITE; scenario++)
+          reset_sweep(core[0], scenario);
     endtask
 
     // APB accesses beside the streams
@@ -1885,6 +2230,8 @@ module gakyid_cmb_tb;
         "profiles": run_standard('{"profiles"}, 20, READY_RANDOM, 20);
         "sideband": run_standard('{"sideband"}, 20, READY_RANDOM, 10);
         "resets": run_resets();
+        "reset_crossings": run_reset_crossings();
+        "starvation": run_starvation();
         "apb": run_apb();
         "backpressure": run_backpressure();
         "slip": run_standard('{"slip_a", "slip_b"}, 20, READY_RANDOM, 20);
@@ -1956,6 +2303,11 @@ module gakyid_cmb_tb;
     figure_count = 0;
     figure_clean = 0;
     ids_taps = 0;
+    apb_access_cycles = 0;
+    sweep_on = 0;
+    sweep_core = 0;
+    sweep_scenario = "";
+    sweep_group = "";
     case_name = "none";
     case_flags = 0;
     word_count[0] = 0;
@@ -1972,6 +2324,8 @@ module gakyid_cmb_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("also=%s", also_name))
+      also_name = "";
     rng = new(seed);
     watchdog_cycles = 400000;
     $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
@@ -1985,6 +2339,11 @@ module gakyid_cmb_tb;
     rst_n = 0;
     presetn = 0;
     sequencer.run(test_name);
+    if (also_name != "" && !tally.stopped) begin
+      $display("run also=%s", also_name);
+      watchdog_cycles = cycle + 400000;
+      sequencer.run(also_name);
+    end
 
     if (!tally.stopped) begin
       $display("FIGURE cycles %0d", cycle);
