@@ -70,10 +70,17 @@ test=sideband          doubled, late, exact-lead and early words, a marker
 test=resets            each reset alone and together, mid-traffic, at the
                        minimum length, in each cycle of a bank-write handshake,
                        access in the first cycle after each reset (R9, review
-                       case 5)
+                       case 5), then test=reset_crossings (+also)
 test=apb               every register and bank during traffic and idle, under a
                        watchdog (R4), then bank writes that meet the write-back
-                       of each frame start
+                       of each frame start, then test=starvation (+also)
+test=reset_crossings   each reset alone swept in 0.7 ns steps over a
+                       configuration write that waits behind a transfer, core
+                       reads and bank writes: outcomes at the ports
+test=starvation        the pending profile changed every 1 to 2 x TAPS + 1
+                       cycles for 3,000 cycles each, with CONV and GOOD reads,
+                       VALID rewrites and bank writes, each within 12
+                       ``pclk`` cycles of access phase
 test=backpressure      ``m_axis_tready`` toggling every cycle and in bursts (R7)
 test=slip              relocks that drop 100 symbols on branch 1 and on branch 0
                        (review case 2), a marker dropped on branch 0
@@ -255,6 +262,33 @@ a control output (both ``tready``, ``m_axis_tvalid``, ``m_axis_tuser``,
 cycle. The patch ``tests/faults/out_valid_no_reset.patch`` removes the reset
 of the output buffer's occupancy and makes it fail; the sign-off configuration
 plants it as a fault.
+
+Sign-off does not judge reset-domain crossings, and its bench may not reach
+inside the design. ``scripts/reset_crossings.sh`` therefore builds the
+testbench with ``tb/reset_crossings_monitor.sv`` bound into it, with the
+sign-off bench's Verilator options, and runs test=reset_crossings. For the
+swept reset the monitor watches the load enables and next-state terms of the
+registers that it does not clear, and fails on any change that does not fall
+on an edge of their own clock:
+
+=======  ==========================================================================
+Reset    Watched (``u_apb_regs``)
+=======  ==========================================================================
+rst_n    ``config_write``, ``config_hold``, ``config_busy``, ``send``, ``start``,
+         ``core_done``, ``rst_n_pclk``, and ``access_read_data`` while
+         ``core_done`` is high
+presetn  ``cfg_clock_enable``, ``access_pending``, ``access_current``,
+         ``presetn_clk``, the configuration registers while
+         ``cfg_clock_enable`` is high, and the APB pin registers while an access
+         load is open
+=======  ==========================================================================
+
+It also fails when a sweep never puts the reset edge inside an open capture,
+when a sweep is missing, or when the run does not end in ``BENCH PASS``. The
+patch ``tests/faults/reset_raw_term.patch`` gives the APB side the core reset
+without its retiming flop and makes it fail; the sign-off configuration plants
+it as a fault. ``make test`` and ``make signoff`` run the check for both
+revisions. The ECO's ``MARGIN`` register is not watched.
 
 Scan shift
 ~~~~~~~~~~

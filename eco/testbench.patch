@@ -132,7 +132,7 @@
            apb_write(A_PROFILE + 12'(4 * rand_range(0, 15)), rand32());
          else if (pick == 1)
            apb_write(A_CTRL, rand32());
-@@ -2112,7 +2134,7 @@
+@@ -2148,7 +2170,7 @@
        string name = pick_case('{"apb", "gaps", "workload"});
        logic [31:0] data;
        logic [31:0] pattern;
@@ -141,7 +141,7 @@
        if (name == "") begin
          note_error("case", "no case for the APB run");
          return;
-@@ -2156,16 +2178,19 @@
+@@ -2192,16 +2214,19 @@
        apb_write(A_ID, 32'h0);
        check_id();
        apb_write(A_CTRL, 32'hFFFF_FFFF);
@@ -161,7 +161,7 @@
        check_config_registers("after restoring the reset values");
  
        // case with accesses in traffic
-@@ -2220,6 +2245,355 @@
+@@ -2256,6 +2281,355 @@
        check(data == 32'h4, "registers", $sformatf("STATUS reads %08h after writing 7", data));
      endtask
  
@@ -517,7 +517,7 @@
      task automatic run(string test_name);
        case (test_name)
          "workload": run_workload();
-@@ -2237,6 +2611,9 @@
+@@ -2273,6 +2647,9 @@
          "slip": run_standard('{"slip_a", "slip_b"}, 20, READY_RANDOM, 20);
          "fade": run_fade();
          "idle": run_idle();
@@ -527,7 +527,7 @@
          default: note_error("bench", $sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -2326,6 +2703,8 @@
+@@ -2362,6 +2739,8 @@
        seed = 1;
      if (!$value$plusargs("also=%s", also_name))
        also_name = "";
@@ -536,7 +536,7 @@
      rng = new(seed);
      watchdog_cycles = 400000;
      $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
-@@ -2344,6 +2723,10 @@
+@@ -2380,6 +2759,10 @@
        watchdog_cycles = cycle + 400000;
        sequencer.run(also_name);
      end

@@ -57,6 +57,11 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# test_mode routes each reset port straight to the D pin of the flop that carries that reset into the other
+# domain. The tester holds both resets released while it shifts, so those pins stay at 1.
+set_case_analysis 1 [get_pins {u_reset_core_pclk_retime.reset_out_n*/D u_reset_apb_clk_retime.reset_out_n*/D
+    u_reset_apb_retime.reset_out_n*/D}]
+
 # CLOCK CROSSINGS
 # Paths from pclk end on a synchronizer's first stage or on a core register that is loaded only after
 # a synchronized toggle (configuration bus, core access request), so each is bounded to 7 ns

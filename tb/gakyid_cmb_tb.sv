@@ -1570,6 +1570,40 @@ module gakyid_cmb_tb;
       end
     endtask
 
+    // presetn alone with the core running, then CTRL written back in the first cycle after it
+    task automatic first_cycle_config_write();
+      logic [31:0] data;
+      bit slverr;
+      bit aborted;
+      bit in_window = 0;
+      realtime send_edge;
+      realtime lead;
+
+      // The write waits for the transfer that the APB side sends after presetn, and its length
+      // depends on the clk phase there. presetn is released 3 ns after pclk edge R0, at an R0 whose
+      // R4 has the next clk edge 2.3 to 4.7 ns later (half a clk period, give or take 1.2 ns):
+      //   R1 R2     presetn synchronizer, the APB side leaves reset
+      //   R3        the flop that brings rst_n to the APB side rises again, the write is taken
+      //   R4        transfer sent, the write waits
+      //   C1 C2 C3  clk synchronizer and capture, 16.4 to 18.8 ns after R4
+      //   R5 R6     acknowledge synchronizer
+      //   R7        write done, pready rises
+      // The bench samples pready at R8, so the access phase from R2 lasts 7 pclk cycles. A transfer
+      // sent at R3 would be captured before R4 and end the write one cycle sooner.
+      for (int tries = 0; tries < 20 && !in_window; tries++) begin
+        @(posedge pclk);
+        send_edge = $realtime + 9 * 2 * PCLK_HALF;     // R4 of a pulse from the next edge
+        lead = period_ns / 2.0 + ($floor((send_edge - period_ns / 2.0) / period_ns) + 1) * period_ns - send_edge;
+        in_window = lead >= period_ns / 2.0 - 1.2 && lead <= period_ns / 2.0 + 1.2;
+      end
+      check(in_window, "resets", "no pclk edge with the clk phase for the write after presetn");
+      pulse_reset(0, 1, RESET_MIN, 1);
+      apb_transfer(1, A_CTRL, model_ctrl, data, slverr, aborted);
+      check(!aborted && !slverr && apb_access_cycles == 7, "resets",
+            $sformatf("CTRL write in the first cycle after presetn: %0d pclk cycles of access phase, expected 7, pslverr %0d",
+                      apb_access_cycles, slverr));
+    endtask
+
     // a core write in the first pclk cycle after rst_n alone: either pslverr and no effect, or done
     task automatic first_cycle_core_write();
       logic [31:0] data;
@@ -1767,6 +1801,8 @@ module gakyid_cmb_tb;
       quiesce();
       check_counters("after presetn in mid-traffic");
       check_id();
+      first_cycle_config_write();
+      check_config_registers("after a write in the first cycle after presetn");
 
       // both resets together at the minimum length from a random state
       random_start_state(2000);
