@@ -16,11 +16,11 @@ proc spare_microns {value} {
 # Cell counts per type, from the known change mapped onto these types with room to spare (C11 and APB groups),
 # and a general set for changes not yet known
 set c11_cells {
-    inv_1 48 nand2_1 40 nor2_1 28 a21oi_1 12 a22oi_1 22 o21ai_1 40 xor2_1 6 xnor2_1 10 mux2_1 12
+    inv_1 35 nand2_1 37 nor2_1 33 a21oi_1 20 a22oi_1 17 o21ai_1 42 xor2_1 2 xnor2_1 7 mux2_1 3
     buf_2 6 buf_4 4 dlygate4sd3_1 8 antennanp 6
 }
 set apb_cells {
-    inv_1 14 nand2_1 24 nor2_1 19 a21oi_1 15 a22oi_1 4 o21ai_1 14 xor2_1 3 xnor2_1 3 mux2_1 44
+    inv_1 30 nand2_1 27 nor2_1 23 a21oi_1 26 a22oi_1 2 o21ai_1 26 xor2_1 2 xnor2_1 2 mux2_1 34
     buf_2 10 buf_4 2 dlygate4sd3_1 6 antennanp 4
 }
 set cfg_cells {buf_2 8 buf_4 2 dlygate4sd3_1 2 antennanp 2}
