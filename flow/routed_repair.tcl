@@ -91,7 +91,8 @@ puts "Clock buffers sized up: $resized"
 # LOAD AND TRANSITION LIMITS
 # Design repair sizes a driver by its own estimate of the net, which here lies under the extraction (in trial B a
 # buf_1 drove 310 fF against its 300 fF limit, and repair_design left it). The driver of each net with a pin over
-# its load or transition limit on the extraction takes the next size of its kind.
+# its load or transition limit on the extraction takes the next size of its kind. A driver that has none, such as
+# a hold delay cell before an SRAM pin, is left to design repair below, which buffers its net.
 proc next_size {master} {
     if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
         return ""
@@ -136,7 +137,8 @@ foreach name [dict keys $drivers] {
     set inst [[ord::get_db_block] findInst $name]
     set larger [next_size [$inst getMaster]]
     if {$larger eq ""} {
-        error "routed repair: no larger size for [$inst getName] ([[$inst getMaster] getName])"
+        puts "Driver $name [[$inst getMaster] getName] has no larger size: left to design repair"
+        continue
     }
     puts "Driver $name [[$inst getMaster] getName] to [$larger getName]: over a load or transition limit"
     $inst swapMaster $larger
