@@ -92,7 +92,8 @@ puts "Clock buffers sized up: $resized"
 # Design repair sizes a driver by its own estimate of the net, which here lies under the extraction (in trial B a
 # buf_1 drove 310 fF against its 300 fF limit, and repair_design left it). The driver of each net with a pin over
 # its load or transition limit on the extraction takes the next size of its kind. A driver that has none, such as
-# a hold delay cell before an SRAM pin, is left to design repair below, which buffers its net.
+# a hold delay cell before an SRAM pin, gets a buf_2 in front of the pins over their limit: design repair left
+# such a pin at 0.64 ns against 0.60 in make signoff run 15.
 proc next_size {master} {
     if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
         return ""
@@ -128,23 +129,33 @@ foreach line [split $limits "\n"] {
         }
         set net [get_nets -of_objects $pin]
         foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_name [get_cells -of_objects $driver]] 1
+            dict lappend drivers [get_name [get_cells -of_objects $driver]] $name
         }
     }
 }
 set resized_drivers 0
+set buffered_drivers 0
 foreach name [dict keys $drivers] {
     set inst [[ord::get_db_block] findInst $name]
     set larger [next_size [$inst getMaster]]
-    if {$larger eq ""} {
-        puts "Driver $name [[$inst getMaster] getName] has no larger size: left to design repair"
+    if {$larger ne ""} {
+        puts "Driver $name [[$inst getMaster] getName] to [$larger getName]: over a load or transition limit"
+        $inst swapMaster $larger
+        incr resized_drivers
         continue
     }
-    puts "Driver $name [[$inst getMaster] getName] to [$larger getName]: over a load or transition limit"
-    $inst swapMaster $larger
-    incr resized_drivers
+    set loads [lsearch -all -inline -not [lsort -unique [dict get $drivers $name]] $name/*]
+    if {![llength $loads]} {
+        error "routed repair: [$inst getName] ([[$inst getMaster] getName]) has no larger size and no load over its limit"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    puts "Driver $name [[$inst getMaster] getName] has no larger size: buf_2 in front of $loads"
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered_drivers
 }
-puts "Drivers sized up: $resized_drivers"
+puts "Drivers sized up: $resized_drivers, buffered: $buffered_drivers"
 # Nets that the repair changes are estimated on their global routes, the others keep the extraction. The sizes
 # above come first: after the estimate, any edit outside the repair commands leaves parasitics that they refuse
 # (EST-0104).
