@@ -151,15 +151,22 @@ foreach name [dict keys $drivers] {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
     puts "Driver $name [[$inst getMaster] getName] has no larger size: buf_2 in front of $loads"
+    # Without names the command crashes while it names the buffer
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name limit_buffer_${round}_$buffered_drivers -net_name limit_net_${round}_$buffered_drivers
     incr buffered_drivers
 }
 puts "Drivers sized up: $resized_drivers, buffered: $buffered_drivers"
 # Nets that the repair changes are estimated on their global routes, the others keep the extraction. The sizes
 # above come first: after the estimate, any edit outside the repair commands leaves parasitics that they refuse
-# (EST-0104).
-estimate_parasitics -global_routing
+# (EST-0104). The buffers' new nets have no global route yet, so a round that adds one estimates on placement,
+# and the next round reads the extraction of its routes.
+if {$buffered_drivers} {
+    estimate_parasitics -placement
+} else {
+    estimate_parasitics -global_routing
+}
 routed_repair_read_spef $results
 
 # DATA REPAIR
