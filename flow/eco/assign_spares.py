@@ -128,6 +128,7 @@ print(f"assign_spares: {len(blocked)} spares under clock wiring are not used, "
       f"{sum(1 for kinds in under.values() if kinds == {'signal'})} under signal wiring only")
 for name in blocked:
     del spares[name]
+pool = Counter((group, kind) for group, kind, _ in spares.values())
 # A spare under signal wiring counts as this much further away
 SIGNAL_PENALTY = 30 * dbu
 
@@ -163,10 +164,19 @@ for start, group in (("c11_update_next", "u_error.c11_spare"), ("margin_frame_ne
         pending.extend(bit for bit, output in cells[name]["pins"].values() if not output)
 for cell in cells.values():
     cell.setdefault("group", "u_apb_regs.apb_spare")
+# A gate of the APB cone whose group has no usable spare of its type left takes the nearest one of the general
+# groups, which its pclk paths can afford; the C11 cones stay in their group
+APB_GROUP = "u_apb_regs.apb_spare"
+general = Counter(kind for group, kind in pool.elements() if group.startswith("spare_"))
 need = Counter((cell["group"], cell["kind"] if cell["kind"] == "flop" else cell["kind"]) for cell in cells.values())
 short = {key: count - pool[key] for key, count in need.items() if count > pool[key]}
+borrowed = {key: count for key, count in short.items() if key[0] == APB_GROUP and key[1] != "flop"}
+short = {key: count for key, count in short.items()
+         if key not in borrowed or count > general[key[1]]}
 if short:
-    sys.exit(f"assign_spares: the groups lack spares: {short}")
+    sys.exit(f"assign_spares: the groups lack usable spares: {short}")
+if borrowed:
+    print(f"assign_spares: the APB group takes from the general groups: {borrowed}")
 
 # PORT BITS ON THE BASE NETLIST
 # An input port's bit is an existing net, a next state's bit a register's data pin that moves to the patch
@@ -270,10 +280,13 @@ while left:
         target = (sum(x for x, _ in near) // len(near), sum(y for _, y in near) // len(near))
     else:
         target = group_centres[cell["group"]]
-    options = free[(cell["group"], cell["kind"])]
+    options = free.get((cell["group"], cell["kind"]), [])
+    if not options and cell["group"] == APB_GROUP:
+        options = [spare for (group, kind), names in free.items() if group.startswith("spare_") and
+                   kind == cell["kind"] for spare in names]
     choice = min(options, key=lambda spare: (distance(centre(spares[spare][2]), target)
                                              + (SIGNAL_PENALTY if under[spare] else 0), spare))
-    options.remove(choice)
+    free[(spares[choice][0], cell["kind"])].remove(choice)
     assigned[name] = choice
     left.remove(name)
     for bit, _ in cell["pins"].values():
