@@ -233,7 +233,8 @@ def tree(net):
 
 
 # A net with no room under the fanout limit of 8 is passed over, and one whose room takes every new load is
-# preferred, so that no buffer is needed for the fanout
+# preferred, so that no buffer is needed for the fanout. Failing that, one with room for the buffers that the
+# new loads need (8 loads a buffer) comes before a nearer one.
 FANOUT_LIMIT = 8
 reader_groups = {}
 reader_count = Counter()
@@ -257,6 +258,7 @@ for bit, net in sorted(existing.items(), key=lambda item: str(item[0])):
         if candidates:
             existing[bit] = min(candidates, key=lambda candidate: (
                 load_count(candidate) + reader_count[bit] > FANOUT_LIMIT,
+                load_count(candidate) + -(-reader_count[bit] // FANOUT_LIMIT) > FANOUT_LIMIT,
                 distance(centre(driver_of(candidate).getInst()), reader), candidate.getName()))
     driver = driver_of(existing[bit])
     if driver is not None:
