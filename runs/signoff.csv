@@ -1,23 +1,30 @@
 name,figure,value
-gakyid_cmb-base,bench_cycles,10216
-gakyid_cmb-base,bench_idle_end_ns,22017
-gakyid_cmb-base,bench_idle_start_ns,891
+gakyid_cmb-base,bench_core_access_cycles_max,7
+gakyid_cmb-base,bench_crossing_presetn_config_points,215
+gakyid_cmb-base,bench_crossing_presetn_read_points,215
+gakyid_cmb-base,bench_crossing_presetn_write_points,215
+gakyid_cmb-base,bench_crossing_rst_n_config_points,215
+gakyid_cmb-base,bench_crossing_rst_n_read_points,215
+gakyid_cmb-base,bench_crossing_rst_n_write_points,215
+gakyid_cmb-base,bench_cycles,10225
+gakyid_cmb-base,bench_idle_end_ns,22059
+gakyid_cmb-base,bench_idle_start_ns,933
 gakyid_cmb-base,bench_symbols_per_kcycle,1000
-gakyid_cmb-base,bench_window_end_ns,38404
-gakyid_cmb-base,bench_window_start_ns,24320
-gakyid_cmb-base,cell_area_um2,761769
+gakyid_cmb-base,bench_window_end_ns,38446
+gakyid_cmb-base,bench_window_start_ns,24362
+gakyid_cmb-base,cell_area_um2,757414
 gakyid_cmb-base,core_area_um2,2.15623e+06
 gakyid_cmb-base,die_area_um2,2.24442e+06
-gakyid_cmb-base,excepted_endpoints,10526
-gakyid_cmb-base,exceptions,16
-gakyid_cmb-base,hold_slack_ns,0.069039
+gakyid_cmb-base,excepted_endpoints,9754
+gakyid_cmb-base,exceptions,17
+gakyid_cmb-base,hold_slack_ns,0.061113
 gakyid_cmb-base,max_delays_ns,7
 gakyid_cmb-base,period_ns,7.042
-gakyid_cmb-base,power_mw,92.8608
-gakyid_cmb-base,setup_slack_ns,0.123098
-gakyid_cmb-base,synth_cells,44256
-gakyid_cmb-base,timed_endpoints,30606
-gakyid_cmb-base,wire_length_um,2.67201e+06
+gakyid_cmb-base,power_mw,91.9634
+gakyid_cmb-base,setup_slack_ns,0.086857
+gakyid_cmb-base,synth_cells,43649
+gakyid_cmb-base,timed_endpoints,30185
+gakyid_cmb-base,wire_length_um,2.62056e+06
 gakyid_cmb-eco,bench_cycles,10216
 gakyid_cmb-eco,bench_idle_end_ns,22017
 gakyid_cmb-eco,bench_idle_start_ns,891
