@@ -48,58 +48,59 @@ Clock latency
 ~~~~~~~~~~~~~
 
 Insertion delay is measured from the clock pin to every register and SRAM
-clock pin of its domain (4,810 sinks of ``clk`` and 237 of ``pclk``, the
+clock pin of its domain (4,811 sinks of ``clk`` and 239 of ``pclk``, the
 spare flops among them). The table gives the flow's final clock report
-(``make final-report``) on the base of release 1.2 (make signoff run 14,
-commit 6f4a2d2), with the flow's extraction scaled to each corner's
+(``make final-report``) on the base of release 1.3 (make signoff run 19,
+commit 4455cb4), with the flow's extraction scaled to each corner's
 capacitance as sign-off scales it, and the SDC's 5% late derate on every
-arrival. Sign-off's own figures, without the derate, are 2.630 ns mean for
-``clk`` and 1.197 ns for ``pclk`` at the slow corner, with 0.351 ns of
-``clk`` skew. Release 1.1's ``clk`` mean was 2.596 ns in this report
-(2.473 ns at sign-off, with 0.885 ns of skew).
+arrival. Sign-off's own figures, without the derate, are 2.532 ns mean for
+``clk`` and 1.239 ns for ``pclk`` at the slow corner, with 0.418 ns of
+``clk`` skew. Release 1.2's ``clk`` mean was 2.761 ns in this report
+(2.630 ns at sign-off, with 0.351 ns of skew).
 
 =====  ======  ========  =========  ========  =========
 Clock  Corner  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =====  ======  ========  =========  ========  =========
-clk    slow    2.587     2.761      2.955     0.368
-clk    typ     1.618     1.722      1.855     0.237
-clk    fast    1.082     1.151      1.248     0.165
-pclk   slow    1.218     1.257      1.287     0.069
-pclk   typ     0.764     0.788      0.806     0.042
-pclk   fast    0.520     0.528      0.538     0.018
+clk    slow    2.483     2.659      2.922     0.439
+clk    typ     1.544     1.660      1.825     0.281
+clk    fast    1.028     1.108      1.215     0.187
+pclk   slow    1.222     1.301      1.336     0.114
+pclk   typ     0.768     0.819      0.843     0.075
+pclk   fast    0.522     0.553      0.569     0.047
 =====  ======  ========  =========  ========  =========
 
-The port registers of ``clk`` lie within -0.061 and +0.189 ns of its mean at
-the slow corner in this report, and sign-off's port skew is 0.180 ns against
+The port registers of ``clk`` lie within -0.124 and +0.188 ns of its mean at
+the slow corner in this report, and sign-off's port skew is 0.179 ns against
 the limit of 0.5 ns.
 
 The scan chains are clocked from the same pins through the same tree, with
 every clock gate open, so the shift mode has the same latencies: sign-off's
 mean arrivals of both clocks in shift equal those in func at every corner
-(run 14).
+(run 19).
 
 The ECO revision has the same tree and sinks, since its new flops are the
 base's spare flops. Its new logic loads no clock net, but the ``margin``
 spare flops now drive logic, and the same report on its final database
-(run 14, func SDC, the ECO's flow extraction at each corner's capacitance)
+(run 19, func SDC, the ECO's flow extraction at each corner's capacitance)
 gives:
 
 =====  ======  ========  =========  ========  =========
 Clock  Corner  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =====  ======  ========  =========  ========  =========
-clk    slow    2.587     2.765      2.958     0.371
-clk    typ     1.618     1.724      1.856     0.238
-clk    fast    1.082     1.152      1.248     0.166
-pclk   slow    1.225     1.276      1.324     0.100
-pclk   typ     0.768     0.799      0.829     0.061
-pclk   fast    0.522     0.534      0.550     0.028
+clk    slow    2.497     2.666      2.927     0.430
+clk    typ     1.552     1.664      1.828     0.276
+clk    fast    1.033     1.111      1.216     0.184
+pclk   slow    1.227     1.311      1.349     0.122
+pclk   typ     0.770     0.824      0.849     0.079
+pclk   fast    0.524     0.556      0.573     0.049
 =====  ======  ========  =========  ========  =========
 
-The ``pclk`` mean moved by 6 to 19 ps although no clock net's wiring
-changed. The new signal wiring beside the APB leaves adds coupling in the
-extraction, which is the likely cause; it was not traced pin by pin. Sign-off gives 2.633 ns mean ``clk``
-insertion at slow and 0.181 ns of port skew. No clock net was rerouted by
-the ECO (``make step-check-eco-frozen``, run 14).
+The ``pclk`` mean moved by 3 to 10 ps and the ``clk`` mean by 3 to 7 ps
+although no clock net's wiring changed. The new signal wiring beside the
+leaves adds coupling in the extraction, which is the likely cause; it was not
+traced pin by pin. Sign-off gives 2.539 ns mean ``clk`` insertion at slow and
+0.172 ns of port skew. No clock net was rerouted by the ECO (``make
+step-check-eco-frozen``, run 19).
 
 Scan chains
 ~~~~~~~~~~~
@@ -115,16 +116,16 @@ Chain  Ports                            Clock  Flops, base  Flops, ECO
 0      ``scan_in[0]``, ``scan_out[0]``  clk    685          685
 1      ``scan_in[1]``, ``scan_out[1]``  clk    686          686
 2      ``scan_in[2]``, ``scan_out[2]``  clk    686          686
-3      ``scan_in[3]``, ``scan_out[3]``  clk    685          685
+3      ``scan_in[3]``, ``scan_out[3]``  clk    686          686
 4      ``scan_in[4]``, ``scan_out[4]``  clk    686          686
 5      ``scan_in[5]``, ``scan_out[5]``  clk    686          686
 6      ``scan_in[6]``, ``scan_out[6]``  clk    686          686
-7      ``scan_in[7]``, ``scan_out[7]``  pclk   237          237
+7      ``scan_in[7]``, ``scan_out[7]``  pclk   239          239
 =====  ===============================  =====  ===========  ==========
 
-The lengths are those of make signoff run 14 (release 1.2), which the flow's
+The lengths are those of make signoff run 19 (release 1.3), which the flow's
 chain report gives and ``scripts/scan_shift.py`` traced and shifted through
-on each final database. The chains hold 5,037 flops: the 4,997 registers and
+on each final database. The chains hold 5,040 flops: the 5,000 registers and
 the 40 spare flops (12 of ``pclk`` in chain 7, 28 of ``clk``). The ECO
 revision's 24 new registers are spare flops already in the chains, so its
 chains are the base's.
@@ -151,16 +152,16 @@ The static drops of the chip grid and of the block add, so the 3% of each
 rail is shared between them. We give the block 0.5% of each rail, which is
 above its measured drop with some margin, and leave 2.5% to the chip from its
 supply to the feed points. The block's drop
-was measured by sign-off's static analysis in make signoff run 14 (release
-1.2), with ideal supplies at the feed points, and is the same in both
-revisions; release 1.1 had 0.168% on each rail, release 1.0 0.258% (VDD)
+was measured by sign-off's static analysis in make signoff run 19 (release
+1.3), with ideal supplies at the feed points; release 1.2 had 0.182% (VDD)
+and 0.167% (VSS), release 1.1 0.168% on each rail, release 1.0 0.258% (VDD)
 and 0.378% (VSS).
 
 ====  ==========================  ===========  ================  ===========  ================
 Rail  Assumed TopMetal2 straps    Feed points  Block drop        Block share  Left to the chip
 ====  ==========================  ===========  ================  ===========  ================
-VDD   y = 65.12 um + k * 200 um   108          0.182% (2.18 mV)  0.5%         2.5%
-VSS   y = 165.12 um + k * 200 um  114          0.167% (2.00 mV)  0.5%         2.5%
+VDD   y = 65.12 um + k * 200 um   108          0.157% (1.88 mV)  0.5%         2.5%
+VSS   y = 165.12 um + k * 200 um  114          0.152% (1.83 mV)  0.5%         2.5%
 ====  ==========================  ===========  ================  ===========  ================
 
 A coarser chip grid moves the feed points apart and raises the block's drop,
@@ -169,9 +170,9 @@ so the figures hold only for a grid with at least these crossings.
 Spare cells
 ~~~~~~~~~~~
 
-The base holds 842 spare cells in 27 groups for changes after its base
-masks, with 248 tie cells that hold their inputs low: 1,090 cells and
-12,503 um2 in all, 1.99% of the standard-cell area at synthesis
+The base holds 852 spare cells in 27 groups for changes after its base
+masks, with 251 tie cells that hold their inputs low: 1,103 cells and
+12,354 um2 in all, 1.81% of the other cells' area after placement
 (specification, section Spare cells and metal-only change). Each spare is
 named ``<group>_<type>_<number>``, and its group is named under the hierarchy
 of the registers that it serves, so that the SDC's crossing exceptions and a
@@ -199,8 +200,9 @@ than a flop's clock, reset and scan pins is on a tie.
 A metal-only change (``make eco``) maps its new logic onto the types
 inv_1, nand2_1, nor2_1, a21oi_1, a22oi_1, o21ai_1, xor2_1, xnor2_1, mux2_1,
 buf_2 and buf_4 of ``sg13g2_stdcell``, takes free spares of the group nearest
-its registers (a change of the C11 compare only from the C11 group), lifts
-their inputs off the ties and connects them, and routes only the nets that it
+its registers (a change of the C11 compare only from the C11 group, and one
+of the APB cone from the nearest general groups where its own group has run
+out of a type), lifts their inputs off the ties and connects them, and routes only the nets that it
 touches, with every other net's wiring held. A new flop takes a spare flop on
 the clock that the new register needs. No cell is added, removed, resized or
 moved, and the fillers stay. Antenna rules are met by layer jumpers and, where
@@ -210,7 +212,7 @@ late path a spare buffer. In the routed base, signal wiring lies over the pins
 of some spares and clock wiring over others; the ECO's assigner passes over a
 spare whose pins lie under clock wiring.
 
-The groups of release 1.2 (make signoff run 14, commit 6f4a2d2) and how many
+The groups of release 1.3 (make signoff run 19, commit 4455cb4) and how many
 of each remain free in its ECO revision, with each group's box and centre
 from the block's lower left corner, are given below. The table is the ECO
 revision's hand-off view ``gakyid_cmb_spares.rst``, which
@@ -230,37 +232,38 @@ Group                     Box x0 y0 x1 y1 (um)  Centre (um)  Gates  Buffers, del
 ``spare_1_3``             203 760 232 775       217 767      11     4               1       1      17 of 17
 ``spare_2_0``             785 144 808 155       797 149      11     4               1       0      16 of 16
 ``spare_2_1``             766 454 789 465       777 459      11     4               1       0      15 of 16
-``spare_2_2``             766 722 789 733       777 728      11     4               1       0      16 of 16
-``spare_2_3``             782 1009 811 1024     797 1017     11     4               1       1      17 of 17
+``spare_2_2``             766 722 789 733       777 728      11     4               1       0      14 of 16
+``spare_2_3``             782 1009 811 1024     797 1017     11     4               1       1      16 of 17
 ``spare_3_0``             1085 151 1108 163     1097 157     11     4               1       0      16 of 16
 ``spare_3_1``             1085 442 1108 454     1097 448     11     4               1       0      16 of 16
-``spare_3_2``             1085 733 1108 745     1097 739     11     4               1       0      14 of 16
-``spare_3_3``             1085 1024 1108 1036   1097 1030    11     4               1       0      16 of 16
+``spare_3_2``             1085 733 1108 745     1097 739     11     4               1       0      13 of 16
+``spare_3_3``             1085 1024 1108 1036   1097 1030    11     4               1       0      15 of 16
 ``spare_4_0``             1395 151 1418 163     1406 157     11     4               1       0      16 of 16
-``spare_4_1``             1395 442 1418 454     1406 448     11     4               1       0      15 of 16
+``spare_4_1``             1395 442 1418 454     1406 448     11     4               1       0      16 of 16
 ``spare_4_2``             1395 733 1418 745     1406 739     11     4               1       0      16 of 16
-``spare_4_3``             1395 1024 1418 1036   1406 1030    11     4               1       0      16 of 16
+``spare_4_3``             1395 1024 1418 1036   1406 1030    11     4               1       0      14 of 16
 ``spare_5_0``             1704 151 1728 163     1716 157     11     4               1       0      16 of 16
 ``spare_5_1``             1704 442 1728 454     1716 448     11     4               1       0      16 of 16
 ``spare_5_2``             1702 730 1730 745     1716 737     11     4               1       1      17 of 17
 ``spare_5_3``             1704 1024 1728 1036   1716 1030    11     4               1       0      16 of 16
-``u_apb_regs.apb_spare``  943 1077 1023 1130    983 1104     140    18              4       12     68 of 174
-``u_apb_regs.cfg_spare``  1095 968 1140 994     1118 981     0      12              2       12     12 of 26
-``u_error.c11_spare``     1335 272 1415 336     1375 304     218    18              6       12     102 of 254
-all                                                          622    144             36      40     566 of 842
+``u_apb_regs.apb_spare``  944 1051 1023 1108    984 1079     172    18              4       12     75 of 206
+``u_apb_regs.cfg_spare``  1111 945 1155 971     1133 958     0      12              2       12     8 of 26
+``u_error.c11_spare``     1304 265 1384 321     1344 293     196    18              6       12     82 of 232
+all                                                          632    144             36      40     543 of 852
 ========================  ====================  ===========  =====  ==============  ======  =====  ==========
 
-.. image:: ../runs/2026-12-26-spares.png
-   :alt: Spare cells of release 1.2
+.. image:: ../runs/2026-12-26-spares-1.3.png
+   :alt: Spare cells of release 1.3
 
 The picture shows the die with its eight SRAMs (grey), the spares that stay
 free (green) and those that the ECO revision uses (red), each drawn at least
-6 um across (``scripts/eco_image.py`` on run 14's final databases).
+6 um across (``scripts/eco_image.py`` on run 19's final databases).
 
-The ECO revision uses 276 spares: 230 gates (46 nand2_1, 38 o21ai_1, 37
-inv_1, 34 mux2_1, 33 nor2_1, 18 a21oi_1, 16 a22oi_1, 6 xnor2_1, 2 xor2_1),
-24 flops, 19 buffers (15 buf_2, 4 buf_4) and 3 diodes, and no delay cell.
-566 remain free. Every spare with its master, place and state is in the
+The ECO revision uses 309 spares: 255 gates (48 o21ai_1, 46 inv_1, 45
+nand2_1, 39 nor2_1, 32 a21oi_1, 26 mux2_1, 12 a22oi_1, 5 xnor2_1, 2 xor2_1),
+24 flops, 27 buffers (18 buf_2, 9 buf_4) and 3 diodes, and no delay cell.
+Four of the mux2_1 come from general groups, since the APB group's others
+lie under clock wiring. 543 remain free. Every spare with its master, place and state is in the
 hand-off view ``gakyid_cmb_spares.csv`` of each revision.
 
 Metal density
@@ -277,7 +280,7 @@ ECO revision
 
 The ECO revision is a metal-only change of the base: the same cells in the
 same places, fillers included, and the same pins, outline, power grid and
-clock tree, with 276 of the base's spare cells connected in the metal and
+clock tree, with 309 of the base's spare cells connected in the metal and
 via layers (section Spare cells above). It has its own hand-off views
 (``make views VARIANT=eco``). It maps one more register, ``MARGIN`` at
 0x008, which the Gakyid-CMB interface note describes in its section ECO

@@ -49,67 +49,65 @@ Base revision on the final layout
 ---------------------------------
 
 The figures come from ``make loop-report`` (``scripts/loop_report.tcl``) on
-the base of release 1.2 (make signoff run 14, commit 6f4a2d2): the flow's own
+the base of release 1.3 (make signoff run 19, commit 4455cb4): the flow's own
 extraction (``6_final.spef``) scaled to the slow corner's capacitance as
 sign-off scales it (``scripts/corner_spef.py``), timed at the slow corner
 (1.08 V, 125 C) with the func mode's SDC, 5% OCV and propagated clocks.
 Coordinates are in um from the die's lower left corner. The slack is the
 worst setup slack of the paths that end at the stage's registers. The C11 row
 counts the C11 spare group's 12 flops (``u_error.c11_spare_flop_*``) with
-its 8 registers, which stretches its box east to x = 1,414 um and south to
-y = 272 um. The C13 row of branch 1 includes the four shared control flops,
-which stretch its box east to x = 1,075 um. Release 1.1's table is in the
+its 8 registers, which stretches its box east to x = 1,383 um and south to
+y = 264 um. The C13 row of branch 1 includes the four shared control flops,
+which stretch its box east to x = 1,248 um. Release 1.2's table is in the
 history of this file.
 
 =============  =====  ===============  ===============  ==============  ==========
 Stage          Flops  x (um)           y (um)           Centroid (um)   Slack (ns)
 =============  =====  ===============  ===============  ==============  ==========
-C0             39     1,060 to 1,266   378 to 873       (1,213, 572)    0.661
-C1             61     1,172 to 1,507   404 to 839       (1,324, 759)    0.534
-C2             113    1,241 to 1,822   400 to 997       (1,576, 839)    0.637
-C3             96     1,222 to 1,848   876 to 1,009     (1,532, 949)    0.400
-C4 to C9       140    1,215 to 1,548   154 to 283       (1,382, 215)    0.241
-C1 to C9 line  358    1,073 to 1,659   264 to 899       (1,309, 465)    3.797
-C10            32     998 to 1,452     260 to 861       (1,329, 398)    0.581
-C11            20     935 to 1,414     272 to 854       (1,263, 446)    5.514
-C12            8      812 to 1,116     385 to 846       (993, 690)      5.841
-C13 branch 0   52     559 to 730       491 to 612       (655, 549)      0.374
-C13 branch 1   56     405 to 1,075     540 to 842       (553, 647)      0.363
-C14 branch 0   64     450 to 700       487 to 638       (576, 550)      0.478
-C14 branch 1   64     322 to 542       532 to 721       (406, 645)      0.867
+C0             39     1,131 to 1,294   366 to 861       (1,206, 537)    0.850
+C1             61     1,187 to 1,621   366 to 805       (1,396, 746)    0.564
+C2             113    1,218 to 1,733   359 to 963       (1,467, 812)    0.530
+C3             96     1,395 to 1,762   824 to 1,054     (1,578, 950)    0.482
+C4 to C9       140    1,195 to 1,476   128 to 317       (1,337, 203)    0.695
+C1 to C9 line  358    1,056 to 1,548   253 to 858       (1,306, 430)    3.641
+C10            32     1,067 to 1,417   245 to 805       (1,323, 358)    0.750
+C11            20     1,046 to 1,383   264 to 790       (1,286, 393)    5.866
+C12            8      910 to 1,267     370 to 778       (1,058, 601)    5.501
+C13 branch 0   52     617 to 746       506 to 665       (685, 574)      0.603
+C13 branch 1   56     424 to 1,248     400 to 748       (586, 656)      0.523
+C14 branch 0   64     469 to 681       491 to 676       (596, 567)      0.608
+C14 branch 1   64     319 to 562       532 to 737       (415, 646)      0.536
 =============  =====  ===============  ===============  ==============  ==========
 
 ==============================  ==========  ==============================================
 Path                            Slack (ns)  Worst path
 ==============================  ==========  ==============================================
-C10 to C11                      5.514       ``c10_error_i[12]`` to ``c11_sign_i``
-C12 to C13, branch 0            0.374       ``c12_mu[2]`` to ``u_ffe0.c13_addend_i[3]``
-C12 to C13, branch 1            0.363       ``c12_mu[0]`` to ``u_ffe1.c13_addend_i[18]``
-C13 to the tap gate, branch 0   4.125       ``u_ffe1.c13_gen`` to the gate's enable
-C13 to the tap gate, branch 1   4.125       ``u_ffe1.c13_gen`` to the gate's enable
+C10 to C11                      5.879       ``c10_error_q[12]`` to ``c11_sign_q``
+C12 to C13, branch 0            0.603       ``c12_mu[1]`` to ``u_ffe0.c13_addend_i[27]``
+C12 to C13, branch 1            0.523       ``c12_mu[1]`` to ``u_ffe1.c13_addend_q[20]``
+C13 to the tap gate, branch 0   3.198       ``u_ffe1.c13_gen`` to the gate's enable
+C13 to the tap gate, branch 1   3.199       ``u_ffe1.c13_gen`` to the gate's enable
 ==============================  ==========  ==============================================
 
-The loop's boxes moved by up to 23 um from release 1.1's table (the south
-edge of C10 the most). Placement differs from release 1.1 only by the spare
-groups, which take their places after global placement, and the tree and
-repairs that follow. The stage with
-the least slack is now the register exchange (C4 to C9, +0.241 ns, from
-``u_acs.path_metric[1]`` to ``u_survivor.best_state[0]``), and the C13 steps
-follow (+0.363 ns). C1, release 1.1's tightest stage (+0.181 ns), has
-+0.534 ns with the new clock tree.
+Release 1.3 was placed anew, so the boxes differ from release 1.2's by up to
+about 170 um (the west edge of C3 the most). The stage with the least slack
+is now the ACS (C3, +0.482 ns, from ``u_branch_metric.c2_metric[16]`` to
+``u_acs.path_metric[28]``), and C13 of branch 1 (+0.523 ns) and C2
+(+0.530 ns) follow. The register exchange, release 1.2's tightest stage
+(+0.241 ns), has +0.695 ns.
 
-The loop runs east from the taps (x = 320 to 700 um) through the combiner to
+The loop runs east from the taps (x = 320 to 680 um) through the combiner to
 the slicers, branch metrics and ACS north-east of the core's centre (C2 and C3
-reach x = 1,850 um), down to the register exchange near the south edge, and
+reach x = 1,760 um), down to the register exchange near the south edge, and
 back west through the error unit and C12 to the taps. From the C12 centroid
-to those of the C13 step registers it is about 480 um (branch 0) and 500 um
+to those of the C13 step registers it is about 400 um (branch 0) and 530 um
 (branch 1), in x and y together.
 
 Stage C11 keeps more than the 2 ns that the specification reserves for the
-ECO's compare (+5.514 ns; worst path from ``u_error.c10_error_i[12]`` into
-``c11_sign_i``). The error-sign flops ``c11_sign_i`` and ``c11_sign_q`` stand
-next to C10 at about (1,300, 355) um, some 450 um south and 300 um east of the
-other six.
+ECO's compare (+5.866 ns; worst path from ``u_error.quality_valid`` into
+``c11_update``). The error-sign flops, ``c11_update`` and ``c11_gen`` stand
+next to C10 at about (1,250 to 1,310, 320 to 400) um, and the four
+``c11_mu`` flops some 400 um north of them.
 
 The references on wire prediction (Cong, Liu and Luo, "Quantitative Studies
 of Impact of 3D IC Design on Repeater Usage", section III, Repeater
@@ -124,50 +122,49 @@ ECO revision on the final layout
 The ECO revision's figures come from the same report on the ECO's final
 database (``make loop-report VARIANT=eco``, run by ``make signoff``), the
 ECO's flow extraction scaled to the slow corner's capacitance, on release
-1.2's ECO (make signoff run 14, commit 6f4a2d2). The report also gives the
+1.3's ECO (make signoff run 19, commit 4455cb4). The report also gives the
 frame threshold copy (the C11 group's 12 spare flops, 8 of them used) and the
 paths from the C10 error and from the threshold into the C11 enable. Every
-cell stands where it stands in the base. The ECO's router routed 677 nets,
-and sign-off counts 666 nets whose wiring changed.
+cell stands where it stands in the base. Sign-off counts 799 nets whose
+wiring changed.
 
 =============  =====  ===============  ===============  ==============  ==========
 Stage          Flops  x (um)           y (um)           Centroid (um)   Slack (ns)
 =============  =====  ===============  ===============  ==============  ==========
-C0             39     1,060 to 1,266   378 to 873       (1,213, 572)    0.676
-C1             61     1,172 to 1,507   404 to 839       (1,324, 759)    0.532
-C2             113    1,241 to 1,822   400 to 997       (1,576, 839)    0.635
-C3             96     1,222 to 1,848   876 to 1,009     (1,532, 949)    0.400
-C4 to C9       140    1,215 to 1,548   154 to 283       (1,382, 215)    0.260
-C1 to C9 line  358    1,073 to 1,659   264 to 899       (1,309, 465)    3.798
-C10            32     998 to 1,452     260 to 861       (1,329, 398)    0.442
-C11            20     935 to 1,414     272 to 854       (1,263, 446)    1.885
-C12            8      812 to 1,116     385 to 846       (993, 690)      5.843
-C13 branch 0   52     559 to 730       491 to 612       (655, 549)      0.368
-C13 branch 1   56     405 to 1,075     540 to 842       (553, 647)      0.359
-C14 branch 0   64     450 to 700       487 to 638       (576, 550)      0.478
-C14 branch 1   64     322 to 542       532 to 721       (406, 645)      0.867
-C11 threshold  12     1,334 to 1,414   272 to 294       (1,375, 284)    4.381
+C0             39     1,131 to 1,294   366 to 861       (1,206, 537)    0.856
+C1             61     1,187 to 1,621   366 to 805       (1,396, 746)    0.584
+C2             113    1,218 to 1,733   359 to 963       (1,467, 812)    0.522
+C3             96     1,395 to 1,762   824 to 1,054     (1,578, 950)    0.463
+C4 to C9       140    1,195 to 1,476   128 to 317       (1,337, 203)    0.695
+C1 to C9 line  358    1,056 to 1,548   253 to 858       (1,306, 430)    3.644
+C10            32     1,067 to 1,417   245 to 805       (1,323, 358)    0.775
+C11            20     1,046 to 1,383   264 to 790       (1,286, 393)    2.512
+C12            8      910 to 1,267     370 to 778       (1,058, 601)    5.495
+C13 branch 0   52     617 to 746       506 to 665       (685, 574)      0.599
+C13 branch 1   56     424 to 1,248     400 to 748       (586, 656)      0.529
+C14 branch 0   64     469 to 681       491 to 676       (596, 567)      0.610
+C14 branch 1   64     319 to 562       532 to 737       (415, 646)      0.537
+C11 threshold  12     1,304 to 1,383   264 to 287       (1,344, 276)    3.916
 =============  =====  ===============  ===============  ==============  ==========
 
 ==============================  ==========  ==============================================
 Path                            Slack (ns)  Worst path
 ==============================  ==========  ==============================================
-C10 to C11                      3.135       ``c10_error_q[1]`` to ``c11_update``
-C10 error to the C11 enable     3.135       ``c10_error_q[1]`` to ``c11_update``
-threshold to the C11 enable     1.885       ``c11_spare_flop_8`` to ``c11_update``
-C12 to C13, branch 0            0.368       ``c12_mu[2]`` to ``u_ffe0.c13_addend_i[3]``
-C12 to C13, branch 1            0.359       ``c12_mu[0]`` to ``u_ffe1.c13_addend_i[18]``
-C13 to the tap gate, branch 0   4.126       ``u_ffe1.c13_gen`` to the gate's enable
-C13 to the tap gate, branch 1   4.126       ``u_ffe1.c13_gen`` to the gate's enable
+C10 to C11                      3.419       ``c10_error_q[0]`` to ``c11_update``
+C10 error to the C11 enable     3.419       ``c10_error_q[0]`` to ``c11_update``
+threshold to the C11 enable     2.512       ``c11_spare_flop_10`` to ``c11_update``
+C12 to C13, branch 0            0.599       ``c12_mu[1]`` to ``u_ffe0.c13_addend_i[27]``
+C12 to C13, branch 1            0.529       ``c12_mu[1]`` to ``u_ffe1.c13_addend_q[20]``
+C13 to the tap gate, branch 0   3.198       ``u_ffe1.c13_gen`` to the gate's enable
+C13 to the tap gate, branch 1   3.199       ``u_ffe1.c13_gen`` to the gate's enable
 ==============================  ==========  ==============================================
 
-The compare took C11 from 5.514 ns to 1.885 ns of slack, so it cost 3.63 ns
-(3.98 ns in release 1.1, 4.24 ns in release 1.0), against the specification's
-reserve of 2 ns and the review's estimate of 1.3 to 2.1 ns for the compare.
-Setup is met with 1.89 ns left. The worst path starts at a frame threshold
-flop of the C11 spare group, whose 12 flops stand at the C10 error registers
-within 80 by 22 um, and runs through the compare's cone in the same group to
-``c11_update``. The C10 error
-bits reach the enable with 3.14 ns to spare (2.14 ns in release 1.1). The
-register exchange stays the loop's tightest stage (+0.260 ns; +0.241 ns in
-the base).
+The compare took C11 from 5.866 ns to 2.512 ns of slack, so it cost 3.35 ns
+(3.63 ns in release 1.2, 3.98 ns in release 1.1, 4.24 ns in release 1.0),
+against the specification's reserve of 2 ns and the review's estimate of 1.3
+to 2.1 ns for the compare. The worst path starts at a frame threshold flop of
+the C11 spare group, whose 12 flops stand at the C10 error registers within
+79 by 23 um, and runs through the compare's cone in the same group to
+``c11_update``. The C10 error bits reach the enable with 3.42 ns to spare
+(3.14 ns in release 1.2). The ACS stays the loop's tightest stage (+0.463 ns;
++0.482 ns in the base).

@@ -851,21 +851,24 @@ Known change on the spare types
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch of the ECO revision (``eco/margin_patch.v``) was mapped with a
-Liberty that holds only the spare types below (230 gates with the buffers
+Liberty that holds only the spare types below (255 gates with the buffers
 among the types, which ABC needs and did not use). Its cones fall into three
 regions.
 
 =========================================  ======  =====  =================================
 Cone                                       Gates   Flops  Region
 =========================================  ======  =====  =================================
-C11 compare (``c11_update`` next state)    124     8      C10 error registers
-Frame copy (``margin_frame`` next state)   22             (frame copy flops in this group)
-APB decode, read data, handshake           91      8      APB registers
+C11 compare (``c11_update`` next state)    123     8      C10 error registers
+Frame copy (``margin_frame`` next state)   15             (frame copy flops in this group)
+APB decode, read data, handshake, clear    117     8      APB registers
 Configuration copy (``cfg_margin``)        0       8      configuration registers
 =========================================  ======  =====  =================================
 
-The change uses about 237 gates and 24 flops, plus buffers for its long
-nets, against the specification's 300 spares used. The C11 compare reads 26
+The change uses 255 gates and 24 flops, plus buffers for its long nets,
+against the specification's 300 spares used. The APB cone includes the
+synchronous clear of ``margin`` after ``presetn`` (section Clocks and
+resets). With 27 buffers and 3 diodes, release 1.3's ECO takes 309 spares,
+9 more than that figure, while it adds and moves no cell. The C11 compare reads 26
 C10 error bits and the 8 threshold bits, and gives one result. In the base
 the C10 error registers lie within about 140 by 50 um, some 330 by 550 um
 from ``c11_update``. The C11 group therefore stands at the C10 error
@@ -891,14 +894,15 @@ C11 group's rows, 22 of them abutting a spare.
 ==========================  ============================  =====  ======  ==========================
 Group                       Anchor                        Gates  Flops   Clock of the flops
 ==========================  ============================  =====  ======  ==========================
-``u_error.c11_spare``       C10 error registers           236    12      loop datapath gate
-``u_apb_regs.apb_spare``    APB read data and handshake   177    12      APB register gate (pclk)
-``u_apb_regs.cfg_spare``    configuration registers       14     12      configuration capture gate
-``spare_<column>_<row>``    6 by 4 grid over the core     14     0 or 1  ungated ``clk``
+``u_error.c11_spare``       C10 error registers           214    12      loop datapath gate
+``u_apb_regs.apb_spare``    APB read data and handshake   190    12      APB register gate (pclk)
+``u_apb_regs.cfg_spare``    configuration registers       12     12      configuration capture gate
+``spare_<column>_<row>``    6 by 4 grid over the core     15     0 or 1  ungated ``clk``
 ==========================  ============================  =====  ======  ==========================
 
-The C11 and APB groups hold the mapped counts of each type with about 40%
-more, and every type at least twice. The configuration group holds eight
+Gates count buffers and delay cells, but not diodes. The C11 and APB groups
+hold the mapped counts of each type with about 40% more, and every type at
+least twice. The configuration group holds eight
 buf_2 and two buf_4 for the long nets of ``cfg_margin``, and the APB group ten
 buf_2 for the fanout of its decode. A general group holds two inverters, two
 NAND2, two NOR2, one each of AOI21, OAI21, XOR2, XNOR2 and MUX2, a buf_2, a
@@ -914,20 +918,20 @@ spare gate drives one such leg (47 fF) in 0.28 ns at slow, and a buf_4 in
 0.22 ns, so a fix there costs about 0.5 ns of the path's slack. Groups that
 would land on an SRAM move to the nearest free place.
 
-The pool takes 12,503 um2, 1.99% of the standard-cell area at synthesis
-(628,766 um2), of which 1,800 um2 are tie cells.
+The pool takes 12,354 um2, of which 1,822 um2 are tie cells, and the
+floorplan check finds it 1.81% of the other cells' area after placement.
 
 ====================  =====  ====================  =====
 Type                  Count  Type                  Count
 ====================  =====  ====================  =====
-sg13g2_inv_1          110    sg13g2_xnor2_1        37
-sg13g2_nand2_1        112    sg13g2_mux2_1         80
-sg13g2_nor2_1         95     sg13g2_buf_2          48
-sg13g2_a21oi_1        51     sg13g2_buf_4          32
-sg13g2_a22oi_1        26     sg13g2_dlygate4sd3_1  64
-sg13g2_o21ai_1        78     sg13g2_antennanp      36
-sg13g2_xor2_1         33     sg13g2_sdfrbpq_1      40
-sg13g2_tielo          248
+sg13g2_inv_1          113    sg13g2_xnor2_1        33
+sg13g2_nand2_1        112    sg13g2_mux2_1         61
+sg13g2_nor2_1         104    sg13g2_buf_2          48
+sg13g2_a21oi_1        70     sg13g2_buf_4          32
+sg13g2_a22oi_1        19     sg13g2_dlygate4sd3_1  64
+sg13g2_o21ai_1        92     sg13g2_antennanp      36
+sg13g2_xor2_1         28     sg13g2_sdfrbpq_1      40
+sg13g2_tielo          251
 ====================  =====  ====================  =====
 
 Every gate input, diode and flop data input is tied low by a tie cell of its

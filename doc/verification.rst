@@ -449,25 +449,26 @@ than 95% of pins are annotated.
 Results
 ~~~~~~~
 
-Both checks were run on the base variant's final database (``6_final.odb``
-after routing and fill). The scan shift also passed on the placed and CTS
-databases of the same flow run.
+Both checks ran on each revision's final database in make signoff run 19
+(release 1.3), and both revisions passed. The base's scan shift:
 
 =====  =====  =====  =============  ======
 Chain  Clock  Flops  Bits compared  Result
 =====  =====  =====  =============  ======
-0      clk    681    938            pass
-1      clk    682    937            pass
-2      clk    682    937            pass
-3      clk    681    938            pass
-4      clk    682    937            pass
-5      clk    682    937            pass
-6      clk    682    937            pass
-7      pclk   225    1394           pass
+0      clk    685    942            pass
+1      clk    686    941            pass
+2      clk    686    941            pass
+3      clk    686    941            pass
+4      clk    686    941            pass
+5      clk    686    941            pass
+6      clk    686    941            pass
+7      pclk   239    1388           pass
 =====  =====  =====  =============  ======
 
-The traced lengths equal the flow's chain report, and all 4,997 flops are on a
-chain. The bad inputs fail as intended:
+The traced lengths equal the flow's chain report, and all 5,040 flops are on a
+chain. The bad inputs below failed as intended when the check was written, on
+an earlier base whose chain 3 held 681 flops, and the wrong chain report fails
+it in every make signoff run:
 
 =======================  ==========================================================
 Input                    Outcome
@@ -479,29 +480,34 @@ no database              ``SCAN SHIFT FAIL``
 =======================  ==========================================================
 
 The power figure comes from the final database with the flow's own
-extraction (``6_final.spef``) at the typical corner. Sign-off's parasitics did
-not exist for this database yet. The SRAMs (35.33 mW in the workload, 0.30 mW
-in idle) are left out.
+extraction (``6_final.spef``) at the typical corner. The SRAMs (35.33 mW in
+the workload, 0.30 mW in idle) are left out. The base of run 19:
 
 ========  ===============  ==========  =============  =====  =========
 Run       Window (ns)      Sequential  Combinational  Clock  Std cells
 ========  ===============  ==========  =============  =====  =========
-workload  24,320 - 38,404  33.42       25.46          37.81  96.69
-idle      891 - 22,017     1.20        0.46           4.37   6.03
+workload  24,362 - 38,446  33.74       26.04          18.45  78.23
+idle      933 - 22,059     1.23        0.56           2.65   4.44
 ========  ===============  ==========  =============  =====  =========
 
-Power is in mW. Idle is 6.24% of the workload against the limit of 14%, and
-the clock tree takes 4.37 mW of it. Every pin was annotated in both runs. With ``--limit 0.1`` the same run ends in ``IDLE POWER FAIL``.
+Power is in mW. Idle is 5.67% of the workload against the limit of 14%, and
+the clock tree takes 2.65 mW of it. Every pin was annotated in both runs.
+With ``--limit 0.1`` the check ended in ``IDLE POWER FAIL`` when it was
+written; that bad input is not rerun in make signoff.
 
 Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic. In the draws of make signoff runs 4 and 5 the benches catch 27 of the 30 and 17 of the 20. Survivor 111 came up in run 4, survivor 105 (``configured`` below) in run 5. APB
-served during a write-back (``~writeback_busy`` stuck at 1 in the bank port's
-APB term of ``cmb_coef_store``, run by hand on a throw-away copy) is caught by
-test=apb: its bank writes arrive during the write-back of a frame start, and
-the mutant acknowledges them without writing. The survivors were read and left:
+logic. In the draw of the RTL and benches of release 1.3 (make signoff run 15)
+the benches catch 26 of the 30 and 16 of the 20. The flop that carries
+``rst_n`` to the APB side without its ``presetn`` clear (mutant 20) is caught
+by test=resets, which times a configuration write in the first cycle after
+``presetn``. APB served during a write-back (``~writeback_busy`` stuck
+at 1 in the bank port's APB term of ``cmb_coef_store``, run by hand on a
+throw-away copy) is caught by test=apb: its bank writes arrive during the
+write-back of a frame start, and the mutant acknowledges them without
+writing. The survivors were read and left:
 
 * ``offset < 0`` stuck at 0 in the tentative point of ``cmb_error``. Below the
   lowest level the mutant takes the highest block of the residue instead of
@@ -511,34 +517,20 @@ the mutant acknowledges them without writing. The survivors were read and left:
 * The clock of ``u_gate_acc`` inverted, and the first stage of the core reset
   synchronizer stuck at 1. Both move events by half a cycle or one cycle,
   which the ports do not fix.
-* ``configured`` stuck at 1 in the step condition. The streams' ``tready`` is
-  held low until the configuration arrives, so no symbol can be stepped
-  earlier and the term is redundant.
-* ``write_request[bank] || trace_request[bank]`` stuck at 1 in the enable of
-  traceback bank 2 is equivalent. The write enable is a register of its own
-  and ``A_REN`` is its inverse, so the mutant only adds reads, and no word of
-  the array changes. The added reads reload the macro's output register in
-  the periods where the base design leaves it holding its last read. These
-  are the periods in which bank 2 waits (period 0 mod 4) and the first
-  period 1 after a core reset, where the decode of bank 2 is not enabled yet.
-  The trace and decode selects take bank 2 only in periods 3 and 1 mod 4,
-  and the base design reads bank 2 in every cycle of those periods as well,
-  so the selected data is the same. The exception is the first period 1
-  after reset. The decode then runs on other data, but ``decode_active`` is
-  low, so no row of the reversal buffer is written, and at the last word of
-  the period the decode state is reloaded from the trace of bank 0, which
-  the mutant does not touch. No port can show the mutant.
-
-  We checked this on throw-away copies that are not kept in the repository.
-  All twelve bench runs pass on the mutant. They also pass with the base and
-  mutant traceback side by side and ``decision_valid``, ``decision_first``
-  and ``decision_data`` compared in every cycle, while the read data of
-  bank 2 differs in 109 to 9,699 cycles of each run. A random test of the
-  traceback alone, six seeds of one million cycles with input gaps, frame
-  starts and asynchronous core resets, shows no output difference either.
-  The same comparison fails in every run when the enable is stuck at 0
-  instead. The command's own analysis of unused reads runs out of time on
-  this mutant, so it is still counted as a survivor.
+* ``psel_registered`` stuck at 1 in the enable of the ``pclk_apb`` gate. The
+  APB registers then clock in every cycle, and only ``finished`` changes,
+  which clears while the bus is idle. The next access's setup phase starts
+  with ``penable`` low, where ``finished`` does not count, so no port can show
+  the mutant.
+* The synchronous clear of ``u_access_sync`` after ``presetn`` lost. The
+  ``presetn`` clear of ``core_toggle`` reaches ``access_sync`` through the
+  synchronizer two edges later anyway, while the retimed ``presetn`` keeps the
+  access load shut. We found no sequence at the ports that shows it.
+* ``~issue_apb`` stuck at 1 in ``start_fetch``. A prefetch then starts in the
+  cycle of an APB access instead of the next. It shows only when that access
+  is a ``VALID`` write that changes the valid bits of the prefetch's profile,
+  which the fetch then reads one cycle too early, and no bench run times a
+  ``VALID`` write to that cycle. This survivor is a gap in the benches.
 * ``accept_marker0`` inverted where branch 0 sets the open marker's profile
   in ``cmb_align``. It changes only the profile field that a branch 1 marker
   word takes when branch 0 opened the frame. The frame's profile is read from

@@ -61,3 +61,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26-make-signoff,16cd032,signoff,0.123,0.00,0.069,0,0,761769,make signoff run 13: base and metal-only ECO both SIGNOFF PASS; failed on the base's idle power (OpenSTA's VCD reader stopped on a real variable whose identifier starts with '#'; fixed in 6f4a2d2)
 2026-12-26-make-signoff,6f4a2d2,signoff,0.123,0.00,0.069,0,0,761769,make signoff run 14 (release 1.2) base: SIGNOFF PASS 30 checks; power 92.86 mW; clk skew 0.351 ns; port skew 0.180 ns; every tree pin within 150 ps (135.9 ps at slow); idle 5.99%; every step passed
 2026-12-26-make-signoff,6f4a2d2,signoff,0.123,0.00,0.068,0,0,761769,make signoff run 14 (release 1.2) metal-only ECO: SIGNOFF PASS 31 checks; 276 spares used; cells added removed resized moved 0; 666 nets rerouted; power 92.92 mW; C11 slack 1.885 ns; own frozen check passed and failed on both faults
+2026-12-26-make-signoff-1.3,aa9de9d,5_route,,,,,,,make signoff run 15: stopped in the routed repair's first round on a hold delay cell (the only size of its kind) that drove an SRAM data pin at 0.64 ns against 0.60; mended in 8c67333 and bb4e097
+2026-12-26-make-signoff-1.3,8c67333,5_route,,,,,,,make signoff run 16: stopped by hand in its routing since design repair had left that pin at 0.64 ns in a development round on run 15's database
+2026-12-26-make-signoff-1.3,bb4e097,signoff,0.087,0.00,0.061,0,0,757414,make signoff run 17 base: SIGNOFF PASS 30 checks; the ECO's spare assignment stopped with the APB group 4 mux2_1 short once the spares under clock wiring were left out; mended in 8273104 and 4455cb4
+2026-12-26-make-signoff-1.3,8273104,1_synth,,,,,,,make signoff run 18: stopped by hand in synthesis for the assigner's fanout fix (4455cb4)
+2026-12-26-make-signoff-1.3,4455cb4,signoff,0.087,0.00,0.061,0,0,757414,make signoff run 19 (release 1.3) base: SIGNOFF PASS 30 checks; power 91.96 mW; clk skew 0.418 ns; port skew 0.179 ns; every tree pin within 150 ps (137.8 ps at slow); idle 5.67%; reset crossings passed; base steps all passed; same layout and figures as run 17
+2026-12-26-make-signoff-1.3,4455cb4,signoff,0.089,0.00,0.064,0,0,757414,make signoff run 19 (release 1.3) metal-only ECO: SIGNOFF PASS 31 checks; 309 spares used (4 mux2_1 from general groups); cells added removed resized moved 0; 799 nets rerouted; power 92.01 mW; C11 slack 2.512 ns; own frozen check passed and failed on both faults; make signoff every step passed
