@@ -59,9 +59,10 @@ wins. A word presented in cycle t applies to the first marker of a frame that is
 accepted, on either branch, in cycle t+2 or later. A word must not be presented
 before the previous frame's first marker has been accepted, because it would
 replace that frame's profile. A word that arrives after the marker of the frame
-it was meant for applies to the following frame, so a late or doubled word costs
-at most its own frame. The prefetch of the coefficient set needs the word about
-32 cycles before its marker; a later word can delay that frame's start.
+it was meant for applies to the following frame and replaces any word already
+sent for that frame, so a late word can cost two frames. The prefetch of the
+coefficient set needs the word about 32 cycles before its marker; a later word
+can delay that frame's start.
 
 Decision stream
 ~~~~~~~~~~~~~~~
@@ -84,8 +85,12 @@ entered. ``m_axis_tvalid`` is low while ``rst_n`` is low.
 APB
 ~~~
 
-APB3 with one wait state at least: ``pready`` is high in the access phase of a
-register access and low until the core answers an access to a core resource.
+APB3 with wait states. A register access has exactly one: ``pready`` is high in
+the second cycle of its access phase. A configuration write that waits for a
+transfer (see Registers) has more, and so does an access that starts in the
+first two ``pclk`` cycles after ``presetn`` rises, while the APB side is still
+leaving reset. An access to a core resource has at least one: ``pready`` is low
+until the core answers.
 Unmapped addresses read 0 and ignore writes without an error. Byte address bits
 1:0 are ignored. ``paddr``, ``pwrite`` and ``pwdata`` are taken only in cycles
 with ``psel`` high.
@@ -110,8 +115,10 @@ Offset   Name        Type  Reset    Fields
 0x07C    PROFILE15   RW    0x804    as PROFILE0
 0x100    STATUS      core  0x0      [0] SKEW, [1] SLIP (sticky, write 1 to
                                     clear), [2] CONFIGURED (read only)
-0x104    SYMBOLS     core  0x0      decisions delivered on the stream, wraps
-0x108    FRAMES      core  0x0      frames started, wraps
+0x104    SYMBOLS     core  0x0      decisions delivered on the stream, wraps;
+                                    read only
+0x108    FRAMES      core  0x0      frame starts of the decoder (paired first
+                                    markers), wraps; read only
 0x10C    VALID       core  0x0      [15:0] converged valid, [31:16] last-good
                                     valid, by profile; read and write
 0x400    CONV        core           converged bank, word w at 0x400 + 4w

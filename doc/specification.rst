@@ -68,9 +68,10 @@ Frame binding (write side)
 
 A sideband word (``sb_valid`` high) is written into the pending-profile
 register, where the last word wins. A word presented in cycle t applies to
-markers accepted in cycle t+2 or later. Markers are bound to frames at the
-write side by the following rules, applied in each cycle to branch 0 first and
-then branch 1:
+markers accepted in cycle t+2 or later. The pending profile is 0 after
+``rst_n``, and a word still on its way to it when ``rst_n`` falls is dropped.
+Markers are bound to frames at the write side by the following rules, applied
+in each cycle to branch 0 first and then branch 1:
 
 * A marker accepted while the other branch has an *open* marker starts no new
   frame. It takes that marker's frame number and profile, and closes it.
@@ -254,11 +255,11 @@ else +1, and sQ likewise::
     dQ = floor( (sQ*xI - sI*xQ + h) / 2^mu )
     cI = sat16(cI - dI),   cQ = sat16(cQ - dQ)
 
-with mu the frame's step size (0 to 15). The step is rounded to nearest,
-because a floored shift adds half a step to every tap at every update and the
-taps then drift along the combination of the two branches that the error
-cannot see (at mu = 8 and 256-QAM, tap 0 of branch 1 reached 13,771 after
-60,000 symbols in the reference model).
+with mu the step size of the frame of symbol n (0 to 15). The step is rounded
+to nearest, because a floored shift adds half a step to every tap at every
+update and the taps then drift along the combination of the two branches that
+the error cannot see (at mu = 8 and 256-QAM, tap 0 of branch 1 reached 13,771
+after 60,000 symbols in the reference model).
 
 Loop timing
 ~~~~~~~~~~~
@@ -285,8 +286,8 @@ Let a frame start at symbol f with profile P, after a frame of profile A.
   step of symbol f.
 * The ended frame is *good* when the number of symbols n, from 13 before the
   ended frame's start to f-14 (the errors counted since that start), that are
-  marginal for quality is at most ``GOOD_LIMIT``. For the first frame after
-  reset the count starts at n = 0.
+  marginal for quality is at most the ``GOOD_LIMIT`` that the core holds at f.
+  For the first frame after reset the count starts at n = 0.
 * If the ended frame is good, the end set is written to last-good[A] and its
   valid bit is set.
 * If P differs from A (or A is none), the frame start is a *swap*. The end set
@@ -415,18 +416,19 @@ every handshake between the domains at once and the other half synchronously
 from that flop.
 
 * ``rst_n`` alone clears the whole core: FIFOs, pipeline, metrics, taps
-  (default set), valid bits, current profile, status and counters. The stream
-  ``tready`` outputs and ``m_axis_tvalid`` are low in reset. After release the
-  core is *not configured*: it raises a reload request, a level that only
-  ``rst_n`` sets and only a completed configuration transfer clears, and keeps
-  ``step`` and both ``tready`` low until the transfer arrives. An APB access to
-  a core resource while the core is in reset completes with ``pslverr`` and has
-  no effect. An access in flight when ``rst_n`` is asserted also completes with
-  ``pslverr``, unless the core's answer already stands at the APB side when
-  ``rst_n`` falls (from the ``pclk`` cycle before the access's last one). A
-  bank write that the core had already performed stays in the SRAM, because
-  no handshake across asynchronous clocks can take it back. The
-  reset clears every valid bit, so the decoder never uses such a word.
+  (default set), valid bits, current profile, pending profile, status and
+  counters. The stream ``tready`` outputs and ``m_axis_tvalid`` are low in
+  reset. After release the core is *not configured*: it raises a reload
+  request, a level that only ``rst_n`` sets and only a completed configuration
+  transfer clears, and keeps ``step`` and both ``tready`` low until the
+  transfer arrives. An APB access to a core resource while the core is in reset
+  completes with ``pslverr`` and has no effect. An access in flight when
+  ``rst_n`` is asserted also completes with ``pslverr``, unless the core's
+  answer already stands at the APB side when ``rst_n`` falls (from the ``pclk``
+  cycle before the access's last one). A bank write that the core had already
+  performed stays in the SRAM, because no handshake across asynchronous clocks
+  can take it back. The reset clears every valid bit, so the decoder never uses
+  such a word.
 * ``presetn`` alone clears the APB registers to their reset values and both
   halves of every handshake. ``pready`` is low while ``presetn`` is low. After
   release the APB side sends a full configuration transfer, so the core runs on
