@@ -36,9 +36,11 @@ their negative tests, and the ECO's frozen check (812 nets routed by the ECO,
 45,980 held signal nets and all 1,655 clock nets unchanged; both planted
 faults failed it). The ``runs/signoff.csv`` that ``--record`` wrote is the
 committed file of run 19, unchanged. The run ended at 18:03 with ``make
-signoff: every step passed``, 2 h 21 min after its start. The figures of
-release 1.3 in the README and the notes (run 19) therefore stand for release
-1.4 too.
+signoff: every step passed``, 2 h 21 min after its start. The views, timing,
+loop, spare and own-check reports in the build folder are the same files as
+run 19's, apart from the copy of each sign-off report. The figures of release
+1.3 in the README and the notes (run 19) therefore stand for release 1.4
+too.
 
 The CI entry (``.ci/run`` in a clean clone with an empty HOME) passed 10 of
 10 steps on fd0bc1d.

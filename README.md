@@ -12,10 +12,11 @@ in [doc/interface.rst](doc/interface.rst).
 
 <img src="runs/2026-12-26-layout-1.3.png" width="400" alt="Routed layout">
 
-*Base revision of releases 1.3 and 1.4, make signoff run 19 (commit 4455cb4,
-`scripts/layout_image.py`); run 20 built the same layout. FIFOs in the west corners facing the coefficient
-banks, traceback banks in the east corners and a back-to-back pair across the
-middle, 100 um off the east edge.*
+*Base revision of releases 1.3 and 1.4, make signoff run 19 (commit
+4455cb4, `scripts/layout_image.py`); run 20 built the same layout. FIFOs in
+the west corners facing the coefficient banks, traceback banks in the east
+corners and a back-to-back pair across the middle, 100 um off the east
+edge.*
 
 ## Status
 
