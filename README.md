@@ -76,7 +76,7 @@ uses them, are in the [integration notes](doc/integration.rst), section Spare
 cells. Release 1.0's and 1.1's figures and the runs of 1.1 are in the
 [release accounts](runs/2026-12-25-release-accounts.rst).
 
-What is open in release 1.4 (as in 1.3):
+What is open in release 1.4:
 
 - Setup at slow is +0.087 ns in the base (+0.089 ns in the ECO), under the
   release's own target of +0.10 ns, though over sign-off's limit of 0.
@@ -107,6 +107,9 @@ What is open in release 1.4 (as in 1.3):
   only after their clock wiring is moved.
 - The idle-power check leaves the testbench's real variables out of the
   VCD, since OpenSTA's VCD reader stopped on one (make signoff run 13).
+- No bench check holds a plain register access to exactly one wait state, as
+  the interface note now states; the bench times only core accesses and the
+  first configuration write after `presetn`.
 
 ## Releases
 
