@@ -87,10 +87,10 @@ APB
 
 APB3 with wait states. A register access has exactly one: ``pready`` is high in
 the second cycle of its access phase. A configuration write that waits for a
-transfer (see Registers) has more, and so does an access that starts in the
+transfer (see Registers) has more, and so can an access that starts in the
 first two ``pclk`` cycles after ``presetn`` rises, while the APB side is still
-leaving reset. An access to a core resource has at least one: ``pready`` is low
-until the core answers.
+leaving reset (at most two more). An access to a core resource has at least
+one: ``pready`` is low until the core answers.
 Unmapped addresses read 0 and ignore writes without an error. Byte address bits
 1:0 are ignored. ``paddr``, ``pwrite`` and ``pwdata`` are taken only in cycles
 with ``psel`` high.
@@ -142,8 +142,9 @@ Core accesses
 
 A core access holds ``pready`` low until the core has performed it and answered,
 for at most 12 ``pclk`` cycles of the access phase with ``clk`` at 142 MHz and
-``pclk`` at 50 MHz, whatever the streams and the sideband do. Read data is
-taken at the moment the core performs the access. Bank words that
+``pclk`` at 50 MHz, whatever the streams and the sideband do, and two more if
+it starts in the first two ``pclk`` cycles after ``presetn`` rises. Read data
+is taken at the moment the core performs the access. Bank words that
 belong to no profile's TAPS taps read and write like the others.
 
 Where requests meet

@@ -31,13 +31,13 @@ the same sign-off figures, so the figures below stand for both releases.
 
 Release 1.3 (commit 4455cb4) mended two faults of release 1.2's RTL. An APB
 access to a bank or `VALID` waited as long as the sideband's pending profile
-kept changing, and now takes at most 12 `pclk` cycles of access phase. Each
-reset reached registers of the other clock domain that it does not clear
-between their clock edges, and now reaches that domain only through a flop of
-its clock. Both revisions were laid out again: the base carries 1,103 spare
-cells, and the ECO revision (marginal-decision freeze) is again a metal-only
-change, made on 309 of them, with no cell added, removed, resized or moved,
-fillers included. Every figure below is from make signoff run 19 of commit
+kept changing, and now ends within the bound of the interface note (Core
+accesses). Each reset reached registers of the other clock domain that it does
+not clear between their clock edges, and now reaches that domain only through
+a flop of its clock. Both revisions were laid out again: the base carries
+1,103 spare cells, and the ECO revision (marginal-decision freeze) is again a
+metal-only change, made on 309 of them, with no cell added, removed, resized
+or moved, fillers included. Every figure below is from make signoff run 19 of commit
 4455cb4 ([run record](runs/2026-12-26-make-signoff-1.3.rst)), and run 20 of
 commit fd0bc1d repeated each: the sign-off command, `make clock-slew`, `make
 loop-report` (C11), `scripts/idle_power.py`, `scripts/scan_shift.py`,
@@ -91,8 +91,9 @@ What is open in release 1.4:
   `MARGIN`, and runs only in `scripts/reset_crossings.sh`, since the sign-off
   bench may not reach inside the design. The bound of 12 `pclk` cycles is
   checked under sideband bursts without a frame start during them (the bench
-  runs TAPS = 2), and the check of the first configuration write after
-  `presetn` holds only at the bench's clock periods.
+  runs TAPS = 2), and not for a core access that starts in the first two
+  `pclk` cycles after `presetn` rises. The check of the first configuration
+  write after `presetn` holds only at the bench's clock periods.
 - Sign-off's electrical check reads the SDC's clock-path limit of 150 ps but
   does not judge it (OpenSTA applies it to no propagated clock pin), so `make
   clock-slew` is the check of the 150 ps at every tree pin.
@@ -107,9 +108,10 @@ What is open in release 1.4:
   only after their clock wiring is moved.
 - The idle-power check leaves the testbench's real variables out of the
   VCD, since OpenSTA's VCD reader stopped on one (make signoff run 13).
-- No bench check holds a plain register access to exactly one wait state, as
-  the interface note now states; the bench times only core accesses and the
-  first configuration write after `presetn`.
+- No bench check holds a plain register access to exactly one wait state, or
+  one in the first two `pclk` cycles after `presetn` to at most two more, as
+  the interface note states; the bench times only core accesses and the first
+  configuration write after `presetn`.
 
 ## Releases
 
