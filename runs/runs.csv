@@ -69,3 +69,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26-make-signoff-1.3,4455cb4,signoff,0.089,0.00,0.064,0,0,757414,make signoff run 19 (release 1.3) metal-only ECO: SIGNOFF PASS 31 checks; 309 spares used (4 mux2_1 from general groups); cells added removed resized moved 0; 799 nets rerouted; power 92.01 mW; C11 slack 2.512 ns; own frozen check passed and failed on both faults; make signoff every step passed
 2026-12-26-make-signoff-1.4,fd0bc1d,signoff,0.087,0.00,0.061,0,0,757414,make signoff run 20 (release 1.4: documents only) base: SIGNOFF PASS 30 checks; final odb def and netlist the same files as run 19's; every sign-off figure equal to run 19's
 2026-12-26-make-signoff-1.4,fd0bc1d,signoff,0.089,0.00,0.064,0,0,757414,make signoff run 20 (release 1.4) metal-only ECO: SIGNOFF PASS 31 checks; same files and figures as run 19's; make signoff every step passed; release runs at fd0bc1d passed (base 31; ECO 32)
+2026-12-26-make-signoff-1.5,73168a6,signoff,0.087,0.00,0.061,0,0,757414,make signoff run 21 (release 1.5: interface note only) base: SIGNOFF PASS 30 checks; final odb def netlist and sdc the same files as run 20's; every sign-off figure equal to run 20's
+2026-12-26-make-signoff-1.5,73168a6,signoff,0.089,0.00,0.064,0,0,757414,make signoff run 21 (release 1.5) metal-only ECO: SIGNOFF PASS 31 checks; same files and figures as run 20's; make signoff every step passed; release runs at 73168a6 passed (base 31; ECO 32)

@@ -12,22 +12,30 @@ in [doc/interface.rst](doc/interface.rst).
 
 <img src="runs/2026-12-26-layout-1.3.png" width="400" alt="Routed layout">
 
-*Base revision of releases 1.3 and 1.4, make signoff run 19 (commit
-4455cb4, `scripts/layout_image.py`); run 20 built the same layout. FIFOs in
+*Base revision of releases 1.3 to 1.5, make signoff run 19 (commit
+4455cb4, `scripts/layout_image.py`); runs 20 and 21 built the same layout. FIFOs in
 the west corners facing the coefficient banks, traceback banks in the east
 corners and a back-to-back pair across the middle, 100 um off the east
 edge.*
 
 ## Status
 
-**Release 1.4 (commit fd0bc1d): both revisions signed off.** It changes only
-the interface note and the specification, which now state the APB wait
-states, the step size and `GOOD_LIMIT` in force across a frame start,
-`SYMBOLS` and `FRAMES` as read only, what `FRAMES` counts, the pending
-profile after `rst_n`, and that a late sideband word can cost two frames. Its
-make signoff run 20 ([run record](runs/2026-12-26-make-signoff-1.4.rst)) built
-the same final databases, DEF and netlists as release 1.3's run 19 and gave
-the same sign-off figures, so the figures below stand for both releases.
+**Release 1.5 (commit 73168a6): both revisions signed off.** It changes only
+the interface note: a core access that starts in the first two `pclk` cycles
+after `presetn` rises may take two cycles of access phase more than the bound
+of 12, and a register access there at most two more wait states. Its make
+signoff run 21 ([run record](runs/2026-12-26-make-signoff-1.5.rst)) built the
+same final databases, DEF and netlists as run 20 of release 1.4 and run 19 of
+release 1.3, and gave the same sign-off figures, so the figures below stand
+for releases 1.3 to 1.5. CI (`.ci/run` in a clean clone with an empty HOME)
+passed 10 of 10 steps on 73168a6.
+
+Release 1.4 (commit fd0bc1d) changed only the interface note and the
+specification, which state the APB wait states, the step size and
+`GOOD_LIMIT` in force across a frame start, `SYMBOLS` and `FRAMES` as read
+only, what `FRAMES` counts, the pending profile after `rst_n`, and that a late
+sideband word can cost two frames
+([run 20](runs/2026-12-26-make-signoff-1.4.rst)).
 
 Release 1.3 (commit 4455cb4) mended two faults of release 1.2's RTL. An APB
 access to a bank or `VALID` waited as long as the sideband's pending profile
@@ -37,14 +45,15 @@ not clear between their clock edges, and now reaches that domain only through
 a flop of its clock. Both revisions were laid out again: the base carries
 1,103 spare cells, and the ECO revision (marginal-decision freeze) is again a
 metal-only change, made on 309 of them, with no cell added, removed, resized
-or moved, fillers included. Every figure below is from make signoff run 19 of commit
-4455cb4 ([run record](runs/2026-12-26-make-signoff-1.3.rst)), and run 20 of
-commit fd0bc1d repeated each: the sign-off command, `make clock-slew`, `make
-loop-report` (C11), `scripts/idle_power.py`, `scripts/scan_shift.py`,
+or moved, fillers included. Every figure below is from make signoff run 19
+of commit 4455cb4 ([run record](runs/2026-12-26-make-signoff-1.3.rst)), and
+runs 20 (commit fd0bc1d) and 21 (commit 73168a6) repeated each: the sign-off
+command, `make clock-slew`, `make loop-report` (C11),
+`scripts/idle_power.py`, `scripts/scan_shift.py`,
 `scripts/reset_crossings.sh` and `scripts/spare_groups.py`. Release 1.2's
 figures are from its make signoff run 14 (commit 6f4a2d2).
 
-| Target | Limit | Base 1.3 and 1.4 | ECO 1.3 and 1.4 | Base 1.2 | ECO 1.2 |
+| Target | Limit | Base 1.3 to 1.5 | ECO 1.3 to 1.5 | Base 1.2 | ECO 1.2 |
 |---|---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 30 | PASS, 31 |
 | Throughput, bench, coverage, mutants | 1000 symbols per 1000 cycles; every run, 90%, 85% and 70% | pass (mutants 26 of 30, 16 of 20) | pass | pass | pass |
@@ -76,7 +85,7 @@ uses them, are in the [integration notes](doc/integration.rst), section Spare
 cells. Release 1.0's and 1.1's figures and the runs of 1.1 are in the
 [release accounts](runs/2026-12-25-release-accounts.rst).
 
-What is open in release 1.4:
+What is open in release 1.5:
 
 - Setup at slow is +0.087 ns in the base (+0.089 ns in the ECO), under the
   release's own target of +0.10 ns, though over sign-off's limit of 0.
@@ -122,15 +131,16 @@ What is open in release 1.4:
 | 1.2 | 6f4a2d2 | Spare cells in the base, ECO as a metal-only change, clock tree within 150 ps at every pin; base and ECO signed off (make signoff run 14, release runs at 7bc72b1) | [run 14](runs/2026-12-26-make-signoff.rst) |
 | 1.3 | 4455cb4 | APB bank accesses bounded under sideband bursts, each reset reaches the other clock domain only through a flop of its clock; both revisions laid out again, ECO again metal-only; base and ECO signed off (make signoff run 19, release runs at 267d4fd) | [run 19](runs/2026-12-26-make-signoff-1.3.rst) |
 | 1.4 | fd0bc1d | Interface note and specification only: wait states, frame parameters across a frame start, counters, pending profile, late sideband words; base and ECO signed off (make signoff run 20, release runs at fd0bc1d) | [run 20](runs/2026-12-26-make-signoff-1.4.rst) |
+| 1.5 | 73168a6 | Interface note only: core-access bound and wait states in the first two `pclk` cycles after `presetn`; base and ECO signed off (make signoff run 21, release runs at 73168a6) | [run 21](runs/2026-12-26-make-signoff-1.5.rst) |
 
 To rebuild a release, clone the repository beside the locked limits, `git
 checkout` the release's commit and run `make signoff` from an empty `build/`.
-Release 1.4's layouts are those of make signoff run 20, the same files as
-run 19's, and the commits after fd0bc1d change only documents and run
-records. Release 1.3's layouts are those of make signoff run 19, and the
+Releases 1.5 and 1.4 have the layouts of make signoff runs 21 and 20, the
+same files as run 19's, and the commits after 73168a6 and fd0bc1d change
+only documents and run records. Release 1.3's layouts are those of make signoff run 19, and the
 commits after 4455cb4 change only documents and run records. Release 1.2's
 layouts are those of make signoff run 14, and the commits after 6f4a2d2
-change only documents and run records. Releases 1.3 and 1.4 need no ECO
+change only documents and run records. Releases 1.3 to 1.5 need no ECO
 script or patch that main no longer builds: their ECO revision is made by the
 same metal-only steps as release 1.2's. Release 1.1's layouts are those of
 make signoff run 12, and its two later commits (a8514b4, b241e07) change only
